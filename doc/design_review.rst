@@ -1,0 +1,155 @@
+===================================
+Greisen-STQ: design review record
+===================================
+
+Before design work the plan ("Greisen-STQ: architecture and implementation plan") was read against the
+requirements by working concrete cases through it. Findings DR-1 to DR-9 are those of the document
+"Greisen-STQ: design review", and the plan was fixed for them. A second reading of the plan, by reading
+only, gave five more cases, R2-1 to R2-5. Their fixes are rules of "Greisen-STQ: specification".
+
+A critical finding gives wrong data, a lost response or a deadlock in normal use. A major one misses a
+stated target or blocks sign-off. Tests are runs of the top-level testbench, named by their plusargs.
+A row stays open until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 15 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - The drain moved its head only after the head's read data were sampled, so a store issued every
+       third cycle. That is 333 drains per 1000 cycles against the 1000 required.
+     - major
+     - An issue pointer advances at the grant, the credit is taken at issue, and issued entries drop
+       out of the banks' ready bits.
+     - ``+test=workload``
+     - open
+   * - DR-2
+     - A store was freed when its read was sampled, before its data reached the cache. A younger load
+       to its address then got MISS and read the old value from the cache.
+     - critical
+     - An entry stays valid and forwardable until a returned credit releases it, oldest first. Full
+       and empty come from the release pointer and the tail.
+     - ``+test=drain_hold``
+     - open
+   * - DR-3
+     - A resolution in the cycle of an allocation reached the entries one edge before the allocation
+       wrote its entry, so the shadow bit stuck. A later kill of the reused tag then removed a
+       correct-path store, and the drain stopped at it. A kill also missed a wrong-path allocation of
+       its own cycle, and a tail increment could override the restore.
+     - critical
+     - The registered broadcast also acts on allocations in the top's and the banks' register stages,
+       the restore wins over an increment, readies do not depend on valid, and an allocation's shadow
+       reflects every branch transfer of earlier cycles.
+     - ``+test=kill``
+     - open
+   * - DR-4
+     - An untaint that overtook its store's address write was undone by the write's taint, and the
+       drain deadlocked on the store. After a kill restored the tail, a killed store's late write
+       landed on the new store at the same idx. Allocation left the previous occupant's valid bits set.
+     - critical
+     - Writes and untaint carry the store's seq and land only on a valid entry that matches.
+       Allocation clears the entry's state, untaint is sticky and masks later taint, and a kill cancels
+       writes on their way.
+     - ``+test=writes``, ``+test=taint``
+     - open
+   * - DR-5
+     - With both lanes on one bank, the one-entry retry slot overflowed because loads already in the
+       pipeline could not be stopped. A response was lost, and one lane could starve.
+     - critical
+     - Nothing waits for the read port. A lane that loses answers RETRY at the normal latency, and the
+       grant rotates over lane 0, lane 1 and the drain in each bank.
+     - ``+test=conflict``
+     - open
+   * - DR-6
+     - ``scan_en`` was held constant in both modes, which sign-off refuses for an inserted enable. In
+       shift, clock gates with their test enable at 1 passed no edge, so gated registers went untimed
+       and their hold was not repaired. Bank views had no scan arcs.
+     - major
+     - The shift mode leaves ``scan_en`` free with its budget, bank views come from constraints with
+       ``scan_en`` free, and chains keep a synchroniser's flops together and never end on a first
+       flop.
+     - ``signoff run --early`` at both levels in both modes
+     - open
+   * - DR-7
+     - The cut across the west arm above the hub needed about 2,860 vertical wires against about
+       3,000 raw tracks, before power vias and the clock trunk. The spine was narrower than its wires
+       needed, and the store-address pins faced banks.
+     - major
+     - Bank responses run in three AND-OR lanes along the trunks, the trunks are wider, a plain
+       channel of at most 10 um runs along the notch's west-facing edge, and each cut has a wire
+       budget.
+     - global route of the top with no overflow (not yet run)
+     - open
+   * - DR-8
+     - The bank's cells with their padding and six SRAMs filled the planned area to about 62% instead
+       of 48%. A second SRAM column faced its pins into the back of the first, with no room left for
+       the SRAMs' hold buffers.
+     - major
+     - The bank is sized from synthesis with padding (first estimate 69 x 103 um), with one SRAM
+       column on the far edge, pins toward the logic, a strip of at least 5 um, and the hold buffers
+       counted.
+     - global route of the bank with no overflow (not yet run)
+     - open
+   * - DR-9
+     - The SRAMs draw about 1 W/mm2 in a bank. Fed at points on a 50 um pitch, a comparable grid
+       dropped about 2.7%, so the planned split of 2% in the top and 1% in the bank would sum to 3.7%
+       to 4.4% against 3%.
+     - major
+     - The grid is fed over pad-sized areas on the M9 straps, the split is set from the sign-off
+       figures (first plan 0.5% bank, 2.5% top), and a script adds the two levels' drops.
+     - sign-off ``ir`` at both levels and the summed drop (not yet run)
+     - open
+   * - R2-1
+     - A kill restored the tail to idx 40 and seq 40, and the next store got the idx and seq of a
+       killed one. The killed store's late address write matched and became the new store's address,
+       which then forwarded and drained to it. A late data write or untaint did the same.
+     - critical
+     - A 4-bit generation counts kills. Allocation gives it out on ``alloc_gen``, the entry keeps it,
+       and every write and untaint must match it as well as the seq. A write must come before 15
+       kills and 1024 allocations have followed its store's allocation.
+     - ``+test=kill``
+     - open
+   * - R2-2
+     - An older store with no address yet was not a candidate, so a load passed it. The load got HIT
+       with an older store's data, or MISS and the cache's data, both stale if the unknown store wrote
+       the same bytes.
+     - critical
+     - In the bank's search, every older valid entry without an address is a blocking candidate. The
+       load gets WAIT unless a store younger than that entry and older than the load supplies the
+       data.
+     - ``+test=writes``, ``+test=random``
+     - open
+   * - R2-3
+     - A kill in cycle t restores the tail only at the end of cycle t+1. A correct-path store allocated
+       in t+1 took the old tail, lay outside the ring, and the first commit marked the wrong store.
+     - critical
+     - ``alloc_ready`` is 0 in the cycle after a kill, so the first store after it sees the restored
+       tail on ``alloc_idx`` and ``alloc_seq``.
+     - ``+test=kill``
+     - open
+   * - R2-4
+     - A cache that completes stores out of order wrote a later store first and returned its credit.
+       The credit released the oldest store, which the cache did not have yet, and a load to its
+       address read stale data.
+     - critical
+     - Credits return in drain order, so the cache holds a credit until every earlier drained store
+       is written and visible. The testbench's cache model completes stores out of order and returns
+       credits in order.
+     - ``+test=drain_hold``
+     - open
+   * - R2-5
+     - A short reset cleared the pointers and the credit count while the cache still owed credits. A
+       late credit then released a new store before the cache had it. A pulse between two ``rp_clk``
+       edges also left the register domain unreset.
+     - critical
+     - ``rst_n`` stays low for at least 4 ``rp_clk`` and 16 ``clk`` periods. The cache cancels the
+       credits it owes and sends none for earlier stores after ``rst_n`` rises, and credits are
+       ignored during reset. The testbench's reset test covers these rules.
+     - ``+test=reset``
+     - open
