@@ -141,7 +141,7 @@ Two data writes to one bank
      - Allowed only when the two name different stores, for example a late write of a killed store and
        the write of the new one. The write whose seq and gen match lands.
    * - a pair to one bank, with ``PERR_INJECT`` armed
-     - Port 0's write takes the mask if it lands. Otherwise port 1's takes it if that one lands.
+     - Port 0's write takes the mask, whether or not it lands.
 
 Two address writes to one bank
 ------------------------------
@@ -205,11 +205,11 @@ Late writes and reused entries
 A write for a killed store finds either an invalid entry or a new store with a different gen (or
 seq), and is dropped. The same holds for a write for a released store whose entry has been
 reallocated, which differs in seq. A dropped write is still accepted, and nothing at the ports shows
-it except that it does not take an armed ``PERR_INJECT``.
+it, and it still uses up an armed ``PERR_INJECT``.
 
 For a kill in cycle t and a data write of a killed store, the write lands (and then vanishes with the
 entry) if it transfers in cycle t-3 or earlier, and is dropped if it transfers in cycle t-1 or later.
-In cycle t-2 either may happen. This matters only for ``PERR_INJECT``.
+In cycle t-2 either may happen. Nothing at the ports shows the difference.
 
 Commit with allocation and kill
 -------------------------------

@@ -765,8 +765,9 @@ with the lowest source code fills the fields and overflow is set as well. Each f
 which stops at 255.
 
 PERR_INJECT lets a testbench plant an error through the ports. While its mask is not 0, the next
-store-data write that lands stores the parity of the armed groups inverted, and the register clears to
-0 at that write. If port 0 and port 1 writes land at the same edge, port 0's takes the mask. Every later
+store-data write that transfers takes the mask: if it lands, it stores the parity of the armed groups
+inverted. The register clears to 0 when that write transfers, whether or not it lands (a dropped write
+uses the mask up). If port 0 and port 1 writes transfer in one cycle, port 0's takes the mask. Every later
 read of that store fails in those groups, so a search that finds it gets WAIT until the store is
 released, and its drain sets ``drain_perr``.
 
