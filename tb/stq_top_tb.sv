@@ -1,0 +1,2642 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of stq_top against the reference model in stq_model_pkg
+module stq_top_tb;
+
+  import stq_pkg::*;
+  import stq_model_pkg::*;
+
+  // engine load modes
+  localparam int LD_OFF = 0;
+  localparam int LD_RANDOM = 1;
+  localparam int LD_TARGET = 2;
+  localparam int LD_WORKLOAD = 3;
+  localparam int LD_BANK = 4;
+
+  // links for the first access after reset
+  localparam int LINK_LD0 = 0;
+  localparam int LINK_LD1 = 1;
+  localparam int LINK_ALLOC = 2;
+  localparam int LINK_STA0 = 3;
+  localparam int LINK_STA1 = 4;
+  localparam int LINK_STD0 = 5;
+  localparam int LINK_STD1 = 6;
+  localparam int LINK_BR = 7;
+  localparam int LINK_UT = 8;
+  localparam int LINK_COMMIT = 9;
+  localparam int LINKS = 10;
+
+  // clocks and reset
+  real period_ns = 1.111;
+  real rp_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic rp_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  // search links
+  logic ld0_valid = 1'b0;
+  wire ld0_ready;
+  logic [ADDR_W-1:0] ld0_addr = '0;
+  logic [MASK_W-1:0] ld0_mask = '0;
+  logic [SEQ_W-1:0] ld0_seq = '0;
+  logic [LD_ID_W-1:0] ld0_id = '0;
+  logic ld1_valid = 1'b0;
+  wire ld1_ready;
+  logic [ADDR_W-1:0] ld1_addr = '0;
+  logic [MASK_W-1:0] ld1_mask = '0;
+  logic [SEQ_W-1:0] ld1_seq = '0;
+  logic [LD_ID_W-1:0] ld1_id = '0;
+  wire fwd0_valid;
+  wire [LD_ID_W-1:0] fwd0_id;
+  wire [1:0] fwd0_status;
+  wire [DATA_W-1:0] fwd0_data;
+  wire fwd1_valid;
+  wire [LD_ID_W-1:0] fwd1_id;
+  wire [1:0] fwd1_status;
+  wire [DATA_W-1:0] fwd1_data;
+
+  // allocation
+  logic [1:0] alloc_valid = 2'b00;
+  logic [SHADOW_W-1:0] alloc_shadow0 = '0;
+  logic [SHADOW_W-1:0] alloc_shadow1 = '0;
+  wire alloc_ready;
+  wire [IDX_W-1:0] alloc_idx;
+  wire [SEQ_W-1:0] alloc_seq;
+  wire [GEN_W-1:0] alloc_gen;
+
+  // store address and data
+  logic sta0_valid = 1'b0;
+  wire sta0_ready;
+  logic [IDX_W-1:0] sta0_idx = '0;
+  logic [SEQ_W-1:0] sta0_seq = '0;
+  logic [GEN_W-1:0] sta0_gen = '0;
+  logic [ADDR_W-1:0] sta0_addr = '0;
+  logic [MASK_W-1:0] sta0_mask = '0;
+  logic sta0_taint = 1'b0;
+  logic sta1_valid = 1'b0;
+  wire sta1_ready;
+  logic [IDX_W-1:0] sta1_idx = '0;
+  logic [SEQ_W-1:0] sta1_seq = '0;
+  logic [GEN_W-1:0] sta1_gen = '0;
+  logic [ADDR_W-1:0] sta1_addr = '0;
+  logic [MASK_W-1:0] sta1_mask = '0;
+  logic sta1_taint = 1'b0;
+  logic std0_valid = 1'b0;
+  wire std0_ready;
+  logic [IDX_W-1:0] std0_idx = '0;
+  logic [SEQ_W-1:0] std0_seq = '0;
+  logic [GEN_W-1:0] std0_gen = '0;
+  logic [DATA_W-1:0] std0_data = '0;
+  logic std0_taint = 1'b0;
+  logic std1_valid = 1'b0;
+  wire std1_ready;
+  logic [IDX_W-1:0] std1_idx = '0;
+  logic [SEQ_W-1:0] std1_seq = '0;
+  logic [GEN_W-1:0] std1_gen = '0;
+  logic [DATA_W-1:0] std1_data = '0;
+  logic std1_taint = 1'b0;
+
+  // drain
+  wire drain_valid;
+  wire [ADDR_W-1:0] drain_addr;
+  wire [MASK_W-1:0] drain_mask;
+  wire [DATA_W-1:0] drain_data;
+  wire drain_perr;
+  logic drain_credit = 1'b0;
+
+  // branch, untaint, commit
+  logic br_valid = 1'b0;
+  wire br_ready;
+  logic [SHADOW_W-1:0] br_res = '0;
+  logic br_kill = 1'b0;
+  logic [IDX_W-1:0] br_tail_idx = '0;
+  logic [SEQ_W-1:0] br_tail_seq = '0;
+  logic untaint_valid = 1'b0;
+  wire untaint_ready;
+  logic [IDX_W-1:0] untaint_idx = '0;
+  logic [SEQ_W-1:0] untaint_seq = '0;
+  logic [GEN_W-1:0] untaint_gen = '0;
+  logic untaint_addr = 1'b0;
+  logic untaint_data = 1'b0;
+  logic commit_valid = 1'b0;
+  wire commit_ready;
+  logic [1:0] commit_cnt = 2'd0;
+
+  // register port
+  logic rp_req = 1'b0;
+  logic rp_we = 1'b0;
+  logic [3:0] rp_addr = 4'd0;
+  logic [31:0] rp_wdata = '0;
+  wire rp_ack;
+  wire [31:0] rp_rdata;
+
+  stq_top dut (.*);
+
+  // reference model and run state
+  stq_model model;
+  string test_name = "random";
+  int seed = 1;
+  int cycle = 0;
+  bit checks_on = 0;
+  bit engine_on = 0;
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  bit rst_release_soon = 0;
+  int resets_done = 0;
+
+  // ready tracking
+  bit up [LINKS];
+  bit std_bubble = 0;
+
+  // handles of what the engine drives this cycle
+  stq_store drv_sta [2];
+  stq_store drv_std [2];
+  stq_store drv_ut;
+  bit drv_ut_addr;
+  bit drv_ut_data;
+
+  // load latency and figures
+  int ld_fifo [2][$];
+  int ld_id_next [2];
+  int win_start = -1;
+  int win_end = -1;
+  int win_drains = 0;
+  int win_searches = 0;
+  int lat_max = 0;
+  int hit_count = 0;
+
+  // first access after reset
+  bit first_pending [LINKS];
+  bit first_mode = 0;
+  int first_done = 0;
+  bit first_lane [2];
+
+  // output snapshot for the flop-output check
+  logic [1023:0] snap;
+  int snap_cycle = -1;
+
+  // engine knobs
+  int p_alloc = 0;
+  int p_two = 50;
+  int p_dispatch = 0;
+  int p_resolve = 0;
+  int p_kill = 0;
+  int p_commit = 0;
+  bit commit_needs_writes = 1;
+  int p_late = 0;
+  int p_bogus = 0;
+  int p_pool = 50;
+  int p_taint = 50;
+  int p_full_mask = 30;
+  int sta_min = 2;
+  int sta_max = 7;
+  int std_min = 2;
+  int std_max = 7;
+  int ut_min = -2;
+  int ut_max = 4;
+  int p_split_untaint = 30;
+  int ld_mode = LD_OFF;
+  int p_load = 0;
+  bit auto_plan = 1;
+  stq_store ld_target [2];
+  int ld_bank = 0;
+
+  // engine requests for the next cycle
+  logic [1:0] rq_alloc = 2'b00;
+  int rq_dispatch = -1;
+  int rq_br = 0;
+  int rq_br_tag = -1;
+  int rq_commit = -1;
+  bit rq_ld [2];
+  logic [ADDR_W-1:0] rq_ld_addr [2];
+  logic [MASK_W-1:0] rq_ld_mask [2];
+  int rq_ld_seq [2];
+  bit rq_sta_raw [2];
+  int rq_sta_idx [2];
+  int rq_sta_seq [2];
+  int rq_sta_gen [2];
+  logic [ADDR_W-1:0] rq_sta_addr [2];
+  bit rq_std_raw [2];
+  int rq_std_idx [2];
+  int rq_std_seq [2];
+  int rq_std_gen [2];
+  bit rq_ut_raw = 0;
+  int rq_ut_idx;
+  int rq_ut_seq;
+  int rq_ut_gen;
+
+  // branches in flight, oldest first
+  typedef struct {
+    int tag;
+    int tail_idx;
+    int tail_seq;
+    int dispatch_cycle;
+  } branch_t;
+  branch_t branches [$];
+  int last_dispatch_tag = -1;
+  int want_tag = -1;
+
+  // L1 cache model
+  int cache_q [$];
+  int cache_last = 0;
+  bit cache_fixed = 0;
+  int cache_lat = 4;
+  int cache_lat_min = 1;
+  int cache_lat_max = 12;
+  bit cache_hold = 0;
+
+  // register port state
+  int rp_state = 0;
+  int rp_accesses = 0;
+  logic [LINE_W-1:0] pool [8];
+  int line_serial = 1;
+
+  // ------------------------------------------------------------------
+  // helpers
+
+  function automatic int rnd(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'($urandom % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  function automatic logic [DATA_W-1:0] rnd_data();
+    logic [DATA_W-1:0] value;
+    for (int k = 0; k < DATA_W / 32; k++) value[32*k +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [MASK_W-1:0] rnd_mask(int full_percent);
+    logic [MASK_W-1:0] value;
+    int kind;
+    kind = rnd(0, 99);
+    if (kind < full_percent) return '1;
+    if (kind < full_percent + (100 - full_percent) / 2) begin
+      int size;
+      int start;
+      size = 1 << rnd(0, 4);
+      start = rnd(0, MASK_W / size - 1) * size;
+      value = '0;
+      for (int k = 0; k < size; k++) value[start + k] = 1'b1;
+      return value;
+    end
+    value = $urandom;
+    if (value == '0) value[rnd(0, MASK_W - 1)] = 1'b1;
+    return value;
+  endfunction
+
+  // a nonzero part of a mask
+  function automatic logic [MASK_W-1:0] sub_mask(logic [MASK_W-1:0] mask);
+    logic [MASK_W-1:0] value;
+    value = mask & $urandom;
+    if (value == '0) value = mask;
+    return value;
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] line_addr(logic [LINE_W-1:0] line);
+    logic [ADDR_W-1:0] value;
+    value = {line, 5'(rnd(0, 31))};
+    return value;
+  endfunction
+
+  function automatic logic [LINE_W-1:0] unique_line();
+    line_serial++;
+    return LINE_W'(line_serial) * LINE_W'(64'h9e3779b1) ^ LINE_W'(64'h5a5a_0000_0000);
+  endfunction
+
+  function automatic string onoff(bit value);
+    return value ? "1" : "0";
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(real'(rnd(100, 9900)) / 1000.0);
+        forever begin
+          #(rp_period_ns / 2.0);
+          rp_clk = ~rp_clk;
+        end
+      end
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------
+  // monitor: every transfer of the cycle, sampled at the rising edge
+
+  always @(posedge clk) monitor();
+
+  task automatic monitor();
+    cycle_t c;
+    cycle++;
+    now_cycle = cycle;
+
+    if (rst_n !== 1'b1) begin
+      if (rst_low_edges == 0) reset_begins();
+      rst_low_edges++;
+      rst_high_edges = 0;
+      // the domain resets at the 3rd or 4th edge after the fall
+      if (rst_low_edges >= 5) begin
+        checks_on = 1;
+        check_quiet();
+      end
+      return;
+    end
+    rst_low_edges = 0;
+    rst_high_edges++;
+    if (!checks_on) return;
+
+    check_readies();
+    check_flop_outputs();
+
+    // allocation outputs show the tail whenever allocation is open
+    if (alloc_ready === 1'b1) begin
+      if (alloc_idx !== IDX_W'(model.tail_idx) || alloc_seq !== SEQ_W'(model.tail_seq) || alloc_gen !== GEN_W'(model.gen)) begin
+        fail("alloc", $sformatf("alloc idx/seq/gen %0d/%0d/%0d, expected %0d/%0d/%0d", alloc_idx, alloc_seq, alloc_gen,
+                                model.tail_idx, model.tail_seq, model.gen));
+      end
+    end
+
+    c.br = br_valid && br_ready === 1'b1;
+    c.br_kill = br_kill;
+    c.br_res = br_res;
+    c.br_tail_idx = br_tail_idx;
+    c.br_tail_seq = br_tail_seq;
+    c.alloc = alloc_ready === 1'b1 ? alloc_valid : 2'b00;
+    c.shadow0 = alloc_shadow0;
+    c.shadow1 = alloc_shadow1;
+    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1) fail("bench", "allocation offered while alloc_ready is low");
+    c.sta[0] = sta0_valid && sta0_ready === 1'b1;
+    c.sta_idx[0] = sta0_idx;
+    c.sta_seq[0] = sta0_seq;
+    c.sta_gen[0] = sta0_gen;
+    c.sta_addr[0] = sta0_addr;
+    c.sta_mask[0] = sta0_mask;
+    c.sta_taint[0] = sta0_taint;
+    c.sta[1] = sta1_valid && sta1_ready === 1'b1;
+    c.sta_idx[1] = sta1_idx;
+    c.sta_seq[1] = sta1_seq;
+    c.sta_gen[1] = sta1_gen;
+    c.sta_addr[1] = sta1_addr;
+    c.sta_mask[1] = sta1_mask;
+    c.sta_taint[1] = sta1_taint;
+    c.std[0] = std0_valid && std0_ready === 1'b1;
+    c.std_idx[0] = std0_idx;
+    c.std_seq[0] = std0_seq;
+    c.std_gen[0] = std0_gen;
+    c.std_data[0] = std0_data;
+    c.std_taint[0] = std0_taint;
+    c.std[1] = std1_valid && std1_ready === 1'b1;
+    c.std_idx[1] = std1_idx;
+    c.std_seq[1] = std1_seq;
+    c.std_gen[1] = std1_gen;
+    c.std_data[1] = std1_data;
+    c.std_taint[1] = std1_taint;
+    c.ut = untaint_valid && untaint_ready === 1'b1;
+    c.ut_idx = untaint_idx;
+    c.ut_seq = untaint_seq;
+    c.ut_gen = untaint_gen;
+    c.ut_addr = untaint_addr;
+    c.ut_data = untaint_data;
+    c.commit = commit_valid && commit_ready === 1'b1;
+    c.commit_cnt = commit_cnt;
+    c.credit = drain_credit;
+    c.drain = drain_valid === 1'b1;
+    c.drain_addr = drain_addr;
+    c.drain_mask = drain_mask;
+    c.drain_data = drain_data;
+    c.drain_perr = drain_perr;
+    c.ld[0] = ld0_valid && ld0_ready === 1'b1;
+    c.ld_addr[0] = ld0_addr;
+    c.ld_mask[0] = ld0_mask;
+    c.ld_seq[0] = ld0_seq;
+    c.ld_id[0] = ld0_id;
+    c.ld[1] = ld1_valid && ld1_ready === 1'b1;
+    c.ld_addr[1] = ld1_addr;
+    c.ld_mask[1] = ld1_mask;
+    c.ld_seq[1] = ld1_seq;
+    c.ld_id[1] = ld1_id;
+    c.fwd[0] = fwd0_valid === 1'b1;
+    c.fwd_id[0] = fwd0_id;
+    c.fwd_status[0] = fwd0_status;
+    c.fwd_data[0] = fwd0_data;
+    c.fwd[1] = fwd1_valid === 1'b1;
+    c.fwd_id[1] = fwd1_id;
+    c.fwd_status[1] = fwd1_status;
+    c.fwd_data[1] = fwd1_data;
+    if (fwd0_valid === 1'bx || fwd1_valid === 1'bx || drain_valid === 1'bx) fail("x", "unknown valid output");
+
+    // sent flags of the bench's plans
+    for (int p = 0; p < 2; p++) begin
+      if (c.sta[p] && drv_sta[p] != null) drv_sta[p].sta_sent = 1;
+      if (c.std[p] && drv_std[p] != null) drv_std[p].std_sent = 1;
+    end
+    if (c.ut && drv_ut != null) begin
+      if (drv_ut_addr) drv_ut.ua_sent = 1;
+      if (drv_ut_data) drv_ut.ud_sent = 1;
+    end
+
+    // one bubble after two same-bank data writes
+    std_bubble = c.std[0] && c.std[1] && (c.std_idx[0] % NUM_BANKS) == (c.std_idx[1] % NUM_BANKS);
+
+    model.step(cycle, c);
+
+    // L1 cache: credits in drain order
+    if (c.drain && model.last_drained != null) begin
+      int lat;
+      int at;
+      if (model.last_drained.credit_delay >= 0) lat = model.last_drained.credit_delay;
+      else if (cache_fixed) lat = cache_lat;
+      else lat = rnd(cache_lat_min, cache_lat_max);
+      at = cycle + lat;
+      if (at <= cache_last) at = cache_last + 1;
+      cache_last = at;
+      cache_q.push_back(at);
+    end
+
+    // latency and figures
+    for (int lane = 0; lane < 2; lane++) begin
+      if (c.ld[lane]) ld_fifo[lane].push_back(cycle);
+      if (c.fwd[lane]) begin
+        if (ld_fifo[lane].size() == 0) begin
+          fail("fwd", $sformatf("fwd%0d_valid with no search outstanding", lane));
+        end else begin
+          int from;
+          from = ld_fifo[lane].pop_front();
+          if (from >= win_start && from < win_end && cycle - from > lat_max) lat_max = cycle - from;
+          if (win_start < 0 && cycle - from > lat_max) lat_max = cycle - from;
+          if (c.fwd_status[lane] == STATUS_HIT) hit_count++;
+        end
+      end
+    end
+    if (cycle >= win_start && cycle < win_end) begin
+      if (c.drain) win_drains++;
+      win_searches += int'(c.ld[0]) + int'(c.ld[1]);
+    end
+    if (error_count >= MAX_ERRORS) finish_run();
+  endtask
+
+  // everything that a reset clears, on the bench's side
+  task automatic reset_begins();
+    model.reset(cycle);
+    branches.delete();
+    cache_q.delete();
+    cache_last = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      ld_fifo[lane].delete();
+      drv_sta[lane] = null;
+      drv_std[lane] = null;
+      ld_target[lane] = null;
+      rq_ld[lane] = 0;
+      rq_sta_raw[lane] = 0;
+      rq_std_raw[lane] = 0;
+    end
+    drv_ut = null;
+    rq_alloc = 2'b00;
+    rq_dispatch = -1;
+    rq_br = 0;
+    rq_commit = -1;
+    rq_ut_raw = 0;
+    std_bubble = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      up[k] = 0;
+      first_pending[k] = first_mode;
+    end
+  endtask
+
+  // while in reset, every ready and valid output is low
+  task automatic check_quiet();
+    if (ld0_ready !== 1'b0 || ld1_ready !== 1'b0 || alloc_ready !== 1'b0 || sta0_ready !== 1'b0 || sta1_ready !== 1'b0 ||
+        std0_ready !== 1'b0 || std1_ready !== 1'b0 || br_ready !== 1'b0 || untaint_ready !== 1'b0 || commit_ready !== 1'b0) begin
+      fail("reset", $sformatf("ready high in reset: ld %b%b alloc %b sta %b%b std %b%b br %b untaint %b commit %b",
+                              ld0_ready, ld1_ready, alloc_ready, sta0_ready, sta1_ready, std0_ready, std1_ready,
+                              br_ready, untaint_ready, commit_ready));
+    end
+    if (fwd0_valid !== 1'b0 || fwd1_valid !== 1'b0 || drain_valid !== 1'b0) begin
+      fail("reset", $sformatf("valid high in reset: fwd %b%b drain %b", fwd0_valid, fwd1_valid, drain_valid));
+    end
+  endtask
+
+  function automatic logic link_ready(int link);
+    case (link)
+      LINK_LD0: return ld0_ready;
+      LINK_LD1: return ld1_ready;
+      LINK_ALLOC: return alloc_ready;
+      LINK_STA0: return sta0_ready;
+      LINK_STA1: return sta1_ready;
+      LINK_STD0: return std0_ready;
+      LINK_STD1: return std1_ready;
+      LINK_BR: return br_ready;
+      LINK_UT: return untaint_ready;
+      default: return commit_ready;
+    endcase
+  endfunction
+
+  function automatic string link_name(int link);
+    case (link)
+      LINK_LD0: return "ld0_ready";
+      LINK_LD1: return "ld1_ready";
+      LINK_ALLOC: return "alloc_ready";
+      LINK_STA0: return "sta0_ready";
+      LINK_STA1: return "sta1_ready";
+      LINK_STD0: return "std0_ready";
+      LINK_STD1: return "std1_ready";
+      LINK_BR: return "br_ready";
+      LINK_UT: return "untaint_ready";
+      default: return "commit_ready";
+    endcase
+  endfunction
+
+  // ready rules out of reset
+  task automatic check_readies();
+    if (!up[0]) begin
+      int count;
+      count = 0;
+      for (int k = 0; k < LINKS; k++) count += int'(link_ready(k) === 1'b1);
+      if (count > 0 && count < LINKS) fail("reset", "readies did not rise together after reset");
+      if (count > 0 && (rst_high_edges < 4 || rst_high_edges > 5)) begin
+        fail("reset", $sformatf("readies rose at edge %0d after the reset ended, not the 3rd or 4th", rst_high_edges - 1));
+      end
+      if (count == 0 && rst_high_edges > 5) fail("reset", "readies still low 5 edges after the reset ended");
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      logic r;
+      r = link_ready(k);
+      if (!up[k]) begin
+        if (r === 1'b1) up[k] = 1;
+        else if (r !== 1'b0) fail("x", $sformatf("%s unknown after reset", link_name(k)));
+        continue;
+      end
+      if (r !== 1'b0 && r !== 1'b1) begin
+        fail("x", $sformatf("%s unknown", link_name(k)));
+        continue;
+      end
+      case (k)
+        LINK_STD0, LINK_STD1: begin
+          if (r !== !std_bubble) begin
+            fail("std", $sformatf("%s %b, expected %b (bubble after a same-bank pair: %b)", link_name(k), r, !std_bubble, std_bubble));
+          end
+        end
+        LINK_ALLOC: begin
+          // a release counts as free one to three cycles after its credit
+          int free_now;
+          free_now = NUM_ENTRIES - model.occupancy();
+          if (model.kill_within(cycle - 1, 1)) begin
+            if (r === 1'b1) fail("alloc", "alloc_ready high in the cycle after a kill");
+          end else begin
+            if (r === 1'b1 && free_now < 2) fail("alloc", $sformatf("alloc_ready high with %0d entries free", free_now));
+            if (r === 1'b0 && model.free_lagged(cycle - 1, 2) >= 2) begin
+              fail("alloc", $sformatf("alloc_ready low with %0d entries free", free_now));
+            end
+          end
+        end
+        default: begin
+          if (r !== 1'b1) fail("ready", $sformatf("%s fell out of reset", link_name(k)));
+        end
+      endcase
+    end
+  endtask
+
+  // every output of the clk domain comes from a flop: it holds from just after an edge to the next edge
+  function automatic logic [1023:0] clk_outputs();
+    logic [1023:0] value;
+    value = '0;
+    value[0] = ld0_ready;
+    value[1] = ld1_ready;
+    value[2] = alloc_ready;
+    value[3] = sta0_ready;
+    value[4] = sta1_ready;
+    value[5] = std0_ready;
+    value[6] = std1_ready;
+    value[7] = br_ready;
+    value[8] = untaint_ready;
+    value[9] = commit_ready;
+    value[10] = fwd0_valid;
+    value[11] = fwd1_valid;
+    value[12] = drain_valid;
+    value[13] = drain_perr;
+    value[15:14] = fwd0_status;
+    value[17:16] = fwd1_status;
+    value[24:18] = fwd0_id;
+    value[31:25] = fwd1_id;
+    value[39:32] = alloc_idx;
+    value[49:40] = alloc_seq;
+    value[53:50] = alloc_gen;
+    value[97:54] = drain_addr;
+    value[129:98] = drain_mask;
+    value[385:130] = drain_data;
+    value[641:386] = fwd0_data;
+    value[897:642] = fwd1_data;
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    snap = clk_outputs();
+    snap_cycle = cycle;
+  end
+
+  task automatic check_flop_outputs();
+    logic [1023:0] now;
+    if (snap_cycle != cycle - 1 || rst_high_edges < 3) return;
+    now = clk_outputs();
+    if (now !== snap) fail("flop", "an output changed between clock edges (combinational path from an input)");
+  endtask
+
+  // ------------------------------------------------------------------
+  // L1 cache: one credit per drained store, in drain order
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      cache_q.delete();
+      cache_last = 0;
+      drain_credit <= !rst_release_soon && chance(30);
+    end else begin
+      drain_credit <= 1'b0;
+      if (!cache_hold && cache_q.size() > 0 && cache_q[0] <= cycle + 1) begin
+        void'(cache_q.pop_front());
+        drain_credit <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // register port
+
+  logic rp_prev_ack = 1'b0;
+  logic rp_prev_req = 1'b0;
+  logic [31:0] rp_prev_rdata = '0;
+  int rp_low_edges = 0;
+  int rp_high_edges = 0;
+
+  always @(negedge rst_n) rp_req <= 1'b0;
+
+  always @(posedge rp_clk) begin
+    if (rst_n !== 1'b1) begin
+      rp_low_edges++;
+      rp_high_edges = 0;
+      if (rp_low_edges >= 5 && rp_ack !== 1'b0) fail("reset", "rp_ack high in reset");
+    end else begin
+      rp_high_edges++;
+      if (rp_low_edges >= 4 && rp_high_edges <= 3 && rp_ack !== 1'b0) fail("reset", "rp_ack high while the rp_clk domain leaves reset");
+      if (rp_high_edges > 3) rp_low_edges = 0;
+      if (checks_on && rp_high_edges > 3) begin
+        if (rp_ack !== 1'b0 && rp_ack !== 1'b1) fail("x", "rp_ack unknown");
+        if (rp_ack === 1'b1 && rp_prev_ack === 1'b0 && rp_prev_req !== 1'b1) fail("rp", "rp_ack rose without rp_req");
+        if (rp_ack === 1'b0 && rp_prev_ack === 1'b1 && rp_prev_req !== 1'b0) fail("rp", "rp_ack fell while rp_req high");
+        if (rp_ack === 1'b1 && rp_prev_ack === 1'b1 && rp_rdata !== rp_prev_rdata) fail("rp", "rp_rdata changed while rp_ack high");
+      end
+    end
+    rp_prev_ack = rp_ack;
+    rp_prev_req = rp_req;
+    rp_prev_rdata = rp_rdata;
+  end
+
+  // one four-phase access; done = 0 when a reset cut it short
+  task automatic rp_access(input bit we, input logic [3:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                           output bit done);
+    int guard;
+    done = 0;
+    rdata = '0;
+    @(posedge rp_clk);
+    guard = 0;
+    while (rp_ack !== 1'b0 && rst_n === 1'b1 && guard < 12) begin
+      @(posedge rp_clk);
+      guard++;
+    end
+    if (rst_n !== 1'b1) return;
+    rp_we <= we;
+    rp_addr <= addr;
+    rp_wdata <= wdata;
+    rp_state = 1;
+    @(posedge rp_clk);
+    if (rst_n !== 1'b1) begin
+      rp_state = 0;
+      return;
+    end
+    rp_req <= 1'b1;
+    rp_state = 2;
+    if (we && addr == REG_DRAIN_CREDIT_LIMIT) model.limit_write_start(wdata);
+    guard = 0;
+    while (1) begin
+      @(posedge rp_clk);
+      if (rst_n !== 1'b1) begin
+        rp_state = 0;
+        return;
+      end
+      if (rp_ack === 1'b1) break;
+      guard++;
+      if (guard > 8) begin
+        fail("rp", $sformatf("no rp_ack within 8 rp_clk edges for the %0s of address %0d", we ? "write" : "read", addr));
+        rp_req <= 1'b0;
+        rp_state = 0;
+        return;
+      end
+    end
+    rdata = rp_rdata;
+    rp_state = 3;
+    if (we) begin
+      case (addr)
+        REG_DRAIN_CREDIT_LIMIT: model.limit_write_done(wdata, cycle);
+        REG_PERR_LOG: model.log_clear();
+        REG_PERR_INJECT: model.inject = wdata[PAR_GROUPS-1:0];
+        default: ;
+      endcase
+    end
+    rp_req <= 1'b0;
+    guard = 0;
+    while (1) begin
+      @(posedge rp_clk);
+      if (rst_n !== 1'b1) begin
+        rp_state = 0;
+        return;
+      end
+      if (rp_ack === 1'b0) break;
+      guard++;
+      if (guard > 8) begin
+        fail("rp", "rp_ack still high 8 rp_clk edges after rp_req fell");
+        rp_state = 0;
+        return;
+      end
+    end
+    rp_state = 0;
+    rp_accesses++;
+    done = 1;
+  endtask
+
+  task automatic rp_read(input logic [3:0] addr, output logic [31:0] rdata);
+    bit done;
+    rp_access(0, addr, '0, rdata, done);
+  endtask
+
+  task automatic rp_write(input logic [3:0] addr, input logic [31:0] wdata);
+    bit done;
+    logic [31:0] unused;
+    rp_access(1, addr, wdata, unused, done);
+  endtask
+
+  task automatic rp_expect(input logic [3:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit done;
+    rp_access(0, addr, '0, value, done);
+    if (done && value !== expected) fail("reg", $sformatf("%s: read %h, expected %h", what, value, expected));
+  endtask
+
+  // ------------------------------------------------------------------
+  // engine: what dispatch, the address units, commit and the load pipeline offer each cycle
+
+  always @(negedge clk) engine();
+
+  function automatic logic [SHADOW_W-1:0] branch_mask();
+    logic [SHADOW_W-1:0] mask;
+    mask = '0;
+    foreach (branches[k]) mask[branches[k].tag] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic int free_tag();
+    logic [SHADOW_W-1:0] busy;
+    int start;
+    busy = branch_mask();
+    if (busy == '1) return -1;
+    if (want_tag >= 0 && !busy[want_tag]) return want_tag;
+    start = rnd(0, SHADOW_W - 1);
+    for (int k = 0; k < SHADOW_W; k++) begin
+      int tag;
+      tag = (start + k) % SHADOW_W;
+      if (!busy[tag]) return tag;
+    end
+    return -1;
+  endfunction
+
+  // plan a store's writes when it has been allocated
+  function automatic void plan_store(stq_store s);
+    logic [LINE_W-1:0] line;
+    int written;
+    s.planned = 1;
+    line = chance(p_pool) ? pool[rnd(0, 7)] : unique_line();
+    s.plan_addr = line_addr(line);
+    s.plan_mask = rnd_mask(p_full_mask);
+    s.plan_data = rnd_data();
+    s.plan_addr_taint = chance(p_taint);
+    s.plan_data_taint = chance(p_taint);
+    s.sta_due = s.alloc_cycle + rnd(sta_min, sta_max);
+    s.std_due = s.alloc_cycle + rnd(std_min, std_max);
+    if (chance(p_split_untaint)) begin
+      s.ua_due = s.plan_addr_taint ? s.sta_due + rnd(ut_min, ut_max) : NEVER;
+      s.ud_due = s.plan_data_taint ? s.std_due + rnd(ut_min, ut_max) : NEVER;
+    end else if (s.plan_addr_taint || s.plan_data_taint) begin
+      written = s.sta_due > s.std_due ? s.sta_due : s.std_due;
+      s.ua_due = written + rnd(ut_min, ut_max);
+      s.ud_due = s.ua_due;
+    end
+    if (s.sta_due < s.alloc_cycle + 2) s.sta_due = s.alloc_cycle + 2;
+    if (s.std_due < s.alloc_cycle + 2) s.std_due = s.alloc_cycle + 2;
+    if (s.ua_due < s.alloc_cycle + 2) s.ua_due = s.alloc_cycle + 2;
+    if (s.ud_due < s.alloc_cycle + 2) s.ud_due = s.alloc_cycle + 2;
+  endfunction
+
+  // writes of a store allocated in cycle a transfer from cycle a+2 on, and within 15 kills
+  function automatic bit write_allowed(stq_store s, int n);
+    if (s.alloc_cycle > n - 2) return 0;
+    if (s.alive()) return 1;
+    if (s.kill_cycle == NEVER) return 0;
+    return model.kills - s.kills_at_alloc < 15;
+  endfunction
+
+  task automatic engine();
+    int n;
+    n = cycle + 1;
+    ld0_valid <= 1'b0;
+    ld1_valid <= 1'b0;
+    alloc_valid <= 2'b00;
+    sta0_valid <= 1'b0;
+    sta1_valid <= 1'b0;
+    std0_valid <= 1'b0;
+    std1_valid <= 1'b0;
+    br_valid <= 1'b0;
+    untaint_valid <= 1'b0;
+    commit_valid <= 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      drv_sta[p] = null;
+      drv_std[p] = null;
+    end
+    drv_ut = null;
+    first_lane[0] = 0;
+    first_lane[1] = 0;
+    if (rst_n !== 1'b1 || !checks_on || model == null) return;
+
+    if (auto_plan) begin
+      foreach (model.held[k]) begin
+        if (!model.held[k].planned) plan_store(model.held[k]);
+      end
+    end
+    if (first_mode) drive_first(n);
+    if (engine_on) begin
+      drive_branch_alloc(n);
+      drive_writes(n);
+      drive_commit(n);
+      drive_loads(n);
+    end
+  endtask
+
+  // branches and allocation
+  task automatic drive_branch_alloc(int n);
+    int action;
+    int pos;
+    int lanes;
+    int dispatch;
+    int tag;
+    logic [SHADOW_W-1:0] base;
+
+    // branch resolution or kill, of branches dispatched in earlier cycles
+    action = 0;
+    pos = -1;
+    if (rq_br != 0) begin
+      action = rq_br;
+      foreach (branches[k]) begin
+        if (branches[k].tag == rq_br_tag && branches[k].dispatch_cycle < n) pos = k;
+      end
+      if (rq_br_tag == -1) begin
+        foreach (branches[k]) begin
+          if (branches[k].dispatch_cycle < n) pos = k;
+        end
+      end
+      if (pos < 0) begin
+        fail("bench", $sformatf("requested branch %0d is not in flight", rq_br_tag));
+        action = 0;
+      end
+      rq_br = 0;
+    end else if (branches.size() > 0 && branches[0].dispatch_cycle < n) begin
+      int older;
+      older = 0;
+      foreach (branches[k]) begin
+        if (branches[k].dispatch_cycle < n) older = k + 1;
+      end
+      if (chance(p_kill)) action = 2;
+      else if (chance(p_resolve)) action = 1;
+      if (action != 0) pos = rnd(0, older - 1);
+    end
+    if (br_ready !== 1'b1) action = 0;
+
+    // allocation with an optional branch dispatched before lane 0 or between the lanes
+    lanes = 0;
+    if (alloc_ready === 1'b1) begin
+      if (rq_alloc != 2'b00) lanes = rq_alloc == 2'b11 ? 2 : 1;
+      else if (chance(p_alloc)) lanes = chance(p_two) ? 2 : 1;
+    end
+    rq_alloc = 2'b00;
+    dispatch = -1;
+    if (rq_dispatch >= 0) begin
+      dispatch = rq_dispatch;
+      rq_dispatch = -1;
+    end else if (lanes > 0 && chance(p_dispatch)) begin
+      dispatch = lanes == 2 ? rnd(0, 1) : 0;
+    end
+    base = branch_mask();
+    tag = -1;
+    if (dispatch >= 0) tag = free_tag();
+    if (tag < 0) dispatch = -1;
+    if (dispatch == 1 && lanes < 2) dispatch = 0;
+    if (lanes > 0) begin
+      logic [SHADOW_W-1:0] sh0;
+      logic [SHADOW_W-1:0] sh1;
+      sh0 = base;
+      if (dispatch == 0) sh0[tag] = 1'b1;
+      sh1 = sh0;
+      if (dispatch == 1) sh1[tag] = 1'b1;
+      alloc_valid <= lanes == 2 ? 2'b11 : 2'b01;
+      alloc_shadow0 <= sh0;
+      alloc_shadow1 <= sh1;
+    end
+    if (dispatch >= 0) begin
+      branch_t b;
+      b.tag = tag;
+      b.tail_idx = idx_add(model.tail_idx, dispatch == 1 ? 1 : 0);
+      b.tail_seq = seq_add(model.tail_seq, dispatch == 1 ? 1 : 0);
+      b.dispatch_cycle = n;
+      branches.push_back(b);
+      last_dispatch_tag = tag;
+    end
+
+    if (action != 0) begin
+      branch_t b;
+      b = branches[pos];
+      br_valid <= 1'b1;
+      br_res <= SHADOW_W'(1) << b.tag;
+      br_kill <= action == 2;
+      br_tail_idx <= IDX_W'(b.tail_idx);
+      br_tail_seq <= SEQ_W'(b.tail_seq);
+      if (action == 2) begin
+        while (branches.size() > pos) void'(branches.pop_back());
+      end else begin
+        branches.delete(pos);
+      end
+    end
+  endtask
+
+  // store-address, store-data and untaint writes that are due
+  task automatic drive_writes(int n);
+    stq_store sta_pick [$];
+    stq_store std_pick [$];
+    stq_store ut_pick;
+    int pass_count;
+
+    ut_pick = null;
+    for (int pass = 0; pass < 2; pass++) begin
+      int count;
+      count = pass == 0 ? model.held.size() : model.killed.size();
+      for (int k = 0; k < count; k++) begin
+        stq_store s;
+        s = pass == 0 ? model.held[k] : model.killed[k];
+        if (!s.planned || !write_allowed(s, n)) continue;
+        if (pass == 1 && !chance(p_late)) continue;
+        if (!s.sta_sent && s.sta_due <= n && sta_pick.size() < 2) begin
+          if (sta_pick.size() == 0 || sta_pick[0].idx != s.idx) sta_pick.push_back(s);
+        end
+        if (!s.std_sent && s.std_due <= n && std_pick.size() < 2) begin
+          if (std_pick.size() == 0 || std_pick[0].idx != s.idx) std_pick.push_back(s);
+        end
+        if (ut_pick == null && ((!s.ua_sent && s.ua_due <= n) || (!s.ud_sent && s.ud_due <= n))) ut_pick = s;
+      end
+    end
+
+    // store address: requested raw writes first, then due writes, then stale ones
+    if (sta_pick.size() == 2 && chance(50)) begin
+      stq_store t;
+      t = sta_pick[0];
+      sta_pick[0] = sta_pick[1];
+      sta_pick[1] = t;
+    end
+    begin
+      bit used [2];
+      int taken_idx;
+      taken_idx = -1;
+      for (int p = 0; p < 2; p++) begin
+        logic ready;
+        ready = p == 0 ? sta0_ready : sta1_ready;
+        used[p] = ready !== 1'b1;
+        if (!used[p] && rq_sta_raw[p]) begin
+          drive_sta(p, rq_sta_idx[p], rq_sta_seq[p], rq_sta_gen[p], rq_sta_addr[p], '1, 1'b0);
+          rq_sta_raw[p] = 0;
+          used[p] = 1;
+          taken_idx = rq_sta_idx[p];
+        end
+      end
+      foreach (sta_pick[k]) begin
+        for (int p = 0; p < 2; p++) begin
+          if (!used[p] && sta_pick[k].idx != taken_idx) begin
+            drive_sta(p, sta_pick[k].idx, sta_pick[k].seq, sta_pick[k].gen, sta_pick[k].plan_addr, sta_pick[k].plan_mask,
+                      sta_pick[k].plan_addr_taint);
+            drv_sta[p] = sta_pick[k];
+            used[p] = 1;
+            if (taken_idx < 0) taken_idx = sta_pick[k].idx;
+            break;
+          end
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (!used[p] && chance(p_bogus) && model.held.size() > 0) begin
+          stq_store victim;
+          victim = model.held[rnd(0, model.held.size() - 1)];
+          if (victim.idx != taken_idx && victim.alloc_cycle < n - 2) begin
+            drive_sta(p, victim.idx, chance(50) ? seq_add(victim.seq, 1 << (SEQ_W - 1)) : victim.seq,
+                      chance(50) ? victim.gen : (victim.gen + 1) % (1 << GEN_W), line_addr(unique_line()), '1, 1'b0);
+            used[p] = 1;
+            taken_idx = victim.idx;
+          end
+        end
+      end
+    end
+
+    // store data, offered only while ready (both readies are low in the bubble cycle)
+    if (std_pick.size() == 2 && chance(50)) begin
+      stq_store t;
+      t = std_pick[0];
+      std_pick[0] = std_pick[1];
+      std_pick[1] = t;
+    end
+    begin
+      bit used [2];
+      for (int p = 0; p < 2; p++) begin
+        logic ready;
+        ready = p == 0 ? std0_ready : std1_ready;
+        used[p] = ready !== 1'b1;
+        if (!used[p] && rq_std_raw[p]) begin
+          drive_std(p, rq_std_idx[p], rq_std_seq[p], rq_std_gen[p], rnd_data(), 1'b0);
+          rq_std_raw[p] = 0;
+          used[p] = 1;
+        end
+      end
+      foreach (std_pick[k]) begin
+        for (int p = 0; p < 2; p++) begin
+          if (!used[p]) begin
+            drive_std(p, std_pick[k].idx, std_pick[k].seq, std_pick[k].gen, std_pick[k].plan_data, std_pick[k].plan_data_taint);
+            drv_std[p] = std_pick[k];
+            used[p] = 1;
+            break;
+          end
+        end
+      end
+    end
+
+    // untaint
+    if (untaint_ready === 1'b1) begin
+      if (rq_ut_raw) begin
+        untaint_valid <= 1'b1;
+        untaint_idx <= IDX_W'(rq_ut_idx);
+        untaint_seq <= SEQ_W'(rq_ut_seq);
+        untaint_gen <= GEN_W'(rq_ut_gen);
+        untaint_addr <= 1'b1;
+        untaint_data <= 1'b1;
+        rq_ut_raw = 0;
+      end else if (ut_pick != null) begin
+        drv_ut = ut_pick;
+        drv_ut_addr = !ut_pick.ua_sent && ut_pick.ua_due <= n;
+        drv_ut_data = !ut_pick.ud_sent && ut_pick.ud_due <= n;
+        untaint_valid <= 1'b1;
+        untaint_idx <= IDX_W'(ut_pick.idx);
+        untaint_seq <= SEQ_W'(ut_pick.seq);
+        untaint_gen <= GEN_W'(ut_pick.gen);
+        untaint_addr <= drv_ut_addr;
+        untaint_data <= drv_ut_data;
+      end else if (chance(p_bogus) && model.held.size() > 0) begin
+        stq_store victim;
+        victim = model.held[rnd(0, model.held.size() - 1)];
+        untaint_valid <= 1'b1;
+        untaint_idx <= IDX_W'(victim.idx);
+        untaint_seq <= SEQ_W'(seq_add(victim.seq, 3));
+        untaint_gen <= GEN_W'(victim.gen);
+        untaint_addr <= 1'b1;
+        untaint_data <= 1'b1;
+      end
+    end
+  endtask
+
+  task automatic drive_sta(int p, int idx, int seq, int gen, logic [ADDR_W-1:0] addr, logic [MASK_W-1:0] mask, logic taint);
+    if (p == 0) begin
+      sta0_valid <= 1'b1;
+      sta0_idx <= IDX_W'(idx);
+      sta0_seq <= SEQ_W'(seq);
+      sta0_gen <= GEN_W'(gen);
+      sta0_addr <= addr;
+      sta0_mask <= mask;
+      sta0_taint <= taint;
+    end else begin
+      sta1_valid <= 1'b1;
+      sta1_idx <= IDX_W'(idx);
+      sta1_seq <= SEQ_W'(seq);
+      sta1_gen <= GEN_W'(gen);
+      sta1_addr <= addr;
+      sta1_mask <= mask;
+      sta1_taint <= taint;
+    end
+  endtask
+
+  task automatic drive_std(int p, int idx, int seq, int gen, logic [DATA_W-1:0] data, logic taint);
+    if (p == 0) begin
+      std0_valid <= 1'b1;
+      std0_idx <= IDX_W'(idx);
+      std0_seq <= SEQ_W'(seq);
+      std0_gen <= GEN_W'(gen);
+      std0_data <= data;
+      std0_taint <= taint;
+    end else begin
+      std1_valid <= 1'b1;
+      std1_idx <= IDX_W'(idx);
+      std1_seq <= SEQ_W'(seq);
+      std1_gen <= GEN_W'(gen);
+      std1_data <= data;
+      std1_taint <= taint;
+    end
+  endtask
+
+  // commit in order, never past a store under a branch
+  function automatic bit committable(stq_store s, int n);
+    if (s.shadow_at(n - 1) != '0) return 0;
+    if (s.alloc_cycle > n - 2) return 0;
+    if (commit_needs_writes && !(s.sta_sent && s.std_sent)) return 0;
+    return 1;
+  endfunction
+
+  task automatic drive_commit(int n);
+    int ready_count;
+    int cnt;
+    if (commit_ready !== 1'b1) return;
+    ready_count = 0;
+    for (int k = model.n_committed; k < model.held.size() && ready_count < 3; k++) begin
+      if (!committable(model.held[k], n)) break;
+      ready_count++;
+    end
+    cnt = -1;
+    if (rq_commit >= 0) begin
+      cnt = rq_commit;
+      if (cnt > ready_count) fail("bench", $sformatf("commit of %0d requested with %0d committable", cnt, ready_count));
+      rq_commit = -1;
+    end else if (chance(p_commit)) begin
+      cnt = chance(70) ? ready_count : rnd(0, ready_count);
+    end
+    if (cnt < 0) return;
+    commit_valid <= 1'b1;
+    commit_cnt <= 2'(cnt);
+  endtask
+
+  // loads
+  task automatic drive_load(int lane, logic [ADDR_W-1:0] addr, logic [MASK_W-1:0] mask, int seq);
+    logic [LD_ID_W-1:0] id;
+    id = LD_ID_W'(ld_id_next[lane]);
+    ld_id_next[lane]++;
+    if (lane == 0) begin
+      ld0_valid <= 1'b1;
+      ld0_addr <= addr;
+      ld0_mask <= mask;
+      ld0_seq <= SEQ_W'(seq);
+      ld0_id <= id;
+    end else begin
+      ld1_valid <= 1'b1;
+      ld1_addr <= addr;
+      ld1_mask <= mask;
+      ld1_seq <= SEQ_W'(seq);
+      ld1_id <= id;
+    end
+  endtask
+
+  function automatic bit forwardable(stq_store s, int n, int margin);
+    if (!s.alive() || !s.planned) return 0;
+    if (s.addr_cycle > n - margin || s.data_cycle > n - margin) return 0;
+    if (s.addr_taint && s.ua_cycle > n - margin) return 0;
+    if (s.data_taint && s.ud_cycle > n - margin) return 0;
+    if (s.shadow_at(n - margin) != '0) return 0;
+    if (s.perr != '0) return 0;
+    return 1;
+  endfunction
+
+  task automatic drive_loads(int n);
+    int used_bank;
+    used_bank = -1;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic ready;
+      ready = lane == 0 ? ld0_ready : ld1_ready;
+      if (ready !== 1'b1 || first_lane[lane]) continue;
+      if (rq_ld[lane]) begin
+        drive_load(lane, rq_ld_addr[lane], rq_ld_mask[lane], rq_ld_seq[lane]);
+        rq_ld[lane] = 0;
+        continue;
+      end
+      case (ld_mode)
+        LD_RANDOM: if (chance(p_load)) drive_random_load(lane);
+        LD_TARGET: begin
+          stq_store s;
+          s = ld_target[lane];
+          if (s != null && s.planned) drive_load(lane, s.plan_addr, s.plan_mask, seq_add(s.seq, 1));
+        end
+        LD_WORKLOAD: drive_workload_load(lane, n, used_bank);
+        LD_BANK: begin
+          stq_store pick [$];
+          foreach (model.held[k]) begin
+            if (model.held[k].bank() == ld_bank && forwardable(model.held[k], n, 3)) pick.push_back(model.held[k]);
+          end
+          if (pick.size() > 0) begin
+            stq_store s;
+            s = pick[rnd(0, pick.size() - 1)];
+            drive_load(lane, s.plan_addr, s.plan_mask, seq_add(s.seq, 1));
+          end
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic drive_random_load(int lane);
+    logic [ADDR_W-1:0] addr;
+    logic [MASK_W-1:0] mask;
+    int seq;
+    int span;
+    int oldest;
+    int kind;
+    stq_store s;
+    s = null;
+    if (model.held.size() > 0) s = model.held[rnd(0, model.held.size() - 1)];
+    kind = rnd(0, 99);
+    if (s != null && s.planned && kind < 60) addr = {s.plan_addr[ADDR_W-1:LINE_LSB], 5'(rnd(0, 31))};
+    else if (kind < 90) addr = line_addr(pool[rnd(0, 7)]);
+    else addr = line_addr(unique_line());
+    kind = rnd(0, 99);
+    if (s != null && s.planned && kind < 40) mask = s.plan_mask;
+    else if (s != null && s.planned && kind < 60) mask = sub_mask(s.plan_mask);
+    else mask = rnd_mask(25);
+    // no load younger than a store allocated in the last cycle
+    oldest = model.held.size() > 0 ? model.held[0].seq : model.tail_seq_prev;
+    span = seq_dist(model.tail_seq_prev, oldest);
+    if (span > NUM_ENTRIES) span = 0;
+    if (s != null && chance(50)) seq = seq_add(s.seq, rnd(1, 3));
+    else seq = seq_add(oldest, rnd(0, span));
+    if (seq_older(model.tail_seq_prev, seq)) seq = model.tail_seq_prev;
+    drive_load(lane, addr, mask, seq);
+  endtask
+
+  // two conflict-free forwarding searches: their banks differ from each other and from the drain's
+  function automatic int drain_bank_at(int grant);
+    int last_grant;
+    if (model.last_drain_idx >= 0 && model.last_drain_cycle >= cycle - 3) begin
+      last_grant = model.last_drain_cycle - 4;
+      return (model.last_drain_idx + grant - last_grant) % NUM_BANKS;
+    end
+    if (model.n_drained < model.held.size()) return model.held[model.n_drained].bank();
+    return -1;
+  endfunction
+
+  task automatic drive_workload_load(int lane, int n, inout int used_bank);
+    stq_store pick [$];
+    int avoid;
+    bit addressed;
+    avoid = drain_bank_at(n + 3);
+    addressed = 1;
+    foreach (model.held[k]) begin
+      stq_store s;
+      s = model.held[k];
+      if (s.addr_cycle > n - 3) addressed = 0;
+      if (!addressed) break;
+      if (!forwardable(s, n, 3)) continue;
+      if (s.drain_cycle != NEVER && s.drain_cycle + cache_lat <= n + 2) continue;
+      if (s.bank() == avoid || s.bank() == (avoid + NUM_BANKS - 1) % NUM_BANKS || s.bank() == used_bank) continue;
+      pick.push_back(s);
+    end
+    if (pick.size() == 0) begin
+      drive_load(lane, line_addr(unique_line()), '1, model.held.size() > 0 ? model.held[0].seq : model.tail_seq_prev);
+      return;
+    end
+    begin
+      stq_store s;
+      s = pick[rnd(0, pick.size() - 1)];
+      drive_load(lane, s.plan_addr, sub_mask(s.plan_mask), seq_add(s.seq, 1));
+      used_bank = s.bank();
+    end
+  endtask
+
+  // accesses in the first cycle that each ready is high after reset
+  task automatic drive_first(int n);
+    if (first_pending[LINK_LD0] && ld0_ready === 1'b1) begin
+      drive_load(0, line_addr(pool[0]), '1, model.tail_seq);
+      first_lane[0] = 1;
+      first_pending[LINK_LD0] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_LD1] && ld1_ready === 1'b1) begin
+      drive_load(1, line_addr(pool[1]), '1, model.tail_seq);
+      first_lane[1] = 1;
+      first_pending[LINK_LD1] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_ALLOC] && alloc_ready === 1'b1) begin
+      rq_alloc = 2'b11;
+      first_pending[LINK_ALLOC] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_STA0] && sta0_ready === 1'b1) begin
+      rq_sta_raw[0] = 1;
+      rq_sta_idx[0] = 0;
+      rq_sta_seq[0] = 0;
+      rq_sta_gen[0] = 7;
+      rq_sta_addr[0] = line_addr(pool[0]);
+      first_pending[LINK_STA0] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_STA1] && sta1_ready === 1'b1) begin
+      rq_sta_raw[1] = 1;
+      rq_sta_idx[1] = 1;
+      rq_sta_seq[1] = 1;
+      rq_sta_gen[1] = 7;
+      rq_sta_addr[1] = line_addr(pool[1]);
+      first_pending[LINK_STA1] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_STD0] && std0_ready === 1'b1) begin
+      rq_std_raw[0] = 1;
+      rq_std_idx[0] = 0;
+      rq_std_seq[0] = 0;
+      rq_std_gen[0] = 7;
+      first_pending[LINK_STD0] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_STD1] && std1_ready === 1'b1) begin
+      rq_std_raw[1] = 1;
+      rq_std_idx[1] = 1;
+      rq_std_seq[1] = 1;
+      rq_std_gen[1] = 7;
+      first_pending[LINK_STD1] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_UT] && untaint_ready === 1'b1) begin
+      rq_ut_raw = 1;
+      rq_ut_idx = 0;
+      rq_ut_seq = 0;
+      rq_ut_gen = 7;
+      first_pending[LINK_UT] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_BR] && br_ready === 1'b1) begin
+      br_valid <= 1'b1;
+      br_res <= SHADOW_W'(1) << rnd(0, SHADOW_W - 1);
+      br_kill <= 1'b0;
+      first_pending[LINK_BR] = 0;
+      first_done++;
+    end
+    if (first_pending[LINK_COMMIT] && commit_ready === 1'b1) begin
+      rq_commit = 0;
+      first_pending[LINK_COMMIT] = 0;
+      first_done++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequencing helpers for the tests
+
+  // a point just after a rising edge, once the monitor and the flops have settled
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses",
+               test_name, seed, cycle, model.n_alloc, model.n_kill, model.n_resolve, model.n_drain, model.n_search,
+               model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic wait_until_quiet(int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      step();
+      if (ld0_valid || ld1_valid || alloc_valid != 0 || sta0_valid || sta1_valid || std0_valid || std1_valid || br_valid ||
+          untaint_valid || commit_valid || drain_valid === 1'b1 || drain_credit) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  task automatic check_status(string what);
+    logic [31:0] expected;
+    expected = model.status_word();
+    rp_expect(REG_STATUS, expected, {"STATUS ", what});
+  endtask
+
+  // the apply-reset sequence: asynchronous assertion for the minimum length
+  task automatic apply_reset();
+    real length;
+    length = 4.0 * rp_period_ns;
+    if (16.0 * period_ns > length) length = 16.0 * period_ns;
+    rst_n = 1'b0;
+    #(length - period_ns);
+    rst_release_soon = 1;
+    #(period_ns);
+    rst_n = 1'b1;
+    rst_release_soon = 0;
+    resets_done++;
+  endtask
+
+  task automatic wait_up(int limit);
+    int guard;
+    guard = 0;
+    while (!(up[LINK_LD0] && up[LINK_ALLOC] && up[LINK_COMMIT])) begin
+      step();
+      guard++;
+      if (guard > limit) begin
+        fail("reset", "queue did not leave reset");
+        return;
+      end
+    end
+  endtask
+
+  // hold the engine's new work and let everything in the queue drain out
+  task automatic finish_all(int limit);
+    int guard;
+    p_alloc = 0;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 100;
+    p_commit = 100;
+    p_bogus = 0;
+    p_late = 0;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    cache_hold = 0;
+    engine_on = 1;
+    guard = 0;
+    while (model.held.size() > 0 || branches.size() > 0) begin
+      foreach (model.held[k]) begin
+        stq_store s;
+        s = model.held[k];
+        if (!s.planned) continue;
+        if (s.sta_due > cycle + 1) s.sta_due = cycle + 1;
+        if (s.std_due > cycle + 1) s.std_due = cycle + 1;
+        if (s.plan_addr_taint && s.ua_due > cycle + 1) s.ua_due = cycle + 1;
+        if (s.plan_data_taint && s.ud_due > cycle + 1) s.ud_due = cycle + 1;
+      end
+      step();
+      guard++;
+      if (guard > limit) begin
+        fail("drain", $sformatf("queue not empty %0d cycles into the final drain: %0d held, %0d drained, %0d committed, next %s",
+                                limit, model.held.size(), model.n_drained, model.n_committed, next_drain_text()));
+        return;
+      end
+    end
+    step(4);
+  endtask
+
+  function automatic string next_drain_text();
+    stq_store s;
+    if (model.n_drained >= model.held.size()) return "none";
+    s = model.held[model.n_drained];
+    return $sformatf("idx %0d seq %0d committed %0b addr@%0d data@%0d ua@%0d ud@%0d taint %0b%0b shadow %h",
+                     s.idx, s.seq, model.n_drained < model.n_committed, s.addr_cycle, s.data_cycle, s.ua_cycle, s.ud_cycle,
+                     s.addr_taint, s.data_taint, s.shadow_at(cycle));
+  endfunction
+
+  task automatic end_checks();
+    finish_all(3000);
+    wait_until_quiet(12);
+    check_status("after the final drain");
+    if (cache_q.size() != 0) fail("drain", "credits still owed after the final drain");
+  endtask
+
+  // drain stall: the next store is drain-ready and a credit is free, yet nothing drains
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1 && model != null) begin
+      if (model.drain_waiting(cycle, 10) && cycle - model.last_drain_cycle > 16 && !cache_hold) begin
+        fail("drain", $sformatf("drain stalled: %s", next_drain_text()));
+        model.last_drain_cycle = cycle;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // tests
+
+  // store allocation requested by a test; returns the stores made
+  task automatic alloc_now(int lanes, int dispatch, output stq_store made [$]);
+    int guard;
+    int count_before;
+    made.delete();
+    guard = 0;
+    while (alloc_ready !== 1'b1) begin
+      step();
+      guard++;
+      if (guard > 400) begin
+        fail("alloc", "alloc_ready stays low");
+        return;
+      end
+    end
+    count_before = model.serial;
+    rq_alloc = lanes == 2 ? 2'b11 : 2'b01;
+    rq_dispatch = dispatch;
+    step();
+    foreach (model.held[k]) begin
+      if (model.held[k].serial >= count_before) begin
+        made.push_back(model.held[k]);
+        if (auto_plan && !model.held[k].planned) plan_store(model.held[k]);
+      end
+    end
+  endtask
+
+  function automatic void plan_plain(stq_store s, int sta_at, int std_at, bit taint);
+    s.planned = 1;
+    s.plan_addr = line_addr(unique_line());
+    s.plan_mask = '1;
+    s.plan_data = rnd_data();
+    s.plan_addr_taint = taint;
+    s.plan_data_taint = taint;
+    s.sta_due = sta_at;
+    s.std_due = std_at;
+    s.ua_due = taint ? (sta_at > std_at ? sta_at : std_at) + 1 : NEVER;
+    s.ud_due = s.ua_due;
+  endfunction
+
+  task automatic test_workload();
+    int start;
+    stq_store made [$];
+    cache_fixed = 1;
+    cache_lat = 10;
+    auto_plan = 0;
+    p_commit = 0;
+    engine_on = 1;
+    ld_mode = LD_OFF;
+    start = cycle;
+
+    // two stores every other cycle, tainted until their untaint, committed after a backlog has formed
+    for (int k = 0; k < 2600; k++) begin
+      if (k % 2 == 0 && k < 2500) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) begin
+          plan_plain(made[j], made[j].alloc_cycle + 2, made[j].alloc_cycle + 3, 1);
+          made[j].plan_mask = '1;
+          made[j].ua_due = made[j].alloc_cycle + 4 + j;
+          made[j].ud_due = made[j].ua_due;
+        end
+      end else begin
+        step();
+      end
+      if (k == 24) p_commit = 100;
+      if (k == 40) ld_mode = LD_WORKLOAD;
+      if (k == 300) begin
+        win_start = cycle + 1;
+        win_end = win_start + 2000;
+        lat_max = 0;
+      end
+    end
+    $display("FIGURE drains_per_kcycle %0d", win_drains * 1000 / (win_end - win_start));
+    $display("FIGURE searches_per_kcycle %0d", win_searches * 1000 / (win_end - win_start));
+    $display("FIGURE fwd_latency_max %0d", lat_max);
+    $display("workload window %0d..%0d: %0d drains, %0d searches, %0d forwarding hits in the run", win_start, win_end,
+             win_drains, win_searches, hit_count);
+    win_start = -1;
+    win_end = -1;
+    ld_mode = LD_OFF;
+    auto_plan = 1;
+    end_checks();
+  endtask
+
+  task automatic random_knobs();
+    p_alloc = 60;
+    p_two = 40;
+    p_dispatch = 15;
+    p_resolve = 10;
+    p_kill = 4;
+    p_commit = 60;
+    commit_needs_writes = 0;
+    p_late = 20;
+    p_bogus = 5;
+    p_pool = 50;
+    p_taint = 40;
+    ld_mode = LD_RANDOM;
+    p_load = 70;
+    cache_fixed = 0;
+    cache_lat_min = 1;
+    cache_lat_max = 14;
+  endtask
+
+  task automatic test_random();
+    random_knobs();
+    engine_on = 1;
+    fork
+      begin
+        for (int k = 0; k < 12; k++) begin
+          logic [31:0] value;
+          rp_expect(REG_ID, model.id_word(), "ID during traffic");
+          rp_read(REG_STATUS, value);
+          if (value[7:0] > NUM_ENTRIES) fail("reg", $sformatf("STATUS occupancy %0d", value[7:0]));
+          rp_write(REG_DRAIN_CREDIT_LIMIT, rnd(2, 40));
+          step(rnd(50, 300));
+        end
+      end
+      begin
+        for (int k = 0; k < 12; k++) begin
+          step(1000);
+          p_kill = rnd(0, 10);
+          p_commit = rnd(20, 100);
+          p_alloc = rnd(30, 90);
+          commit_needs_writes = chance(50);
+        end
+      end
+    join
+    end_checks();
+  endtask
+
+  // resolution and kill at offsets -1..+2 around allocations
+  task automatic kill_offsets();
+    stq_store made [$];
+    stq_store keep [$];
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int offset = -1; offset <= 2; offset++) begin
+        int tag;
+        // a committed store ahead of the branch, to forward from
+        alloc_now(1, -1, made);
+        keep = made;
+        step(3);
+        if (offset == -1) begin
+          // branch dispatched with an earlier allocation, acted on just before the next one
+          alloc_now(2, 0, made);
+          tag = last_dispatch_tag;
+          step(2);
+          rq_br = kind;
+          rq_br_tag = tag;
+          step();
+          if (kind == 2 && alloc_ready === 1'b1) fail("alloc", "alloc_ready high in the cycle after a kill");
+          alloc_now(2, -1, made);
+        end else begin
+          alloc_now(2, 0, made);
+          tag = last_dispatch_tag;
+          // made[] is empty for the same-cycle kill: the allocation is dropped
+          if (offset == 0) begin
+            // allocation and branch in one cycle
+            while (alloc_ready !== 1'b1) step();
+            rq_alloc = 2'b11;
+            rq_br = kind;
+            rq_br_tag = tag;
+            step();
+          end else begin
+            alloc_now(2, -1, made);
+            if (offset == 2) step();
+            rq_br = kind;
+            rq_br_tag = tag;
+            step();
+          end
+          // first allocation after the kill bubble
+          alloc_now(1, -1, made);
+        end
+        step(8);
+      end
+    end
+  endtask
+
+  // a resolved tag reused by a younger branch that is then killed leaves the older stores alone
+  task automatic kill_tag_reuse();
+    stq_store made [$];
+    stq_store older [$];
+    int tag;
+    for (int offset = 0; offset <= 2; offset++) begin
+      alloc_now(2, 0, made);
+      tag = last_dispatch_tag;
+      older = made;
+      if (offset > 0) step(offset - 1);
+      while (alloc_ready !== 1'b1) step();
+      rq_alloc = 2'b01;
+      rq_br = 1;
+      rq_br_tag = tag;
+      step();
+      // the same tag for the next branch
+      want_tag = tag;
+      alloc_now(2, 0, made);
+      want_tag = -1;
+      if (last_dispatch_tag != tag) fail("bench", "tag not reused");
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+      ld_mode = LD_TARGET;
+      ld_target[0] = older[0];
+      ld_target[1] = older[1];
+      step(12);
+      ld_target[0] = null;
+      ld_target[1] = null;
+      ld_mode = LD_RANDOM;
+    end
+  endtask
+
+  // late writes of killed stores after 1..14 further kills
+  task automatic kill_late_writes();
+    stq_store victims [$];
+    stq_store made [$];
+    stq_store alive [$];
+    int tag;
+    int saved_late;
+    for (int round = 0; round < 4; round++) begin
+      int extra;
+      extra = round == 0 ? 0 : (round == 1 ? 5 : (round == 2 ? 10 : 13));
+      // an unkilled store whose writes also wait behind the kills
+      alloc_now(1, -1, alive);
+      foreach (alive[k]) begin
+        alive[k].sta_due = NEVER;
+        alive[k].std_due = NEVER;
+        alive[k].ua_due = NEVER;
+        alive[k].ud_due = NEVER;
+      end
+      alloc_now(2, 0, victims);
+      tag = last_dispatch_tag;
+      foreach (victims[k]) begin
+        victims[k].sta_due = NEVER;
+        victims[k].std_due = NEVER;
+        victims[k].ua_due = NEVER;
+        victims[k].ud_due = NEVER;
+      end
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+      // new stores on the same idx and seq, one gen later
+      alloc_now(2, -1, made);
+      foreach (made[k]) begin
+        made[k].sta_due = NEVER;
+        made[k].std_due = NEVER;
+        made[k].ua_due = NEVER;
+        made[k].ud_due = NEVER;
+      end
+      // further kills of empty branches
+      for (int k = 0; k < extra; k++) begin
+        while (alloc_ready !== 1'b1) step();
+        dispatch_empty_branch();
+        step();
+        rq_br = 2;
+        rq_br_tag = last_dispatch_tag;
+        step();
+      end
+      // the killed stores' writes now arrive and must be dropped
+      ld_mode = LD_TARGET;
+      ld_target[0] = made[0];
+      ld_target[1] = made[1];
+      foreach (victims[k]) begin
+        victims[k].sta_due = cycle + 1;
+        victims[k].std_due = cycle + 1;
+        victims[k].ua_due = cycle + 2;
+        victims[k].ud_due = cycle + 2;
+      end
+      saved_late = p_late;
+      p_late = 100;
+      step(12);
+      p_late = saved_late;
+      foreach (alive[k]) begin
+        alive[k].sta_due = cycle + 1;
+        alive[k].std_due = cycle + 1;
+        alive[k].ua_due = cycle + 3;
+        alive[k].ud_due = cycle + 3;
+      end
+      foreach (made[k]) begin
+        made[k].sta_due = cycle + 2;
+        made[k].std_due = cycle + 3;
+        made[k].ua_due = cycle + 4;
+        made[k].ud_due = cycle + 4;
+      end
+      ld_target[0] = alive[0];
+      step(12);
+      ld_target[0] = null;
+      ld_target[1] = null;
+      ld_mode = LD_RANDOM;
+    end
+  endtask
+
+  // a branch with no stores of its own, at the current tail
+  task automatic dispatch_empty_branch();
+    branch_t b;
+    b.tag = free_tag();
+    b.tail_idx = model.tail_idx;
+    b.tail_seq = model.tail_seq;
+    b.dispatch_cycle = cycle;
+    branches.push_back(b);
+    last_dispatch_tag = b.tag;
+  endtask
+
+  // kill while the queue is full, then the first allocation after the bubble
+  task automatic kill_when_full();
+    stq_store made [$];
+    int tag;
+    p_commit = 0;
+    cache_hold = 1;
+    alloc_now(1, -1, made);
+    tag = -1;
+    while (alloc_ready === 1'b1 || tag < 0) begin
+      if (alloc_ready === 1'b1) begin
+        alloc_now(2, model.occupancy() > 150 && tag < 0 ? 0 : -1, made);
+        if (model.occupancy() > 150 && tag < 0) tag = last_dispatch_tag;
+      end else begin
+        step();
+      end
+      if (model.occupancy() > NUM_ENTRIES) break;
+    end
+    step(4);
+    if (alloc_ready === 1'b1) fail("alloc", "alloc_ready high with the queue full");
+    if (model.occupancy() < NUM_ENTRIES - 1) fail("alloc", $sformatf("queue closed at %0d entries", model.occupancy()));
+    check_status("queue full");
+    rq_br = 2;
+    rq_br_tag = tag;
+    step();
+    alloc_now(2, -1, made);
+    step(4);
+    cache_hold = 0;
+    p_commit = 100;
+  endtask
+
+  task automatic test_kill();
+    engine_on = 1;
+    p_commit = 100;
+    commit_needs_writes = 1;
+    p_taint = 30;
+    ld_mode = LD_RANDOM;
+    p_load = 60;
+    cache_fixed = 0;
+    kill_offsets();
+    kill_tag_reuse();
+    kill_late_writes();
+    kill_when_full();
+    // random kills against allocations in flight
+    random_knobs();
+    p_kill = 15;
+    p_dispatch = 30;
+    step(1500);
+    end_checks();
+  endtask
+
+  // untaint at every offset around the writes, slot reuse, same-bank data writes
+  task automatic test_writes();
+    stq_store made [$];
+    stq_store group [$];
+    engine_on = 1;
+    p_commit = 100;
+    commit_needs_writes = 1;
+    ld_mode = LD_TARGET;
+    cache_fixed = 0;
+
+    // untaint at offsets -2..+3 around the writes: both bits at once, then each bit alone
+    for (int split = 0; split < 3; split++) begin
+      group.delete();
+      for (int k = 0; k < 3; k++) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) begin
+          made[j].sta_due = NEVER;
+          made[j].std_due = NEVER;
+          made[j].ua_due = NEVER;
+          made[j].ud_due = NEVER;
+          group.push_back(made[j]);
+        end
+      end
+      step(3);
+      foreach (group[k]) begin
+        int w;
+        int offset;
+        offset = k - 2;
+        w = cycle + 4 + 8 * k;
+        group[k].plan_addr_taint = 1;
+        group[k].plan_data_taint = 1;
+        group[k].sta_due = w;
+        group[k].std_due = split == 2 ? w + 1 : w;
+        case (split)
+          0: begin
+            group[k].ua_due = w + offset;
+            group[k].ud_due = w + offset;
+          end
+          1: begin
+            group[k].ua_due = w + offset;
+            group[k].ud_due = w + 4;
+          end
+          default: begin
+            group[k].ud_due = w + 1 + offset;
+            group[k].ua_due = w + 4;
+          end
+        endcase
+      end
+      foreach (group[k]) begin
+        ld_target[0] = group[k];
+        ld_target[1] = group[k];
+        while (cycle < group[k].sta_due + 7) step();
+      end
+      ld_target[0] = null;
+      ld_target[1] = null;
+      step(10);
+    end
+
+    // slot reuse after a kill: sticky untaint and old contents are gone
+    for (int round = 0; round < 3; round++) begin
+      int tag;
+      stq_store old [$];
+      alloc_now(2, 0, old);
+      tag = last_dispatch_tag;
+      foreach (old[j]) begin
+        old[j].plan_addr_taint = 1;
+        old[j].plan_data_taint = 1;
+        old[j].ua_due = old[j].alloc_cycle + 2;
+        old[j].ud_due = old[j].alloc_cycle + 2;
+        old[j].sta_due = old[j].alloc_cycle + 4;
+        old[j].std_due = old[j].alloc_cycle + 4;
+      end
+      step(6);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+      alloc_now(2, -1, made);
+      foreach (made[j]) begin
+        made[j].plan_addr = old[j].plan_addr;
+        made[j].plan_addr_taint = 1;
+        made[j].plan_data_taint = 1;
+        made[j].sta_due = made[j].alloc_cycle + 4;
+        made[j].std_due = made[j].alloc_cycle + 4;
+        made[j].ua_due = made[j].alloc_cycle + 10;
+        made[j].ud_due = made[j].alloc_cycle + 10;
+      end
+      ld_target[0] = made[0];
+      ld_target[1] = made[1];
+      step(16);
+      ld_target[0] = null;
+      ld_target[1] = null;
+    end
+
+    // slot reuse after a full turn of the ring
+    begin
+      stq_store first [$];
+      alloc_now(1, -1, first);
+      first[0].plan_addr_taint = 1;
+      first[0].ua_due = first[0].alloc_cycle + 2;
+      first[0].sta_due = first[0].alloc_cycle + 4;
+      cache_fixed = 1;
+      cache_lat = 2;
+      p_alloc = 100;
+      p_two = 100;
+      p_taint = 0;
+      while (seq_dist(model.tail_seq, first[0].seq) < NUM_ENTRIES - 8) step();
+      p_alloc = 0;
+      step(2);
+      while (model.tail_idx != first[0].idx) alloc_now(1, -1, made);
+      alloc_now(1, -1, made);
+      if (made[0].idx != first[0].idx) fail("bench", "slot not reused");
+      made[0].plan_addr = first[0].plan_addr;
+      made[0].plan_addr_taint = 1;
+      made[0].ua_due = made[0].alloc_cycle + 12;
+      ld_target[0] = made[0];
+      step(18);
+      ld_target[0] = null;
+      cache_fixed = 0;
+      p_taint = 50;
+    end
+
+    // data writes to one bank on both ports in one cycle
+    for (int round = 0; round < 6; round++) begin
+      stq_store a [$];
+      stq_store b [$];
+      int w;
+      alloc_now(1, -1, a);
+      a[0].std_due = NEVER;
+      for (int k = 0; k < 3; k++) alloc_now(2, -1, made);
+      alloc_now(1, -1, b);
+      b[0].std_due = NEVER;
+      if (b[0].bank() != a[0].bank()) fail("bench", "ring stride is not the bank count");
+      step(2);
+      w = cycle + 1;
+      b[0].std_due = w;
+      if (round < 3) begin
+        a[0].std_due = w;
+      end else begin
+        // a stale write on port 0 beside it still takes port 0's turn
+        rq_std_raw[0] = 1;
+        rq_std_idx[0] = a[0].idx;
+        rq_std_seq[0] = a[0].seq;
+        rq_std_gen[0] = (a[0].gen + 5) % (1 << GEN_W);
+        a[0].std_due = w + 3;
+      end
+      ld_target[0] = a[0];
+      ld_target[1] = b[0];
+      step(12);
+      ld_target[0] = null;
+      ld_target[1] = null;
+    end
+    random_knobs();
+    p_kill = 2;
+    sta_min = 2;
+    sta_max = 4;
+    std_min = 2;
+    std_max = 4;
+    step(1500);
+    end_checks();
+  endtask
+
+  // ld0, ld1 and the drain on one bank
+  task automatic test_conflict();
+    stq_store made [$];
+    int base_latency;
+    int commit_at;
+    int drains;
+    int hits [2];
+    engine_on = 1;
+    p_commit = 0;
+    commit_needs_writes = 1;
+    cache_fixed = 1;
+    cache_lat = 3;
+    p_taint = 0;
+    ld_mode = LD_OFF;
+    for (int k = 0; k < 24; k++) alloc_now(2, -1, made);
+    step(12);
+
+    // commit-to-drain latency without contention
+    base_latency = 1000;
+    for (int k = 0; k < 2; k++) begin
+      int count_before;
+      count_before = model.n_drain;
+      rq_commit = 1;
+      step();
+      commit_at = cycle;
+      while (model.n_drain == count_before) step();
+      if (cycle - commit_at < base_latency) base_latency = cycle - commit_at;
+      step(4);
+    end
+
+    // both lanes load the bank of the next store to drain, one store at a time
+    ld_mode = LD_BANK;
+    drains = 0;
+    hits[0] = 0;
+    hits[1] = 0;
+    begin
+      int start;
+      int hit_before;
+      start = cycle;
+      ld_bank = model.held[model.n_drained].bank();
+      step(6);
+      while (cycle - start < 130) begin
+        int count_before;
+        count_before = model.n_drain;
+        ld_bank = model.held[model.n_drained].bank();
+        step(5);
+        rq_commit = 1;
+        step();
+        commit_at = cycle;
+        while (model.n_drain == count_before && cycle - commit_at < base_latency + 20) step();
+        if (cycle - commit_at > base_latency + 2) begin
+          fail("grant", $sformatf("drain under contention took %0d cycles from commit, %0d without", cycle - commit_at, base_latency));
+        end
+        drains++;
+      end
+    end
+    $display("conflict: %0d drains under contention, commit-to-drain %0d cycles uncontended, %0d searches hit %0d retry %0d",
+             drains, base_latency, model.n_search, model.n_status[STATUS_HIT], model.n_status[STATUS_RETRY]);
+    if (model.n_status[STATUS_RETRY] == 0) fail("grant", "no search lost its bank: the test made no contention");
+    ld_mode = LD_OFF;
+    end_checks();
+  endtask
+
+  // loads to a drained store in every cycle from its grant to its credit
+  task automatic test_drain_hold();
+    stq_store made [$];
+    stq_store group [$];
+    engine_on = 1;
+    p_commit = 0;
+    commit_needs_writes = 1;
+    cache_fixed = 0;
+    p_taint = 0;
+    for (int round = 0; round < 8; round++) begin
+      int start;
+      group.delete();
+      for (int k = 0; k < 4; k++) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) group.push_back(made[j]);
+      end
+      group[0].credit_delay = rnd(20, 40);
+      for (int k = 1; k < group.size(); k++) group[k].credit_delay = rnd(1, 6);
+      step(8);
+      ld_mode = LD_TARGET;
+      ld_target[0] = group[0];
+      ld_target[1] = group[1];
+      step(2);
+      rq_commit = 3;
+      step();
+      rq_commit = 3;
+      step();
+      rq_commit = 2;
+      step();
+      start = cycle;
+      while (group[group.size() - 1].release_cycle == NEVER && cycle - start < 200) begin
+        // the second lane walks the stores held behind the first one's credit
+        ld_target[1] = group[1 + (cycle % (group.size() - 1))];
+        step();
+      end
+      step(4);
+      ld_target[0] = null;
+      ld_target[1] = null;
+      for (int k = 1; k < group.size(); k++) begin
+        if (group[k].release_cycle < group[k - 1].release_cycle) fail("credit", "stores released out of drain order");
+      end
+      if (group[0].drain_cycle == NEVER || group[0].release_cycle == NEVER) fail("drain", "store not drained and released");
+      else $display("drain_hold round %0d: idx %0d drained at %0d, released at %0d", round, group[0].idx,
+                    group[0].drain_cycle, group[0].release_cycle);
+      ld_mode = LD_OFF;
+      step(4);
+    end
+    end_checks();
+  endtask
+
+  // taint, sticky untaint, shadow and older unknown addresses
+  task automatic test_taint();
+    stq_store made [$];
+    stq_store s;
+    engine_on = 1;
+    p_commit = 0;
+    commit_needs_writes = 1;
+    cache_fixed = 0;
+    ld_mode = LD_TARGET;
+
+    // address taint holds a committed store back until its own untaint
+    for (int kind = 0; kind < 2; kind++) begin
+      int count_before;
+      alloc_now(1, -1, made);
+      s = made[0];
+      plan_plain(s, s.alloc_cycle + 2, s.alloc_cycle + 2, 0);
+      s.plan_addr_taint = kind == 0;
+      s.plan_data_taint = kind == 1;
+      s.ua_due = NEVER;
+      s.ud_due = NEVER;
+      ld_target[0] = s;
+      step(6);
+      count_before = model.n_drain;
+      while (model.n_committed < model.held.size()) begin
+        rq_commit = 1;
+        step();
+      end
+      step(30);
+      // the other kind of untaint leaves it tainted
+      rq_ut_raw = 0;
+      if (kind == 0) s.ud_due = cycle + 1;
+      else s.ua_due = cycle + 1;
+      step(10);
+      // a stale untaint is dropped
+      rq_ut_raw = 1;
+      rq_ut_idx = s.idx;
+      rq_ut_seq = s.seq;
+      rq_ut_gen = (s.gen + 1) % (1 << GEN_W);
+      step(10);
+      if (kind == 0) s.ua_due = cycle + 1;
+      else s.ud_due = cycle + 1;
+      step(20);
+      ld_target[0] = null;
+    end
+
+    // sticky untaint count_before the write masks the write's taint
+    for (int offset = 1; offset <= 3; offset++) begin
+      alloc_now(1, -1, made);
+      s = made[0];
+      plan_plain(s, s.alloc_cycle + 2 + offset, s.alloc_cycle + 2 + offset, 1);
+      s.ua_due = s.alloc_cycle + 2;
+      s.ud_due = s.alloc_cycle + 2;
+      ld_target[0] = s;
+      step(10);
+    end
+
+    // shadow: a store under a branch waits until the resolution
+    begin
+      int tag;
+      alloc_now(2, 0, made);
+      tag = last_dispatch_tag;
+      ld_target[0] = made[0];
+      ld_target[1] = made[1];
+      step(10);
+      rq_br = 1;
+      rq_br_tag = tag;
+      step(10);
+    end
+
+    // partial cover, older unknown address, youngest of several candidates
+    begin
+      stq_store a;
+      stq_store b;
+      stq_store c;
+      logic [LINE_W-1:0] line;
+      line = unique_line();
+      alloc_now(2, -1, made);
+      a = made[0];
+      b = made[1];
+      alloc_now(1, -1, made);
+      c = made[0];
+      plan_plain(a, a.alloc_cycle + 2, a.alloc_cycle + 2, 0);
+      plan_plain(b, b.alloc_cycle + 2, b.alloc_cycle + 2, 0);
+      plan_plain(c, NEVER, c.alloc_cycle + 2, 0);
+      a.plan_addr = {line, 5'd0};
+      b.plan_addr = {line, 5'd4};
+      c.plan_addr = {line, 5'd8};
+      a.plan_mask = 32'h0000_ffff;
+      b.plan_mask = 32'h0000_00f0;
+      c.plan_mask = 32'hffff_0000;
+      ld_target[0] = null;
+      ld_target[1] = null;
+      step(6);
+      ld_mode = LD_OFF;
+      for (int k = 0; k < 12; k++) begin
+        // covered by b; after b but partly outside it; after a only; after c, whose address is unknown
+        rq_ld[0] = 1;
+        rq_ld_addr[0] = {line, 5'd0};
+        rq_ld_mask[0] = k % 2 == 0 ? 32'h0000_0030 : 32'h0000_0300;
+        rq_ld_seq[0] = seq_add(b.seq, 1);
+        rq_ld[1] = 1;
+        rq_ld_addr[1] = {line, 5'd0};
+        rq_ld_mask[1] = k % 3 == 0 ? 32'h0000_00ff : 32'h0000_000f;
+        rq_ld_seq[1] = k % 2 == 0 ? seq_add(a.seq, 1) : seq_add(c.seq, 1);
+        step();
+      end
+      c.sta_due = cycle + 1;
+      step(4);
+      ld_mode = LD_TARGET;
+      ld_target[0] = c;
+      step(8);
+      ld_target[0] = null;
+    end
+    ld_mode = LD_OFF;
+    p_commit = 100;
+    random_knobs();
+    p_taint = 80;
+    p_kill = 2;
+    step(1000);
+    end_checks();
+  endtask
+
+  // queue full, wrap of idx and seq
+  task automatic test_full();
+    engine_on = 1;
+    ld_mode = LD_RANDOM;
+    p_load = 40;
+    p_taint = 20;
+    cache_fixed = 0;
+    cache_lat_min = 1;
+    cache_lat_max = 4;
+    for (int round = 0; round < 6; round++) begin
+      int guard;
+      p_alloc = 100;
+      p_two = 80;
+      p_commit = 0;
+      guard = 0;
+      while (alloc_ready === 1'b1 || model.occupancy() < NUM_ENTRIES - 1) begin
+        step();
+        guard++;
+        if (guard > 400) begin
+          fail("alloc", $sformatf("queue never filled: %0d entries", model.occupancy()));
+          break;
+        end
+      end
+      p_alloc = 0;
+      step(6);
+      if (model.occupancy() < NUM_ENTRIES - 1) fail("alloc", $sformatf("alloc_ready fell at %0d entries", model.occupancy()));
+      ld_mode = LD_OFF;
+      wait_until_quiet(10);
+      check_status($sformatf("full, round %0d", round));
+      ld_mode = LD_RANDOM;
+      // drain while allocation refills behind the release pointer
+      p_commit = 100;
+      commit_needs_writes = 1;
+      p_alloc = 40;
+      while (model.n_release < (round + 1) * 200 && model.n_release < 1250) step();
+    end
+    if (model.n_alloc < 1100) fail("bench", "seq did not wrap");
+    end_checks();
+  endtask
+
+  // parity injection, log, WAIT on forward and drain_perr
+  task automatic test_parity();
+    stq_store made [$];
+    stq_store a;
+    stq_store b;
+    logic [31:0] value;
+    engine_on = 1;
+    p_commit = 0;
+    p_taint = 0;
+    ld_mode = LD_OFF;
+    cache_fixed = 1;
+    cache_lat = 3;
+    wait_until_quiet(4);
+    rp_expect(REG_PERR_LOG, 32'h0, "PERR_LOG after reset");
+    rp_expect(REG_PERR_INJECT, 32'h0, "PERR_INJECT after reset");
+
+    // one store with groups 5 and 9 inverted
+    alloc_now(2, -1, made);
+    a = made[0];
+    b = made[1];
+    a.sta_due = NEVER;
+    a.std_due = NEVER;
+    b.sta_due = NEVER;
+    b.std_due = NEVER;
+    wait_until_quiet(4);
+    rp_write(REG_PERR_INJECT, 32'h0000_0220);
+    rp_expect(REG_PERR_INJECT, 32'h0000_0220, "PERR_INJECT armed");
+    // a write that is dropped still uses the mask up
+    rq_std_raw[0] = 1;
+    rq_std_idx[0] = a.idx;
+    rq_std_seq[0] = a.seq;
+    rq_std_gen[0] = (a.gen + 3) % (1 << GEN_W);
+    step(4);
+    rp_expect(REG_PERR_INJECT, 32'h0, "PERR_INJECT after a dropped write");
+    rp_write(REG_PERR_INJECT, 32'h0000_0220);
+    a.sta_due = cycle + 1;
+    a.std_due = cycle + 1;
+    b.sta_due = cycle + 1;
+    b.std_due = cycle + 1;
+    step(6);
+    rp_expect(REG_PERR_INJECT, 32'h0, "PERR_INJECT after the write");
+    if (a.perr == 0) begin
+      stq_store t;
+      t = a;
+      a = b;
+      b = t;
+    end
+    if (a.perr != 16'h0220 || b.perr != 0) fail("bench", "injection not on exactly one write");
+
+    // forwards from the bad store wait and are logged
+    ld_mode = LD_TARGET;
+    ld_target[0] = a;
+    step();
+    ld_target[0] = null;
+    step(12);
+    ld_target[1] = a;
+    step();
+    ld_target[1] = null;
+    ld_target[0] = b;
+    step();
+    ld_target[0] = null;
+    wait_until_quiet(12);
+    rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after two forwards");
+    rp_write(REG_PERR_LOG, 32'h0);
+    rp_expect(REG_PERR_LOG, 32'h0, "PERR_LOG cleared");
+
+    // two errors in one cycle, then the count saturates
+    begin
+      stq_store c [$];
+      stq_store d [$];
+      alloc_now(1, -1, c);
+      c[0].sta_due = NEVER;
+      c[0].std_due = NEVER;
+      alloc_now(1, -1, d);
+      d[0].sta_due = NEVER;
+      d[0].std_due = NEVER;
+      wait_until_quiet(4);
+      rp_write(REG_PERR_INJECT, 32'h0000_8000);
+      c[0].sta_due = cycle + 1;
+      c[0].std_due = cycle + 1;
+      step(6);
+      rp_write(REG_PERR_INJECT, 32'h0000_0003);
+      d[0].sta_due = cycle + 1;
+      d[0].std_due = cycle + 1;
+      step(6);
+      ld_target[0] = d[0];
+      ld_target[1] = c[0];
+      step();
+      ld_target[0] = null;
+      ld_target[1] = null;
+      wait_until_quiet(12);
+      rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after two errors in one cycle");
+      ld_target[0] = d[0];
+      ld_target[1] = c[0];
+      step(140);
+      ld_target[0] = null;
+      ld_target[1] = null;
+      wait_until_quiet(12);
+      rp_read(REG_PERR_LOG, value);
+      if (value[23:16] !== 8'd255 || value[0] !== 1'b1 || value[1] !== 1'b1) fail("reg", $sformatf("PERR_LOG count not saturated: %h", value));
+      if (model.log_known && value !== model.log_word()) fail("reg", $sformatf("PERR_LOG %h, expected %h", value, model.log_word()));
+      rp_write(REG_PERR_LOG, 32'h0);
+    end
+
+    // drain with a parity error
+    ld_mode = LD_OFF;
+    p_commit = 100;
+    while (model.n_drained < model.held.size()) step();
+    wait_until_quiet(12);
+    rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after drains");
+
+    // same-bank data writes with injection: port 0's write lands first
+    begin
+      stq_store e [$];
+      stq_store f [$];
+      p_commit = 0;
+      alloc_now(1, -1, e);
+      e[0].std_due = NEVER;
+      for (int k = 0; k < 3; k++) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) made[j].std_due = NEVER;
+      end
+      alloc_now(1, -1, f);
+      f[0].std_due = NEVER;
+      wait_until_quiet(4);
+      rp_write(REG_PERR_LOG, 32'h0);
+      rp_write(REG_PERR_INJECT, 32'h0000_0100);
+      e[0].std_due = cycle + 1;
+      f[0].std_due = cycle + 1;
+      step(6);
+      if (e[0].perr == 0 && f[0].perr == 0) fail("bench", "injection not consumed");
+      foreach (model.held[k]) if (model.held[k].std_due == NEVER) model.held[k].std_due = cycle + 1;
+      p_commit = 100;
+      while (model.n_drained < model.held.size()) step();
+      wait_until_quiet(12);
+      rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after a same-bank pair");
+    end
+    end_checks();
+  endtask
+
+  // register map, credit limit during drain, STATUS
+  task automatic test_regs();
+    stq_store made [$];
+    logic [31:0] value;
+    engine_on = 1;
+    p_commit = 0;
+    p_taint = 0;
+    ld_mode = LD_OFF;
+    rp_expect(REG_ID, model.id_word(), "ID");
+    rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd16, "DRAIN_CREDIT_LIMIT after reset");
+    check_status("after reset");
+    for (int a = 5; a < 16; a++) rp_expect(4'(a), 32'h0, $sformatf("unused address %0d", a));
+    rp_write(REG_ID, 32'hffff_ffff);
+    rp_write(REG_STATUS, 32'hffff_ffff);
+    rp_write(4'd9, 32'hffff_ffff);
+    rp_expect(REG_ID, model.id_word(), "ID after a write");
+    rp_expect(4'd9, 32'h0, "unused address after a write");
+    rp_write(REG_DRAIN_CREDIT_LIMIT, 32'd1);
+    rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd1, "DRAIN_CREDIT_LIMIT 1");
+    rp_write(REG_DRAIN_CREDIT_LIMIT, 32'd0);
+    rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd1, "DRAIN_CREDIT_LIMIT after a write of 0");
+    rp_write(REG_DRAIN_CREDIT_LIMIT, 32'd63);
+    rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd63, "DRAIN_CREDIT_LIMIT 63");
+    rp_write(REG_PERR_INJECT, 32'h0000_a5a5);
+    rp_expect(REG_PERR_INJECT, 32'h0000_a5a5, "PERR_INJECT");
+    rp_write(REG_PERR_INJECT, 32'h0);
+    rp_expect(REG_PERR_INJECT, 32'h0, "PERR_INJECT cleared");
+
+    // STATUS with release, issue, commit and tail apart; the 13th store stays tainted, so issue stops there
+    for (int k = 0; k < 20; k++) begin
+      alloc_now(2, -1, made);
+      if (k == 6) begin
+        made[0].plan_addr_taint = 1;
+        made[0].ua_due = NEVER;
+      end
+    end
+    step(10);
+    cache_hold = 1;
+    for (int k = 0; k < 6; k++) begin
+      rq_commit = 3;
+      step();
+    end
+    step(30);
+    wait_until_quiet(10);
+    check_status("with stores drained and held");
+    cache_hold = 0;
+    step(30);
+    wait_until_quiet(10);
+    check_status("with credits returned");
+    p_commit = 100;
+    finish_all(2000);
+
+    // limit changes while a long stream drains against a slow cache
+    cache_fixed = 1;
+    cache_lat = 20;
+    p_alloc = 50;
+    p_two = 100;
+    p_commit = 100;
+    fork
+      begin
+        int values [6];
+        values[0] = 2;
+        values[1] = 5;
+        values[2] = 0;
+        values[3] = 1;
+        values[4] = 40;
+        values[5] = 16;
+        foreach (values[k]) begin
+          step(rnd(60, 160));
+          rp_write(REG_DRAIN_CREDIT_LIMIT, values[k]);
+          rp_read(REG_DRAIN_CREDIT_LIMIT, value);
+          if (value !== model.limit) fail("reg", $sformatf("DRAIN_CREDIT_LIMIT %0d, expected %0d", value, model.limit));
+        end
+      end
+    join
+    end_checks();
+  endtask
+
+  // resets at the minimum length, mid-traffic, in each phase of a register access
+  task automatic test_reset();
+    random_knobs();
+    engine_on = 1;
+    first_mode = 1;
+    for (int round = 0; round < 10; round++) begin
+      int phase;
+      bit stop;
+      phase = round % 4;
+      cache_lat_min = 10;
+      cache_lat_max = 30;
+      step(rnd(150, 400));
+      // a register access in flight, caught in the chosen phase
+      stop = 0;
+      fork
+        begin
+          logic [31:0] value;
+          bit done;
+          rp_access(round % 2, round % 2 ? REG_DRAIN_CREDIT_LIMIT : REG_STATUS, 32'd9, value, done);
+        end
+        begin
+          int guard;
+          guard = 0;
+          while (rp_state != phase && guard < 2000) begin
+            #(real'(rnd(1, 1000)) / 1000.0);
+            guard++;
+          end
+          #(real'(rnd(0, 9000)) / 1000.0);
+          $display("reset round %0d at cycle %0d: register access phase %0d, %0d drains outstanding, %0d held",
+                   round, cycle, rp_state, model.n_drained, model.held.size());
+          apply_reset();
+          // the register port from the first rp_clk edge after reset
+          rp_expect(REG_ID, model.id_word(), "ID right after reset");
+        end
+      join
+      first_done = 0;
+      wait_up(60);
+      step(2);
+      if (first_done < LINKS) fail("reset", $sformatf("only %0d links took an access in their first ready cycle", first_done));
+      rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd16, "DRAIN_CREDIT_LIMIT right after reset");
+    end
+    first_mode = 0;
+    end_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    model = new();
+    for (int k = 0; k < 8; k++) pool[k] = unique_line();
+    for (int lane = 0; lane < 2; lane++) begin
+      ld_id_next[lane] = 0;
+      rq_ld[lane] = 0;
+      rq_sta_raw[lane] = 0;
+      rq_std_raw[lane] = 0;
+      ld_target[lane] = null;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      up[k] = 0;
+      first_pending[k] = 0;
+    end
+    run_clocks();
+
+    // power-on reset at the minimum length
+    #(real'(rnd(0, 1000)) / 1000.0);
+    apply_reset();
+    wait_up(60);
+    step(2);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "kill": test_kill();
+      "writes": test_writes();
+      "conflict": test_conflict();
+      "drain_hold": test_drain_hold();
+      "taint": begin
+        test_taint();
+      end
+      "full": test_full();
+      "parity": test_parity();
+      "regs": test_regs();
+      "reset": test_reset();
+      default: fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(200000.0);
+    fail("watchdog", "run did not finish in 200 us");
+    finish_run();
+  end
+
+endmodule
