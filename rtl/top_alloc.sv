@@ -1,0 +1,139 @@
+// Tail pointer and allocation. The tail (idx, seq, gen) is the registered alloc_ idx/seq/gen output;
+// each allocation is registered here with per-bank enables and moves to the bank's own stage next.
+// A branch transfer of the same cycle is applied to the allocation as it is registered, and a kill
+// from the hub's branch register restores the tail, steps gen and takes alloc_ready low for a cycle.
+module top_alloc
+  import stq_pkg::*;
+#(
+  localparam int OCCUPANCY_W = $clog2(NUM_ENTRIES + 1)
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // allocation port
+  input  logic [1:0]               alloc_valid,
+  input  logic [1:0][SHADOW_W-1:0] alloc_shadow,
+  output logic                     alloc_ready,
+  output logic [IDX_W-1:0]         alloc_idx,
+  output logic [SEQ_W-1:0]         alloc_seq,
+  output logic [GEN_W-1:0]         alloc_gen,
+
+  // branch transfer of this cycle
+  input  logic                br_transfer,
+  input  logic                br_kill_in,
+  input  logic [SHADOW_W-1:0] br_res_in,
+
+  // branch register
+  input  logic                br_kill_q,
+  input  logic [IDX_W-1:0]    br_tail_idx_q,
+  input  logic [SEQ_W-1:0]    br_tail_seq_q,
+
+  // one entry released this cycle
+  input  logic release_entry,
+
+  // allocation register to the banks
+  output logic [1:0][NUM_BANKS-1:0] lane_we,
+  output logic [1:0][SLOT_W-1:0]    lane_slot,
+  output logic [1:0][SEQ_W-1:0]     lane_seq,
+  output logic [1:0][SHADOW_W-1:0]  lane_shadow,
+
+  output logic [OCCUPANCY_W-1:0] occupancy
+);
+
+  // ring step of 0..3 entries
+  function automatic logic [IDX_W-1:0] idx_add(input logic [IDX_W-1:0] idx, input logic [1:0] count);
+    logic [BANK_W:0] bank_sum;
+    logic [SLOT_W-1:0] slot;
+    bank_sum = {1'b0, idx[BANK_W-1:0]} + {{(BANK_W - 1){1'b0}}, count};
+    slot = idx[IDX_W-1:BANK_W];
+    if (bank_sum[BANK_W]) begin
+      slot = (slot == SLOT_W'(ENTRIES_PER_BANK - 1)) ? '0 : slot + 1'b1;
+    end
+    return {slot, bank_sum[BANK_W-1:0]};
+  endfunction
+
+  logic [1:0] take;
+  logic [1:0] count;
+  logic [1:0] lane_killed;
+  logic [SHADOW_W-1:0] resolved;
+  logic [1:0][IDX_W-1:0] lane_idx;
+  logic [OCCUPANCY_W-1:0] killed;
+  logic [OCCUPANCY_W-1:0] occupancy_next;
+  logic ready_next;
+
+  // lanes of this transfer
+  assign take = alloc_valid & {2{alloc_ready}};
+  assign count = {1'b0, take[0]} + {1'b0, take[1]};
+  assign lane_idx[0] = alloc_idx;
+  assign lane_idx[1] = idx_add(alloc_idx, 2'd1);
+
+  // same-cycle branch transfer
+  assign resolved = (br_transfer && !br_kill_in) ? br_res_in : '0;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_killed
+    assign lane_killed[lane] = br_transfer && br_kill_in && ((br_res_in & alloc_shadow[lane]) != '0);
+  end
+
+  // allocation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_we <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          lane_we[lane][bank] <= take[lane] && !lane_killed[lane]
+                                 && (lane_idx[lane][BANK_W-1:0] == BANK_W'(bank));
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (take[lane]) begin
+        lane_slot[lane] <= lane_idx[lane][IDX_W-1:BANK_W];
+        lane_seq[lane] <= alloc_seq + SEQ_W'(lane);
+        lane_shadow[lane] <= alloc_shadow[lane] & ~resolved;
+      end
+    end
+  end
+
+  // tail; a kill's restore wins over an increment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_idx <= '0;
+      alloc_seq <= '0;
+      alloc_gen <= '0;
+    end else if (br_kill_q) begin
+      alloc_idx <= br_tail_idx_q;
+      alloc_seq <= br_tail_seq_q;
+      alloc_gen <= alloc_gen + 1'b1;
+    end else if (take != '0) begin
+      alloc_idx <= idx_add(alloc_idx, count);
+      alloc_seq <= alloc_seq + SEQ_W'(count);
+    end
+  end
+
+  // occupancy; the killed stores are counted by seq, which stays unambiguous in a full ring
+  assign killed = br_kill_q ? (alloc_seq[OCCUPANCY_W-1:0] - br_tail_seq_q[OCCUPANCY_W-1:0]) : '0;
+  assign occupancy_next = occupancy + OCCUPANCY_W'(count) - OCCUPANCY_W'(release_entry) - killed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy_next;
+    end
+  end
+
+  // ready: two entries free after this cycle, no kill transfer this cycle
+  assign ready_next = !(br_transfer && br_kill_in) && (occupancy_next <= OCCUPANCY_W'(NUM_ENTRIES - 2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ready <= 1'b0;
+    end else begin
+      alloc_ready <= ready_next;
+    end
+  end
+
+endmodule
