@@ -1,0 +1,161 @@
+// Hub select at edge 4. Each search lane takes the youngest candidate over the eight banks by
+// pairwise age compare, and asks that bank's read port only when the candidate does not block.
+// Every bank grants its port in rotating order among fwd0, fwd1 and the drain; a lane that asked
+// and lost answers RETRY. Grants, lane status and the drain issue are registered here.
+module top_sel
+  import stq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // bank search results (edge 3)
+  input  logic [1:0][NUM_BANKS-1:0]             srch_hit,
+  input  logic [1:0][NUM_BANKS-1:0][SLOT_W-1:0] srch_slot,
+  input  logic [1:0][NUM_BANKS-1:0][SEQ_W-1:0]  srch_seq,
+  input  logic [1:0][NUM_BANKS-1:0]             srch_block,
+
+  // load id at edge 3
+  input  logic [1:0]              lane_valid3,
+  input  logic [1:0][LD_ID_W-1:0] lane_id3,
+
+  // drain request of the entry at the issue pointer
+  input  logic [NUM_BANKS-1:0] drain_req,
+  input  logic [SLOT_W-1:0]    issue_slot,
+  output logic                 drain_grant,
+
+  // read grants (edge 4)
+  output logic [NUM_BANKS-1:0]             rd_valid,
+  output logic [NUM_BANKS-1:0][1:0]        rd_owner,
+  output logic [NUM_BANKS-1:0][SLOT_W-1:0] rd_slot,
+
+  // lanes at edge 4
+  output logic [1:0]              lane_valid4,
+  output logic [1:0][LD_ID_W-1:0] lane_id4,
+  output logic [1:0][1:0]         lane_status4,
+  output logic                    drain_valid4
+);
+
+  // a is older than b
+  function automatic logic is_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic [SEQ_W-1:0] difference;
+    difference = a - b;
+    return difference[SEQ_W-1];
+  endfunction
+
+  logic [1:0][NUM_BANKS-1:0] win;
+  logic [1:0][NUM_BANKS-1:0] want;
+  logic [1:0][NUM_BANKS-1:0] lane_grant;
+  logic [NUM_BANKS-1:0] drain_bank_grant;
+  logic [NUM_BANKS-1:0] any_grant;
+  logic [NUM_BANKS-1:0][2:0] last;
+  logic [1:0][1:0] status;
+
+  // youngest candidate over the banks; each pair is compared once, lower bank first
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        win[lane][bank] = srch_hit[lane][bank];
+        for (int other = 0; other < NUM_BANKS; other++) begin
+          if (other < bank) begin
+            win[lane][bank] &= !srch_hit[lane][other]
+                               || is_older(srch_seq[lane][other], srch_seq[lane][bank]);
+          end else if (other > bank) begin
+            win[lane][bank] &= !srch_hit[lane][other]
+                               || !is_older(srch_seq[lane][bank], srch_seq[lane][other]);
+          end
+        end
+        want[lane][bank] = win[lane][bank] && !srch_block[lane][bank];
+      end
+    end
+  end
+
+  // rotating grant per bank; the requester granted last goes last
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      lane_grant[0][bank] = want[0][bank]
+                            && (last[bank][2]
+                                || (last[bank][1] && !drain_req[bank])
+                                || (last[bank][0] && !want[1][bank] && !drain_req[bank]));
+      lane_grant[1][bank] = want[1][bank]
+                            && (last[bank][0]
+                                || (last[bank][2] && !want[0][bank])
+                                || (last[bank][1] && !drain_req[bank] && !want[0][bank]));
+      drain_bank_grant[bank] = drain_req[bank]
+                               && (last[bank][1]
+                                   || (last[bank][0] && !want[1][bank])
+                                   || (last[bank][2] && !want[0][bank] && !want[1][bank]));
+      any_grant[bank] = lane_grant[0][bank] || lane_grant[1][bank] || drain_bank_grant[bank];
+    end
+  end
+
+  assign drain_grant = drain_bank_grant != '0;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (!rst_n) begin
+        last[bank] <= 3'b100;
+      end else if (any_grant[bank]) begin
+        last[bank] <= {drain_bank_grant[bank], lane_grant[1][bank], lane_grant[0][bank]};
+      end
+    end
+  end
+
+  // read grant register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= '0;
+    end else begin
+      rd_valid <= any_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (any_grant[bank]) begin
+        rd_owner[bank] <= {drain_bank_grant[bank], lane_grant[1][bank]};
+        if (lane_grant[0][bank]) begin
+          rd_slot[bank] <= srch_slot[0][bank];
+        end else if (lane_grant[1][bank]) begin
+          rd_slot[bank] <= srch_slot[1][bank];
+        end else begin
+          rd_slot[bank] <= issue_slot;
+        end
+      end
+    end
+  end
+
+  // lane status
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_grant[lane] != '0) begin
+        status[lane] = STATUS_HIT;
+      end else if (srch_hit[lane] == '0) begin
+        status[lane] = STATUS_MISS;
+      end else if ((win[lane] & srch_block[lane]) != '0) begin
+        status[lane] = STATUS_WAIT;
+      end else begin
+        status[lane] = STATUS_RETRY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid4 <= '0;
+      drain_valid4 <= 1'b0;
+    end else begin
+      lane_valid4 <= lane_valid3;
+      drain_valid4 <= drain_grant;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (lane_valid3[lane]) begin
+        lane_id4[lane] <= lane_id3[lane];
+        lane_status4[lane] <= status[lane];
+      end
+    end
+  end
+
+endmodule
