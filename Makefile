@@ -1,0 +1,146 @@
+# Greisen-STQ build of the bank and the top
+#
+# A stage is redone when the content of one of its inputs changes: each stage
+# has a signature file (scripts/stamp.py) that is rewritten only then, so
+# file dates alone never rebuild anything.
+
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD_ROOT ?= build
+LEVEL ?= stq_bank
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+STAMP = $(PYTHON) scripts/stamp.py
+LEVELS := stq_bank stq_top
+STAGES := synth floorplan place cts route final
+
+# sources and settings per level
+stq_bank_RTL ?= rtl/stq_pkg.sv $(sort $(wildcard rtl/bank_*.sv)) rtl/stq_sram_32x46.sv rtl/stq_bank.sv
+stq_bank_SDC ?= constraints/stq_bank.sdc
+stq_bank_VT ?= LVT
+stq_bank_HARD :=
+
+stq_top_RTL ?= rtl/stq_pkg.sv $(filter-out rtl/stq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+stq_top_SDC ?= constraints/stq_top.sdc
+stq_top_VT ?= LVT
+stq_top_HARD := stq_bank:$(BUILD_ROOT)/stq_bank/abstract/stq_bank_slow.lib
+
+# scripts each layout stage reads
+LIB := flow/lib
+floorplan_SCRIPTS := $(LIB)/setup.tcl $(LIB)/floorplan.tcl $(LIB)/power.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
+place_SCRIPTS := $(LIB)/setup.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
+cts_SCRIPTS := $(LIB)/setup.tcl $(LIB)/clock.tcl $(LIB)/reports.tcl
+route_SCRIPTS := $(LIB)/setup.tcl $(LIB)/route.tcl $(LIB)/reports.tcl
+final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/reports.tcl
+
+floorplan_BLOCK := setup.tcl floorplan.tcl
+place_BLOCK := setup.tcl
+cts_BLOCK := setup.tcl clock.tcl
+route_BLOCK := setup.tcl
+final_BLOCK := setup.tcl eco.tcl
+
+floorplan_IN := 1_synth.v
+place_IN := 2_floorplan.odb
+cts_IN := 3_place.odb
+route_IN := 4_cts.odb
+final_IN := 5_route.odb
+
+floorplan_OUT := 2_floorplan.odb
+place_OUT := 3_place.odb
+cts_OUT := 4_cts.odb
+route_OUT := 5_route.odb
+final_OUT := 6_final.odb
+
+TOOL_FILES := tools/tools.mk $(wildcard tools/hooks/*.tcl)
+
+.PHONY: FORCE all $(STAGES) model test signoff abstract picture record clean-level
+
+all: final
+
+# one layout stage of one level: $(1) level, $(2) stage
+define pnr_stage
+$(BUILD_ROOT)/$(1)/$(2).sig: $(BUILD_ROOT)/$(1)/$($(2)_IN) $(BUILD_ROOT)/$(1)/mfg/rules.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $($(2)_SCRIPTS) $(addprefix flow/blocks/$(1)/,$($(2)_BLOCK)) $$($(1)_SDC) $(TOOL_FILES) -- $(THREADS)
+
+$(BUILD_ROOT)/$(1)/$($(2)_OUT): $(BUILD_ROOT)/$(1)/$(2).sig
+	@rm -f $$@
+	@echo "[$(1)] $(2)"
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$(THREADS) \
+	  $$(PNR) $(LIB)/$(subst cts,clock,$(subst final,eco,$(2))).tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
+	@test -f $$@ || { echo "$(2) wrote no $$@"; exit 1; }
+
+$(1)-$(2): $(BUILD_ROOT)/$(1)/$($(2)_OUT)
+endef
+
+# synthesis and the stages of one level
+define level_rules
+$(BUILD_ROOT)/$(1)/synth.sig: FORCE
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS)
+
+$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/synth.sig
+	@rm -f $$@
+	@echo "[$(1)] synth"
+	@SYNTH_HARD_BLOCKS="$$($(1)_HARD)" \
+	  $$(call SYNTH,$(1),$(BUILD_ROOT)/$(1)) $(1) $(BUILD_ROOT)/$(1) $$($(1)_SDC) $(THREADS) "$$($(1)_VT)" $$($(1)_RTL) \
+	  > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; }
+
+$(1)-synth: $(BUILD_ROOT)/$(1)/1_synth.v
+
+ifneq ($(wildcard scripts/mfg_rules.py),)
+$(BUILD_ROOT)/$(1)/mfg/rules.tcl: scripts/mfg_rules.py FORCE
+	@mkdir -p $(BUILD_ROOT)/$(1)/mfg
+	@$$(PYTHON) scripts/mfg_rules.py --level $(1) --out $(BUILD_ROOT)/$(1)/mfg
+endif
+
+$(foreach stage,floorplan place cts route final,$(eval $(call pnr_stage,$(1),$(stage))))
+
+.PHONY: $(addprefix $(1)-,$(STAGES))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(STAGES): %: $(LEVEL)-%
+
+# abstract views of the bank for the top: LEF, and Liberty per corner, each corner in a run of its own
+ABSTRACT_DIR := $(BUILD_ROOT)/stq_bank/abstract
+abstract: $(ABSTRACT_DIR)/stq_bank.lef
+
+$(ABSTRACT_DIR)/stq_bank.lef: $(BUILD_ROOT)/stq_bank/6_final.odb $(LIB)/abstracts.tcl $(LIB)/setup.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@for corner in slow fast typical; do \
+	  FLOW_LEVEL=stq_bank FLOW_BUILD=$(BUILD_ROOT)/stq_bank FLOW_SDC=$(stq_bank_SDC) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
+	    $(PNR) $(LIB)/abstracts.tcl > $(BUILD_ROOT)/stq_bank/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# layout picture of a placed or finished level into runs/: make picture RUN=name [STAGE=place|final]
+STAGE ?= place
+place_DEF := 3_place.def
+final_DEF := 6_final.def
+picture: $(LEVEL)-$(STAGE)
+	@test -n "$(RUN)" || { echo "picture needs RUN=name"; exit 1; }
+	@FLOW_BUILD=$(BUILD_ROOT)/$(LEVEL) FLOW_DEF=$($(STAGE)_DEF) FLOW_IMAGE=$(BUILD_ROOT)/$(LEVEL)/$(STAGE).png \
+	  $(PICTURE) $(LIB)/picture.tcl > $(BUILD_ROOT)/$(LEVEL)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(LEVEL)/logs/picture.log; exit 1; }
+	@convert $(BUILD_ROOT)/$(LEVEL)/$(STAGE).png -colors 32 -strip runs/$(RUN).png
+
+# a row of the run table from a level's reports: make record RUN=name [STAGE=place]
+record:
+	@test -n "$(RUN)" || { echo "record needs RUN=name"; exit 1; }
+	$(PYTHON) scripts/run_row.py --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) --run $(RUN) --table runs/runs.csv
+
+model:
+	$(PYTHON) scripts/run_models.py
+
+# The tests are wired in by continuous integration; until then this target fails.
+test:
+	@echo "test: no test suite is wired to this target yet"; exit 1
+
+signoff: stq_bank-final stq_top-final
+	signoff run signoff/stq_bank.toml
+	signoff run signoff/stq_top.toml
+
+clean-level:
+	rm -rf $(BUILD_ROOT)/$(LEVEL)
