@@ -1,0 +1,1 @@
+# Bank ECO steps on the routed database: none yet

@@ -1,0 +1,43 @@
+# Bank partition settings
+
+# floorplan: portrait core sized from synthesis, SRAM column on the east edge
+set start_utilisation 0.48
+set core_aspect 1.5
+set core_margin 1.08
+set macro_side east
+set macro_strip 5.4
+set macro_halo 0.54
+
+# Signal pins on the west edge on M4 and M6, in data-flow order from south to
+# north. Mirrored copies of the bank put them on the east edge.
+set pin_side west
+set pin_layers {M4 M6}
+set pin_groups {
+  search  {ld0_* ld1_* srch0_* srch1_*}
+  writes  {alloc* br_* sta_we* sta0_* sta1_* std_* std0_* std1_* untaint_* rel_*}
+  control {clk rst_n scan_en}
+  read    {rd_* resp_*}
+  drain   {drain_rdy* scan_in* scan_out*}
+}
+
+# power grid: M1/M2 rails, M5/M6 straps, supply pins on M6
+set strap_pitch 5.12
+set m5_strap_width 0.12
+
+# taps at most 25 um apart, within sign-off's 30
+set tap_distance 25
+
+# placement and routing
+set place_density 0.62
+set signal_layers M2-M6
+set scan_chains 3
+set scan_column_width 4.32
+
+# threshold voltages the layout may use: LVT alone to start
+set allowed_vt {L}
+
+# clock tree and repair margins, in ps
+set clock_max_skew 30
+set clock_cluster_size 20
+set setup_margin 10
+set hold_margin 5

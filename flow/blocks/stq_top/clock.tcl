@@ -1,0 +1,1 @@
+# Top level clock settings: filled in once the bank's views exist

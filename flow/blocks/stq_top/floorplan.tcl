@@ -1,0 +1,453 @@
+# Top floorplan: L-shaped die, banks, channels, register regions, taps, power grid and pins
+
+proc snap_up {value step} {
+  return [expr {int(ceil(double($value) / $step - 1e-9)) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {int(floor(double($value) / $step + 1e-9)) * $step}]
+}
+
+# The bank's placement steps in x and y, from the rules: on them its tracks
+# and its reserved M6 tracks fall on the top's grid in either orientation.
+proc bank_steps {} {
+  set in [open [file rootname [rules_file]].json]
+  set text [read $in]
+  close $in
+  if {![regexp {"stq_bank"\s*:\s*\{[^\}]*"y_step"\s*:\s*([0-9.]+)\s*,\s*"x_step"\s*:\s*([0-9.]+)} $text -> y_step x_step]} {
+    error "the rules give no placement steps for stq_bank"
+  }
+  return [list [dbu $x_step] [dbu $y_step]]
+}
+
+# bank outline
+set bank_master [find_master stq_bank]
+set bank_width [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+lassign [bank_steps] x_step y_step
+
+# columns west to east: c0, T1, c1, channel, notch edge = c2, T2, c3
+set column_x(c0) 0
+set column_x(c1) [snap_up [expr {$column_x(c0) + $bank_width + [dbu $trunk1_width]}] $x_step]
+set notch_x [snap_down [expr {$column_x(c1) + $bank_width + [dbu $notch_channel]}] $x_step]
+if {$notch_x < $column_x(c1) + $bank_width} {
+  error "no channel between column c1 and the notch"
+}
+set column_x(c2) $notch_x
+set column_x(c3) [snap_up [expr {$column_x(c2) + $bank_width + [dbu $trunk2_width]}] $x_step]
+set die_x [expr {$column_x(c3) + $bank_width}]
+
+# rows south to north: r0, S1, notch edge = r1, r2
+set row_y(r0) 0
+set row_y(r1) [snap_up [expr {$row_y(r0) + $bank_height + [dbu $spine_height]}] $y_step]
+set notch_y $row_y(r1)
+set row_y(r2) [snap_up [expr {$row_y(r1) + $bank_height}] $y_step]
+set die_y [expr {$row_y(r2) + $bank_height}]
+
+# trunks and spine
+set trunk1_x0 [expr {$column_x(c0) + $bank_width}]
+set trunk1_x1 $column_x(c1)
+set trunk2_x0 [expr {$column_x(c2) + $bank_width}]
+set trunk2_x1 $column_x(c3)
+set spine_y0 [expr {$row_y(r0) + $bank_height}]
+set spine_y1 $row_y(r1)
+set channel_x0 [expr {$column_x(c1) + $bank_width}]
+
+# L-shaped die and core, the notch cut from the north-east corner
+set outline {}
+foreach {x y} [list 0 0 $die_x 0 $die_x $notch_y $notch_x $notch_y $notch_x $die_y 0 $die_y] {
+  lappend outline [microns $x] [microns $y]
+}
+initialize_floorplan -site [[core_site] getName] -die_area $outline -core_area $outline
+
+# A supply rail on the notch's edge cannot reach the straps, which end
+# there: the row under that edge stops at the notch's corner.
+foreach row [[db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] == $notch_y && [$box xMax] > $notch_x} {
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set sites [expr {($notch_x - $x) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create [db_block] $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+source $platform/openRoad/make_tracks.tcl
+read_rules
+
+# banks, pin edge toward their trunk
+foreach {name column row} $bank_slots {
+  set inst [[db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no bank instance $name"
+  }
+  place_macro -macro_name $name -location [list [microns $column_x($column)] [microns $row_y($row)]] \
+    -orientation [dict get $bank_orient $column] -exact
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  if {$x != $column_x($column) || $y != $row_y($row)} {
+    error "$name landed at [microns $x] [microns $y]"
+  }
+}
+
+# register regions
+set region_boxes [dict create \
+  spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
+  trunk1_north [list $trunk1_x0 [expr {$die_y - [dbu $trunk1_north_depth]}] $trunk1_x1 $die_y] \
+  notch_south [list $notch_x [expr {$notch_y - [dbu $notch_south_depth]}] $die_x $notch_y] \
+  notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \
+    [expr {$notch_x + [dbu $notch_corner_size] / 2}] $notch_y] \
+  hub [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y1] \
+  trunk1_south [list $trunk1_x0 0 $trunk1_x1 [dbu $trunk1_south_depth]]]
+dict for {name box} $region_boxes {
+  set region [odb::dbRegion_create [db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set region_group($name) [odb::dbGroup_create $region $name]
+  set region_count($name) 0
+}
+foreach inst [[db_block] getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {region patterns} $register_regions {
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      $region_group($region) addInst $inst
+      incr region_count($region)
+      break
+    }
+  }
+}
+foreach {region patterns} $register_regions {
+  puts [format "floorplan: region %s holds %d registers" $region $region_count($region)]
+}
+
+# well taps, also closing the rows at the banks and the die's edges
+set tap_master ""
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_WELLTAP" && [string match *_[dict get $vt_tags LVT] [$master getName]]} {
+      set tap_master [$master getName]
+    }
+  }
+}
+# Row pieces in the plain channels are too short to hold a tap, so they go
+# and only wires use the channels.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails as wide as the cells' supply pins
+set rail_pin [lindex [[[find_master $tap_master] findMTerm VDD] getMPins] 0]
+set rail_width [microns [[$rail_pin getBBox] dy]]
+
+# Straps centred on tracks. M7 straps sit on reserved tracks, VDD on every
+# m7_strap_period-th one and VSS half way between: the rules leave those
+# tracks to power at this level, so the straps take no signal track.
+set tech [[ord::get_db] getTech]
+foreach layer_name {M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  set grid [[db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridX]] 0]]
+  } else {
+    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridY]] 0]]
+  }
+  set track_pitch($layer_name) [microns [$layer getPitch]]
+}
+set m5_offset [expr {$first_track(M5) + 16 * $track_pitch(M5) - $m5_strap_width / 2}]
+set m6_offset [expr {$first_track(M6) + 32 * $track_pitch(M6) - $m6_strap_width / 2}]
+set m7_width $mfg_reserved_width
+set m7_strap_pitch [expr {$m7_strap_period * $mfg_reserved_period * $mfg_reserved_pitch}]
+set m7_offset [expr {$mfg_reserved_offset + $mfg_reserved_phase * $mfg_reserved_pitch - $m7_width / 2}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] \
+  -pitch $m5_strap_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] \
+  -pitch $m6_strap_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_strap_pitch / 2 - $m7_width}] \
+  -pitch $m7_strap_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4 - $m8_strap_width / 2}]
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
+  -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4 - $m9_strap_width / 2}]
+
+# Each strap layer joins the next one up: a connection that skips layers
+# over the banks leaves channels that the grid generator cannot repair.
+# The kit's V6 spacing needs a wider cut pitch than the generator draws,
+# and V8 does for the GDS.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the banks' M6 supply pins meet the M7 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells stq_bank \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# The grid generator cuts straps at every obstruction, also at the
+# reserved-track ones that leave power free, so those go for its run and
+# the rules lay them again.
+set reserved_layer [$tech findLayer $mfg_reserved_layer]
+foreach obstruction [[db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $reserved_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+pdngen
+read_rules
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
+# Feed points for static IR: bumps of each rail on a square grid, the rails
+# offset by half a pitch both ways; a bump feeds its rail's M9 straps at
+# four points along each strap under its pad.
+proc inside_outline {x0 y0 x1 y1} {
+  global notch_x notch_y die_x die_y
+  if {$x0 < 0 || $y0 < 0 || $x1 > $die_x || $y1 > $die_y} {
+    return 0
+  }
+  return [expr {$x1 <= $notch_x || $y1 <= $notch_y}]
+}
+set sources_file [open $report_dir/power_sources.toml w]
+puts $sources_file "\[power\]"
+set half_pad [expr {[dbu $bump_pad] / 2}]
+set bump_step [dbu $bump_pitch]
+foreach net_name {VDD VSS} start [list [expr {$bump_step / 2}] $bump_step] {
+  set straps {}
+  foreach swire [[[db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set points {}
+  set bumps 0
+  for {set y $start} {$y + $half_pad <= $die_y} {incr y $bump_step} {
+    for {set x $start} {$x + $half_pad <= $die_x} {incr x $bump_step} {
+      if {![inside_outline [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]} {
+        continue
+      }
+      incr bumps
+      foreach strap $straps {
+        lassign $strap strap_x strap_y0 strap_y1
+        if {abs($strap_x - $x) > $half_pad - [dbu $m9_strap_width] / 2} {
+          continue
+        }
+        foreach step {-3 -1 1 3} {
+          set point_y [expr {$y + $step * $half_pad / 4}]
+          if {$point_y > $strap_y0 && $point_y < $strap_y1} {
+            lappend points [format {["M9", %.3f, %.3f]} [microns $strap_x] [microns $point_y]]
+          }
+        }
+      }
+    }
+  }
+  puts $sources_file "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
+  puts [format "floorplan: %s fed at %d points under %d bumps" $net_name [llength $points] $bumps]
+}
+close $sources_file
+
+# Pins: each edge's stretch, its pins on every second track of its layers,
+# clear of reserved tracks and supply shapes. The ports found by each
+# group's patterns share the stretch by their count, in group order from
+# west to east or south to north.
+set pin_stretches [dict create \
+  west [list west 0 $spine_y0 $spine_y1 0] \
+  notch_west [list east $notch_x $notch_y [expr {$notch_y + [dbu $notch_pin_reach]}] [dbu $pin_inset]] \
+  notch_south [list north $notch_y $notch_x $die_x [dbu $pin_inset]] \
+  north [list north $die_y $trunk1_x0 $trunk1_x1 0] \
+  south [list south 0 $trunk1_x0 $trunk1_x1 0]]
+
+# supply shapes on a layer near a stretch of the die's edge
+proc supply_boxes {layer_name x0 y0 x1 y1} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[db_block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$box getTechLayer]]
+        }
+        if {$layer_name ni [lmap layer $layers {$layer getName}]} {
+          continue
+        }
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# pin boxes on one stretch: {position layer x0 y0 x1 y1}
+proc stretch_slots {side edge low high inset layers} {
+  global corner_space pin_length
+  set tech [[ord::get_db] getTech]
+  set length [dbu $pin_length]
+  set slots {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set width [$layer getWidth]
+    # two pitches keep a pin clear of wide straps and via pads
+    set spacing [expr {2 * [$layer getPitch]}]
+    set grid [[db_block] findTrackGrid $layer]
+    if {$side in {west east}} {
+      set tracks [$grid getGridY]
+    } else {
+      set tracks [$grid getGridX]
+    }
+    switch $side {
+      west {
+        set box [list $edge $low [expr {$edge + $length}] $high]
+      }
+      east {
+        set box [list [expr {$edge - $inset - $length}] $low [expr {$edge - $inset}] $high]
+      }
+      north {
+        set box [list $low [expr {$edge - $inset - $length}] $high [expr {$edge - $inset}]]
+      }
+      south {
+        set box [list $low $edge $high [expr {$edge + $length}]]
+      }
+    }
+    set blocked [supply_boxes $layer_name {*}$box]
+    set take 1
+    foreach track [lsort -integer -unique $tracks] {
+      if {$track < $low + [dbu $corner_space] || $track > $high - [dbu $corner_space] || [reserved_track $layer_name $track]} {
+        continue
+      }
+      if {$side in {west east}} {
+        set pin [list [lindex $box 0] [expr {$track - $width / 2}] [lindex $box 2] [expr {$track + $width / 2}]]
+      } else {
+        set pin [list [expr {$track - $width / 2}] [lindex $box 1] [expr {$track + $width / 2}] [lindex $box 3]]
+      }
+      set clear 1
+      foreach other $blocked {
+        if {[lindex $other 0] < [lindex $pin 2] + $spacing && [lindex $pin 0] < [lindex $other 2] + $spacing &&
+            [lindex $other 1] < [lindex $pin 3] + $spacing && [lindex $pin 1] < [lindex $other 3] + $spacing} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        set take 1
+        continue
+      }
+      if {$take} {
+        lappend slots [list $track $layer_name {*}$pin]
+      }
+      set take [expr {!$take}]
+    }
+  }
+  return [lsort -integer -index 0 $slots]
+}
+
+set signal_ports {}
+foreach bterm [[db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+set placed_ports {}
+foreach {edge settings} $pin_edges {
+  lassign [dict get $pin_stretches $edge] side position low high inset
+  set groups [dict get $settings groups]
+  set members {}
+  set total 0
+  foreach {group patterns} $groups {
+    set list {}
+    foreach port $signal_ports {
+      if {$port in $placed_ports} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          lappend list $port
+          lappend placed_ports $port
+          break
+        }
+      }
+    }
+    dict set members $group [lsort -command port_order $list]
+    incr total [llength $list]
+  }
+  set slots [stretch_slots $side $position $low $high $inset [dict get $settings layers]]
+  if {[llength $slots] < $total} {
+    error "$edge edge: [llength $slots] pin slots for $total pins"
+  }
+  set first 0
+  foreach {group patterns} $groups {
+    set names [dict get $members $group]
+    set share [expr {int(double([llength $names]) * [llength $slots] / $total)}]
+    set step [expr {double($share) / max([llength $names], 1)}]
+    set index 0
+    foreach name $names {
+      lassign [lindex $slots [expr {$first + int($index * $step)}]] track layer x0 y0 x1 y1
+      place_pin -pin_name $name -layer $layer \
+        -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+        -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+      incr index
+    }
+    incr first $share
+  }
+  puts [format "floorplan: %s edge holds %d pins in %d slots" $edge $total [llength $slots]]
+}
+set unplaced {}
+foreach port $signal_ports {
+  if {$port ni $placed_ports} {
+    lappend unplaced $port
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports on no edge: [lrange $unplaced 0 9]"
+}
+
+# floorplan record: outline, trunks and banks
+set record [open $report_dir/floorplan.layout.rpt w]
+puts $record [format "die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f), %.1f%% of the bounding box" \
+  [microns $die_x] [microns $die_y] [microns [expr {$die_x - $notch_x}]] [microns [expr {$die_y - $notch_y}]] \
+  [microns $notch_x] [microns $notch_y] [expr {100.0 * ($die_x - $notch_x) * ($die_y - $notch_y) / (double($die_x) * $die_y)}]]
+puts $record [format "bank %.3f x %.3f um" [microns $bank_width] [microns $bank_height]]
+puts $record [format "T1 x %.3f to %.3f (%.3f um), full height" [microns $trunk1_x0] [microns $trunk1_x1] [microns [expr {$trunk1_x1 - $trunk1_x0}]]]
+puts $record [format "T2 x %.3f to %.3f (%.3f um), y 0 to %.3f" [microns $trunk2_x0] [microns $trunk2_x1] \
+  [microns [expr {$trunk2_x1 - $trunk2_x0}]] [microns $spine_y0]]
+puts $record [format "S1 y %.3f to %.3f (%.3f um), full width" [microns $spine_y0] [microns $spine_y1] [microns [expr {$spine_y1 - $spine_y0}]]]
+puts $record [format "notch channel x %.3f to %.3f (%.3f um)" [microns $channel_x0] [microns $notch_x] [microns [expr {$notch_x - $channel_x0}]]]
+foreach {name column row} $bank_slots {
+  set inst [[db_block] findInst $name]
+  set box [$inst getBBox]
+  puts $record [format "%s %s%s at (%.3f, %.3f) to (%.3f, %.3f) %s" $name $column $row \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$inst getOrient]]
+}
+close $record

@@ -1,0 +1,132 @@
+# Top level settings
+
+# Floorplan: the bank outline sets the grid. Trunk T1 runs the full height
+# between bank columns c0 and c1, trunk T2 runs up the south arm between c2
+# and c3, and spine S1 runs west to east between row r0 and the notch.
+# Widths come from the wire budget in the floorplan document.
+set trunk1_width 40.0
+set trunk2_width 30.0
+set spine_height 50.0
+set notch_channel 10.0
+
+# Banks by column and row. Copies west of their trunk are mirrored (MY) so
+# that every bank's pin edge faces its trunk.
+set bank_slots {
+  u_bank0 c0 r0
+  u_bank1 c1 r0
+  u_bank2 c2 r0
+  u_bank3 c3 r0
+  u_bank4 c0 r1
+  u_bank5 c1 r1
+  u_bank6 c0 r2
+  u_bank7 c1 r2
+}
+set bank_orient {c0 MY c1 R0 c2 MY c3 R0}
+set macro_halo 0.54
+
+# Pins by edge, each group in order along its stretch. Stretches on the
+# notch's edges stay clear of the die's outline by pin_inset, since the
+# router takes the notch for an obstruction.
+set pin_inset 0.2
+set pin_length 0.4
+set corner_space 2.0
+set notch_pin_reach 80.0
+set pin_edges {
+  west {
+    layers {M4 M6}
+    groups {
+      lane0 {ld0_* fwd0_*}
+      lane1 {ld1_* fwd1_*}
+    }
+  }
+  notch_west {
+    layers {M4 M6}
+    groups {
+      alloc {alloc_*}
+      sta0 {sta0_*}
+      sta1 {sta1_*}
+    }
+  }
+  notch_south {
+    layers {M5 M7}
+    groups {
+      std0 {std0_*}
+      std1 {std1_*}
+    }
+  }
+  north {
+    layers {M5 M7}
+    groups {
+      drain {drain_*}
+    }
+  }
+  south {
+    layers {M5 M7}
+    groups {
+      regport {rp_*}
+      scan {scan_*}
+      clocks {rst_n clk}
+      branch {br_*}
+      untaint {untaint_*}
+      commit {commit_*}
+    }
+  }
+}
+
+# Registers of the top's own units near the pins and trunk ends they serve
+# (placement regions by name).
+set register_regions {
+  spine_west {u_ldin.* u_merge.fwd* u_merge.lane*}
+  trunk1_north {u_merge.drain*}
+  notch_south {u_wr.std*}
+  notch_corner {u_wr.sta* u_alloc.*}
+  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.*}
+  trunk1_south {u_regs.* u_rst.*}
+}
+set spine_west_length 40.0
+set trunk1_north_depth 20.0
+set notch_south_depth 16.0
+set notch_corner_size 40.0
+set trunk1_south_depth 60.0
+
+# Power grid: M1/M2 rails; M5 and M6 straps over the top's own rows; M7
+# straps on reserved tracks; M8 and M9 over everything. M5 and M6 pairs
+# repeat on a whole number of track pitches, so both nets sit on tracks.
+set m5_strap_width 0.12
+set m5_strap_pitch 10.56
+set m6_strap_width 0.16
+set m6_strap_pitch 21.76
+set m7_strap_period 8
+set m8_strap_width 1.6
+set m8_strap_pitch 6.4
+set m9_strap_width 1.6
+set m9_strap_pitch 6.4
+
+# Supply bumps: each rail on a 50 um square grid, the two rails offset by
+# half a pitch both ways; each bump feeds the M9 straps under a 16 um pad.
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# taps at most 25 um apart, within sign-off's 30; no row shorter than 14 um
+set tap_distance 25
+set row_min_width 14.0
+
+# placement and routing
+set place_density 0.55
+set signal_layers M2-M7
+
+# The top's own chains are 24 to 26: two on clk, one on rp_clk. The banks'
+# chains pass through the top from port to bank and back.
+set scan_chains 3
+set scan_first_chain 24
+set scan_chain_clocks {clk clk rp_clk}
+set scan_column_width 8.64
+
+# threshold voltages the layout may use: LVT alone to start
+set allowed_vt {L}
+
+# clock tree and repair margins, in ps
+set clock_max_skew 40
+set clock_cluster_size 20
+set setup_margin 10
+set hold_margin 5

@@ -1,0 +1,29 @@
+# Final stage: the block's ECO steps, fill, extraction, reports and hand-off views
+
+source flow/lib/setup.tcl
+source flow/lib/reports.tcl
+
+load_stage 5_route 1
+
+source $block_dir/eco.tcl
+
+# fill the rows, then join every supply pin
+set fill_cells {}
+foreach master_name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${master_name}_ASAP7_75t_[lindex $allowed_vt 0]
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_stage final
+
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+flow_hook gds $build_dir/6_final.gds

@@ -1,0 +1,160 @@
+# Scan: flops swapped for their scan twins after the floorplan, chains stitched by place
+
+# scan twin of a flop master (DFFHQNx2 -> SDFHx2), or "" for other cells
+proc scan_twin {master} {
+  if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge size suffix]} {
+    return ""
+  }
+  set twin [find_master SDF${edge}x${size}_$suffix]
+  if {$twin eq "NULL" || $twin eq ""} {
+    error "[$master getName] has no scan twin"
+  }
+  return $twin
+}
+
+proc port_net {name} {
+  set bterm [[db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# net on an output pin, made if the pin drives nothing yet
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Every flop becomes its scan twin, under the same name, with SE on scan_en;
+# SI waits for the stitch. The twin has more pins than the flop, so the
+# instance is made anew rather than given another master.
+proc scan_swap_flops {} {
+  set enable [port_net scan_en]
+  set count 0
+  foreach inst [[db_block] getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create [db_block] $twin $name]
+    foreach {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable
+    incr count
+  }
+  puts "scan: $count flops swapped for scan flops"
+}
+
+# The clock gates' test enables were tied low in synthesis. Tied to scan_en,
+# every gate passes the clock in shift.
+proc scan_tie_gate_enables {} {
+  set enable [port_net scan_en]
+  set count 0
+  set ties {}
+  foreach inst [[db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      lappend ties $old
+    }
+    $iterm connect $enable
+    incr count
+  }
+  foreach net [lsort -unique $ties] {
+    remove_dead_tie $net
+  }
+  puts "scan: $count clock gates on scan_en"
+}
+
+# a net that only a tie cell or a buffer of one drives, and that drives nothing, goes with its driver
+proc remove_dead_tie {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_tie $input
+  }
+}
+
+# Chains by location: the scan flops are ordered in a serpentine over
+# columns of the core, west to east, and the order is cut into balanced
+# chains. The tie that held each scan_out low goes.
+proc scan_stitch {chains column_width} {
+  set core [[db_block] getCoreArea]
+  set width [dbu $column_width]
+  set flops {}
+  foreach inst [[db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {($x - [$core xMin]) / $width}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend flops [list $column $key [$inst getName] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set net [port_net scan_in\[$chain\]]
+    for {set index $first} {$index <= $last} {incr index} {
+      set inst [lindex $flops $index 3]
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst QN]
+    }
+    set bterm [[db_block] findBTerm scan_out\[$chain\]]
+    set old [$bterm getNet]
+    $bterm connect $net
+    if {$old ne "NULL"} {
+      remove_dead_tie $old
+    }
+    puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  }
+}
