@@ -237,9 +237,8 @@ module bank_entries import stq_pkg::*; (
     assign untaint_addr_land = untaint_land & untaint_addr;
     assign untaint_data_land = untaint_land & untaint_data;
 
-    // Two address writes to one slot in a cycle are a protocol error, so the
-    // port is chosen by slot alone and the late match only enables the write.
-    assign addr_port = ~(sta_pending[0] & sta_hot_q[0][k]);
+    // port 0 first
+    assign addr_port = ~sta_land[0];
     assign sta_land_taint = sta_taint_q[addr_port];
 
     // valid, allocation wins
