@@ -1,5 +1,5 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR SDC THREADS VT_LIST RTL..
-# Writes OUT_DIR/1_synth.v, and reports, stages and hints under OUT_DIR/synth.
+# Writes OUT_DIR/synth/synth.v with its reports, stages and hints.
 
 lassign $argv level out_dir sdc_file threads vt_list
 set rtl_files [lrange $argv 5 end]
@@ -73,7 +73,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -stages $report_dir/stages
 write_hints $report_dir/hints
 
-write_netlist $out_dir/1_synth.v
+write_netlist $report_dir/synth.v
 report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cell_usage.rpt
 report_estimate -path_count 4 > $report_dir/estimate.rpt
