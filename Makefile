@@ -40,7 +40,7 @@ cts_BLOCK := setup.tcl clock.tcl
 route_BLOCK := setup.tcl
 final_BLOCK := setup.tcl eco.tcl
 
-floorplan_IN := 1_synth.v
+floorplan_IN := synth/synth.v
 place_IN := 2_floorplan.odb
 cts_IN := 3_place.odb
 route_IN := 4_cts.odb
@@ -80,14 +80,14 @@ $(BUILD_ROOT)/$(1)/synth.sig: FORCE
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
 	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS)
 
-$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/synth.sig
+$(BUILD_ROOT)/$(1)/synth/synth.v: $(BUILD_ROOT)/$(1)/synth.sig
 	@rm -f $$@
 	@echo "[$(1)] synth"
 	@SYNTH_HARD_BLOCKS="$$($(1)_HARD)" \
 	  $$(call SYNTH,$(1),$(BUILD_ROOT)/$(1)) $(1) $(BUILD_ROOT)/$(1) $$($(1)_SDC) $(THREADS) "$$($(1)_VT)" $$($(1)_RTL) \
 	  > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; }
 
-$(1)-synth: $(BUILD_ROOT)/$(1)/1_synth.v
+$(1)-synth: $(BUILD_ROOT)/$(1)/synth/synth.v
 
 ifneq ($(wildcard scripts/mfg_rules.py),)
 $(BUILD_ROOT)/$(1)/mfg/rules.tcl: scripts/mfg_rules.py FORCE
@@ -118,7 +118,7 @@ $(ABSTRACT_DIR)/stq_bank.lef: $(BUILD_ROOT)/stq_bank/6_final.odb $(LIB)/abstract
 # layout picture of a placed or finished level into runs/: make picture RUN=name [STAGE=place|final]
 STAGE ?= place
 place_DEF := 3_place.def
-final_DEF := 6_final.def
+final_DEF := final/final.def
 picture: $(LEVEL)-$(STAGE)
 	@test -n "$(RUN)" || { echo "picture needs RUN=name"; exit 1; }
 	@FLOW_BUILD=$(BUILD_ROOT)/$(LEVEL) FLOW_DEF=$($(STAGE)_DEF) FLOW_IMAGE=$(BUILD_ROOT)/$(LEVEL)/$(STAGE).png \

@@ -17,7 +17,7 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/final/final.spef
 
 write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -18,12 +18,13 @@ check_placement
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+file mkdir $build_dir/final
+write_spef $build_dir/final/final.spef
+read_spef $build_dir/final/final.spef
 report_stage final
 
 save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
-flow_hook gds $build_dir/6_final.gds
+write_def $build_dir/final/final.def
+write_verilog $build_dir/final/final.v
+write_sdc $build_dir/final/final.sdc
+flow_hook gds $build_dir/final/final.gds

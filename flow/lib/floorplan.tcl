@@ -279,7 +279,7 @@ proc place_pin_groups {groups side layers} {
 
 read_lefs
 read_libs
-read_verilog $build_dir/1_synth.v
+read_verilog $build_dir/synth/synth.v
 link_design $level
 source $block_dir/setup.tcl
 read_constraints
