@@ -1,10 +1,11 @@
 Bank, first placement (bank_place_1, bank_cts_1)
 ==================================================
 
-The first run of the bank's RTL through synthesis, floorplan and placement,
-with the functional and shift constraints of the bank, and a clock tree run
-on the same placement to see which misses repair closes. The timing target
-stays at 1.111 ns.
+The first run of the bank's RTL (commit 43ac868) through synthesis,
+floorplan and placement, with the functional and shift constraints of the
+bank, and a clock tree run on the same placement to see which misses repair
+closes. The timing target stays at 1.111 ns. A second build of the same
+commit gave the same netlist and the same placed figures.
 
 .. image:: bank_place_1.png
    :width: 300
@@ -84,7 +85,7 @@ with a budget that leaves the compare a full cycle. The RTL change is the
 one that keeps the constraints as they are. The search path needs no RTL
 change at this size.
 
-Not checked in these runs: routing, extracted timing, the fast corner after
-routing, IR drop and the manufacturability checker. The constraints were
-read from the working copy, whose only change from the committed file is a
-comment.
+The placed DEF passed ``signoff run --early`` (lock, taps, sdc,
+constrained, exceptions; ideal clocks, no parasitics). Not checked in these
+runs: routing, extracted timing, the fast corner after routing, IR drop and
+the manufacturability checker.
