@@ -1,11 +1,10 @@
 // Address side of the bank's entries.
 //
 // Each entry keeps its flags, address, byte mask, seq, gen, branch shadow and
-// taint state in flops. Allocations and store-address writes pass one register
-// stage here before they reach the entries, while untaints act straight from the
-// top's register. A write lands only on a valid entry with equal seq and gen. The
-// branch broadcast acts in its own cycle on the entries and on the allocation
-// stage.
+// taint state in flops. Allocations, store-address writes and untaints pass
+// one register stage here before they reach the entries, and a write lands only
+// on a valid entry with equal seq and gen. The branch broadcast acts in its own
+// cycle on the entries and on the allocation stage.
 module bank_entries import stq_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -194,12 +193,34 @@ module bank_entries import stq_pkg::*; (
     assign sta_match[port] = sta_pending[port] & (slot_tag(entry_tag, sta_hot_q[port]) == {1'b1, sta_gen_q[port], sta_seq_q[port]});
   end
 
-  // untaint, straight from the top's register
-  logic [ENTRIES-1:0] untaint_hot;
+  // untaint stage, slot kept one-hot
+  logic               untaint_pending;
+  logic [ENTRIES-1:0] untaint_hot_q;
+  logic [SEQ_W-1:0]   untaint_seq_q;
+  logic [GEN_W-1:0]   untaint_gen_q;
+  logic               untaint_addr_q;
+  logic               untaint_data_q;
   logic               untaint_match;
 
-  assign untaint_hot = slot_decode(untaint_slot);
-  assign untaint_match = untaint_we & (slot_tag(entry_tag, untaint_hot) == {1'b1, untaint_gen, untaint_seq});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      untaint_pending <= 1'b0;
+    end else begin
+      untaint_pending <= untaint_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (untaint_we) begin
+      untaint_hot_q <= slot_decode(untaint_slot);
+      untaint_seq_q <= untaint_seq;
+      untaint_gen_q <= untaint_gen;
+      untaint_addr_q <= untaint_addr;
+      untaint_data_q <= untaint_data;
+    end
+  end
+
+  assign untaint_match = untaint_pending & (slot_tag(entry_tag, untaint_hot_q) == {1'b1, untaint_gen_q, untaint_seq_q});
 
   // drain issue seen on the read grant
   logic drain_grant;
@@ -233,9 +254,9 @@ module bank_entries import stq_pkg::*; (
     assign sta_land[1] = sta_match[1] & sta_hot_q[1][k];
     assign addr_land = |sta_land;
     assign data_land = data_write & data_write_hot[k];
-    assign untaint_land = untaint_match & untaint_hot[k];
-    assign untaint_addr_land = untaint_land & untaint_addr;
-    assign untaint_data_land = untaint_land & untaint_data;
+    assign untaint_land = untaint_match & untaint_hot_q[k];
+    assign untaint_addr_land = untaint_land & untaint_addr_q;
+    assign untaint_data_land = untaint_land & untaint_data_q;
 
     // port 0 first
     assign addr_port = ~sta_land[0];
