@@ -219,6 +219,7 @@ module stq_top
   logic                 drain_valid4;
   logic [NUM_BANKS-1:0] rel_we;
   logic [SLOT_W-1:0]    rel_slot;
+  logic                 credit_q;
   logic [IDX_W-1:0]     issue_idx;
   logic [IDX_W-1:0]     release_idx;
   logic [CREDIT_W-1:0]  credit_limit;
@@ -272,7 +273,7 @@ module stq_top
     .br_kill_q    (br_kill_q),
     .br_tail_idx_q(br_tail_idx_q),
     .br_tail_seq_q(br_tail_seq_q),
-    .release_entry(drain_credit),
+    .release_entry(credit_q),
     .lane_we      (alloc_we),
     .lane_slot    (alloc_slot_q),
     .lane_seq     (alloc_seq_q),
@@ -403,19 +404,21 @@ module stq_top
   );
 
   top_drain u_drain (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .drain_credit(drain_credit),
-    .commit_count(commit_count),
-    .credit_limit(credit_limit),
-    .drain_rdy   (drain_rdy),
-    .drain_req   (drain_req),
-    .issue_slot  (issue_slot),
-    .drain_grant (drain_grant),
-    .rel_we      (rel_we),
-    .rel_slot    (rel_slot),
-    .issue_idx   (issue_idx),
-    .release_idx (release_idx)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .drain_credit (drain_credit),
+    .commit_count (commit_count),
+    .credit_limit (credit_limit),
+    .drain_rdy    (drain_rdy),
+    .drain_req    (drain_req),
+    .issue_slot   (issue_slot),
+    .drain_grant  (drain_grant),
+    .drain_granted(drain_valid4),
+    .rel_we       (rel_we),
+    .rel_slot     (rel_slot),
+    .credit_q     (credit_q),
+    .issue_idx    (issue_idx),
+    .release_idx  (release_idx)
   );
 
   top_regs u_regs (

@@ -28,7 +28,7 @@ module top_alloc
   input  logic [IDX_W-1:0]    br_tail_idx_q,
   input  logic [SEQ_W-1:0]    br_tail_seq_q,
 
-  // one entry released this cycle
+  // one entry released at this edge
   input  logic release_entry,
 
   // allocation register to the banks
@@ -57,8 +57,13 @@ module top_alloc
   logic [1:0] lane_killed;
   logic [SHADOW_W-1:0] resolved;
   logic [1:0][IDX_W-1:0] lane_idx;
+  logic [IDX_W-1:0] tail_idx_two;
+  logic [SEQ_W-1:0] tail_seq_one;
+  logic [SEQ_W-1:0] tail_seq_two;
   logic [OCCUPANCY_W-1:0] killed;
+  logic [OCCUPANCY_W-1:0] occupancy_kept;
   logic [OCCUPANCY_W-1:0] occupancy_next;
+  logic [2:0] room;
   logic ready_next;
 
   // lanes of this transfer
@@ -91,13 +96,17 @@ module top_alloc
     always_ff @(posedge clk) begin
       if (take[lane]) begin
         lane_slot[lane] <= lane_idx[lane][IDX_W-1:BANK_W];
-        lane_seq[lane] <= alloc_seq + SEQ_W'(lane);
+        lane_seq[lane] <= (lane == 0) ? alloc_seq : tail_seq_one;
         lane_shadow[lane] <= alloc_shadow[lane] & ~resolved;
       end
     end
   end
 
-  // tail; a kill's restore wins over an increment
+  // tail; a kill's restore wins over an increment. Both steps are made ahead of the late lane valids.
+  assign tail_idx_two = idx_add(alloc_idx, 2'd2);
+  assign tail_seq_one = alloc_seq + 1'b1;
+  assign tail_seq_two = alloc_seq + SEQ_W'(2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_idx <= '0;
@@ -107,15 +116,27 @@ module top_alloc
       alloc_idx <= br_tail_idx_q;
       alloc_seq <= br_tail_seq_q;
       alloc_gen <= alloc_gen + 1'b1;
-    end else if (take != '0) begin
-      alloc_idx <= idx_add(alloc_idx, count);
-      alloc_seq <= alloc_seq + SEQ_W'(count);
+    end else if (take[1]) begin
+      alloc_idx <= tail_idx_two;
+      alloc_seq <= tail_seq_two;
+    end else if (take[0]) begin
+      alloc_idx <= lane_idx[1];
+      alloc_seq <= tail_seq_one;
     end
   end
 
   // occupancy; the killed stores are counted by seq, which stays unambiguous in a full ring
   assign killed = br_kill_q ? (alloc_seq[OCCUPANCY_W-1:0] - br_tail_seq_q[OCCUPANCY_W-1:0]) : '0;
-  assign occupancy_next = occupancy + OCCUPANCY_W'(count) - OCCUPANCY_W'(release_entry) - killed;
+  assign occupancy_kept = occupancy - killed;
+
+  assign occupancy_next = occupancy_kept + OCCUPANCY_W'(count) - OCCUPANCY_W'(release_entry);
+
+  // The lane valids arrive late, so the room for each count is compared ahead.
+  always_comb begin
+    for (int lanes = 0; lanes < 3; lanes++) begin
+      room[lanes] = (occupancy_kept - OCCUPANCY_W'(release_entry)) <= OCCUPANCY_W'(NUM_ENTRIES - 2 - lanes);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,7 +147,7 @@ module top_alloc
   end
 
   // ready: two entries free after this cycle, no kill transfer this cycle
-  assign ready_next = !(br_transfer && br_kill_in) && (occupancy_next <= OCCUPANCY_W'(NUM_ENTRIES - 2));
+  assign ready_next = !(br_transfer && br_kill_in) && room[count];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

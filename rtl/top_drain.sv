@@ -21,14 +21,16 @@ module top_drain
   // drain-ready bits of every bank
   input  logic [NUM_BANKS-1:0][ENTRIES_PER_BANK-1:0] drain_rdy,
 
-  // request and grant at edge 4
+  // request and grant at edge 4, and the grant as registered there
   output logic [NUM_BANKS-1:0] drain_req,
   output logic [SLOT_W-1:0]    issue_slot,
   input  logic                 drain_grant,
+  input  logic                 drain_granted,
 
-  // release register to the banks
+  // release register to the banks, and the registered credit
   output logic [NUM_BANKS-1:0] rel_we,
   output logic [SLOT_W-1:0]    rel_slot,
+  output logic                 credit_q,
 
   // pointers
   output logic [IDX_W-1:0] issue_idx,
@@ -47,15 +49,19 @@ module top_drain
     return {slot, idx[BANK_W-1:0] + 1'b1};
   endfunction
 
-  // committed but not issued, counted so that a whole committed ring is not read as empty
+  // The grant comes late in the cycle, so the counts take it one cycle later from its register and the
+  // request adds it back. The committed count keeps a whole committed ring from reading as empty.
   logic [COMMITTED_W-1:0] committed;
   logic [CREDIT_W-1:0] outstanding;
+  logic has_committed;
+  logic has_credit;
   logic issue_ready;
+  logic [ENTRIES_PER_BANK-1:0] issue_slot_hot;
 
   assign issue_slot = issue_idx[IDX_W-1:BANK_W];
-  assign issue_ready = (committed != '0) && (outstanding < credit_limit);
-
-  logic [ENTRIES_PER_BANK-1:0] issue_slot_hot;
+  assign has_committed = drain_granted ? (committed > COMMITTED_W'(1)) : (committed != '0);
+  assign has_credit = ({1'b0, outstanding} + {{CREDIT_W{1'b0}}, drain_granted}) < {1'b0, credit_limit};
+  assign issue_ready = has_committed && has_credit;
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES_PER_BANK; slot++) begin
@@ -80,7 +86,16 @@ module top_drain
     if (!rst_n) begin
       committed <= '0;
     end else begin
-      committed <= committed + COMMITTED_W'(commit_count) - COMMITTED_W'(drain_grant);
+      committed <= committed + COMMITTED_W'(commit_count) - COMMITTED_W'(drain_granted);
+    end
+  end
+
+  // credit input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= drain_credit;
     end
   end
 
@@ -89,7 +104,7 @@ module top_drain
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + CREDIT_W'(drain_grant) - CREDIT_W'(drain_credit);
+      outstanding <= outstanding + CREDIT_W'(drain_granted) - CREDIT_W'(credit_q);
     end
   end
 
@@ -97,7 +112,7 @@ module top_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_idx <= '0;
-    end else if (drain_credit) begin
+    end else if (credit_q) begin
       release_idx <= idx_next(release_idx);
     end
   end
@@ -107,13 +122,13 @@ module top_drain
       rel_we <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        rel_we[bank] <= drain_credit && (release_idx[BANK_W-1:0] == BANK_W'(bank));
+        rel_we[bank] <= credit_q && (release_idx[BANK_W-1:0] == BANK_W'(bank));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_credit) begin
+    if (credit_q) begin
       rel_slot <= release_idx[IDX_W-1:BANK_W];
     end
   end

@@ -35,11 +35,9 @@ module top_sel
   output logic                    drain_valid4
 );
 
-  // a is older than b
+  // a is older than b: bit 9 of a - b, written as its borrow so that it builds as a compare tree
   function automatic logic is_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [SEQ_W-1:0] difference;
-    difference = a - b;
-    return difference[SEQ_W-1];
+    return (a[SEQ_W-1] ^ b[SEQ_W-1]) ^ (a[SEQ_W-2:0] < b[SEQ_W-2:0]);
   endfunction
 
   logic [1:0][NUM_BANKS-1:0] win;
@@ -109,17 +107,17 @@ module top_sel
     end
   end
 
+  // Owner and slot load every cycle: the grant is too late to gate their clock, and the bank reads
+  // them only with rd_valid.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (any_grant[bank]) begin
-        rd_owner[bank] <= {drain_bank_grant[bank], lane_grant[1][bank]};
-        if (lane_grant[0][bank]) begin
-          rd_slot[bank] <= srch_slot[0][bank];
-        end else if (lane_grant[1][bank]) begin
-          rd_slot[bank] <= srch_slot[1][bank];
-        end else begin
-          rd_slot[bank] <= issue_slot;
-        end
+      rd_owner[bank] <= {drain_bank_grant[bank], lane_grant[1][bank]};
+      if (lane_grant[0][bank]) begin
+        rd_slot[bank] <= srch_slot[0][bank];
+      end else if (lane_grant[1][bank]) begin
+        rd_slot[bank] <= srch_slot[1][bank];
+      end else begin
+        rd_slot[bank] <= issue_slot;
       end
     end
   end
