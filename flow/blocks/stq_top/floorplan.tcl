@@ -1,4 +1,4 @@
-# Top floorplan: L-shaped die, banks, channels, register regions, taps, power grid and pins
+# Top floorplan
 
 proc snap_up {value step} {
   return [expr {int(ceil(double($value) / $step - 1e-9)) * $step}]
@@ -9,12 +9,14 @@ proc snap_down {value step} {
 }
 
 # The bank's placement steps in x and y, from the rules: on them its tracks
-# and its reserved M6 tracks fall on the top's grid in either orientation.
+# and its reserved M6 tracks fall on the top's grid, mirrored or not.
 proc bank_steps {} {
   set in [open [file rootname [rules_file]].json]
   set text [read $in]
   close $in
-  if {![regexp {"stq_bank"\s*:\s*\{[^\}]*"y_step"\s*:\s*([0-9.]+)\s*,\s*"x_step"\s*:\s*([0-9.]+)} $text -> y_step x_step]} {
+  if {![regexp {"stq_bank"\s*:\s*\{[^\}]*\}} $text block]
+      || ![regexp {"x_step"\s*:\s*([0-9.]+)} $block -> x_step]
+      || ![regexp {"y_step"\s*:\s*([0-9.]+)} $block -> y_step]} {
     error "the rules give no placement steps for stq_bank"
   }
   return [list [dbu $x_step] [dbu $y_step]]

@@ -4,9 +4,9 @@
 # between bank columns c0 and c1, trunk T2 runs up the south arm between c2
 # and c3, and spine S1 runs west to east between row r0 and the notch.
 # Widths come from the wire budget in the floorplan document.
-set trunk1_width 40.0
-set trunk2_width 30.0
-set spine_height 50.0
+set trunk1_width 60.0
+set trunk2_width 60.0
+set spine_height 56.0
 set notch_channel 10.0
 
 # Banks by column and row. Copies west of their trunk are mirrored (MY) so
@@ -30,7 +30,7 @@ set macro_halo 0.54
 set pin_inset 0.2
 set pin_length 0.4
 set corner_space 2.0
-set notch_pin_reach 80.0
+set notch_pin_reach 40.0
 set pin_edges {
   west {
     layers {M4 M6}
@@ -50,8 +50,9 @@ set pin_edges {
   notch_south {
     layers {M5 M7}
     groups {
-      std0 {std0_*}
-      std1 {std1_*}
+      std0_data {std0_data*}
+      control {std0_* std1_valid std1_ready std1_idx* std1_seq* std1_gen* std1_taint}
+      std1_data {std1_data*}
     }
   }
   north {
@@ -93,7 +94,7 @@ set trunk1_south_depth 60.0
 # straps on reserved tracks; M8 and M9 over everything. M5 and M6 pairs
 # repeat on a whole number of track pitches, so both nets sit on tracks.
 set m5_strap_width 0.12
-set m5_strap_pitch 10.56
+set m5_strap_pitch 21.12
 set m6_strap_width 0.16
 set m6_strap_pitch 21.76
 set m7_strap_period 8

@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+"""Wires and tracks at each trunk cut of the top level, from its placed DEF.
+
+A cut closes off one part of the L (the area beyond it). Every net with a pin
+inside that part and a pin outside it crosses the cut at least once. The
+tracks of a cut are those of the layers that run across it, outside the banks
+(the bank's LEF names the layers it blocks), less the reserved tracks and the
+tracks under supply straps.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+RESERVED = {"M7": (0.016, 0.064, 5, 2)}
+CROSSING_LAYERS = {"h": ("M3", "M5", "M7"), "v": ("M2", "M4", "M6")}
+
+
+def tokens_of(path):
+    with open(path) as handle:
+        text = handle.read()
+    return text
+
+
+def read_lef(path):
+    """Macro size, pin centres and blocked layers, per macro."""
+    macros = {}
+    macro = pin = None
+    layer = None
+    in_obs = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = macros.setdefault(words[1], {"size": (0, 0), "pins": {}, "blocked": set()})
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "LAYER":
+                layer = words[1]
+                if in_obs:
+                    macro["blocked"].add(layer)
+            elif words[0] == "RECT" and pin and not in_obs:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                macro["pins"].setdefault(pin, ((x0 + x1) / 2, (y0 + y1) / 2, layer))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] in macros:
+                macro = None
+                in_obs = False
+            elif words[0] == "END" and in_obs and len(words) == 1:
+                in_obs = False
+    return macros
+
+
+def read_def(path):
+    text = tokens_of(path)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                                                   re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+    tracks = collections.defaultdict(list)
+    for axis, start, count, step, layer in re.findall(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text):
+        tracks[(layer, axis)].append((int(start) / units, int(count), int(step) / units))
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for name, master, x, y, orient in re.findall(
+            r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+\w+(?:\s+\w+)?)*?\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+            section):
+        components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
+    for block in section.split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET", block)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        if found and place:
+            pins[found.group(1).replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    for block in section.split(";\n"):
+        found = re.match(r"\s*-\s+(\S+)", block)
+        if not found:
+            continue
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", block):
+            continue
+        head = block.split("+ ROUTED")[0]
+        nets[found.group(1)] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    straps = []
+    section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
+    if section:
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)",
+                section.group(1)):
+            x0, y0 = int(x0) / units, int(y0) / units
+            x1 = x0 if x1 == "*" else int(x1) / units
+            y1 = y0 if y1 == "*" else int(y1) / units
+            half = int(width) / units / 2
+            if x0 == x1:
+                straps.append((layer, x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+            else:
+                straps.append((layer, min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+    return units, die, tracks, components, pins, nets, straps
+
+
+class Floor:
+    """The L's parts, found from the outline and the banks' places."""
+
+    def __init__(self, die, components, macros):
+        xs = sorted({x for x, _ in die})
+        ys = sorted({y for _, y in die})
+        self.width, self.height = xs[-1], ys[-1]
+        corner = [(x, y) for x, y in die if 0 < x < self.width and 0 < y < self.height]
+        if len(corner) != 1:
+            raise SystemExit("the outline is no L with one inner corner")
+        self.notch_x, self.notch_y = corner[0]
+        self.banks = {}
+        for name, (master, x, y, orient) in components.items():
+            if master in macros:
+                width, height = macros[master]["size"]
+                self.banks[name] = (x, y, x + width, y + height, orient, master)
+        west = [box for box in self.banks.values() if box[2] <= self.notch_x]
+        south = [box for box in self.banks.values() if box[0] >= self.notch_x]
+        rows = sorted({box[1] for box in west})
+        self.row_tops = {row: max(box[3] for box in west if box[1] == row) for row in rows}
+        self.rows = rows
+        columns = sorted({box[0] for box in west})
+        self.trunk1 = (max(box[2] for box in west if box[0] == columns[0]), columns[1])
+        self.channel = (max(box[2] for box in west), self.notch_x)
+        columns = sorted({box[0] for box in south})
+        self.trunk2 = (max(box[2] for box in south if box[0] == columns[0]), columns[1])
+        self.spine = (self.row_tops[rows[0]], self.notch_y)
+
+    def cuts(self):
+        """Name, description, test for 'beyond', the crossing line (axis, position, low, high)."""
+        middle = (self.channel[0] + self.channel[1]) / 2
+        spine_low, spine_high = self.spine
+        top_row = self.rows[-1]
+        return [
+            ("T1 north", "across the west arm below the top row of banks",
+             lambda x, y: y >= top_row, ("h", top_row, 0.0, self.notch_x)),
+            ("T1 over the hub", "across the west arm at the notch's south edge",
+             lambda x, y: y >= spine_high, ("h", spine_high, 0.0, self.notch_x)),
+            ("T1 under the hub", "across the west arm's part of the south row",
+             lambda x, y: y <= spine_low and x <= middle, ("h", spine_low, 0.0, middle)),
+            ("T2", "across the south arm under the spine",
+             lambda x, y: y <= spine_low and x >= middle, ("h", spine_low, middle, self.width)),
+            ("S1 east", "across the spine at the channel, to the south arm",
+             lambda x, y: x >= middle and y <= spine_high, ("v", middle, spine_low, spine_high)),
+            ("S1 west", "across the spine at the hub's west edge",
+             lambda x, y: x <= self.trunk1[0] and spine_low <= y <= spine_high,
+             ("v", self.trunk1[0], spine_low, spine_high)),
+        ]
+
+
+def pin_place(inst, pin, components, pins, macros):
+    if inst == "PIN":
+        return pins.get(pin)
+    master, x, y, orient = components[inst]
+    if master in macros:
+        width, height = macros[master]["size"]
+        px, py, _ = macros[master]["pins"][pin]
+        if orient in ("FN", "MY"):
+            px = width - px
+        elif orient in ("FS", "MX"):
+            py = height - py
+        elif orient in ("S", "R180"):
+            px, py = width - px, height - py
+        return x + px, y + py
+    return x, y
+
+
+def kind_of(net_pins, components, macros):
+    bank_pins = [(inst, pin) for inst, pin in net_pins if inst != "PIN" and components[inst][0] in macros]
+    if not bank_pins:
+        return "top"
+    banks = {inst for inst, _ in bank_pins}
+    outputs = [pin for inst, pin in bank_pins if re.match(r"(srch|resp|drain_rdy|scan_out)", pin)]
+    if outputs:
+        return "bank output"
+    return "bank input, %s" % ("broadcast" if len(banks) > 1 else "one bank")
+
+
+def tracks_across(axis, position, low, high, floor, tracks, straps, macros):
+    """Free tracks per layer crossing a line, outside blocked banks, less reserved tracks and straps."""
+    counts = {}
+    for layer in CROSSING_LAYERS[axis]:
+        grid_axis = "X" if axis == "h" else "Y"
+        positions = []
+        for start, count, step in tracks.get((layer, grid_axis), []):
+            first = max(0, int((low - start) / step))
+            last = min(count - 1, int((high - start) / step) + 1)
+            positions += [start + index * step for index in range(first, last + 1) if low <= start + index * step <= high]
+        free = 0
+        over = 0
+        spans = []
+        covered = []
+        for x0, y0, x1, y1, orient, master in floor.banks.values():
+            if axis == "h" and y0 <= position <= y1:
+                span = (x0, x1)
+            elif axis == "v" and x0 <= position <= x1:
+                span = (y0, y1)
+            else:
+                continue
+            if layer in macros[master]["blocked"]:
+                spans.append(span)
+            else:
+                covered.append(span)
+        blocked = []
+        for strap_layer, x0, y0, x1, y1 in straps:
+            if strap_layer != layer:
+                continue
+            if axis == "h" and y0 <= position <= y1:
+                blocked.append((x0 - 0.072, x1 + 0.072))
+            if axis == "v" and x0 <= position <= x1:
+                blocked.append((y0 - 0.072, y1 + 0.072))
+        reserved = RESERVED.get(layer)
+        for place in sorted(set(round(value, 4) for value in positions)):
+            if any(a <= place <= b for a, b in spans) or any(a < place < b for a, b in blocked):
+                continue
+            if reserved and round((place - reserved[0]) / reserved[1]) % reserved[2] == reserved[3]:
+                continue
+            if any(a <= place <= b for a, b in covered):
+                over += 1
+            else:
+                free += 1
+        counts[layer] = free
+        if over:
+            counts[layer + " over banks"] = over
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the top")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the hardened blocks")
+    parser.add_argument("--rst", help="write the table as reStructuredText here")
+    arguments = parser.parse_args()
+
+    macros = {}
+    for path in arguments.lef:
+        macros.update(read_lef(path))
+    units, die, tracks, components, pins, nets, straps = read_def(arguments.def_file)
+    macros = {name: value for name, value in macros.items() if any(c[0] == name for c in components.values())}
+    if not macros:
+        raise SystemExit("no hardened block of the LEFs is placed in the DEF")
+    floor = Floor(die, components, macros)
+
+    rows = []
+    for name, words, beyond, line in floor.cuts():
+        kinds = collections.Counter()
+        for net, net_pins in nets.items():
+            sides = set()
+            for inst, pin in net_pins:
+                place = pin_place(inst, pin, components, pins, macros)
+                if place is not None:
+                    sides.add(bool(beyond(*place)))
+            if len(sides) == 2:
+                kinds[kind_of(net_pins, components, macros)] += 1
+        free = tracks_across(*line, floor, tracks, straps, macros)
+        rows.append((name, words, sum(kinds.values()), kinds, free))
+
+    kinds_all = ["bank input, broadcast", "bank input, one bank", "bank output", "top"]
+    header = ["cut", "nets", "broadcast", "one bank", "bank out", "top", "free tracks", "M7 over banks", "use"]
+    lines = []
+    for name, words, total, kinds, free in rows:
+        tracks_total = sum(count for layer, count in free.items() if "over" not in layer)
+        layers = ", ".join(f"{layer} {count}" for layer, count in free.items() if "over" not in layer)
+        over = sum(count for layer, count in free.items() if "over" in layer)
+        lines.append([name, str(total)] + [str(kinds.get(kind, 0)) for kind in kinds_all]
+                     + [f"{tracks_total} ({layers})", str(over), f"{100.0 * total / max(tracks_total, 1):.0f}%"])
+    widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
+    print(f"trunk T1 x {floor.trunk1[0]:.3f} to {floor.trunk1[1]:.3f}, T2 x {floor.trunk2[0]:.3f} to {floor.trunk2[1]:.3f}, "
+          f"spine S1 y {floor.spine[0]:.3f} to {floor.spine[1]:.3f}, channel x {floor.channel[0]:.3f} to {floor.channel[1]:.3f}")
+    print("  ".join(header[i].ljust(widths[i]) for i in range(len(header))))
+    for line in lines:
+        print("  ".join(line[i].ljust(widths[i]) for i in range(len(header))))
+    if arguments.rst:
+        rule = "  ".join("=" * width for width in widths)
+        with open(arguments.rst, "w") as out:
+            out.write(rule + "\n" + "  ".join(header[i].ljust(widths[i]) for i in range(len(header))).rstrip() + "\n" + rule + "\n")
+            for line in lines:
+                out.write("  ".join(line[i].ljust(widths[i]) for i in range(len(header))).rstrip() + "\n")
+            out.write(rule + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
