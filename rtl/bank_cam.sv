@@ -38,6 +38,8 @@ module bank_cam import stq_pkg::*; (
 
   localparam int ENTRIES = ENTRIES_PER_BANK;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int KEY_GROUP = 8;
+  localparam int KEY_COPIES = (ENTRIES + KEY_GROUP - 1) / KEY_GROUP;
 
   // position of pair (i, j), i < j, in the age vector
   function automatic int pair_index(input int i, input int j);
@@ -83,24 +85,28 @@ module bank_cam import stq_pkg::*; (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
     // edge 2 key register
-    logic              key_valid;
-    logic [LINE_W-1:0] key_line;
-    logic [MASK_W-1:0] key_mask;
-    logic [SEQ_W-1:0]  key_seq;
+    // Each group of eight entries compares with its own copy of the key, so
+    // that every key bit drives a few nearby comparators only.
+    logic [KEY_COPIES-1:0]             key_valid;
+    logic [KEY_COPIES-1:0][LINE_W-1:0] key_line;
+    logic [KEY_COPIES-1:0][MASK_W-1:0] key_mask;
+    logic [KEY_COPIES-1:0][SEQ_W-1:0]  key_seq;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        key_valid <= 1'b0;
-      end else begin
-        key_valid <= ld_valid[lane];
+    for (genvar copy = 0; copy < KEY_COPIES; copy++) begin : g_key
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          key_valid[copy] <= 1'b0;
+        end else begin
+          key_valid[copy] <= ld_valid[lane];
+        end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (ld_valid[lane]) begin
-        key_line <= ld_line[lane];
-        key_mask <= ld_mask[lane];
-        key_seq <= ld_seq[lane];
+      always_ff @(posedge clk) begin
+        if (ld_valid[lane]) begin
+          key_line[copy] <= ld_line[lane];
+          key_mask[copy] <= ld_mask[lane];
+          key_seq[copy] <= ld_seq[lane];
+        end
       end
     end
 
@@ -109,18 +115,18 @@ module bank_cam import stq_pkg::*; (
     logic [ENTRIES-1:0] block;
 
     for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      localparam int COPY = k / KEY_GROUP;
       logic             line_equal;
       logic             overlap;
       logic             uncovered;
-      logic [SEQ_W-1:0] seq_distance;
       logic             older;
 
-      assign line_equal = entry_line[k] == key_line;
-      assign overlap = |(entry_mask[k] & key_mask);
-      assign uncovered = |(key_mask & ~entry_mask[k]);
-      assign seq_distance = entry_seq[k] - key_seq;
-      assign older = seq_distance[SEQ_W-1];
-      assign candidate[k] = key_valid & entry_valid[k] & older & (~entry_addr_valid[k] | (line_equal & overlap));
+      assign line_equal = entry_line[k] == key_line[COPY];
+      assign overlap = |(entry_mask[k] & key_mask[COPY]);
+      assign uncovered = |(key_mask[COPY] & ~entry_mask[k]);
+      // bit 9 of entry_seq - key_seq, with the borrow as a compare of the low bits
+      assign older = entry_seq[k][SEQ_W-1] ^ key_seq[COPY][SEQ_W-1] ^ (entry_seq[k][SEQ_W-2:0] < key_seq[COPY][SEQ_W-2:0]);
+      assign candidate[k] = key_valid[COPY] & entry_valid[k] & older & (~entry_addr_valid[k] | (line_equal & overlap));
       assign block[k] = state_block[k] | uncovered;
     end
 

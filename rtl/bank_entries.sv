@@ -260,7 +260,7 @@ module bank_entries import stq_pkg::*; (
 
     // port 0 first
     assign addr_port = ~sta_land[0];
-    assign sta_land_taint = sta_taint_q[addr_port];
+    assign sta_land_taint = (sta_land[0] & sta_taint_q[0]) | (sta_land[1] & sta_taint_q[1]);
 
     // valid, allocation wins
     always_ff @(posedge clk) begin
