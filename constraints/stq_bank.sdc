@@ -10,7 +10,7 @@ if {$mode ni {func shift}} {
     error "SIGNOFF_MODE is func or shift, not $mode"
 }
 
-# SDC_VIEWS=1 leaves out the port drivers and frees scan_en, for the sessions that write the timing views
+# SDC_VIEWS=1 leaves out the port drivers and frees scan_en, for the runs that write the timing views
 set views 0
 if {[info exists ::SDC_VIEWS]} {
     set views $::SDC_VIEWS
