@@ -642,8 +642,8 @@ transfer cycle.
      - top input register, bank register of the selected word, SRAM write and data_valid (edge 4 for
        port 1 of a same-bank pair)
    * - untaint
-     - 2
-     - hub register, entry
+     - 3
+     - hub register, bank register stage, entry
    * - resolution, kill
      - 2
      - hub register, every entry, the allocations and writes on their way, tail and gen
