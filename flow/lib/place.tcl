@@ -11,6 +11,24 @@ global_placement -timing_driven -density $place_density
 # chains by location, once the flops have their places
 scan_stitch $scan_chains $scan_column_width
 
+# A buffer at every port that switches, the scan ports included. Later
+# repairs would take some away again, so they are kept as placed here.
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [[db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
