@@ -1,3 +1,7 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,util_pct
 bank_place_1,stq_bank,place,-0.112,-9.459,-0.010,0,,20599,3311.4,45.8
 bank_cts_1,stq_bank,cts,-0.093,-7.973,0.006,,,24153,3620.5,49.3
+bank_place_2,stq_bank,place,0.056,0.000,-0.010,0,,20765,3332.2,45.7
+bank_final_1,stq_bank,final,0.095,0.000,0.003,,0,23771,3625.2,49.0
+bank_place_3,stq_bank,place,0.041,0.000,-0.000,0,,22210,3437.6,46.9
+bank_final_2,stq_bank,final,0.077,0.000,0.006,,0,24953,3694.4,49.8
