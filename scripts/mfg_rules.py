@@ -19,8 +19,9 @@ PADDING_PIN_COUNT = 5
 # Reserved track of each group of five, counted from the first track of the top's grid
 GLOBAL_PHASE = 2
 
-# Shapes below the clock layer pair must stay this many rows of any pin of their net
-STUB_ALLOWANCE_ROWS = 4
+# Shapes below the clock layer pair must lie within this many rows of a pin of their net. The router's
+# stubs on the bank stayed within one row, so two leave a margin without admitting real wiring.
+STUB_ALLOWANCE_ROWS = 2
 
 LEVELS = {
     "stq_bank": {
@@ -384,8 +385,66 @@ def write_tcl(path, level, rules):
         f"puts \"manufacturability rules: $mfg_reserved_count reserved {reserved['layer']} tracks\"",
         "",
         "# Clock nets above the last buffer level",
+        "# The router applies the clock range only to clock nets that reach no register or clock-gate clock pin.",
+        "# Nets that feed clock gates beside buffers need their own range: mfg_clock_trunk_nets lists every",
+        "# net above the last buffer level once the tree is built.",
+        f"set mfg_clock_layers {{{' '.join(clock['layers'])}}}",
+        f"set mfg_clock_ports {{{' '.join(clock['ports'])}}}",
         f"set_routing_layers -clock {clock['layers'][0]}-{clock['layers'][1]}",
         f"set_wire_rc -clock -layers {{{' '.join(clock['layers'])}}}",
+        "",
+        "array set mfg_tree_inputs {",
+        tcl_list(f"{name} {entry['input']}" for name, entry in clock["tree_cells"].items()),
+        "}",
+        "array set mfg_tree_outputs {",
+        tcl_list(f"{name} {entry['output']}" for name, entry in clock["tree_cells"].items()),
+        "}",
+        "array set mfg_clock_blocks {",
+        tcl_list(f"{name} {{{' '.join(pins)}}}" for name, pins in clock["blocks"].items()),
+        "}",
+        "",
+        "proc mfg_clock_trunk_nets {} {",
+        "  global mfg_clock_ports mfg_tree_inputs mfg_tree_outputs mfg_clock_blocks",
+        "  set block [ord::get_db_block]",
+        "  set pending {}",
+        "  foreach port $mfg_clock_ports {",
+        "    set bterm [$block findBTerm $port]",
+        "    if {$bterm == \"NULL\" || [$bterm getNet] == \"NULL\"} {",
+        "      error \"manufacturability rules: clock port $port is missing\"",
+        "    }",
+        "    lappend pending [$bterm getNet]",
+        "  }",
+        "  set seen [dict create]",
+        "  set trunks {}",
+        "  while {[llength $pending] > 0} {",
+        "    set net [lindex $pending end]",
+        "    set pending [lrange $pending 0 end-1]",
+        "    set name [$net getName]",
+        "    if {[dict exists $seen $name]} {",
+        "      continue",
+        "    }",
+        "    dict set seen $name 1",
+        "    set trunk 0",
+        "    foreach iterm [$net getITerms] {",
+        "      set inst [$iterm getInst]",
+        "      set master [[$inst getMaster] getName]",
+        "      set pin [[$iterm getMTerm] getName]",
+        "      if {[info exists mfg_tree_inputs($master)] && $mfg_tree_inputs($master) eq $pin} {",
+        "        set trunk 1",
+        "        set output [$inst findITerm $mfg_tree_outputs($master)]",
+        "        if {$output != \"NULL\" && [$output getNet] != \"NULL\"} {",
+        "          lappend pending [$output getNet]",
+        "        }",
+        "      } elseif {[info exists mfg_clock_blocks($master)] && [lsearch -exact $mfg_clock_blocks($master) $pin] >= 0} {",
+        "        set trunk 1",
+        "      }",
+        "    }",
+        "    if {$trunk} {",
+        "      lappend trunks $name",
+        "    }",
+        "  }",
+        "  return $trunks",
+        "}",
         "",
     ]
     path.write_text("\n".join(lines))

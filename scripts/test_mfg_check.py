@@ -19,7 +19,7 @@ EXPECTED = [
     ("bank_padding", "stq_bank", 1, (1, 0, 0)),
     ("bank_reserved_signal", "stq_bank", 1, (0, 3, 0)),
     ("bank_reserved_power", "stq_bank", 1, (0, 2, 0)),
-    ("bank_clock_low", "stq_bank", 1, (0, 0, 1)),
+    ("bank_clock_low", "stq_bank", 1, (0, 0, 3)),
     ("bank_clock_high", "stq_bank", 1, (0, 0, 2)),
     ("top_clean", "stq_top", 0, (0, 0, 0)),
     ("top_bank_offset", "stq_top", 1, (0, 1, 0)),
