@@ -76,9 +76,11 @@ endef
 
 # synthesis and the stages of one level
 define level_rules
-$(BUILD_ROOT)/$(1)/synth.sig: FORCE
+$(1)_HARD_VIEWS = $$(foreach block,$$($(1)_HARD),$$(word 2,$$(subst :, ,$$(block))))
+
+$(BUILD_ROOT)/$(1)/synth.sig: $$($(1)_HARD_VIEWS) FORCE
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
-	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS)
+	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_HARD_VIEWS) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS)
 
 $(BUILD_ROOT)/$(1)/synth/synth.v: $(BUILD_ROOT)/$(1)/synth.sig
 	@rm -f $$@
@@ -108,7 +110,7 @@ $(STAGES): %: $(LEVEL)-%
 ABSTRACT_DIR := $(BUILD_ROOT)/stq_bank/abstract
 abstract: $(ABSTRACT_DIR)/stq_bank.lef
 
-$(ABSTRACT_DIR)/stq_bank.lef: $(BUILD_ROOT)/stq_bank/6_final.odb $(LIB)/abstracts.tcl $(LIB)/setup.tcl
+$(ABSTRACT_DIR)/stq_bank.lef $(ABSTRACT_DIR)/stq_bank_slow.lib &: $(BUILD_ROOT)/stq_bank/6_final.odb $(LIB)/abstracts.tcl $(LIB)/setup.tcl
 	@mkdir -p $(ABSTRACT_DIR)
 	@for corner in slow fast typical; do \
 	  FLOW_LEVEL=stq_bank FLOW_BUILD=$(BUILD_ROOT)/stq_bank FLOW_SDC=$(stq_bank_SDC) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
