@@ -814,6 +814,8 @@ def main():
                         help="further LEF (macros, partition abstracts); the kit's come from the rules")
     parser.add_argument("--report", type=Path, help="write the counts and findings as JSON")
     parser.add_argument("--allow-no-tree", action="store_true", help="pass a design without a clock tree")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed design before routing: padding, block placement, pins and straps only")
     arguments = parser.parse_args()
 
     print(f"manufacturability check of {arguments.def_path}")
@@ -845,13 +847,14 @@ def main():
         design = reader.read(arguments.def_path)
         if design.name != rules["level"]:
             raise ReadError(f"DEF design {design.name} does not match the rules' level {rules['level']}")
-        if not any(net["routed"] for net in design.nets.values()):
+        if not arguments.placed and not any(net["routed"] for net in design.nets.values()):
             raise ReadError("DEF holds no routed net")
 
         checker = Checker(rules, lef, design, routing)
         checker.check_padding()
         checker.check_reserved()
-        checker.check_clock(arguments.allow_no_tree)
+        if not arguments.placed:
+            checker.check_clock(arguments.allow_no_tree)
     except (ReadError, mfg_kit.KitError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
         print(f"ERROR: cannot check: {type(error).__name__}: {error}")
         print("MFG FAIL")
@@ -862,6 +865,9 @@ def main():
     failed = False
     for rule in RULES:
         findings = checker.findings[rule]
+        if rule == "clock-layer" and arguments.placed:
+            print(f"{rule:16s}not checked before routing")
+            continue
         print(f"{rule:16s}{len(findings)}")
         for finding in findings[:SHOWN]:
             print(f"    {finding}")
@@ -875,7 +881,12 @@ def main():
             "counts": {rule: len(checker.findings[rule]) for rule in RULES},
             "findings": checker.findings, "notes": checker.notes,
         }, indent=1) + "\n")
-    print("MFG FAIL" if failed else "MFG PASS")
+    if failed:
+        print("MFG FAIL")
+    elif arguments.placed:
+        print("MFG PASS (placement rules only)")
+    else:
+        print("MFG PASS")
     return 1 if failed else 0
 
 

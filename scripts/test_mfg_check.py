@@ -79,6 +79,17 @@ def main():
             if status != "ok":
                 failures.append(f"{name}: expected exit {expected_code} and {expected_counts}\n{output}")
 
+        # Before routing, the placement rules alone
+        for name, expected_code in (("top_clean", 0), ("top_bank_offset", 1), ("bank_padding", 1)):
+            extra = ["--lef", ABSTRACT] if name.startswith("top") else []
+            level = "stq_top" if name.startswith("top") else "stq_bank"
+            code, output = run([CHECK_SCRIPT, "--rules", rules[level], "--def", CASES / f"{name}.def", "--placed", *extra])
+            skipped = "clock-layer     not checked before routing" in output
+            status = "ok" if code == expected_code and skipped else "FAIL"
+            print(f"{status:5s}{name + ' placed':32s}exit {code}")
+            if status != "ok":
+                failures.append(f"{name} --placed: expected exit {expected_code}\n{output}")
+
         # Inputs that cannot be read must fail, never pass with zero counts
         clean = (CASES / "bank_clean.def").read_text()
         truncated = work / "truncated.def"
