@@ -35,6 +35,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The register files inside the banks have a single typical view, used at every corner, so they take a 10%
+# derate; it acts where the banks are timed flat with the top
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
 # scan enable
 if {$mode eq "func"} {
     # Functional mode holds scan_en low, so the scan muxes and the clock gates' test enables stay out of the timed paths
