@@ -137,8 +137,9 @@ module stq_top
   localparam int OCCUPANCY_W = $clog2(NUM_ENTRIES + 1);
 
   // resets
-  logic core_rst_n;
-  logic rp_rst_n;
+  logic                 core_rst_n;
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic                 rp_rst_n;
 
   // search keys and load ids
   logic [1:0]              key_valid;
@@ -215,7 +216,6 @@ module stq_top
   logic [NUM_BANKS-1:0][ENTRIES_PER_BANK-1:0] drain_rdy;
   logic [NUM_BANKS-1:0] drain_req;
   logic [SLOT_W-1:0]    issue_slot;
-  logic                 drain_grant;
   logic                 drain_valid4;
   logic [NUM_BANKS-1:0] rel_we;
   logic [SLOT_W-1:0]    rel_slot;
@@ -238,6 +238,7 @@ module stq_top
     .rp_clk    (rp_clk),
     .rst_n     (rst_n),
     .core_rst_n(core_rst_n),
+    .bank_rst_n(bank_rst_n),
     .rp_rst_n  (rp_rst_n)
   );
 
@@ -363,7 +364,6 @@ module stq_top
     .lane_id3    (lane_id3),
     .drain_req   (drain_req),
     .issue_slot  (issue_slot),
-    .drain_grant (drain_grant),
     .rd_valid    (rd_valid),
     .rd_owner    (rd_owner),
     .rd_slot     (rd_slot),
@@ -412,7 +412,6 @@ module stq_top
     .drain_rdy    (drain_rdy),
     .drain_req    (drain_req),
     .issue_slot   (issue_slot),
-    .drain_grant  (drain_grant),
     .drain_granted(drain_valid4),
     .rel_we       (rel_we),
     .rel_slot     (rel_slot),
@@ -448,7 +447,7 @@ module stq_top
   // bank 0
   stq_bank u_bank0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[2:0]),
     .scan_out       (scan_out[2:0]),
@@ -532,7 +531,7 @@ module stq_top
   // bank 1
   stq_bank u_bank1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:3]),
     .scan_out       (scan_out[5:3]),
@@ -616,7 +615,7 @@ module stq_top
   // bank 2
   stq_bank u_bank2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[8:6]),
     .scan_out       (scan_out[8:6]),
@@ -700,7 +699,7 @@ module stq_top
   // bank 3
   stq_bank u_bank3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:9]),
     .scan_out       (scan_out[11:9]),
@@ -784,7 +783,7 @@ module stq_top
   // bank 4
   stq_bank u_bank4 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[14:12]),
     .scan_out       (scan_out[14:12]),
@@ -868,7 +867,7 @@ module stq_top
   // bank 5
   stq_bank u_bank5 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[17:15]),
     .scan_out       (scan_out[17:15]),
@@ -952,7 +951,7 @@ module stq_top
   // bank 6
   stq_bank u_bank6 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[20:18]),
     .scan_out       (scan_out[20:18]),
@@ -1036,7 +1035,7 @@ module stq_top
   // bank 7
   stq_bank u_bank7 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:21]),
     .scan_out       (scan_out[23:21]),

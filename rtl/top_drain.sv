@@ -21,10 +21,9 @@ module top_drain
   // drain-ready bits of every bank
   input  logic [NUM_BANKS-1:0][ENTRIES_PER_BANK-1:0] drain_rdy,
 
-  // request and grant at edge 4, and the grant as registered there
+  // request at edge 4, and the grant as registered there
   output logic [NUM_BANKS-1:0] drain_req,
   output logic [SLOT_W-1:0]    issue_slot,
-  input  logic                 drain_grant,
   input  logic                 drain_granted,
 
   // release register to the banks, and the registered credit
@@ -49,8 +48,11 @@ module top_drain
     return {slot, idx[BANK_W-1:0] + 1'b1};
   endfunction
 
-  // The grant comes late in the cycle, so the counts take it one cycle later from its register and the
-  // request adds it back. The committed count keeps a whole committed ring from reading as empty.
+  // The grant comes late in the cycle, so the issue pointer and the counts take it one cycle later
+  // from its register, and the request adds it back. The committed count keeps a whole committed
+  // ring from reading as empty.
+  logic [IDX_W-1:0] issue_base;
+  logic [IDX_W-1:0] issue_after;
   logic [COMMITTED_W-1:0] committed;
   logic [CREDIT_W-1:0] outstanding;
   logic has_committed;
@@ -58,6 +60,8 @@ module top_drain
   logic issue_ready;
   logic [ENTRIES_PER_BANK-1:0] issue_slot_hot;
 
+  assign issue_after = idx_next(issue_base);
+  assign issue_idx = drain_granted ? issue_after : issue_base;
   assign issue_slot = issue_idx[IDX_W-1:BANK_W];
   assign has_committed = drain_granted ? (committed > COMMITTED_W'(1)) : (committed != '0);
   assign has_credit = ({1'b0, outstanding} + {{CREDIT_W{1'b0}}, drain_granted}) < {1'b0, credit_limit};
@@ -76,9 +80,9 @@ module top_drain
   // issue side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_idx <= '0;
-    end else if (drain_grant) begin
-      issue_idx <= idx_next(issue_idx);
+      issue_base <= '0;
+    end else if (drain_granted) begin
+      issue_base <= issue_after;
     end
   end
 

@@ -2,11 +2,12 @@
 module top_rst
   import stq_pkg::*;
 (
-  input  logic clk,
-  input  logic rp_clk,
-  input  logic rst_n,
-  output logic core_rst_n,
-  output logic rp_rst_n
+  input  logic                 clk,
+  input  logic                 rp_clk,
+  input  logic                 rst_n,
+  output logic                 core_rst_n,
+  output logic [NUM_BANKS-1:0] bank_rst_n,
+  output logic                 rp_rst_n
 );
 
   // The reset pin is sampled as data, so both chains start with no reset of their own.
@@ -27,5 +28,12 @@ module top_rst
     .d    (rst_n),
     .q    (rp_rst_n)
   );
+
+  // One copy for each bank, placed by its bank, so that no bank's reset rides on the top's whole
+  // reset tree. The banks leave reset one edge after the top's registers, before any transfer that
+  // the top accepts can reach them.
+  always_ff @(posedge clk) begin
+    bank_rst_n <= {NUM_BANKS{core_rst_n}};
+  end
 
 endmodule

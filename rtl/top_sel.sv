@@ -21,7 +21,6 @@ module top_sel
   // drain request of the entry at the issue pointer
   input  logic [NUM_BANKS-1:0] drain_req,
   input  logic [SLOT_W-1:0]    issue_slot,
-  output logic                 drain_grant,
 
   // read grants (edge 4)
   output logic [NUM_BANKS-1:0]             rd_valid,
@@ -35,9 +34,25 @@ module top_sel
   output logic                    drain_valid4
 );
 
-  // a is older than b: bit 9 of a - b, written as its borrow so that it builds as a compare tree
+  // a is older than b: bit 9 of a - b, which is the top bits' difference and the borrow of the rest.
+  // The borrow is written out as a tree of bit pairs: synthesis reads a plain compare back as an
+  // adder and, under a loose estimate, ripples it, while the bank-to-hub wires need the time.
   function automatic logic is_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    return (a[SEQ_W-1] ^ b[SEQ_W-1]) ^ (a[SEQ_W-2:0] < b[SEQ_W-2:0]);
+    logic [15:0] below;
+    logic [15:0] equal;
+    below = '0;
+    equal = '1;
+    for (int bit_index = 0; bit_index < SEQ_W - 1; bit_index++) begin
+      below[bit_index] = !a[bit_index] && b[bit_index];
+      equal[bit_index] = a[bit_index] == b[bit_index];
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int pair = 0; pair < width; pair++) begin
+        below[pair] = below[2 * pair + 1] || (equal[2 * pair + 1] && below[2 * pair]);
+        equal[pair] = equal[2 * pair + 1] && equal[2 * pair];
+      end
+    end
+    return (a[SEQ_W-1] ^ b[SEQ_W-1]) ^ below[0];
   endfunction
 
   logic [1:0][NUM_BANKS-1:0] win;
@@ -45,6 +60,7 @@ module top_sel
   logic [1:0][NUM_BANKS-1:0] lane_grant;
   logic [NUM_BANKS-1:0] drain_bank_grant;
   logic [NUM_BANKS-1:0] any_grant;
+  logic drain_grant;
   logic [NUM_BANKS-1:0][2:0] last;
   logic [1:0][1:0] status;
 
