@@ -5,6 +5,12 @@ source flow/lib/reports.tcl
 
 load_stage 4_cts 1
 
+# Clock nets above the last buffer level stay on the rules' clock layers,
+# also those that feed clock gates beside buffers.
+set trunk_nets [mfg_clock_trunk_nets]
+flow_hook net_layers [join [list [lindex $mfg_clock_layers 0] [lindex $mfg_clock_layers end]] -] $trunk_nets
+puts "route: [llength $trunk_nets] clock trunk nets on [join $mfg_clock_layers /]"
+
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
