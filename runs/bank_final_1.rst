@@ -41,6 +41,12 @@ skew, and hold repair in both modes added 2,124 buffers. Paths through the
 SRAMs rest on their typical-only timing view with the constraints' 10%
 derate, so those figures are estimates.
 
+bank_final_3 is bank_final_2 with the 570 clock nets above the last buffer
+level held to M5 and M6 in routing, as the manufacturability rules ask. Of
+their wire, 2,260 um lie on M5 and M6 and 56 um on M2 to M4, in stubs at the
+pins. The router left no violations; the flow's own extracted timing read
++81.5 ps of setup and +6.2 ps of hold slack. Sign-off was not run on it.
+
 Not run: the rest of sign-off (routing, DRC, LVS, IR drop, power, clocks,
 the bench and equivalence), the timing views and LEF for the top, and the
 manufacturability checker, whose DEF reader stops at the final ``END

@@ -5,3 +5,4 @@ bank_place_2,stq_bank,place,0.056,0.000,-0.010,0,,20765,3332.2,45.7
 bank_final_1,stq_bank,final,0.095,0.000,0.003,,0,23771,3625.2,49.0
 bank_place_3,stq_bank,place,0.041,0.000,-0.000,0,,22210,3437.6,46.9
 bank_final_2,stq_bank,final,0.077,0.000,0.006,,0,24953,3694.4,49.8
+bank_final_3,stq_bank,final,0.081,0.000,0.006,,0,24944,3692.5,49.8
