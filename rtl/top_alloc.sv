@@ -64,6 +64,7 @@ module top_alloc
   logic [OCCUPANCY_W-1:0] occupancy_kept;
   logic [OCCUPANCY_W-1:0] occupancy_next;
   logic [2:0] room;
+  logic room_after;
   logic ready_next;
 
   // lanes of this transfer
@@ -147,7 +148,17 @@ module top_alloc
   end
 
   // ready: two entries free after this cycle, no kill transfer this cycle
-  assign ready_next = !(br_transfer && br_kill_in) && room[count];
+  always_comb begin
+    if (take[1]) begin
+      room_after = room[2];
+    end else if (take[0]) begin
+      room_after = room[1];
+    end else begin
+      room_after = room[0];
+    end
+  end
+
+  assign ready_next = !(br_transfer && br_kill_in) && room_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
