@@ -151,9 +151,10 @@ set_max_delay 1111 -ignore_clock_latency -from $rp_in
 set_false_path -hold -from $rp_in
 
 # The held read data and the acknowledge level cross from clk into rp_clk registers, where the read data are
-# captured only once the acknowledge has passed its synchroniser; one core period bounds the skew between bits
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock rp_clk]
-set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock rp_clk]
+# captured only once the acknowledge has passed its synchroniser; one core period bounds the skew between bits.
+# The bound names the clocks, not their registers, because a register list keeps synthesis from gating them.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # rst_n is asynchronous to both clocks and meets only the first stage of each reset synchroniser
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
