@@ -237,11 +237,57 @@ def tracks_across(axis, position, low, high, floor, tracks, straps, macros):
     return counts
 
 
+def read_guides(path, units):
+    """Global-route guides: per layer, boxes in microns."""
+    boxes = collections.defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 5:
+                x0, y0, x1, y1 = (int(value) / units for value in words[:4])
+                boxes[words[4]].append((x0, y0, x1, y1))
+    return boxes
+
+
+def region_use(floor, guides, tracks, straps, macros, gcell):
+    """Share of the free track length that the global route takes, per part of the L and layer."""
+    low, high = floor.spine
+    parts = [
+        ("T1 north of the hub", (floor.trunk1[0], high, floor.trunk1[1], floor.height)),
+        ("hub", (floor.trunk1[0], low, floor.trunk1[1], high)),
+        ("T1 south of the hub", (floor.trunk1[0], 0.0, floor.trunk1[1], low)),
+        ("T2", (floor.trunk2[0], 0.0, floor.trunk2[1], low)),
+        ("S1 west", (0.0, low, floor.trunk1[0], high)),
+        ("S1 east", (floor.trunk1[1], low, floor.width, high)),
+    ]
+    rows = []
+    for name, (x0, y0, x1, y1) in parts:
+        use = {}
+        for axis, layers in (("h", CROSSING_LAYERS["h"]), ("v", CROSSING_LAYERS["v"])):
+            for layer in layers:
+                if axis == "h":
+                    across = tracks_across("h", (y0 + y1) / 2, x0, x1, floor, tracks, straps, macros)
+                    capacity = across.get(layer, 0) * (y1 - y0)
+                    demand = sum(max(0.0, min(b[3], y1) - max(b[1], y0)) or gcell
+                                 for b in guides.get(layer, ()) if x0 <= (b[0] + b[2]) / 2 <= x1
+                                 and b[1] < y1 and b[3] > y0)
+                else:
+                    across = tracks_across("v", (x0 + x1) / 2, y0, y1, floor, tracks, straps, macros)
+                    capacity = across.get(layer, 0) * (x1 - x0)
+                    demand = sum(max(0.0, min(b[2], x1) - max(b[0], x0)) or gcell
+                                 for b in guides.get(layer, ()) if y0 <= (b[1] + b[3]) / 2 <= y1
+                                 and b[0] < x1 and b[2] > x0)
+                use[layer] = 100.0 * demand / capacity if capacity else 0.0
+        rows.append((name, use))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the top")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the hardened blocks")
-    parser.add_argument("--rst", help="write the table as reStructuredText here")
+    parser.add_argument("--guides", help="global-route guides of the same placement, for the use of each part")
+    parser.add_argument("--rst", help="write the tables as reStructuredText here")
     arguments = parser.parse_args()
 
     macros = {}
@@ -276,20 +322,43 @@ def main():
         over = sum(count for layer, count in free.items() if "over" in layer)
         lines.append([name, str(total)] + [str(kinds.get(kind, 0)) for kind in kinds_all]
                      + [f"{tracks_total} ({layers})", str(over), f"{100.0 * total / max(tracks_total, 1):.0f}%"])
-    widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
     print(f"trunk T1 x {floor.trunk1[0]:.3f} to {floor.trunk1[1]:.3f}, T2 x {floor.trunk2[0]:.3f} to {floor.trunk2[1]:.3f}, "
           f"spine S1 y {floor.spine[0]:.3f} to {floor.spine[1]:.3f}, channel x {floor.channel[0]:.3f} to {floor.channel[1]:.3f}")
-    print("  ".join(header[i].ljust(widths[i]) for i in range(len(header))))
-    for line in lines:
-        print("  ".join(line[i].ljust(widths[i]) for i in range(len(header))))
+    print_table(header, lines)
+    tables = [(header, lines)]
+    if arguments.guides:
+        guides = read_guides(arguments.guides, units)
+        gcell = min(b[2] - b[0] for b in guides["M2"][:1000])
+        layers = list(CROSSING_LAYERS["v"] + CROSSING_LAYERS["h"])
+        use_header = ["part"] + [f"{layer} use" for layer in sorted(layers)]
+        use_lines = [[name] + [f"{use[layer]:.0f}%" for layer in sorted(layers)]
+                     for name, use in region_use(floor, guides, tracks, straps, macros, gcell)]
+        tables.append((use_header, use_lines))
+        print()
+        print_table(use_header, use_lines)
     if arguments.rst:
-        rule = "  ".join("=" * width for width in widths)
         with open(arguments.rst, "w") as out:
-            out.write(rule + "\n" + "  ".join(header[i].ljust(widths[i]) for i in range(len(header))).rstrip() + "\n" + rule + "\n")
-            for line in lines:
-                out.write("  ".join(line[i].ljust(widths[i]) for i in range(len(header))).rstrip() + "\n")
-            out.write(rule + "\n")
+            for table_header, table_lines in tables:
+                out.write(rst_table(table_header, table_lines) + "\n")
     return 0
+
+
+def column_widths(header, lines):
+    return [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
+
+
+def print_table(header, lines):
+    widths = column_widths(header, lines)
+    for line in [header] + lines:
+        print("  ".join(line[i].ljust(widths[i]) for i in range(len(header))).rstrip())
+
+
+def rst_table(header, lines):
+    widths = column_widths(header, lines)
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(header[i].ljust(widths[i]) for i in range(len(header))).rstrip(), rule]
+    text += ["  ".join(line[i].ljust(widths[i]) for i in range(len(header))).rstrip() for line in lines]
+    return "\n".join(text + [rule]) + "\n"
 
 
 if __name__ == "__main__":

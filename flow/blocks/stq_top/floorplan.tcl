@@ -435,6 +435,14 @@ if {[llength $unplaced] > 0} {
   error "ports on no edge: [lrange $unplaced 0 9]"
 }
 
+# Numbers that later stages build on stay with the block.
+foreach name {die_x die_y notch_x notch_y trunk1_x0 trunk1_x1 trunk2_x0 trunk2_x1 spine_y0 spine_y1 channel_x0} {
+  odb::dbIntProperty_create [db_block] $name [set $name]
+}
+foreach row {r0 r1 r2} {
+  odb::dbIntProperty_create [db_block] row_y_$row $row_y($row)
+}
+
 # floorplan record: outline, trunks and banks
 set record [open $report_dir/floorplan.layout.rpt w]
 puts $record [format "die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f), %.1f%% of the bounding box" \

@@ -4,7 +4,7 @@
 # between bank columns c0 and c1, trunk T2 runs up the south arm between c2
 # and c3, and spine S1 runs west to east between row r0 and the notch.
 # Widths come from the wire budget in the floorplan document.
-set trunk1_width 60.0
+set trunk1_width 70.0
 set trunk2_width 60.0
 set spine_height 56.0
 set notch_channel 10.0
@@ -126,7 +126,10 @@ set scan_column_width 8.64
 # threshold voltages the layout may use: LVT alone to start
 set allowed_vt {L}
 
-# clock tree and repair margins, in ps
+# clock trunk and taps (clock.tcl), tree and repair margins in ps
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_foot_height 3.0
 set clock_max_skew 40
 set clock_cluster_size 20
 set setup_margin 10
