@@ -361,6 +361,7 @@ package stq_model_pkg;
     int limit;
     int limit_pending;
     int limit_window_end;
+    bit limit_writing;
     logic [PAR_GROUPS-1:0] inject;
     bit log_valid;
     bit log_overflow;
@@ -380,6 +381,9 @@ package stq_model_pkg;
     int last_drain_idx;
     stq_store last_drained;
     int limit_full_cycle;
+    int drain_total;
+    int credit_total;
+    int credit_total_at [16];
 
     // statistics
     int n_alloc;
@@ -430,6 +434,7 @@ package stq_model_pkg;
       limit = CREDIT_LIMIT_RESET;
       limit_pending = 0;
       limit_window_end = -1;
+      limit_writing = 0;
       inject = '0;
       log_clear();
       for (int l = 0; l < 2; l++) begin
@@ -446,6 +451,9 @@ package stq_model_pkg;
       last_drain_idx = -1;
       last_drained = null;
       limit_full_cycle = cycle;
+      drain_total = 0;
+      credit_total = 0;
+      for (int k = 0; k < 16; k++) credit_total_at[k] = 0;
     endfunction
 
     function void log_clear();
@@ -506,7 +514,7 @@ package stq_model_pkg;
 
     // credit limit in force for a grant of cycle at_cycle
     function int limit_at(int at_cycle);
-      if (limit_pending != 0 || at_cycle <= limit_window_end) begin
+      if (limit_writing || limit_pending != 0 || at_cycle <= limit_window_end) begin
         int other;
         other = limit_pending != 0 ? limit_pending : limit;
         return limit > other ? limit : other;
@@ -516,7 +524,10 @@ package stq_model_pkg;
 
     // register write seen by the bench at the raise of its request
     function void limit_write_start(logic [31:0] value);
-      if (value[5:0] != 0) limit_pending = value[5:0];
+      if (value[5:0] != 0) begin
+        limit_pending = value[5:0];
+        limit_writing = 1;
+      end
     endfunction
 
     function void limit_write_done(logic [31:0] value, int ack_cycle);
@@ -526,11 +537,12 @@ package stq_model_pkg;
         limit = value[5:0];
         limit_pending = previous;
         limit_window_end = ack_cycle;
+        limit_writing = 0;
       end
     endfunction
 
     function void limit_settle(int cycle);
-      if (limit_pending != 0 && cycle > limit_window_end && limit_window_end >= 0) limit_pending = 0;
+      if (limit_pending != 0 && !limit_writing && cycle > limit_window_end) limit_pending = 0;
     endfunction
 
     // stores held or recently gone, for searches and writes
@@ -734,8 +746,10 @@ package stq_model_pkg;
           n_committed--;
           n_release++;
           release_hist[cycle % 16] = 1;
+          credit_total++;
         end
       end
+      credit_total_at[cycle % 16] = credit_total;
 
       // drain output
       last_drained = null;
@@ -793,15 +807,18 @@ package stq_model_pkg;
       if (c.drain_perr !== (s.perr != '0)) begin
         fail("drain", $sformatf("idx %0d drain_perr %b, expected %b", s.idx, c.drain_perr, s.perr != '0));
       end
+      // credits up to the grant cycle at most can have lowered the count seen at the issue decision
+      if (drain_total - credit_total_at[grant % 16] >= limit_at(grant)) begin
+        fail("credit", $sformatf("idx %0d issued with %0d drains outstanding against a limit of %0d", s.idx,
+                                 drain_total - credit_total_at[grant % 16], limit_at(grant)));
+      end
       s.drain_cycle = cycle;
       n_drained++;
       n_drain++;
+      drain_total++;
       last_drain_cycle = cycle;
       last_drain_idx = s.idx;
       last_drained = s;
-      if (n_drained > limit_at(grant)) begin
-        fail("credit", $sformatf("%0d drains outstanding against a limit of %0d", n_drained, limit_at(grant)));
-      end
       if (s.perr != '0) log_event(cycle, 2, s.idx, lowest_bit(s.perr));
     endfunction
 

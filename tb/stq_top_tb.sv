@@ -776,15 +776,18 @@ module stq_top_tb;
     done = 1;
   endtask
 
+  // these return at the usual point of a test, just after a clk edge
   task automatic rp_read(input logic [3:0] addr, output logic [31:0] rdata);
     bit done;
     rp_access(0, addr, '0, rdata, done);
+    step();
   endtask
 
   task automatic rp_write(input logic [3:0] addr, input logic [31:0] wdata);
     bit done;
     logic [31:0] unused;
     rp_access(1, addr, wdata, unused, done);
+    step();
   endtask
 
   task automatic rp_expect(input logic [3:0] addr, input logic [31:0] expected, input string what);
@@ -792,6 +795,7 @@ module stq_top_tb;
     bit done;
     rp_access(0, addr, '0, value, done);
     if (done && value !== expected) fail("reg", $sformatf("%s: read %h, expected %h", what, value, expected));
+    step();
   endtask
 
   // ------------------------------------------------------------------
@@ -915,7 +919,10 @@ module stq_top_tb;
         end
       end
       if (pos < 0) begin
-        fail("bench", $sformatf("requested branch %0d is not in flight", rq_br_tag));
+        string text;
+        text = "";
+        foreach (branches[k]) text = {text, $sformatf(" %0d@%0d", branches[k].tag, branches[k].dispatch_cycle)};
+        fail("bench", $sformatf("requested branch %0d is not in flight; in flight:%s", rq_br_tag, text));
         action = 0;
       end
       rq_br = 0;
@@ -1052,8 +1059,11 @@ module stq_top_tb;
           stq_store victim;
           victim = model.held[rnd(0, model.held.size() - 1)];
           if (victim.idx != taken_idx && victim.alloc_cycle < n - 2) begin
-            drive_sta(p, victim.idx, chance(50) ? seq_add(victim.seq, 1 << (SEQ_W - 1)) : victim.seq,
-                      chance(50) ? victim.gen : (victim.gen + 1) % (1 << GEN_W), line_addr(unique_line()), '1, 1'b0);
+            // a stale write: another seq or another gen than the store's
+            bit other_seq;
+            other_seq = chance(50);
+            drive_sta(p, victim.idx, other_seq ? seq_add(victim.seq, 1 << (SEQ_W - 1)) : victim.seq,
+                      other_seq ? victim.gen : (victim.gen + 1) % (1 << GEN_W), line_addr(unique_line()), '1, 1'b0);
             used[p] = 1;
             taken_idx = victim.idx;
           end
@@ -1187,6 +1197,7 @@ module stq_top_tb;
       rq_commit = -1;
     end else if (chance(p_commit)) begin
       cnt = chance(70) ? ready_count : rnd(0, ready_count);
+      if (cnt == 0 && !chance(10)) cnt = -1;
     end
     if (cnt < 0) return;
     commit_valid <= 1'b1;
@@ -1424,14 +1435,22 @@ module stq_top_tb;
     $finish;
   endtask
 
+  // a commit of 0 stores changes nothing and does not count as traffic
   task automatic wait_until_quiet(int cycles);
     int quiet;
+    int guard;
     quiet = 0;
+    guard = 0;
     while (quiet < cycles) begin
       step();
       if (ld0_valid || ld1_valid || alloc_valid != 0 || sta0_valid || sta1_valid || std0_valid || std1_valid || br_valid ||
-          untaint_valid || commit_valid || drain_valid === 1'b1 || drain_credit) quiet = 0;
+          untaint_valid || (commit_valid && commit_cnt != 0) || drain_valid === 1'b1 || drain_credit) quiet = 0;
       else quiet++;
+      guard++;
+      if (guard > 3000) begin
+        fail("bench", "traffic never stopped");
+        return;
+      end
     end
   endtask
 
@@ -1524,7 +1543,8 @@ module stq_top_tb;
   always @(posedge clk) begin
     if (checks_on && rst_n === 1'b1 && model != null) begin
       if (model.drain_waiting(cycle, 10) && cycle - model.last_drain_cycle > 16 && !cache_hold) begin
-        fail("drain", $sformatf("drain stalled: %s", next_drain_text()));
+        fail("drain", $sformatf("drain stalled: %s; %0d outstanding, limit %0d, last drain at %0d", next_drain_text(),
+                                model.n_drained, model.limit, model.last_drain_cycle));
         model.last_drain_cycle = cycle;
       end
     end
@@ -1557,6 +1577,7 @@ module stq_top_tb;
         if (auto_plan && !model.held[k].planned) plan_store(model.held[k]);
       end
     end
+    if (made.size() == 0 && !(branches.size() > 0 && br_valid && br_kill)) fail("alloc", "allocation offered with alloc_ready high was not taken");
   endtask
 
   function automatic void plan_plain(stq_store s, int sta_at, int std_at, bit taint);
@@ -1669,6 +1690,7 @@ module stq_top_tb;
     for (int kind = 1; kind <= 2; kind++) begin
       for (int offset = -1; offset <= 2; offset++) begin
         int tag;
+        $display("kill_offsets kind %0d offset %0d at cycle %0d", kind, offset, cycle);
         // a committed store ahead of the branch, to forward from
         alloc_now(1, -1, made);
         keep = made;
@@ -1845,8 +1867,10 @@ module stq_top_tb;
     tag = -1;
     while (alloc_ready === 1'b1 || tag < 0) begin
       if (alloc_ready === 1'b1) begin
-        alloc_now(2, model.occupancy() > 150 && tag < 0 ? 0 : -1, made);
-        if (model.occupancy() > 150 && tag < 0) tag = last_dispatch_tag;
+        bit dispatch_now;
+        dispatch_now = model.occupancy() > 150 && tag < 0;
+        alloc_now(2, dispatch_now ? 0 : -1, made);
+        if (dispatch_now) tag = last_dispatch_tag;
       end else begin
         step();
       end
@@ -2013,10 +2037,10 @@ module stq_top_tb;
       int w;
       alloc_now(1, -1, a);
       a[0].std_due = NEVER;
-      for (int k = 0; k < 3; k++) alloc_now(2, -1, made);
+      for (int k = 0; k < NUM_BANKS - 1; k++) alloc_now(1, -1, made);
       alloc_now(1, -1, b);
       b[0].std_due = NEVER;
-      if (b[0].bank() != a[0].bank()) fail("bench", "ring stride is not the bank count");
+      if (b[0].bank() != a[0].bank()) fail("bench", $sformatf("ring stride is not the bank count: idx %0d and %0d", a[0].idx, b[0].idx));
       step(2);
       w = cycle + 1;
       b[0].std_due = w;
@@ -2296,7 +2320,8 @@ module stq_top_tb;
       p_two = 80;
       p_commit = 0;
       guard = 0;
-      while (alloc_ready === 1'b1 || model.occupancy() < NUM_ENTRIES - 1) begin
+      // stores committed before keep draining and releasing: fill once they are gone
+      while (alloc_ready === 1'b1 || model.occupancy() < NUM_ENTRIES - 1 || model.n_committed > 0) begin
         step();
         guard++;
         if (guard > 400) begin
@@ -2569,12 +2594,12 @@ module stq_top_tb;
           #(real'(rnd(0, 9000)) / 1000.0);
           $display("reset round %0d at cycle %0d: register access phase %0d, %0d drains outstanding, %0d held",
                    round, cycle, rp_state, model.n_drained, model.held.size());
+          first_done = 0;
           apply_reset();
           // the register port from the first rp_clk edge after reset
           rp_expect(REG_ID, model.id_word(), "ID right after reset");
         end
       join
-      first_done = 0;
       wait_up(60);
       step(2);
       if (first_done < LINKS) fail("reset", $sformatf("only %0d links took an access in their first ready cycle", first_done));
