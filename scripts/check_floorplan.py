@@ -783,6 +783,10 @@ class Checker:
             if master.name in self.padded:
                 padding += 2 * site_width * master.height
         missing = len(set(self.netlist) - set(design.components))
+        # the scan step drops a few ties; far more means the DEF and the netlist are of different runs
+        if missing > 0.01 * len(self.netlist):
+            raise Unreadable(f"{missing} of the {len(self.netlist)} instances of the synthesised netlist are not in "
+                             "the DEF, which must come from another synthesis run")
         utilisation = (cells + padding + macros) / core
         target = float(setting(self.settings, "start_utilisation"))
         passed = abs(utilisation - START_UTILISATION) <= UTILISATION_TOLERANCE and target == START_UTILISATION

@@ -149,18 +149,29 @@ def main():
     truncated.mkdir()
     text = (clean / "3_place.def").read_text()
     (truncated / "3_place.def").write_text(text[:text.index("\nNETS ")] + "\nEND DESIGN\n")
+    netlist = (clean / "synth" / "synth.v").read_text()
+    extra = "".join(f"  INVx1_ASAP7_75t_L _other_{index}_ ( );\n" for index in range(200))
+    (truncated / "other_run.v").write_text(netlist.replace("endmodule", extra + "endmodule"))
+    settings = ["--settings", clean / "setup.tcl"]
+    top = cases / "top_clean"
     unreadable = [
-        ("bank without a DEF", run_checker("stq_bank", clean, "--settings", clean / "setup.tcl",
-                                          "--def", clean / "missing.def")),
-        ("bank DEF without nets", run_checker("stq_bank", clean, "--settings", clean / "setup.tcl",
-                                             "--def", truncated / "3_place.def")),
-        ("bank without rules", run_checker("stq_bank", clean, "--settings", clean / "setup.tcl",
-                                          "--rules", clean / "missing.json")),
-        ("top without the bank LEF", run_checker("stq_top", cases / "top_clean", "--settings",
-                                                 cases / "top_clean" / "setup.tcl", "--lef", clean / "missing.lef")),
-        ("bank without settings", run_checker("stq_bank", clean, "--settings", clean / "missing.tcl")),
+        ("bank without a DEF", "cannot read DEF",
+         run_checker("stq_bank", clean, *settings, "--def", clean / "missing.def")),
+        ("bank DEF without nets", "no NETS section",
+         run_checker("stq_bank", clean, *settings, "--def", truncated / "3_place.def")),
+        ("bank netlist of another run", "another synthesis run",
+         run_checker("stq_bank", clean, *settings, "--netlist", truncated / "other_run.v")),
+        ("bank without rules", "no padded masters",
+         run_checker("stq_bank", clean, *settings, "--rules", clean / "missing.json")),
+        ("top without the bank LEF", "cannot read LEF",
+         run_checker("stq_top", top, "--settings", top / "setup.tcl", "--lef", clean / "missing.lef")),
+        ("bank without settings", "cannot read the settings",
+         run_checker("stq_bank", clean, "--settings", clean / "missing.tcl")),
     ]
-    for label, outcome in unreadable:
+    for label, reason, outcome in unreadable:
+        if reason not in outcome[1]:
+            print(f"FAIL {label}: no '{reason}' in the output")
+            passed = False
         passed &= judge(label, outcome, 2, set(), exact=True)
 
     if arguments.real:
