@@ -585,6 +585,10 @@ def pin_side(master, orient):
 OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 
 
+def loads_text(loads):
+    return " ".join("/".join(load) for load in sorted(loads)[:2]) or "nothing"
+
+
 # The checker
 
 class Checker:
@@ -1007,7 +1011,8 @@ class Checker:
             problems.append(f"signal wires on {', '.join(high_wires)}")
         if self.level == "stq_bank" and high_power:
             problems.append(f"supply shapes on {', '.join(high_power)}")
-        text = (f"settings signal_layers {low}-{high}; DEF signal pins on {', '.join(sorted(pin_layers, key=library.layer_index))}, "
+        pin_text = ", ".join(sorted(pin_layers, key=library.layer_index))
+        text = (f"settings signal_layers {low}-{high}; DEF signal pins on {pin_text}, "
                 f"supply on {', '.join(power) or 'none'}")
         if problems:
             text += ": " + ", ".join(problems)
@@ -1027,7 +1032,8 @@ class Checker:
         width = self.um(x1 - x0)
         height = self.um(y1 - y0)
         if outline.shape != "L":
-            self.record(name, False, f"die is a {outline.shape} of {len(self.design.die)} corners, {width:.1f} x {height:.1f} um; "
+            self.record(name, False, f"die is a {outline.shape} of {len(self.design.die)} corners, "
+                        f"{width:.1f} x {height:.1f} um; "
                         "target an L with its notch at the north-east")
             return
         notch_x, notch_y, corner = outline.notch
@@ -1036,7 +1042,8 @@ class Checker:
         notch_height = self.um(abs(corner[1] - notch_y))
         share = notch_width * notch_height / (width * height)
         passed = where == "north-east" and NOTCH_SHARE[0] <= share <= NOTCH_SHARE[1]
-        self.record(name, passed, f"L of {width:.1f} x {height:.1f} um, notch {notch_width:.1f} x {notch_height:.1f} um at the "
+        self.record(name, passed, f"L of {width:.1f} x {height:.1f} um, "
+                    f"notch {notch_width:.1f} x {notch_height:.1f} um at the "
                     f"{where}, {share:.1%} of the bounding box; target notch at the north-east, "
                     f"{NOTCH_SHARE[0]:.0%} to {NOTCH_SHARE[1]:.0%}")
 
@@ -1049,7 +1056,8 @@ class Checker:
         names = [bank.name for bank in banks]
         expected = [f"u_bank{index}" for index in range(BANK_COUNT)]
         unplaced = [bank.name for bank in banks if bank.status not in ("PLACED", "FIXED")]
-        overlapping = [f"{a.name}/{b.name}" for index, a in enumerate(banks) for b in banks[index + 1:] if overlap(a.box, b.box)]
+        overlapping = [f"{first.name}/{second.name}" for index, first in enumerate(banks)
+                       for second in banks[index + 1:] if overlap(first.box, second.box)]
         passed = names == expected and not unplaced and not overlapping
         text = f"{len(banks)} {BANK_MASTER} instances: {' '.join(names)}"
         if unplaced:
@@ -1101,7 +1109,8 @@ class Checker:
             else:
                 across = f"{found[0].name}'s back" if found else "the die edge"
                 wrong.append(f"{bank.name} {bank.orient} faces {side} toward {across}")
-        text = f"{len(facing)} of {len(banks)} banks face a trunk that a bank faces from the other side ({', '.join(facing)})"
+        text = (f"{len(facing)} of {len(banks)} banks face a trunk that a bank faces from the other side "
+                f"({', '.join(facing)})")
         if wrong:
             text += "; " + "; ".join(wrong)
         self.record(name, not wrong, text + "; target every bank's pin edge toward its trunk")
@@ -1263,7 +1272,6 @@ class Checker:
                 found.add(self.clock_domain(net, cache) if net else "unclocked")
             domains.append(found)
         self._domains = domains
-        self._domain_cache = cache
         return domains
 
     def check_chain_lengths(self, name):
@@ -1281,9 +1289,10 @@ class Checker:
             if len(values) > 1:
                 spreads.append(f"{key} {spread:.1%}")
                 balanced = balanced and spread <= CHAIN_BALANCE
-        passed = lengths and max(lengths) <= CHAIN_MAX and min(lengths) > 0 and balanced
-        text = f"{', '.join(str(length) for length in lengths)} flops; spread within a clock: {', '.join(spreads) or 'one chain a clock'}"
-        self.record(name, bool(passed), text + f"; target at most {CHAIN_MAX} a chain, balanced within "
+        passed = bool(lengths) and max(lengths) <= CHAIN_MAX and min(lengths) > 0 and balanced
+        text = (f"{', '.join(str(length) for length in lengths)} flops; spread within a clock: "
+                f"{', '.join(spreads) or 'one chain a clock'}")
+        self.record(name, passed, text + f"; target at most {CHAIN_MAX} a chain, balanced within "
                     f"{CHAIN_BALANCE:.0%} among the chains of one clock")
 
     def check_chain_domains(self, name):
@@ -1358,8 +1367,7 @@ class Checker:
         self.record(name, not problems, text + "; target stages adjacent in one chain, no chain ending on a first stage")
 
     def check_scan_enable(self, name):
-        ports = [pin for pin in self.design.pins if pin == "scan_en"]
-        if not ports:
+        if "scan_en" not in self.design.pins:
             raise Unreadable("the DEF has no scan_en port")
         net = self.design.pins["scan_en"]["net"]
         tied = {(component, pin) for component, pin, polarity in self.reach(net) if polarity > 0}
@@ -1401,12 +1409,12 @@ class Checker:
             if port is not None:
                 found = {(component, load) for component, load, _ in self.reach(self.design.pins[port]["net"])}
             if found != {(bank, pin)}:
-                wrong.append(f"scan_in[{index}] reaches {' '.join('/'.join(item) for item in sorted(found)[:2]) or 'nothing'}")
+                wrong.append(f"scan_in[{index}] reaches {loads_text(found)}")
                 continue
             net = self.pin_net.get((bank, out_pin))
             found = {(component, load) for component, load, _ in self.reach(net)} if net else set()
             if found != {("PIN", f"scan_out[{index}]")}:
-                wrong.append(f"{bank}/{out_pin} reaches {' '.join('/'.join(item) for item in sorted(found)[:2]) or 'nothing'}")
+                wrong.append(f"{bank}/{out_pin} reaches {loads_text(found)}")
         text = f"{total - len(wrong)} of {total} bank chains pass from scan_in to their bank and on to scan_out"
         if wrong:
             text += ": " + "; ".join(wrong[:3])
