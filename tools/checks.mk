@@ -1,0 +1,17 @@
+# Tools of the project's own checks, and how make calls them.
+
+# Check runs are pinned to four threads so that they repeat and can run
+# beside a layout run.
+CHECK_THREADS := 4
+
+# layout database read and written by a check script
+CHECK_PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# equivalence of a netlist with the RTL: tools/equivalence.py --help
+EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(CHECK_THREADS)
+
+# four-state simulation of RTL or of a netlist with the kit's cell models;
+# it stops with a non-zero exit on $$error, $$fatal or a failed assertion
+SIM_TOOL := poppy
+SIM = $(SIM_TOOL) sim --threads 1 --seed 1
+SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps

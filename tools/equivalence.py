@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Equivalence of a netlist with the RTL: gatesyn's reference, then eqcheck."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# eqcheck's exit codes
+VERDICTS = {
+    0: "equivalent",
+    1: "not equivalent",
+    2: "no answer",
+    3: "the netlist is refused",
+    4: "the job, a library or the reference is refused",
+    5: "the tool could not run",
+}
+
+# findings of the reference that only name what is in it
+PLAIN_FINDINGS = {"wire", "memory", "module", "file", "box"}
+
+
+def fail(message):
+    print(f"equivalence: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def run(command, cwd, log_path, timeout):
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except FileNotFoundError:
+            fail(f"{command[0]} is not installed")
+        except subprocess.TimeoutExpired:
+            fail(f"{command[0]} ran past {timeout} s")
+    return result.returncode
+
+
+def strip_outputs(text, ports):
+    """The netlist without the given output ports: each becomes a wire of the module."""
+    match = re.search(r"^module\s+\S+\s*\((.*?)\);", text, flags=re.S | re.M)
+    if not match:
+        fail("no module header in the netlist")
+    names = [name.strip() for name in match.group(1).split(",")]
+    for port in ports:
+        if port not in names:
+            fail(f"the netlist's port list has no {port}")
+    kept = [name for name in names if name not in ports]
+    header = text[:match.start(1)] + ",\n    ".join(kept)
+    body = text[match.end(1):]
+    for port in ports:
+        body, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+" + re.escape(port) + r"\s*;",
+                              r"\1wire\2 " + port + ";", body, count=1, flags=re.M)
+        if count != 1:
+            fail(f"the netlist declares no output {port}")
+    return header + body
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True, help="working folder; it is emptied")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--box", action="append", default=[], help="module compared at its pins")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--hold", action="append", default=[], help="input held at a constant, NAME=VALUE")
+    parser.add_argument("--remove-port", action="append", default=[], help="output left out of both designs")
+    parser.add_argument("--hints", help="synthesis stages that guide the search")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=300, help="budget in seconds")
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+
+    for path in [args.netlist, *args.lib, *args.rtl]:
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    if not args.clock:
+        fail("no clock given")
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    work = os.path.realpath(args.out)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    # reference from the RTL, scan outputs left out
+    command = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
+               "--findings", os.path.join(inputs, "ref.findings")]
+    for lib in args.lib:
+        command += ["--lib", os.path.realpath(lib)]
+    for box in args.box:
+        command += ["--blackbox", box]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    command += args.rtl
+    code = run(command, os.getcwd(), os.path.join(work, "ref.log"), 600)
+    if code != 0 or not os.path.isfile(os.path.join(inputs, "ref.v")):
+        fail(f"gatesyn ref ended with {code}; see {work}/ref.log")
+    kinds = {}
+    with open(os.path.join(inputs, "ref.findings")) as findings:
+        for line in findings:
+            words = line.split(None, 1)
+            if words and words[0] not in PLAIN_FINDINGS:
+                kinds.setdefault(words[0], []).append(line.strip())
+    if "stop" in kinds:
+        fail("the reference was stopped: " + "; ".join(kinds["stop"]))
+    for kind, lines in sorted(kinds.items()):
+        more = f" and {len(lines) - 1} more" if len(lines) > 1 else ""
+        print(f"equivalence: reference: {lines[0]}{more}")
+
+    # netlist copy without the scan outputs
+    with open(args.netlist) as source:
+        text = source.read()
+    with open(os.path.join(inputs, "net.v"), "w") as copy:
+        copy.write(strip_outputs(text, args.remove_port))
+
+    hints = []
+    if args.hints and os.path.isdir(args.hints):
+        shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+        hints = ["in/hints"]
+    else:
+        print(f"equivalence: no hints at {args.hints}; the search goes without")
+
+    boxes = "in/ref.v.boxes"
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.hold))
+    lines = [
+        "input_paths:",
+        f"  - ['in/ref.v', '{boxes}']",
+        f"  - ['in/net.v', '{boxes}']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
+    # several clocks: their crossings are the sign-off's, not this check's
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append(f"constants: {{{constants}}}")
+    if hints:
+        lines.append(f"hints: {quoted(hints)}")
+    lines += [
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+
+    code = run(["eqcheck", "--config", "job.yaml"], work, os.path.join(work, "eqcheck.out"), args.wall + 300)
+    with open(os.path.join(work, "eqcheck.out"), errors="replace") as out:
+        for line in out:
+            if "Verdict:" in line or "Found difference" in line:
+                print("equivalence: " + line.split("] ", 3)[-1].strip()[:600])
+    if code != 0:
+        fail(f"eqcheck ended with {code} ({VERDICTS.get(code, 'unknown')}); see {work}")
+    print(f"equivalence: PASS {args.netlist} equals the RTL of {args.top}")
+
+
+if __name__ == "__main__":
+    main()
