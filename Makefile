@@ -146,3 +146,53 @@ signoff: stq_bank-final stq_top-final
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
+
+# Checks of each level beside the stages: equivalence through placement and
+# placement checks. Each writes under build/LEVEL/ and fails when it cannot
+# run. Inputs can be pointed elsewhere, as in
+# make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
+include tools/checks.mk
+
+CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CHECK_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(CHECK_LIB_DIR)/fakeregfile_32x46.lib
+
+stq_bank_CLOCKS := clk
+stq_bank_BOXES :=
+
+stq_top_CLOCKS := clk rp_clk
+stq_top_BOXES := stq_bank
+
+# $(1) level
+define check_rules
+$(1)_EQ_NETLIST ?= $(BUILD_ROOT)/$(1)/eqcheck/placed.v
+$(1)_CHECK_DB ?= $(BUILD_ROOT)/$(1)/3_place.odb
+$(1)_CHECK_SDC ?= $$($(1)_SDC)
+
+$(BUILD_ROOT)/$(1)/eqcheck/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
+	@mkdir -p $(BUILD_ROOT)/$(1)/eqcheck
+	@CHECK_DB=$$< CHECK_NETLIST=$$@ $$(CHECK_PNR) flow/checks/netlist.tcl > $(BUILD_ROOT)/$(1)/eqcheck/netlist.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/eqcheck/netlist.log; exit 1; }
+
+# netlist through placement against the RTL, scan held off
+$(1)-eqcheck: $$($(1)_EQ_NETLIST)
+	@echo "[$(1)] eqcheck"
+	@$$(EQUIVALENCE) --top $(1) --netlist $$($(1)_EQ_NETLIST) --out $(BUILD_ROOT)/$(1)/eqcheck/run \
+	  $$(addprefix --lib ,$$(CHECK_LIBS)) $$(addprefix --box ,$$($(1)_BOXES)) $$(addprefix --clock ,$$($(1)_CLOCKS)) \
+	  --hold scan_en=0 --remove-port scan_out --hints $(BUILD_ROOT)/$(1)/synth/hints --wall 300 $$($(1)_RTL)
+
+# placed database: constraints, macros, supplies
+$(1)-place-checks: $$($(1)_CHECK_DB)
+	@echo "[$(1)] place checks"
+	@mkdir -p $(BUILD_ROOT)/$(1)/place_checks
+	@CHECK_DB=$$($(1)_CHECK_DB) CHECK_DIR=$(BUILD_ROOT)/$(1)/place_checks FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) \
+	  FLOW_SDC=$$($(1)_CHECK_SDC) FLOW_THREADS=$$(CHECK_THREADS) \
+	  $$(CHECK_PNR) flow/checks/place_checks.tcl > $(BUILD_ROOT)/$(1)/place_checks/run.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/place_checks/run.log; echo "[$(1)] place checks FAIL"; exit 1; }
+	@cat $(BUILD_ROOT)/$(1)/place_checks/place_checks.rpt
+
+.PHONY: $(addprefix $(1)-,eqcheck place-checks)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
