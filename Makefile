@@ -147,32 +147,40 @@ signoff: stq_bank-final stq_top-final
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
 
-# Checks of each level beside the stages: equivalence through placement and
-# placement checks. Each writes under build/LEVEL/ and fails when it cannot
-# run. Inputs can be pointed elsewhere, as in
+# Checks of each level beside the stages: equivalence through placement,
+# placement checks and scan flush. Each writes under build/LEVEL/ and fails
+# when it cannot run. Inputs can be pointed elsewhere, as in
 # make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
 include tools/checks.mk
 
 CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CHECK_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(CHECK_LIB_DIR)/fakeregfile_32x46.lib
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := rtl/stq_pkg.sv rtl/models/fakeregfile_32x46.sv
 
 stq_bank_CLOCKS := clk
 stq_bank_BOXES :=
+stq_bank_BLOCK_FINAL :=
 
 stq_top_CLOCKS := clk rp_clk
 stq_top_BOXES := stq_bank
+stq_top_BLOCK_FINAL = $(BUILD_ROOT)/stq_bank/final/final.v
 
 # $(1) level
 define check_rules
 $(1)_EQ_NETLIST ?= $(BUILD_ROOT)/$(1)/eqcheck/placed.v
 $(1)_CHECK_DB ?= $(BUILD_ROOT)/$(1)/3_place.odb
 $(1)_CHECK_SDC ?= $$($(1)_SDC)
+$(1)_FLUSH_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
 
 $(BUILD_ROOT)/$(1)/eqcheck/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
 	@mkdir -p $(BUILD_ROOT)/$(1)/eqcheck
 	@CHECK_DB=$$< CHECK_NETLIST=$$@ $$(CHECK_PNR) flow/checks/netlist.tcl > $(BUILD_ROOT)/$(1)/eqcheck/netlist.log 2>&1 \
 	  || { tail -n 20 $(BUILD_ROOT)/$(1)/eqcheck/netlist.log; exit 1; }
+
+$(BUILD_ROOT)/$(1)/final/final.v: $(BUILD_ROOT)/$(1)/6_final.odb
+	@test -f $$@ || { echo "the final stage wrote no $$@"; exit 1; }
 
 # netlist through placement against the RTL, scan held off
 $(1)-eqcheck: $$($(1)_EQ_NETLIST)
@@ -191,7 +199,20 @@ $(1)-place-checks: $$($(1)_CHECK_DB)
 	  || { tail -n 20 $(BUILD_ROOT)/$(1)/place_checks/run.log; echo "[$(1)] place checks FAIL"; exit 1; }
 	@cat $(BUILD_ROOT)/$(1)/place_checks/place_checks.rpt
 
-.PHONY: $(addprefix $(1)-,eqcheck place-checks)
+# a pattern shifted through every chain of the final netlist
+$(1)-scan-flush: $$($(1)_FLUSH_NETLIST) $$($(1)_BLOCK_FINAL)
+	@echo "[$(1)] scan flush"
+	@rm -rf $(BUILD_ROOT)/$(1)/scan_flush
+	@$$(PYTHON) scripts/scan_flush.py --top $(1) $$(addprefix --netlist ,$$^) --models $$(CELL_MODELS) \
+	  $$(addprefix --model ,$$(MACRO_MODELS)) $$(addprefix --clock ,$$($(1)_CLOCKS)) --hold rst_n=1 \
+	  --out $(BUILD_ROOT)/$(1)/scan_flush
+	@$$(SIM) $$(SIM_NETLIST_OPTIONS) -f $(BUILD_ROOT)/$(1)/scan_flush/files.f --top scan_flush_tb \
+	  > $(BUILD_ROOT)/$(1)/scan_flush/sim.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/scan_flush/sim.log; echo "[$(1)] scan flush FAIL"; exit 1; }
+	@grep '^chain \|^SCAN FLUSH' $(BUILD_ROOT)/$(1)/scan_flush/sim.log
+	@grep -q '^SCAN FLUSH PASS' $(BUILD_ROOT)/$(1)/scan_flush/sim.log || { echo "[$(1)] scan flush FAIL"; exit 1; }
+
+.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
