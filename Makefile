@@ -148,9 +148,9 @@ clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
 
 # Checks of each level beside the stages: equivalence through placement,
-# placement checks and scan flush. Each writes under build/LEVEL/ and fails
-# when it cannot run. Inputs can be pointed elsewhere, as in
-# make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
+# placement checks, scan flush and four-state reset. Each writes under
+# build/LEVEL/ and fails when it cannot run. Inputs can be pointed elsewhere,
+# as in make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
 include tools/checks.mk
 
 CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -162,10 +162,12 @@ MACRO_MODELS := rtl/stq_pkg.sv rtl/models/fakeregfile_32x46.sv
 stq_bank_CLOCKS := clk
 stq_bank_BOXES :=
 stq_bank_BLOCK_FINAL :=
+stq_bank_BLOCK_SYNTH :=
 
 stq_top_CLOCKS := clk rp_clk
 stq_top_BOXES := stq_bank
 stq_top_BLOCK_FINAL = $(BUILD_ROOT)/stq_bank/final/final.v
+stq_top_BLOCK_SYNTH = $(BUILD_ROOT)/stq_bank/synth/synth.v
 
 # $(1) level
 define check_rules
@@ -173,6 +175,7 @@ $(1)_EQ_NETLIST ?= $(BUILD_ROOT)/$(1)/eqcheck/placed.v
 $(1)_CHECK_DB ?= $(BUILD_ROOT)/$(1)/3_place.odb
 $(1)_CHECK_SDC ?= $$($(1)_SDC)
 $(1)_FLUSH_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
+$(1)_XCHECK_RTL ?= $$($(1)_RTL)
 
 $(BUILD_ROOT)/$(1)/eqcheck/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
 	@mkdir -p $(BUILD_ROOT)/$(1)/eqcheck
@@ -212,7 +215,29 @@ $(1)-scan-flush: $$($(1)_FLUSH_NETLIST) $$($(1)_BLOCK_FINAL)
 	@grep '^chain \|^SCAN FLUSH' $(BUILD_ROOT)/$(1)/scan_flush/sim.log
 	@grep -q '^SCAN FLUSH PASS' $(BUILD_ROOT)/$(1)/scan_flush/sim.log || { echo "[$(1)] scan flush FAIL"; exit 1; }
 
-.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush)
+# from an unknown state through the shortest reset, on the RTL and the synthesised netlist
+$(1)-xcheck: $(1)-xcheck-rtl $(1)-xcheck-synth
+
+$(1)-xcheck-rtl:
+	@echo "[$(1)] xcheck, RTL"
+	@mkdir -p $(BUILD_ROOT)/$(1)/xcheck
+	@$$(SIM) $$($(1)_XCHECK_RTL) rtl/models/fakeregfile_32x46.sv tests/xcheck/$(1)_xcheck.sv --top $(1)_xcheck \
+	  > $(BUILD_ROOT)/$(1)/xcheck/rtl.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/xcheck/rtl.log; echo "[$(1)] xcheck FAIL"; exit 1; }
+	@grep '^XCHECK' $(BUILD_ROOT)/$(1)/xcheck/rtl.log
+	@grep -q '^XCHECK PASS' $(BUILD_ROOT)/$(1)/xcheck/rtl.log || { echo "[$(1)] xcheck FAIL"; exit 1; }
+
+$(1)-xcheck-synth: $(BUILD_ROOT)/$(1)/synth/synth.v $$($(1)_BLOCK_SYNTH)
+	@echo "[$(1)] xcheck, synthesised netlist"
+	@mkdir -p $(BUILD_ROOT)/$(1)/xcheck
+	@$$(PYTHON) scripts/cell_models.py --models $$(CELL_MODELS) --out $(BUILD_ROOT)/$(1)/xcheck/cells.v $$^
+	@$$(SIM) $$(SIM_NETLIST_OPTIONS) $(BUILD_ROOT)/$(1)/xcheck/cells.v $$(MACRO_MODELS) $$^ tests/xcheck/$(1)_xcheck.sv \
+	  --top $(1)_xcheck > $(BUILD_ROOT)/$(1)/xcheck/synth.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/xcheck/synth.log; echo "[$(1)] xcheck FAIL"; exit 1; }
+	@grep '^XCHECK' $(BUILD_ROOT)/$(1)/xcheck/synth.log
+	@grep -q '^XCHECK PASS' $(BUILD_ROOT)/$(1)/xcheck/synth.log || { echo "[$(1)] xcheck FAIL"; exit 1; }
+
+.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush xcheck xcheck-rtl xcheck-synth)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
