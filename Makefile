@@ -148,9 +148,9 @@ clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
 
 # Checks of each level beside the stages: equivalence through placement,
-# placement checks, scan flush and four-state reset. Each writes under
-# build/LEVEL/ and fails when it cannot run. Inputs can be pointed elsewhere,
-# as in make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
+# placement checks, scan flush, four-state reset and SLVT share. Each writes
+# under build/LEVEL/ and fails when it cannot run. Inputs can be pointed
+# elsewhere, as in make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
 include tools/checks.mk
 
 CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -176,6 +176,7 @@ $(1)_CHECK_DB ?= $(BUILD_ROOT)/$(1)/3_place.odb
 $(1)_CHECK_SDC ?= $$($(1)_SDC)
 $(1)_FLUSH_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
 $(1)_XCHECK_RTL ?= $$($(1)_RTL)
+$(1)_VT_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
 
 $(BUILD_ROOT)/$(1)/eqcheck/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
 	@mkdir -p $(BUILD_ROOT)/$(1)/eqcheck
@@ -237,8 +238,17 @@ $(1)-xcheck-synth: $(BUILD_ROOT)/$(1)/synth/synth.v $$($(1)_BLOCK_SYNTH)
 	@grep '^XCHECK' $(BUILD_ROOT)/$(1)/xcheck/synth.log
 	@grep -q '^XCHECK PASS' $(BUILD_ROOT)/$(1)/xcheck/synth.log || { echo "[$(1)] xcheck FAIL"; exit 1; }
 
-.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush xcheck xcheck-rtl xcheck-synth)
+# SLVT share of the final netlist
+$(1)-vt-share: $$($(1)_VT_NETLIST)
+	@$$(PYTHON) scripts/vt_share.py $(1)=$$($(1)_VT_NETLIST)
+
+.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush xcheck xcheck-rtl xcheck-synth vt-share)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
+# SLVT share of each level and of the whole block, banks counted in every copy
+vt-share: $(foreach level,$(LEVELS),$($(level)_VT_NETLIST))
+	@$(PYTHON) scripts/vt_share.py $(foreach level,$(LEVELS),$(level)=$($(level)_VT_NETLIST))
+
+.PHONY: vt-share
