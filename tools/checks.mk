@@ -10,8 +10,9 @@ CHECK_PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 # equivalence of a netlist with the RTL: tools/equivalence.py --help
 EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(CHECK_THREADS)
 
-# four-state simulation of RTL or of a netlist with the kit's cell models;
-# it stops with a non-zero exit on $$error, $$fatal or a failed assertion
+# Four-state simulation of RTL or of a netlist with the kit's cell models.
+# It stops with a non-zero exit on $error, $fatal or a failed assertion,
+# and a run that hangs is ended after 15 minutes as a failure.
 SIM_TOOL := poppy
-SIM = $(SIM_TOOL) sim --threads 1 --seed 1
+SIM = timeout 900 $(SIM_TOOL) sim --threads 1 --seed 1
 SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps
