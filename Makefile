@@ -136,9 +136,8 @@ record:
 model:
 	$(PYTHON) scripts/run_models.py
 
-# The tests are wired in by continuous integration; until then this target fails.
-test:
-	@echo "test: no test suite is wired to this target yet"; exit 1
+# the test command of the README: the checks that continuous integration runs
+test: ci
 
 signoff: stq_bank-final stq_top-final
 	signoff run signoff/stq_bank.toml
@@ -252,3 +251,9 @@ vt-share: $(foreach level,$(LEVELS),$($(level)_VT_NETLIST))
 	@$(PYTHON) scripts/vt_share.py $(foreach level,$(LEVELS),$(level)=$($(level)_VT_NETLIST))
 
 .PHONY: vt-share
+
+# continuous integration: the checks of scripts/ci.py, closing with a count of passed and failed checks
+ci:
+	$(PYTHON) scripts/ci.py
+
+.PHONY: ci
