@@ -341,6 +341,9 @@ package stq_model_pkg;
     int tail_idx;
     int tail_seq;
     int tail_seq_prev;
+
+    // occupancy before a kill's restore; the queue may count the dropped stores until the restore
+    int occupancy_pre;
     int gen;
     int kills;
     int serial;
@@ -619,6 +622,8 @@ package stq_model_pkg;
         tail_idx = idx_add(old_tail_idx, count);
         tail_seq = seq_add(old_tail_seq, count);
       end
+      occupancy_pre = held.size() + (c.alloc[0] ? (c.alloc[1] ? 2 : 1) : 0) - made.size();
+      if (!(c.br && c.br_kill)) occupancy_pre = -1;
 
       // resolution and kill of stores already held
       if (c.br && !c.br_kill) begin

@@ -174,6 +174,17 @@ module stq_top_tb;
   int first_done = 0;
   bit first_lane [2];
 
+  // model STATUS of every cycle, for reads under traffic
+  // the queue's occupancy is tail - release of one cycle, and its release lags the credit by a cycle
+  logic [31:0] status_hist [65536];
+  int occupancy_alt [65536];
+  int release_at [65536];
+  int rp_req_cycle = 0;
+  int rp_ack_cycle = 0;
+  int last_credit_cycle = -100;
+  bit check_credit_gap = 0;
+  int credit_gaps = 0;
+
   // output snapshot for the flop-output check
   logic [1023:0] snap;
   int snap_cycle = -1;
@@ -361,8 +372,8 @@ module stq_top_tb;
     check_readies();
     check_flop_outputs();
 
-    // allocation outputs show the tail whenever allocation is open
-    if (alloc_ready === 1'b1) begin
+    // allocation outputs show the tail and gen, except in the cycle after a kill
+    if (up[LINK_ALLOC] && !model.kill_within(cycle - 1, 1)) begin
       if (alloc_idx !== IDX_W'(model.tail_idx) || alloc_seq !== SEQ_W'(model.tail_seq) || alloc_gen !== GEN_W'(model.gen)) begin
         fail("alloc", $sformatf("alloc idx/seq/gen %0d/%0d/%0d, expected %0d/%0d/%0d", alloc_idx, alloc_seq, alloc_gen,
                                 model.tail_idx, model.tail_seq, model.gen));
@@ -451,7 +462,27 @@ module stq_top_tb;
     // one bubble after two same-bank data writes
     std_bubble = c.std[0] && c.std[1] && (c.std_idx[0] % NUM_BANKS) == (c.std_idx[1] % NUM_BANKS);
 
+    // with a limit of 1, a credit frees the next ready store onto drain_valid 6 cycles later
+    if (check_credit_gap && c.drain && model.limit == 1 && model.limit_pending == 0 && model.n_drained == 0 &&
+        model.held.size() > 0) begin
+      stq_store next;
+      int settled;
+      next = model.held[0];
+      settled = last_credit_cycle - 6;
+      if (next.commit_cycle <= settled && next.addr_cycle <= settled && next.data_cycle <= settled &&
+          (!next.addr_taint || next.ua_cycle <= settled) && (!next.data_taint || next.ud_cycle <= settled)) begin
+        credit_gaps++;
+        if (cycle != last_credit_cycle + 6) begin
+          fail("credit", $sformatf("drain %0d cycles after the credit that freed it, expected 6", cycle - last_credit_cycle));
+        end
+      end
+    end
+
     model.step(cycle, c);
+    status_hist[cycle % 65536] = model.status_word();
+    occupancy_alt[cycle % 65536] = model.occupancy_pre;
+    release_at[cycle % 65536] = c.credit ? 1 : 0;
+    if (c.credit) last_credit_cycle = cycle;
 
     // L1 cache: credits in drain order
     if (c.drain && model.last_drained != null) begin
@@ -728,6 +759,7 @@ module stq_top_tb;
     end
     rp_req <= 1'b1;
     rp_state = 2;
+    rp_req_cycle = cycle;
     if (we && addr == REG_DRAIN_CREDIT_LIMIT) model.limit_write_start(wdata);
     guard = 0;
     while (1) begin
@@ -747,6 +779,7 @@ module stq_top_tb;
     end
     rdata = rp_rdata;
     rp_state = 3;
+    rp_ack_cycle = cycle;
     if (we) begin
       case (addr)
         REG_DRAIN_CREDIT_LIMIT: model.limit_write_done(wdata, cycle);
@@ -1454,6 +1487,40 @@ module stq_top_tb;
     end
   endtask
 
+  // STATUS read under traffic: each field holds a value its pointer had around the access
+  task automatic check_status_window(string what);
+    logic [31:0] value;
+    bit done;
+    int from;
+    int upto;
+    rp_access(0, REG_STATUS, '0, value, done);
+    step(8);
+    if (!done) return;
+    from = rp_req_cycle - 3;
+    upto = rp_ack_cycle + 6;
+    for (int f = 0; f < 4; f++) begin
+      bit found;
+      found = 0;
+      for (int k = from; k <= upto && !found; k++) begin
+        if (status_hist[k % 65536][8*f +: 8] === value[8*f +: 8]) found = 1;
+        if (f == 0) begin
+          int occupancy;
+          int pre;
+          occupancy = status_hist[k % 65536][7:0];
+          pre = occupancy_alt[k % 65536];
+          if (occupancy + release_at[k % 65536] == int'(value[7:0])) found = 1;
+          if (pre >= 0 && (pre == int'(value[7:0]) || pre + release_at[k % 65536] == int'(value[7:0]))) found = 1;
+        end
+      end
+      if (!found) begin
+        fail("reg", $sformatf("%s: STATUS field %0d reads %0d, not a value of cycles %0d..%0d (%0d at the request, %0d at the ack)",
+                              what, f, value[8*f +: 8], from, upto, status_hist[rp_req_cycle % 65536][8*f +: 8],
+                              status_hist[rp_ack_cycle % 65536][8*f +: 8]));
+        if ($test$plusargs("debug")) for (int k = from - 10; k <= upto; k++) $display("  cycle %0d status %h occupancy before a kill %0d", k, status_hist[k % 65536], occupancy_alt[k % 65536]);
+      end
+    end
+  endtask
+
   task automatic check_status(string what);
     logic [31:0] expected;
     expected = model.status_word();
@@ -1664,9 +1731,9 @@ module stq_top_tb;
         for (int k = 0; k < 12; k++) begin
           logic [31:0] value;
           rp_expect(REG_ID, model.id_word(), "ID during traffic");
-          rp_read(REG_STATUS, value);
-          if (value[7:0] > NUM_ENTRIES) fail("reg", $sformatf("STATUS occupancy %0d", value[7:0]));
+          check_status_window("STATUS during traffic");
           rp_write(REG_DRAIN_CREDIT_LIMIT, rnd(2, 40));
+          rp_expect(REG_DRAIN_CREDIT_LIMIT, model.limit, "DRAIN_CREDIT_LIMIT during traffic");
           step(rnd(50, 300));
         end
       end
@@ -1728,6 +1795,40 @@ module stq_top_tb;
         end
         step(8);
       end
+    end
+  endtask
+
+  // kills in consecutive cycles, and a kill followed by a resolution
+  task automatic kill_back_to_back();
+    stq_store made [$];
+    for (int round = 0; round < 4; round++) begin
+      int older;
+      int younger;
+      alloc_now(2, -1, made);
+      alloc_now(2, 0, made);
+      older = last_dispatch_tag;
+      alloc_now(2, 1, made);
+      younger = last_dispatch_tag;
+      step(round);
+      if (round < 3) begin
+        rq_br = 2;
+        rq_br_tag = younger;
+        step();
+        rq_br = round == 2 ? 1 : 2;
+        rq_br_tag = older;
+        step();
+      end else begin
+        // both kills with an allocation of the restored tail right after the bubbles
+        rq_br = 2;
+        rq_br_tag = younger;
+        step();
+        rq_br = 2;
+        rq_br_tag = older;
+        step();
+        if (alloc_ready === 1'b1) fail("alloc", "alloc_ready high in the cycle after the second kill");
+      end
+      alloc_now(2, -1, made);
+      step(6);
     end
   endtask
 
@@ -1898,6 +1999,7 @@ module stq_top_tb;
     p_load = 60;
     cache_fixed = 0;
     kill_offsets();
+    kill_back_to_back();
     kill_tag_reuse();
     kill_late_writes();
     kill_when_full();
@@ -2544,6 +2646,14 @@ module stq_top_tb;
     p_alloc = 50;
     p_two = 100;
     p_commit = 100;
+
+    // at a limit of 1 each credit lets the next ready store out 6 cycles later
+    rp_write(REG_DRAIN_CREDIT_LIMIT, 32'd1);
+    check_credit_gap = 1;
+    step(300);
+    check_credit_gap = 0;
+    if (credit_gaps < 5) fail("bench", $sformatf("only %0d drains checked against their credit", credit_gaps));
+    $display("regs: %0d drains at a limit of 1 checked 6 cycles after their credit", credit_gaps);
     fork
       begin
         int values [6];
@@ -2604,6 +2714,9 @@ module stq_top_tb;
       step(2);
       if (first_done < LINKS) fail("reset", $sformatf("only %0d links took an access in their first ready cycle", first_done));
       rp_expect(REG_DRAIN_CREDIT_LIMIT, 32'd16, "DRAIN_CREDIT_LIMIT right after reset");
+      rp_expect(REG_PERR_LOG, 32'h0, "PERR_LOG right after reset");
+      rp_expect(REG_PERR_INJECT, 32'h0, "PERR_INJECT right after reset");
+      check_status_window("STATUS after reset");
     end
     first_mode = 0;
     end_checks();
