@@ -525,6 +525,16 @@ package stq_model_pkg;
       return limit;
     endfunction
 
+    // the lower of the limits that may be in force, for the drain stall check
+    function int limit_low(int at_cycle);
+      if (limit_writing || limit_pending != 0 || at_cycle <= limit_window_end) begin
+        int other;
+        other = limit_pending != 0 ? limit_pending : limit;
+        return limit < other ? limit : other;
+      end
+      return limit;
+    endfunction
+
     // register write seen by the bench at the raise of its request
     function void limit_write_start(logic [31:0] value);
       if (value[5:0] != 0) begin
@@ -760,7 +770,7 @@ package stq_model_pkg;
       last_drained = null;
       if (c.drain) check_drain(cycle, c);
       limit_settle(cycle);
-      if (n_drained + 1 > limit_at(cycle)) limit_full_cycle = cycle;
+      if (n_drained + 1 > limit_low(cycle)) limit_full_cycle = cycle;
 
       // responses, then new searches
       check_responses(cycle, c);

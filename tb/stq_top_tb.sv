@@ -173,6 +173,7 @@ module stq_top_tb;
   bit first_mode = 0;
   int first_done = 0;
   bit first_lane [2];
+  bit first_resolve = 0;
 
   // model STATUS of every cycle, for reads under traffic
   // the queue's occupancy is tail - release of one cycle, and its release lags the credit by a cycle
@@ -478,6 +479,12 @@ module stq_top_tb;
       end
     end
 
+    if ($test$plusargs("trace")) begin
+      $display("trace %0d: alloc %b sh %h %h ready %b idx %0d | br %b kill %b res %h tail %0d/%0d | model tail %0d/%0d held %0d | commit %b %0d | credit %b drain %b | fwd %b%b st %0d %0d | model out %0d lim %0d pend %0d | rp req %b ack %b we %b addr %0d wdata %0d",
+               cycle, c.alloc, c.shadow0, c.shadow1, alloc_ready, alloc_idx, c.br, c.br_kill, c.br_res, c.br_tail_idx, c.br_tail_seq,
+               model.tail_idx, model.tail_seq, model.held.size(), c.commit, c.commit_cnt, c.credit, c.drain, c.fwd[0], c.fwd[1],
+               c.fwd_status[0], c.fwd_status[1], model.n_drained, model.limit, model.limit_pending, rp_req, rp_ack, rp_we, rp_addr, rp_wdata);
+    end
     model.step(cycle, c);
     status_hist[cycle % 65536] = model.status_word();
     occupancy_alt[cycle % 65536] = model.occupancy_pre;
@@ -1011,6 +1018,15 @@ module stq_top_tb;
       last_dispatch_tag = tag;
     end
 
+    // a resolution in the cycle of the dispatch, of the stores offered with it
+    if (first_resolve) begin
+      first_resolve = 0;
+      if (dispatch >= 0 && lanes > 0) begin
+        action = 1;
+        pos = branches.size() - 1;
+      end
+    end
+
     if (action != 0) begin
       branch_t b;
       b = branches[pos];
@@ -1431,10 +1447,10 @@ module stq_top_tb;
       first_pending[LINK_UT] = 0;
       first_done++;
     end
-    if (first_pending[LINK_BR] && br_ready === 1'b1) begin
-      br_valid <= 1'b1;
-      br_res <= SHADOW_W'(1) << rnd(0, SHADOW_W - 1);
-      br_kill <= 1'b0;
+    // the only branch that can be named in the first cycle is one dispatched with its first stores
+    if (first_pending[LINK_BR] && br_ready === 1'b1 && alloc_ready === 1'b1) begin
+      rq_dispatch = 0;
+      first_resolve = 1;
       first_pending[LINK_BR] = 0;
       first_done++;
     end
