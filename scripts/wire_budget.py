@@ -177,6 +177,30 @@ def pin_place(inst, pin, components, pins, macros):
     return x, y
 
 
+def buffer_groups(nets, components):
+    """Nets joined through buffers and inverters, which repair adds and which carry one signal."""
+    parent = {net: net for net in nets}
+
+    def find(net):
+        while parent[net] != net:
+            parent[net] = parent[parent[net]]
+            net = parent[net]
+        return net
+
+    by_inst = collections.defaultdict(list)
+    for net, net_pins in nets.items():
+        for inst, pin in net_pins:
+            if inst != "PIN" and re.match(r"(BUF|INV|HB)", components[inst][0]):
+                by_inst[inst].append(net)
+    for inst, joined in by_inst.items():
+        for net in joined[1:]:
+            parent[find(net)] = find(joined[0])
+    groups = collections.defaultdict(list)
+    for net, net_pins in nets.items():
+        groups[find(net)] += net_pins
+    return {net: groups[find(net)] for net in nets}
+
+
 def kind_of(net_pins, components, macros):
     bank_pins = [(inst, pin) for inst, pin in net_pins if inst != "PIN" and components[inst][0] in macros]
     if not bank_pins:
@@ -299,6 +323,7 @@ def main():
         raise SystemExit("no hardened block of the LEFs is placed in the DEF")
     floor = Floor(die, components, macros)
 
+    signals = buffer_groups(nets, components)
     rows = []
     for name, words, beyond, line in floor.cuts():
         kinds = collections.Counter()
@@ -309,7 +334,7 @@ def main():
                 if place is not None:
                     sides.add(bool(beyond(*place)))
             if len(sides) == 2:
-                kinds[kind_of(net_pins, components, macros)] += 1
+                kinds[kind_of(signals[net], components, macros)] += 1
         free = tracks_across(*line, floor, tracks, straps, macros)
         rows.append((name, words, sum(kinds.values()), kinds, free))
 

@@ -94,14 +94,80 @@ foreach {name column row} $bank_slots {
   }
 }
 
+# The channel between the south row's middle banks faces no pin and ends
+# at the die's edge: wires that went down it could only cross a bank, so it
+# is closed to routing.
+set tech [[ord::get_db] getTech]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer M7] getRoutingLevel]} {
+    odb::dbObstruction_create [db_block] $layer $channel_x0 0 $column_x(c2) $spine_y0
+  }
+}
+
+# Broadcasts to the south arm leave the spine through one buffer at T2's
+# head. Without it the tree of a net that also feeds T1's south row takes
+# the shortest way, across the south row's banks, and repair buffers it
+# there; the split makes the tree follow the spine and the trunk. The
+# placer finds each buffer's place, near T2's head.
+set south_banks {}
+foreach {name column row} $bank_slots {
+  if {$column in {c2 c3}} {
+    lappend south_banks $name
+  }
+}
+set split_place [list [microns [expr {($trunk2_x0 + $trunk2_x1) / 2}]] [microns [expr {$spine_y0 + [dbu $arm_buffer_height]}]]]
+set split_count 0
+foreach net [[db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in {clk rp_clk}} {
+    continue
+  }
+  set south_pins {}
+  set others 0
+  set from_bank 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set from_bank [[$inst getMaster] isBlock]
+    } elseif {[$inst getName] in $south_banks} {
+      lappend south_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      incr others
+    }
+  }
+  if {$from_bank || [llength $south_pins] == 0 || $others == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $arm_buffer_cell -load_pins $south_pins -location $split_place \
+    -buffer_name arm_south -net_name arm_south]
+  $buffer setPlacementStatus NONE
+  set_dont_touch $buffer
+  incr split_count
+}
+puts "floorplan: $split_count broadcasts split at T2's head"
+
+# A soft blockage in front of each bank's pin edge keeps the placer's
+# cells away, so the wires into its 1,450 pins find room: the buffers of the
+# broadcasts would otherwise crowd right up to the pins. It is soft, since
+# the row ends there hold taps.
+foreach {name column row} $bank_slots {
+  set box [[[db_block] findInst $name] getBBox]
+  if {[dict get $bank_orient $column] eq "R0"} {
+    set strip [list [expr {[$box xMin] - [dbu $pin_strip_width]}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $pin_strip_width]}] [$box yMax]]
+  }
+  create_blockage -region [lmap value $strip {microns $value}] -soft
+}
+
 # register regions
 set region_boxes [dict create \
   spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
   trunk1_north [list $trunk1_x0 [expr {$die_y - [dbu $trunk1_north_depth]}] $trunk1_x1 $die_y] \
-  notch_south [list $notch_x [expr {$notch_y - [dbu $notch_south_depth]}] $die_x $notch_y] \
+  notch_south [list $notch_x [expr {$notch_y - [dbu $notch_south_depth]}] \
+    [expr {$notch_x + [dbu $notch_south_pin_reach]}] $notch_y] \
   notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \
-    [expr {$notch_x + [dbu $notch_corner_size] / 2}] $notch_y] \
-  hub [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y1] \
+    [expr {$notch_x + [dbu $notch_corner_size] / 2}] [expr {$notch_y - [dbu $notch_south_depth]}]] \
+  hub [list $trunk1_x0 $spine_y0 [expr {$notch_x - [dbu $notch_corner_size]}] $spine_y1] \
   trunk1_south [list $trunk1_x0 0 $trunk1_x1 [dbu $trunk1_south_depth]]]
 dict for {name box} $region_boxes {
   set region [odb::dbRegion_create [db_block] $name]
@@ -143,10 +209,11 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-# Row pieces in the plain channels are too short to hold a tap, so they go
-# and only wires use the channels.
+# Rows in the plain channels go: beside the notch they are too short to
+# hold a tap, and between stacked banks too low to leave room for wires out.
+# Only wires use the channels.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width -row_min_height $row_min_height
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -279,8 +346,8 @@ close $sources_file
 # west to east or south to north.
 set pin_stretches [dict create \
   west [list west 0 $spine_y0 $spine_y1 0] \
-  notch_west [list east $notch_x $notch_y [expr {$notch_y + [dbu $notch_pin_reach]}] [dbu $pin_inset]] \
-  notch_south [list north $notch_y $notch_x $die_x [dbu $pin_inset]] \
+  notch_west [list east $notch_x $notch_y [expr {$notch_y + [dbu $notch_west_pin_reach]}] [dbu $pin_inset]] \
+  notch_south [list north $notch_y $notch_x [expr {$notch_x + [dbu $notch_south_pin_reach]}] [dbu $pin_inset]] \
   north [list north $die_y $trunk1_x0 $trunk1_x1 0] \
   south [list south 0 $trunk1_x0 $trunk1_x1 0]]
 

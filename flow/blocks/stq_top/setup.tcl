@@ -23,6 +23,9 @@ set bank_slots {
 }
 set bank_orient {c0 MY c1 R0 c2 MY c3 R0}
 set macro_halo 0.54
+set pin_strip_width 5.0
+set arm_buffer_cell BUFx4_ASAP7_75t_L
+set arm_buffer_height 4.0
 
 # Pins by edge, each group in order along its stretch. Stretches on the
 # notch's edges stay clear of the die's outline by pin_inset, since the
@@ -30,7 +33,8 @@ set macro_halo 0.54
 set pin_inset 0.2
 set pin_length 0.4
 set corner_space 2.0
-set notch_pin_reach 40.0
+set notch_west_pin_reach 40.0
+set notch_south_pin_reach 120.0
 set pin_edges {
   west {
     layers {M4 M6}
@@ -75,7 +79,8 @@ set pin_edges {
 }
 
 # Registers of the top's own units near the pins and trunk ends they serve
-# (placement regions by name).
+# (placement regions by name). The hub's region runs east to the channel,
+# where the banks' search results meet.
 set register_regions {
   spine_west {u_ldin.* u_merge.fwd* u_merge.lane*}
   trunk1_north {u_merge.drain*}
@@ -94,9 +99,9 @@ set trunk1_south_depth 60.0
 # straps on reserved tracks; M8 and M9 over everything. M5 and M6 pairs
 # repeat on a whole number of track pitches, so both nets sit on tracks.
 set m5_strap_width 0.12
-set m5_strap_pitch 21.12
+set m5_strap_pitch 10.56
 set m6_strap_width 0.16
-set m6_strap_pitch 21.76
+set m6_strap_pitch 10.88
 set m7_strap_period 8
 set m8_strap_width 1.6
 set m8_strap_pitch 6.4
@@ -108,9 +113,11 @@ set m9_strap_pitch 6.4
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# taps at most 25 um apart, within sign-off's 30; no row shorter than 14 um
+# taps at most 25 um apart, within sign-off's 30; no row piece shorter than
+# 14 um, and no stack of rows lower than 10 um
 set tap_distance 25
 set row_min_width 14.0
+set row_min_height 10.0
 
 # placement and routing
 set place_density 0.55
