@@ -401,6 +401,9 @@ package stq_model_pkg;
     int n_search;
     int n_status [4];
     int retry_run [2];
+    int drain_lost;
+    int reset_cycle;
+    int drain_checked;
     int retry_bank [2];
     int retry_last [2];
     int fwd_latency_max;
@@ -420,6 +423,7 @@ package stq_model_pkg;
       n_search = 0;
       for (int k = 0; k < 4; k++) n_status[k] = 0;
       fwd_latency_max = 0;
+      drain_checked = 0;
     endfunction
 
     function void reset(int cycle);
@@ -452,6 +456,8 @@ package stq_model_pkg;
       end
       last_drain_cycle = cycle;
       last_drain_idx = -1;
+      drain_lost = 0;
+      reset_cycle = cycle;
       last_drained = null;
       limit_full_cycle = cycle;
       drain_total = 0;
@@ -968,6 +974,8 @@ package stq_model_pkg;
         end
       end
 
+      check_drain_grant(cycle, c, banks);
+
       for (int lane = 0; lane < 2; lane++) begin
         stq_search s;
         logic [1:0] status;
@@ -1039,6 +1047,45 @@ package stq_model_pkg;
         end else begin
           retry_run[lane] = 0;
         end
+      end
+    endfunction
+
+    // A drain that surely wants its bank at grant cycle g: its store is ready since well before, a credit is surely
+    // free, and no register write of the limit is near. Then the bank is granted to the drain or to a lane in g,
+    // and the drain does not lose three cycles in a row.
+    function void check_drain_grant(int cycle, cycle_t c, logic [NUM_BANKS-1:0] banks [2]);
+      stq_store s;
+      int grant;
+      int settle;
+      int b;
+      grant = cycle - 4;
+      settle = grant - 8;
+      if (c.drain || grant - reset_cycle < 16) begin
+        drain_lost = 0;
+        return;
+      end
+      if (n_drained >= n_committed) begin
+        drain_lost = 0;
+        return;
+      end
+      s = held[n_drained];
+      if (s.commit_cycle > settle || s.addr_cycle > settle || s.data_cycle > settle ||
+          (s.addr_taint && s.ua_cycle > settle) || (s.data_taint && s.ud_cycle > settle) ||
+          drain_total - credit_total_at[(grant - 2) % 16] >= limit_low(grant) || limit_writing || grant <= limit_window_end + 2) begin
+        drain_lost = 0;
+        return;
+      end
+      b = s.bank();
+      drain_checked++;
+      if (!banks[0][b] && !banks[1][b]) begin
+        fail("grant", $sformatf("drain of idx %0d wanted bank %0d in cycle %0d and nobody read it", s.idx, b, grant));
+        drain_lost = 0;
+        return;
+      end
+      drain_lost++;
+      if (drain_lost >= 3) begin
+        fail("grant", $sformatf("drain of idx %0d lost bank %0d three cycles in a row", s.idx, b));
+        drain_lost = 0;
       end
     endfunction
 

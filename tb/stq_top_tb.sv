@@ -1474,9 +1474,9 @@ module stq_top_tb;
 
   task automatic finish_run();
     if (error_count == 0) begin
-      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses",
+      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses, %0d drain grant checks",
                test_name, seed, cycle, model.n_alloc, model.n_kill, model.n_resolve, model.n_drain, model.n_search,
-               model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses);
+               model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses, model.drain_checked);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", error_count);
