@@ -33,18 +33,20 @@ set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
 set clock_mterm [[find_master stq_bank] findMTerm clk]
 set clock_pin_y [expr {([[$clock_mterm getBBox] yMin] + [[$clock_mterm getBBox] yMax]) / 2}]
 
-# taps: name, place, and the banks whose clock pins they drive
+# Taps: name, first place, and the banks whose clock pins they drive. A
+# register tap takes the registers nearest its first place and then moves
+# to their centre.
 set taps [dict create \
   t1_south [list $trunk1_x [expr {$row_y_r0 + $clock_pin_y}] {c0r0 c1r0}] \
   t1_middle [list $trunk1_x [expr {$row_y_r1 + $clock_pin_y}] {c0r1 c1r1}] \
   t1_north [list $trunk1_x [expr {$row_y_r2 + $clock_pin_y}] {c0r2 c1r2}] \
   t2_south [list $trunk2_x [expr {$row_y_r0 + $clock_pin_y}] {c2r0 c3r0}] \
+  t1_foot [list $trunk1_x [expr {$spine_y0 / 4}] {}] \
+  t1_head [list $trunk1_x [expr {$die_y - ($die_y - $spine_y1) / 4}] {}] \
   hub [list $trunk1_x $spine_y {}] \
-  t1_foot [list $trunk1_x [dbu [expr {$trunk1_south_depth / 2}]] {}] \
-  t1_head [list $trunk1_x [expr {$die_y - [dbu [expr {$trunk1_north_depth / 2}]]}] {}] \
-  spine_west [list [dbu [expr {$spine_west_length / 2}]] $spine_y {}] \
-  corner [list [expr {$notch_x - [dbu [expr {$notch_corner_size / 2}]]}] $spine_y {}] \
-  spine_east [list [expr {($notch_x + $die_x) / 2}] [expr {$notch_y - [dbu $notch_south_depth]}] {}]]
+  spine_west [list [expr {$trunk1_x0 / 2}] $spine_y {}] \
+  spine_middle [list [expr {($trunk1_x1 + $trunk2_x0) / 2}] $spine_y {}] \
+  spine_east [list $trunk2_x $spine_y {}]]
 
 # bank instance by slot
 set slot_bank {}
@@ -102,13 +104,31 @@ proc clock_buffer {name cell place pins} {
   return $inst
 }
 
+# a register tap at the centre of its registers
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [split $pin /] inst_name
+    set box [[[db_block] findInst $inst_name] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 set tap_nets {}
 set tap_inputs {}
 dict for {tap value} $taps {
-  if {[llength [dict get $loads $tap]] == 0} {
+  set pins [dict get $loads $tap]
+  if {[llength $pins] == 0} {
     continue
   }
-  set inst [clock_buffer tap_$tap $clock_tap_cell [lrange $value 0 1] [dict get $loads $tap]]
+  set place [lrange $value 0 1]
+  if {[llength [lindex $value 2]] == 0} {
+    set place [pins_centre $pins]
+  }
+  set inst [clock_buffer tap_$tap $clock_tap_cell $place $pins]
   dict set tap_inputs $tap "[$inst getName]/A"
   lappend tap_nets [[[$inst findITerm Y] getNet] getName]
   puts [format "clock: tap %s drives %d pins" $tap [llength [dict get $loads $tap]]]
@@ -124,8 +144,8 @@ proc tap_pins {tap_inputs names} {
   return $pins
 }
 
-set east [clock_buffer trunk_east $clock_trunk_cell [list $notch_x $spine_y] \
-  [tap_pins $tap_inputs {corner spine_east t2_south}]]
+set east [clock_buffer trunk_east $clock_trunk_cell [list [expr {($trunk1_x1 + $trunk2_x0) / 2}] $spine_y] \
+  [tap_pins $tap_inputs {spine_middle spine_east t2_south}]]
 set hub [clock_buffer trunk_hub $clock_trunk_cell [list $trunk1_x $spine_y] \
   [concat [tap_pins $tap_inputs {hub t1_middle t1_north t1_head spine_west}] "[$east getName]/A"]]
 set foot [clock_buffer trunk_foot $clock_trunk_cell [list $trunk1_x [dbu $clock_foot_height]] \
@@ -146,6 +166,113 @@ lappend tap_nets [[port_clock_net rp_clk] getName]
 clock_tree_synthesis -clk_nets $tap_nets -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 repair_clock_nets
 
-# The trees under the taps are balanced one by one; this evens out the
-# taps against each other over the trunk.
-repair_clock_tree -max_skew $clock_max_skew -no_timing
+# The trees under the taps are balanced one by one, not against each other
+# over the trunk. A bank's registers see its pin's clock plus the tree
+# inside it, which its timing view gives.
+proc bank_tree_delay {} {
+  set delay ""
+  foreach cell [get_lib_cells */stq_bank] {
+    set in [open [get_property [get_property $cell library] filename]]
+    set text [read $in]
+    close $in
+    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.]+)} $text -> value]} {
+      set delay [expr {$delay eq "" ? $value : max($delay, $value)}]
+    }
+  }
+  if {$delay eq ""} {
+    error "the bank's views give no clock tree delay"
+  }
+  return $delay
+}
+
+# register clock pins (and bank clock pins) below a tap, through the
+# buffers and clock gates of its tree
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [[[[db_block] findInst $tap] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
+        lappend sinks $pin
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tap_latency {tap bank_delay} {
+  set total 0.0
+  set sinks [tap_sinks $tap]
+  foreach pin $sinks {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[[[[db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
+      set arrival [expr {$arrival + $bank_delay}]
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / max([llength $sinks], 1)}]
+}
+
+# Each early tap gets buffers in front of it until its registers' clock
+# comes as late as the latest tap's; two rounds, the second on measured
+# steps.
+set_mode func
+set_propagated_clock [all_clocks]
+set bank_delay [bank_tree_delay]
+set tap_names {}
+foreach net_name $tap_nets {
+  set driver [[[db_block] findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL" && [string match clk_tap_* [[$driver getInst] getName]]} {
+    lappend tap_names [[$driver getInst] getName]
+  }
+}
+set step $clock_pad_step
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set latency {}
+  foreach tap $tap_names {
+    dict set latency $tap [tap_latency $tap $bank_delay]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latency]]
+  set added 0
+  dict for {tap value} $latency {
+    set count [expr {int(($latest - $value) / $step)}]
+    puts [format "clock: %s at %.1f ps, %d buffers in front" $tap $value $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set location [[[db_block] findInst $tap] getLocation]
+      insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $tap/A] \
+        -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+        -buffer_name clk_pad -net_name clk_pad
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set moved 0.0
+  set pads 0
+  dict for {tap value} $latency {
+    set after [tap_latency $tap $bank_delay]
+    set count [expr {int(($latest - $value) / $step)}]
+    if {$count > 0} {
+      set moved [expr {$moved + ($after - $value)}]
+      incr pads $count
+    }
+  }
+  set step [expr {$pads > 0 ? max(5.0, $moved / $pads) : $step}]
+  puts [format "clock: %d pad buffers, %.1f ps each" $added $step]
+}

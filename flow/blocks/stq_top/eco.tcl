@@ -1,1 +1,1 @@
-# Top level eco settings: filled in once the bank's views exist
+# Top ECO steps on the routed database: none

@@ -137,6 +137,8 @@ set allowed_vt {L}
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_foot_height 3.0
+set clock_pad_cell BUFx2_ASAP7_75t_L
+set clock_pad_step 20.0
 set clock_max_skew 40
 set clock_cluster_size 20
 set setup_margin 10
