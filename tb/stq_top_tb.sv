@@ -2461,7 +2461,45 @@ module stq_top_tb;
       while (model.n_release < (round + 1) * 200 && model.n_release < 1250) step();
     end
     if (model.n_alloc < 1100) fail("bench", "seq did not wrap");
+    full_kill_all();
     end_checks();
+  endtask
+
+  // 192 stores under one branch fill the queue, tail equal to release, and one kill empties it
+  task automatic full_kill_all();
+    stq_store made [$];
+    int tag;
+    ld_mode = LD_OFF;
+    p_alloc = 0;
+    p_commit = 100;
+    finish_all(3000);
+    p_commit = 0;
+    p_resolve = 0;
+    cache_hold = 1;
+    alloc_now(2, 0, made);
+    tag = last_dispatch_tag;
+    while (alloc_ready === 1'b1 || alloc_valid != 2'b00) begin
+      if (alloc_ready === 1'b1) alloc_now(2, -1, made);
+      else step();
+    end
+    step(4);
+    if (model.occupancy() != NUM_ENTRIES) fail("alloc", $sformatf("queue closed at %0d entries, not %0d", model.occupancy(), NUM_ENTRIES));
+    wait_until_quiet(10);
+    check_status("completely full");
+    rq_br = 2;
+    rq_br_tag = tag;
+    step();
+    if (alloc_ready === 1'b1) fail("alloc", "alloc_ready high in the cycle after a kill");
+    step(2);
+    if (alloc_ready !== 1'b1) fail("alloc", "alloc_ready low after a kill emptied the queue");
+    wait_until_quiet(10);
+    check_status("after the kill of every store");
+    if (model.occupancy() != 0) fail("bench", "kill left stores");
+    cache_hold = 0;
+    ld_mode = LD_RANDOM;
+    p_alloc = 60;
+    p_commit = 100;
+    step(200);
   endtask
 
   // parity injection, log, WAIT on forward and drain_perr
@@ -2574,6 +2612,59 @@ module stq_top_tb;
     while (model.n_drained < model.held.size()) step();
     wait_until_quiet(12);
     rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after drains");
+
+    // a lane and the drain fail in the same cycle
+    begin
+      stq_store w [$];
+      stq_store x [$];
+      stq_store y [$];
+      int latency;
+      int count_before;
+      int at;
+      int commit_at;
+      int load_at;
+      p_commit = 0;
+      ld_mode = LD_TARGET;
+      ld_target[0] = null;
+      ld_target[1] = null;
+      alloc_now(1, -1, w);
+      alloc_now(1, -1, x);
+      x[0].std_due = NEVER;
+      alloc_now(1, -1, y);
+      y[0].std_due = NEVER;
+      step(10);
+      // commit to drain_valid, uncontended
+      count_before = model.n_drain;
+      rq_commit = 1;
+      step();
+      at = cycle;
+      while (model.n_drain == count_before && cycle - at < 100) step();
+      latency = cycle - at;
+      wait_until_quiet(4);
+      rp_write(REG_PERR_INJECT, 32'h0000_0010);
+      x[0].std_due = cycle + 1;
+      step(6);
+      rp_write(REG_PERR_INJECT, 32'h0000_0004);
+      y[0].std_due = cycle + 1;
+      step(8);
+      rp_write(REG_PERR_LOG, 32'h0);
+      commit_at = cycle + 9;
+      load_at = commit_at + latency - 7;
+      while (cycle < commit_at + latency + 2) begin
+        if (cycle + 1 == commit_at) rq_commit = 1;
+        ld_target[0] = cycle + 1 == load_at ? y[0] : null;
+        step();
+      end
+      ld_target[0] = null;
+      wait_until_quiet(12);
+      $display("parity: the drain of idx %0d at cycle %0d, the failing search of idx %0d answered at cycle %0d", x[0].idx,
+               x[0].drain_cycle, y[0].idx, load_at + 7);
+      if (x[0].drain_cycle != load_at + 7) fail("bench", "the drain and the search did not fail in the same cycle");
+      rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after a lane and the drain failed in one cycle");
+      p_commit = 100;
+      while (model.n_drained < model.held.size()) step();
+      wait_until_quiet(12);
+    end
 
     // same-bank data writes with injection: port 0's write lands first
     begin
