@@ -222,15 +222,17 @@ Clock
 -----
 
 ``clk`` enters at T1's south end. A trunk of ``BUFx16f`` buffers runs from there up T1 to the hub and on east
-along S1, and ends in taps of ``BUFx12f``: one beside each pair of banks, which drives their two clock pins, and one
-in each group of the top's registers, placed at the centre of the registers nearest to it. The tree builder builds
-trees under the taps alone, so the trunk stays as drawn, and the rules route every net above the last buffer level on
-M6 and M7. A bank's registers see its pin's clock plus the tree inside it, which its timing view gives (217 ps at
-the slow corner); after the trees are built, each tap gets buffers in front until the mean latency of its
-registers, the banks' counted with their own tree, equals the latest tap's. ``rp_clk`` has one tree from its port.
+along S1, and ends in taps of ``BUFx12f``: one beside each pair of banks, which drives their two clock pins, and in
+each group of the top's registers one for the registers and one for the clock gates, each placed at the centre of
+the pins nearest to it. The tree builder builds trees under the taps and under the gates alone, so the trunk stays
+as drawn, and the rules route every net above the last buffer level on M6 and M7. A bank's registers see its pin's
+clock plus the tree inside it, which its timing view gives (217 ps at the slow corner). After the trees are built,
+each tap gets buffers in front until the mean latency of its registers, gated ones and the banks' counted with
+their own trees, equals the latest tap's. ``rp_clk`` has one tree from its port.
 
-On the placement of run ``top_place_1`` the taps ended within 33 ps of each other in mean latency (574 to 607 ps),
-but the registers behind clock gates inside some taps' trees lag the rest, so the latencies at the slow corner
-spread from 322 to 959 ps (bank registers counted with their own tree), against the 100 ps of skew that the
-requirements allow through the hierarchy. The tree is therefore not finished: the gated branches need to be
-balanced within each tap, and the total latency brought down from the 600 ps that the south arm's tap sets.
+On the placement of run ``top_place_1`` the taps ended within 28 ps of each other in mean latency (530 to 558 ps,
+187 pad buffers). At the slow corner the top's own registers then lie between 500 and 700 ps, 2,400 of the 2,527
+between 550 and 650 ps; the timer's clock skew between registers joined by a path is 238 ps, against the 100 ps
+that the requirements allow through the hierarchy. The tree is therefore not finished: the spread within the trees
+under a tap and the clock gates' own delays remain to be evened out, and the total latency, which the south arm's
+tap sets, brought down. These figures are before routing.

@@ -92,10 +92,12 @@ Wider regions, which let the placer put the hub's select and the store registers
 made the timing-driven placement diverge (130,000 cells, millions of gcell edges over capacity) and were dropped. Without
 timing-driven placement the overflow was 37,741 and WNS -1.4 ns.
 
-A trial of the clock stage on this placement built the trunk and its taps and padded the taps to equal mean latency
-(574 to 607 ps); the registers behind clock gates within some taps then spread the latencies from 322 to 959 ps,
-with the banks' own trees counted. The plain tree builder from the port spread them from 285 to 742 ps. After that
-stage's repair the functional mode stood at -368 ps setup and -102 ps hold at the slow corner.
+A trial of the clock stage on this placement built the trunk and its taps and padded the taps to equal mean
+latency. With one tap for a region's registers and its clock gates together, the gated registers lagged and the
+latencies spread from 322 to 959 ps, the banks' own trees counted; with a tap of their own for the gates, the taps
+ended within 28 ps (530 to 558 ps) and the top's registers between 500 and 700 ps, with 238 ps of skew between
+registers joined by a path. The plain tree builder from the port spread them from 285 to 742 ps. After that stage's
+repair the functional mode stood at -371 ps setup and -7.6 ps hold at the slow corner.
 
 What was not run
 ----------------

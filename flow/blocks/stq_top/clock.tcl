@@ -92,6 +92,9 @@ foreach iterm [$clock_net getITerms] {
   if {$best eq ""} {
     error "no clock tap for [$inst getName]"
   }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set best ${best}_gates
+  }
   dict lappend loads $best "[$inst getName]/[[$iterm getMTerm] getName]"
 }
 
@@ -117,13 +120,15 @@ proc pins_centre {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
+# A region's clock gates hang on a tap of their own beside its registers'
+# tap, so that the padding below can even out the gated registers too.
 set tap_nets {}
 set tap_inputs {}
-dict for {tap value} $taps {
-  set pins [dict get $loads $tap]
+dict for {tap pins} $loads {
   if {[llength $pins] == 0} {
     continue
   }
+  set value [dict get $taps [regsub {_gates$} $tap {}]]
   set place [lrange $value 0 1]
   if {[llength [lindex $value 2]] == 0} {
     set place [pins_centre $pins]
@@ -137,8 +142,10 @@ dict for {tap value} $taps {
 proc tap_pins {tap_inputs names} {
   set pins {}
   foreach name $names {
-    if {[dict exists $tap_inputs $name]} {
-      lappend pins [dict get $tap_inputs $name]
+    foreach tap [list $name ${name}_gates] {
+      if {[dict exists $tap_inputs $tap]} {
+        lappend pins [dict get $tap_inputs $tap]
+      }
     }
   }
   return $pins
