@@ -2,9 +2,10 @@
 
 # clk comes in at T1's south end. A trunk of buffers runs up T1 to the hub
 # and on along S1, and ends in taps: one beside each pair of banks, whose
-# clock pins it drives, and one in each register region. The tree builder
-# makes the trees under the taps alone, so the trunk stays as drawn; the
-# rules keep every net above the last buffer level on M6 and M7.
+# clock pins it drives, and in each group of registers one for the
+# registers and one for their clock gates. The tree builder makes the trees
+# under the taps alone, so the trunk stays as drawn; the rules keep every
+# net above the last buffer level on M6 and M7.
 
 proc floorplan_value {name} {
   set property [odb::dbIntProperty_find [db_block] $name]
@@ -54,7 +55,7 @@ foreach {name column row} $bank_slots {
   dict set slot_bank $column$row $name
 }
 
-# Each bank's clock pin goes to its tap; each register clock pin to the
+# Each bank's clock pin goes to its tap; each register or clock gate to the
 # nearest register tap.
 set clock_net [port_clock_net clk]
 set loads {}
