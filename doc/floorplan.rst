@@ -44,8 +44,12 @@ read                  87 to 115 um    ``rd_*``, ``resp_*``
 drain                 115 to 117 um   ``drain_rdy``, scan chains
 ====================  ==============  ==============================================
 
-The bank routes M1 to M6 and its supply pins are M6 straps across its width, so its abstract blocks M1 to M6 over
-its whole outline and leaves M7 to the top.
+The bank routes M1 to M6, so its abstract blocks M1 to M6 over its whole outline and leaves M7 to the top. Its
+grid has M1 and M2 rails, M5 straps in pairs every 5.12 um that run on over the register files and reach their M4
+supply pins, and one VDD and one VSS M6 wire every 5.12 um on the free tracks beside a reserved M6 track. These M6
+wires, across the bank's width, are its supply pins, which the top reaches from above. The bank's clock is one tree
+from its ``clk`` pin, built with at most 30 ps of skew so that the bank keeps well under half of the hierarchy's
+100 ps; its timing views give the tree's delay to the top (217 ps at the slow corner).
 
 The top outline
 ---------------
