@@ -26,7 +26,7 @@ package stq_model_pkg;
 
   localparam int MAX_ERRORS = 20;
 
-  // error reporting shared by the model and the bench
+  // error reporting of the model and the bench
   int error_count = 0;
   int now_cycle = 0;
 

@@ -138,6 +138,7 @@ module stq_top_tb;
   // reference model and run state
   stq_model model;
   string test_name = "random";
+  bit trace_on = 0;
   int seed = 1;
   int cycle = 0;
   bit checks_on = 0;
@@ -267,7 +268,7 @@ module stq_top_tb;
   int line_serial = 1;
 
   // ------------------------------------------------------------------
-  // helpers
+  // random values and addresses
 
   function automatic int rnd(int lo, int hi);
     if (hi <= lo) return lo;
@@ -479,11 +480,14 @@ module stq_top_tb;
       end
     end
 
-    if ($test$plusargs("trace")) begin
-      $display("trace %0d: alloc %b sh %h %h ready %b idx %0d | br %b kill %b res %h tail %0d/%0d | model tail %0d/%0d held %0d | commit %b %0d | credit %b drain %b | fwd %b%b st %0d %0d | model out %0d lim %0d pend %0d | rp req %b ack %b we %b addr %0d wdata %0d",
+    // +trace prints the transfers of every cycle
+    if (trace_on) begin
+      $display("trace %0d: alloc %b shadow %h %h ready %b idx %0d | br %b kill %b res %h tail %0d/%0d | model tail %0d/%0d held %0d",
                cycle, c.alloc, c.shadow0, c.shadow1, alloc_ready, alloc_idx, c.br, c.br_kill, c.br_res, c.br_tail_idx, c.br_tail_seq,
-               model.tail_idx, model.tail_seq, model.held.size(), c.commit, c.commit_cnt, c.credit, c.drain, c.fwd[0], c.fwd[1],
-               c.fwd_status[0], c.fwd_status[1], model.n_drained, model.limit, model.limit_pending, rp_req, rp_ack, rp_we, rp_addr, rp_wdata);
+               model.tail_idx, model.tail_seq, model.held.size());
+      $display("trace %0d: commit %b %0d | credit %b drain %b | fwd %b%b status %0d %0d | outstanding %0d limit %0d | rp req %b ack %b",
+               cycle, c.commit, c.commit_cnt, c.credit, c.drain, c.fwd[0], c.fwd[1], c.fwd_status[0], c.fwd_status[1],
+               model.n_drained, model.limit, rp_req, rp_ack);
     end
     model.step(cycle, c);
     status_hist[cycle % 65536] = model.status_word();
@@ -1462,7 +1466,7 @@ module stq_top_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // sequencing helpers for the tests
+  // test sequencing
 
   // a point just after a rising edge, once the monitor and the flops have settled
   task automatic step(int count = 1);
@@ -1532,7 +1536,9 @@ module stq_top_tb;
         fail("reg", $sformatf("%s: STATUS field %0d reads %0d, not a value of cycles %0d..%0d (%0d at the request, %0d at the ack)",
                               what, f, value[8*f +: 8], from, upto, status_hist[rp_req_cycle % 65536][8*f +: 8],
                               status_hist[rp_ack_cycle % 65536][8*f +: 8]));
-        if ($test$plusargs("debug")) for (int k = from - 10; k <= upto; k++) $display("  cycle %0d status %h occupancy before a kill %0d", k, status_hist[k % 65536], occupancy_alt[k % 65536]);
+        if (trace_on) begin
+          for (int k = from; k <= upto; k++) $display("  cycle %0d STATUS %h", k, status_hist[k % 65536]);
+        end
       end
     end
   endtask
@@ -1769,14 +1775,11 @@ module stq_top_tb;
   // resolution and kill at offsets -1..+2 around allocations
   task automatic kill_offsets();
     stq_store made [$];
-    stq_store keep [$];
     for (int kind = 1; kind <= 2; kind++) begin
       for (int offset = -1; offset <= 2; offset++) begin
         int tag;
-        $display("kill_offsets kind %0d offset %0d at cycle %0d", kind, offset, cycle);
-        // a committed store ahead of the branch, to forward from
+        // a store ahead of the branch, which the kill must leave alone
         alloc_now(1, -1, made);
-        keep = made;
         step(3);
         if (offset == -1) begin
           // branch dispatched with an earlier allocation, acted on just before the next one
@@ -1791,7 +1794,6 @@ module stq_top_tb;
         end else begin
           alloc_now(2, 0, made);
           tag = last_dispatch_tag;
-          // made[] is empty for the same-cycle kill: the allocation is dropped
           if (offset == 0) begin
             // allocation and branch in one cycle
             while (alloc_ready !== 1'b1) step();
@@ -2836,6 +2838,7 @@ module stq_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace_on = $test$plusargs("trace");
     void'($urandom(seed));
     model = new();
     for (int k = 0; k < 8; k++) pool[k] = unique_line();
