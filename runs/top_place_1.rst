@@ -99,8 +99,12 @@ ended within 28 ps (530 to 558 ps) and the top's registers between 500 and 700 p
 registers joined by a path. The plain tree builder from the port spread them from 285 to 742 ps. After that stage's
 repair the functional mode stood at -371 ps setup and -7.6 ps hold at the slow corner.
 
+The sign-off command's early run on the placed DEF (``signoff run signoff/stq_top.toml --early``) passed its five
+groups: the placement's taps over the polygon's rows, and the constraints in both modes, with the 2,527 scan inputs
+still undriven. The placement stage's own legality check passed on the L as well.
+
 What was not run
 ----------------
 
-No detailed routing, extraction or sign-off check of the top. The static IR figures in the floorplan document are
+No detailed routing, extraction or whole sign-off run of the top. The static IR figures in the floorplan document are
 from the grid analysis of the open tools with assumed bank powers. The top's scan chains are not stitched.
