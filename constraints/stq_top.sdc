@@ -152,9 +152,15 @@ set_false_path -hold -from $rp_in
 
 # The held read data and the acknowledge level cross from clk into rp_clk registers, where the read data are
 # captured only once the acknowledge has passed its synchroniser; one core period bounds the skew between bits.
-# The bound names the clocks, not their registers, because a register list keeps synthesis from gating them.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
+# In func the bound names the clocks, because a register list keeps synthesis (which reads func) from gating
+# them. In shift it names the registers, so that scan_en, which has a clk-relative budget too, is not held to it.
+if {$mode eq "func"} {
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
+} else {
+    set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock rp_clk]
+    set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock rp_clk]
+}
 
 # rst_n is asynchronous to both clocks and meets only the first stage of each reset synchroniser
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
