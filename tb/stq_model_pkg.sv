@@ -683,6 +683,14 @@ package stq_model_pkg;
         kills++;
       end
 
+      // the bench's own stimulus keeps clear of the write links' protocol errors
+      if (c.sta[0] && c.sta[1] && c.sta_idx[0] == c.sta_idx[1]) fail("bench", "sta0 and sta1 name one idx");
+      for (int p = 0; p < 2; p++) begin
+        if (c.sta[p]) check_write_rule(c.sta_idx[p], c.sta_seq[p], c.sta_gen[p]);
+        if (c.std[p]) check_write_rule(c.std_idx[p], c.std_seq[p], c.std_gen[p]);
+      end
+      if (c.ut) check_write_rule(c.ut_idx, c.ut_seq, c.ut_gen);
+
       // store-address writes
       for (int p = 0; p < 2; p++) begin
         if (c.sta[p]) begin
@@ -800,6 +808,24 @@ package stq_model_pkg;
       end
       while (killed.size() > 0 && kills - killed[0].kills_at_alloc >= 15) void'(killed.pop_front());
       while (killed.size() > 256) void'(killed.pop_front());
+    endfunction
+
+    // a write names an entry, and reaches its store within 15 kills and 1024 allocations
+    function void check_write_rule(int idx, int seq, int store_gen);
+      stq_store s;
+      if (idx >= NUM_ENTRIES) begin
+        fail("bench", $sformatf("write to idx %0d", idx));
+        return;
+      end
+      s = find_store(idx, seq, store_gen);
+      if (s == null) begin
+        foreach (killed[k]) begin
+          if (killed[k].idx == idx && killed[k].seq == seq && killed[k].gen == store_gen) s = killed[k];
+        end
+      end
+      if (s != null && (kills - s.kills_at_alloc >= 15 || serial - s.serial >= 1024)) begin
+        fail("bench", $sformatf("write of idx %0d seq %0d after 15 kills or 1024 allocations", idx, seq));
+      end
     endfunction
 
     // the entry at the issue pointer, as the queue must drain it

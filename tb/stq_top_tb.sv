@@ -1743,6 +1743,13 @@ module stq_top_tb;
     cache_fixed = 0;
     cache_lat_min = 1;
     cache_lat_max = 14;
+
+    // optional overrides for exploring the random run
+    void'($value$plusargs("kill=%d", p_kill));
+    void'($value$plusargs("pool=%d", p_pool));
+    void'($value$plusargs("taint=%d", p_taint));
+    void'($value$plusargs("lat_max=%d", cache_lat_max));
+    void'($value$plusargs("load=%d", p_load));
   endtask
 
   task automatic test_random();
@@ -1762,6 +1769,7 @@ module stq_top_tb;
       begin
         for (int k = 0; k < 12; k++) begin
           step(1000);
+          if ($test$plusargs("kill=")) continue;
           p_kill = rnd(0, 10);
           p_commit = rnd(20, 100);
           p_alloc = rnd(30, 90);
