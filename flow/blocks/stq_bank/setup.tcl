@@ -21,8 +21,22 @@ set pin_groups {
 }
 
 # power grid: M1/M2 rails, M5/M6 straps, supply pins on M6
-set strap_pitch 5.12
+# M5 pairs at most strap_pitch apart
+set strap_pitch 2.56
 set m5_strap_width 0.12
+set m5_pair_gap 0.072
+set m5_edge_margin 0.2
+
+# M6 pairs in every eighth gap between reserved tracks
+set m6_pair_period 8
+
+# straps over the register files
+set sram_strap_width 0.312
+set sram_strap_pitch 0.768
+set sram_strap_pairs 6
+
+# V4 and V5 cut spacing of the kit
+set via_cut_space 0.034
 
 # taps at most 25 um apart, within sign-off's 30
 set tap_distance 25
