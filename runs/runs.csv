@@ -6,3 +6,5 @@ bank_final_1,stq_bank,final,0.095,0.000,0.003,,0,23771,3625.2,49.0
 bank_place_3,stq_bank,place,0.041,0.000,-0.000,0,,22210,3437.6,46.9
 bank_final_2,stq_bank,final,0.077,0.000,0.006,,0,24953,3694.4,49.8
 bank_final_3,stq_bank,final,0.081,0.000,0.006,,0,24944,3692.5,49.8
+bank_ir_0,stq_bank,final,0.068,0.000,0.005,,0,25366,3813.7,49.4
+bank_ir_1,stq_bank,final,0.067,0.000,0.005,,0,25517,3820.8,49.5
