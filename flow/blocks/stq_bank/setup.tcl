@@ -54,4 +54,4 @@ set allowed_vt {L}
 set clock_max_skew 30
 set clock_cluster_size 20
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
