@@ -148,9 +148,9 @@ module stq_top
   logic [1:0][SEQ_W-1:0]   key_seq;
   logic [1:0]              lane_valid3;
   logic [1:0][LD_ID_W-1:0] lane_id3;
-  logic [1:0]              lane_valid4;
-  logic [1:0][LD_ID_W-1:0] lane_id4;
-  logic [1:0][1:0]         lane_status4;
+  logic [1:0]              lane_valid5;
+  logic [1:0][LD_ID_W-1:0] lane_id5;
+  logic [1:0][1:0]         lane_status5;
 
   // allocation register
   logic [1:0][NUM_BANKS-1:0] alloc_we;
@@ -216,7 +216,7 @@ module stq_top
   logic [NUM_BANKS-1:0][ENTRIES_PER_BANK-1:0] drain_rdy;
   logic [NUM_BANKS-1:0] drain_req;
   logic [SLOT_W-1:0]    issue_slot;
-  logic                 drain_valid4;
+  logic                 drain_valid5;
   logic [NUM_BANKS-1:0] rel_we;
   logic [SLOT_W-1:0]    rel_slot;
   logic                 credit_q;
@@ -367,10 +367,10 @@ module stq_top
     .rd_valid    (rd_valid),
     .rd_owner    (rd_owner),
     .rd_slot     (rd_slot),
-    .lane_valid4 (lane_valid4),
-    .lane_id4    (lane_id4),
-    .lane_status4(lane_status4),
-    .drain_valid4(drain_valid4)
+    .lane_valid5 (lane_valid5),
+    .lane_id5    (lane_id5),
+    .lane_status5(lane_status5),
+    .drain_valid5(drain_valid5)
   );
 
   top_merge u_merge (
@@ -384,10 +384,10 @@ module stq_top
     .resp_slot      (resp_slot),
     .resp_addr      (resp_addr),
     .resp_mask      (resp_mask),
-    .lane_valid4    (lane_valid4),
-    .lane_id4       (lane_id4),
-    .lane_status4   (lane_status4),
-    .drain_valid4   (drain_valid4),
+    .lane_valid5    (lane_valid5),
+    .lane_id5       (lane_id5),
+    .lane_status5   (lane_status5),
+    .drain_valid5   (drain_valid5),
     .fwd_valid      ({fwd1_valid, fwd0_valid}),
     .fwd_id         ({fwd1_id, fwd0_id}),
     .fwd_status     ({fwd1_status, fwd0_status}),
@@ -412,7 +412,7 @@ module stq_top
     .drain_rdy    (drain_rdy),
     .drain_req    (drain_req),
     .issue_slot   (issue_slot),
-    .drain_granted(drain_valid4),
+    .drain_granted(drain_valid5),
     .rel_we       (rel_we),
     .rel_slot     (rel_slot),
     .credit_q     (credit_q),

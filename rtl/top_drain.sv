@@ -21,7 +21,7 @@ module top_drain
   // drain-ready bits of every bank
   input  logic [NUM_BANKS-1:0][ENTRIES_PER_BANK-1:0] drain_rdy,
 
-  // request at edge 4, and the grant as registered there
+  // request in the hub select cycle, and the grant as registered at its end
   output logic [NUM_BANKS-1:0] drain_req,
   output logic [SLOT_W-1:0]    issue_slot,
   input  logic                 drain_granted,

@@ -1,6 +1,6 @@
 // Response lanes and the forward and drain output registers. Each bank's registered response is
 // ANDed with its owner and ORed into the fwd0, fwd1 or drain lane, and the lanes are registered
-// at edge 7 with the id and status carried from the hub. A parity error turns a forward into WAIT;
+// at edge 8 with the id and status carried from the hub. A parity error turns a forward into WAIT;
 // the errors of the cycle go to the log, lowest source first.
 module top_merge
   import stq_pkg::*;
@@ -8,7 +8,7 @@ module top_merge
   input  logic clk,
   input  logic rst_n,
 
-  // bank responses (edge 6)
+  // bank responses (edge 7)
   input  logic [NUM_BANKS-1:0]                 resp_valid,
   input  logic [NUM_BANKS-1:0][1:0]            resp_owner,
   input  logic [NUM_BANKS-1:0][DATA_W-1:0]     resp_data,
@@ -18,13 +18,13 @@ module top_merge
   input  logic [NUM_BANKS-1:0][ADDR_W-1:0]     resp_addr,
   input  logic [NUM_BANKS-1:0][MASK_W-1:0]     resp_mask,
 
-  // lanes at edge 4
-  input  logic [1:0]              lane_valid4,
-  input  logic [1:0][LD_ID_W-1:0] lane_id4,
-  input  logic [1:0][1:0]         lane_status4,
-  input  logic                    drain_valid4,
+  // lanes at edge 5
+  input  logic [1:0]              lane_valid5,
+  input  logic [1:0][LD_ID_W-1:0] lane_id5,
+  input  logic [1:0][1:0]         lane_status5,
+  input  logic                    drain_valid5,
 
-  // forward outputs (edge 7)
+  // forward outputs (edge 8)
   output logic [1:0]              fwd_valid,
   output logic [1:0][LD_ID_W-1:0] fwd_id,
   output logic [1:0][1:0]         fwd_status,
@@ -52,15 +52,15 @@ module top_merge
   logic [2:0][IDX_W-1:0] lane_idx;
   logic [ADDR_W-1:0] lane_addr;
   logic [MASK_W-1:0] lane_mask;
-  logic [1:0] lane_valid5;
   logic [1:0] lane_valid6;
-  logic [1:0][LD_ID_W-1:0] lane_id5;
+  logic [1:0] lane_valid7;
   logic [1:0][LD_ID_W-1:0] lane_id6;
-  logic [1:0][1:0] lane_status5;
+  logic [1:0][LD_ID_W-1:0] lane_id7;
   logic [1:0][1:0] lane_status6;
+  logic [1:0][1:0] lane_status7;
   logic [1:0] lane_load;
-  logic drain_valid5;
   logic drain_valid6;
+  logic drain_valid7;
 
   // AND-OR merge
   always_comb begin
@@ -85,33 +85,33 @@ module top_merge
     end
   end
 
-  // id and status, edges 5 and 6
+  // id and status, edges 6 and 7
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid5 <= '0;
       lane_valid6 <= '0;
-      drain_valid5 <= 1'b0;
+      lane_valid7 <= '0;
       drain_valid6 <= 1'b0;
+      drain_valid7 <= 1'b0;
     end else begin
-      lane_valid5 <= lane_valid4;
       lane_valid6 <= lane_valid5;
-      drain_valid5 <= drain_valid4;
+      lane_valid7 <= lane_valid6;
       drain_valid6 <= drain_valid5;
+      drain_valid7 <= drain_valid6;
     end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_pipe
     always_ff @(posedge clk) begin
-      if (lane_valid4[lane]) begin
-        lane_id5[lane] <= lane_id4[lane];
-        lane_status5[lane] <= lane_status4[lane];
+      if (lane_valid5[lane]) begin
+        lane_id6[lane] <= lane_id5[lane];
+        lane_status6[lane] <= lane_status5[lane];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lane_valid5[lane]) begin
-        lane_id6[lane] <= lane_id5[lane];
-        lane_status6[lane] <= lane_status5[lane];
+      if (lane_valid6[lane]) begin
+        lane_id7[lane] <= lane_id6[lane];
+        lane_status7[lane] <= lane_status6[lane];
       end
     end
   end
@@ -121,7 +121,7 @@ module top_merge
     if (!rst_n) begin
       fwd_valid <= '0;
     end else begin
-      fwd_valid <= lane_valid6;
+      fwd_valid <= lane_valid7;
     end
   end
 
@@ -130,13 +130,13 @@ module top_merge
       if (!rst_n) begin
         fwd_id[lane] <= '0;
         fwd_status[lane] <= STATUS_MISS;
-      end else if (lane_valid6[lane]) begin
-        fwd_id[lane] <= lane_id6[lane];
-        fwd_status[lane] <= lane_perr[lane] ? STATUS_WAIT : lane_status6[lane];
+      end else if (lane_valid7[lane]) begin
+        fwd_id[lane] <= lane_id7[lane];
+        fwd_status[lane] <= lane_perr[lane] ? STATUS_WAIT : lane_status7[lane];
       end
     end
 
-    assign lane_load[lane] = lane_valid6[lane] && (lane_status6[lane] == STATUS_HIT);
+    assign lane_load[lane] = lane_valid7[lane] && (lane_status7[lane] == STATUS_HIT);
 
     always_ff @(posedge clk) begin
       if (lane_load[lane]) begin
@@ -151,13 +151,13 @@ module top_merge
       drain_valid <= 1'b0;
       drain_perr <= 1'b0;
     end else begin
-      drain_valid <= drain_valid6;
+      drain_valid <= drain_valid7;
       drain_perr <= lane_perr[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_valid6) begin
+    if (drain_valid7) begin
       drain_addr <= lane_addr;
       drain_mask <= lane_mask;
       drain_data <= lane_data[2];

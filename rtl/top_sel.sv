@@ -1,7 +1,9 @@
-// Hub select at edge 4. Each search lane takes the youngest candidate over the eight banks by
-// pairwise age compare, and asks that bank's read port only when the candidate does not block.
-// Every bank grants its port in rotating order among fwd0, fwd1 and the drain; a lane that asked
-// and lost answers RETRY. Grants, lane status and the drain issue are registered here.
+// Hub select. The banks' search results are registered at the hub's inputs at edge 4, so that the
+// wires from the far banks have a cycle of their own. From there each search lane takes the youngest
+// candidate over the eight banks by pairwise age compare, and asks that bank's read port only when
+// the candidate does not block. Every bank grants its port in rotating order among fwd0, fwd1 and
+// the drain; a lane that asked and lost answers RETRY. Grants, lane status and the drain issue are
+// registered at edge 5.
 module top_sel
   import stq_pkg::*;
 (
@@ -22,21 +24,21 @@ module top_sel
   input  logic [NUM_BANKS-1:0] drain_req,
   input  logic [SLOT_W-1:0]    issue_slot,
 
-  // read grants (edge 4)
+  // read grants (edge 5)
   output logic [NUM_BANKS-1:0]             rd_valid,
   output logic [NUM_BANKS-1:0][1:0]        rd_owner,
   output logic [NUM_BANKS-1:0][SLOT_W-1:0] rd_slot,
 
-  // lanes at edge 4
-  output logic [1:0]              lane_valid4,
-  output logic [1:0][LD_ID_W-1:0] lane_id4,
-  output logic [1:0][1:0]         lane_status4,
-  output logic                    drain_valid4
+  // lanes at edge 5
+  output logic [1:0]              lane_valid5,
+  output logic [1:0][LD_ID_W-1:0] lane_id5,
+  output logic [1:0][1:0]         lane_status5,
+  output logic                    drain_valid5
 );
 
   // a is older than b: bit 9 of a - b, which is the top bits' difference and the borrow of the rest.
   // The borrow is written out as a tree of bit pairs: synthesis reads a plain compare back as an
-  // adder and, under a loose estimate, ripples it, while the bank-to-hub wires need the time.
+  // adder and, under a loose estimate, ripples it.
   function automatic logic is_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic [15:0] below;
     logic [15:0] equal;
@@ -55,6 +57,36 @@ module top_sel
     return (a[SEQ_W-1] ^ b[SEQ_W-1]) ^ below[0];
   endfunction
 
+  // hub input register (edge 4)
+  logic [1:0][NUM_BANKS-1:0]             hub_hit;
+  logic [1:0][NUM_BANKS-1:0][SLOT_W-1:0] hub_slot;
+  logic [1:0][NUM_BANKS-1:0][SEQ_W-1:0]  hub_seq;
+  logic [1:0][NUM_BANKS-1:0]             hub_block;
+  logic [1:0]                            lane_valid4;
+  logic [1:0][LD_ID_W-1:0]               lane_id4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hub_hit <= '0;
+      lane_valid4 <= '0;
+    end else begin
+      hub_hit <= srch_hit;
+      lane_valid4 <= lane_valid3;
+    end
+  end
+
+  // A bank's hit is 0 for a lane without a search, so the other fields are taken only with one.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_input
+    always_ff @(posedge clk) begin
+      if (lane_valid3[lane]) begin
+        hub_slot[lane] <= srch_slot[lane];
+        hub_seq[lane] <= srch_seq[lane];
+        hub_block[lane] <= srch_block[lane];
+        lane_id4[lane] <= lane_id3[lane];
+      end
+    end
+  end
+
   logic [1:0][NUM_BANKS-1:0] win;
   logic [1:0][NUM_BANKS-1:0] want;
   logic [1:0][NUM_BANKS-1:0] lane_grant;
@@ -68,17 +100,17 @@ module top_sel
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        win[lane][bank] = srch_hit[lane][bank];
+        win[lane][bank] = hub_hit[lane][bank];
         for (int other = 0; other < NUM_BANKS; other++) begin
           if (other < bank) begin
-            win[lane][bank] &= !srch_hit[lane][other]
-                               || is_older(srch_seq[lane][other], srch_seq[lane][bank]);
+            win[lane][bank] &= !hub_hit[lane][other]
+                               || is_older(hub_seq[lane][other], hub_seq[lane][bank]);
           end else if (other > bank) begin
-            win[lane][bank] &= !srch_hit[lane][other]
-                               || !is_older(srch_seq[lane][bank], srch_seq[lane][other]);
+            win[lane][bank] &= !hub_hit[lane][other]
+                               || !is_older(hub_seq[lane][bank], hub_seq[lane][other]);
           end
         end
-        want[lane][bank] = win[lane][bank] && !srch_block[lane][bank];
+        want[lane][bank] = win[lane][bank] && !hub_block[lane][bank];
       end
     end
   end
@@ -129,9 +161,9 @@ module top_sel
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       rd_owner[bank] <= {drain_bank_grant[bank], lane_grant[1][bank]};
       if (lane_grant[0][bank]) begin
-        rd_slot[bank] <= srch_slot[0][bank];
+        rd_slot[bank] <= hub_slot[0][bank];
       end else if (lane_grant[1][bank]) begin
-        rd_slot[bank] <= srch_slot[1][bank];
+        rd_slot[bank] <= hub_slot[1][bank];
       end else begin
         rd_slot[bank] <= issue_slot;
       end
@@ -143,9 +175,9 @@ module top_sel
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_grant[lane] != '0) begin
         status[lane] = STATUS_HIT;
-      end else if (srch_hit[lane] == '0) begin
+      end else if (hub_hit[lane] == '0) begin
         status[lane] = STATUS_MISS;
-      end else if ((win[lane] & srch_block[lane]) != '0) begin
+      end else if ((win[lane] & hub_block[lane]) != '0) begin
         status[lane] = STATUS_WAIT;
       end else begin
         status[lane] = STATUS_RETRY;
@@ -155,19 +187,19 @@ module top_sel
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid4 <= '0;
-      drain_valid4 <= 1'b0;
+      lane_valid5 <= '0;
+      drain_valid5 <= 1'b0;
     end else begin
-      lane_valid4 <= lane_valid3;
-      drain_valid4 <= drain_grant;
+      lane_valid5 <= lane_valid4;
+      drain_valid5 <= drain_grant;
     end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (lane_valid3[lane]) begin
-        lane_id4[lane] <= lane_id3[lane];
-        lane_status4[lane] <= status[lane];
+      if (lane_valid4[lane]) begin
+        lane_id5[lane] <= lane_id4[lane];
+        lane_status5[lane] <= status[lane];
       end
     end
   end
