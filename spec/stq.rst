@@ -518,7 +518,7 @@ Response
 --------
 
 Each search that transfers on lane 0 or 1 in cycle t gets one response on the same lane, with
-``fwd_valid`` = 1 in cycle t+7 and the load's id. The latency is the same with or without conflicts,
+``fwd_valid`` = 1 in cycle t+8 and the load's id. The latency is the same with or without conflicts,
 and the two lanes are independent. The load pipeline takes MISS as "read the cache", HIT as "use
 ``fwd_data``", and WAIT or RETRY as "search again later". The queue keeps no record of a load.
 
@@ -538,7 +538,7 @@ The status follows from the candidates:
 2. Otherwise the youngest candidate decides. It is **blocking** if addr_valid is 0, its shadow is not
    0, its effective address or data taint is set, data_valid is 0, or its mask does not cover the
    load's mask (the load reads a byte the store does not write). A blocking candidate gives WAIT.
-3. A non-blocking youngest candidate needs its bank's read port in the grant cycle (edge 4). Without
+3. A non-blocking youngest candidate needs its bank's read port in the grant cycle (edge 5). Without
    the grant the status is RETRY.
 4. With the grant the store's word is read and its parity checked. If a parity group fails the status
    is WAIT and the error is logged with the lane as its source. Otherwise the status is HIT and
@@ -577,8 +577,10 @@ Pipelines
 Forwarding pipeline
 -------------------
 
-Edge 1 is the edge that ends the cycle of the load's transfer. The response is visible after edge 7,
-in the seventh cycle after the load was presented, within the limit of 8 cycles.
+Edge 1 is the edge that ends the cycle of the load's transfer. The response is visible after edge 8,
+in the eighth cycle after the load was presented, which is the limit of 8 cycles. The banks' search
+results cross the top to the hub in a cycle of their own (edge 4), so that the select and the read
+grant have the next cycle to themselves.
 
 .. list-table::
    :header-rows: 1
@@ -597,23 +599,35 @@ in the seventh cycle after the load was presented, within the limit of 8 cycles.
      - bank output
      - compare and youngest candidate of the bank, per lane (hit, slot, seq, block)
    * - 4
+     - top hub, inputs
+     - every bank's search results, per lane (hit, slot, seq, block), with the load's valid and id
+   * - 5
      - top hub
      - youngest candidate across the banks, status, read grant of each bank (valid, owner, slot), drain
        issue
-   * - 5
+   * - 6
      - SRAM input register
      - read address (the grant passes the bank's muxes unregistered)
-   * - 6
+   * - 7
      - bank output
      - read data, parity result, failing groups, the drain's address and mask
-   * - 7
+   * - 8
      - top output registers
      - ``fwd0_``, ``fwd1_`` (west end of S1) and ``drain_`` (north end of T1)
+
+The read of a HIT takes the entry's word at edge 6, and the word is still that of the store the compare
+chose. The compare sees the entries as they stand after edge 2. A HIT's entry has no shadow bit, so no
+kill can free it, and a credit clears valid at the credit's edge 3, so for a load that transferred in
+cycle t the entry's credit came in cycle t or later. The slot counts as free for allocation from the
+cycle after the credit at the earliest (`Drain and credits`_), a new store's data write transfers at
+least two cycles after the store's allocation, and the data reach the SRAM at the write's edge 3. That
+is the load's edge 6 at the earliest, and a read and a write of one word at one edge return the old
+word.
 
 Drain pipeline
 --------------
 
-The issue decision is made in the same cycle as the arbitration of edge 4, and the grant is registered
+The issue decision is made in the same cycle as the arbitration of edge 5, and the grant is registered
 there. The SRAM registers the read at the next edge, the bank registers the data and the entry's
 address and mask at the one after, and the top's drain output register is loaded three edges after the
 grant. The bank marks the entry issued when the grant reaches it.
@@ -888,10 +902,10 @@ shadow 0, and it carries no taint. Store B (idx 13, seq 101) has been allocated,
 has not come. A load to address 0x2400 with mask 0x0000000F and seq 102 searches on lane 0 in cycle 0.
 
 - A and B are both candidates, A by its address and B because its address is unknown. The youngest is
-  B, which blocks, so ``fwd0_status`` is WAIT in cycle 7.
+  B, which blocks, so ``fwd0_status`` is WAIT in cycle 8.
 - B's address write (address 0x3000, another line) transfers in cycle 20. The load searches again in
   cycle 22 and sees the write. A is now the only candidate and does not block. If bank 4 (A's bank)
-  grants lane 0, the response in cycle 29 is HIT with A's data.
+  grants lane 0, the response in cycle 30 is HIT with A's data.
 - Had the load searched again in cycle 20 or 21, it might see B's address or not, and the response
   would be WAIT or HIT.
 - Had B's address been 0x2400 with mask 0x00000003, B would be the youngest candidate and would block,
