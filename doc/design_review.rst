@@ -5,7 +5,8 @@ Greisen-STQ: design review record
 Before design work the plan ("Greisen-STQ: architecture and implementation plan") was read against the
 requirements by working concrete cases through it. Findings DR-1 to DR-9 are those of the document
 "Greisen-STQ: design review", and the plan was fixed for them. A second reading of the plan, by reading
-only, gave five more cases, R2-1 to R2-5. Their fixes are rules of "Greisen-STQ: specification".
+only, gave five more cases, R2-1 to R2-5. Their fixes are rules of "Greisen-STQ: specification". Findings of
+layout runs are numbered P-1 on.
 
 A critical finding gives wrong data, a lost response or a deadlock in normal use. A major one misses a
 stated target or blocks sign-off. Tests are runs of the top-level testbench, named by their plusargs.
@@ -152,4 +153,15 @@ A row stays open until its test or run has passed.
        credits it owes and sends none for earlier stores after ``rst_n`` rises, and credits are
        ignored during reset. The testbench's reset test covers these rules.
      - ``+test=reset``
+     - open
+   * - P-1
+     - In the top's first placement (run ``top_place_1``) the cross-bank select and read grant could not
+       meet 1.111 ns in the cycle after the banks' search results left their registers. The results leave
+       the far banks about 195 ps after the edge and travel up to 350 um to the hub, and the select and
+       grant take about 750 ps of logic.
+     - major
+     - The plan's spare cycle of the forwarding latency becomes a register at the hub's inputs for every
+       bank's search results, so the wire to the hub has a cycle of its own and the select and grant the
+       next. A search is answered in 8 cycles, the limit.
+     - ``+test=workload`` (``fwd_latency_max`` at most 8), the top's placement run
      - open

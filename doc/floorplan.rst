@@ -176,9 +176,9 @@ south-facing edge were 560 um from the farthest bank.
 
 Registers of the top's own units are held in placement regions: load and forward registers at S1's west end,
 the drain output registers at T1's north end, the store-data registers along the notch's south-facing stretch, the
-store-address and allocation registers at the notch's corner, the select, branch, drain-issue and write-arbitration
-registers at the hub (T1 and S1 up to 40 um short of the notch's corner), and the register port and reset synchronisers at
-T1's south end.
+store-address and allocation registers at the notch's corner, the search-result input, select, branch, drain-issue
+and write-arbitration registers at the hub (T1 and S1 up to 40 um short of the notch's corner), and the register
+port and reset synchronisers at T1's south end.
 
 Power grid and IR drop
 ----------------------

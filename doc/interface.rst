@@ -42,7 +42,7 @@ The following are left free, and a testbench accepts any value or order within t
 - the delay from commit to drain, which depends on the readiness of the stores, the read ports and
   the credits.
 
-Everything else is fixed. A search is answered in the seventh cycle after it. Stores are drained in
+Everything else is fixed. A search is answered in the eighth cycle after it. Stores are drained in
 allocation order, each with the address, mask and data that landed for it. The stores drained and
 not yet credited stay within ``DRAIN_CREDIT_LIMIT``, apart from those already outstanding when the limit
 is lowered.
@@ -57,7 +57,7 @@ Two searches and a drain on one bank
 A bank reads one entry a cycle. A lane asks for its bank's read port only when its status would be
 HIT, and the drain asks when the store at the issue pointer is ready and a credit is free. All requests
 of one bank in one grant cycle are settled together. The responses of searches that transferred in
-cycle t, and the drain of a store granted with them, appear together in cycle t+7.
+cycle t, and the drain of a store granted with them, appear together in cycle t+8.
 
 .. list-table::
    :header-rows: 1
