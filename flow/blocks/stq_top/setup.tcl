@@ -79,8 +79,8 @@ set pin_edges {
 }
 
 # Registers of the top's own units near the pins and trunk ends they serve
-# (placement regions by name). The hub's region runs east to the channel,
-# where the banks' search results meet.
+# (placement regions by name). The hub's region runs east along S1 up to the
+# notch corner's region, toward the middle of the banks' search outputs.
 set register_regions {
   spine_west {u_ldin.* u_merge.fwd* u_merge.lane*}
   trunk1_north {u_merge.drain*}
