@@ -8,3 +8,6 @@ bank_final_2,stq_bank,final,0.077,0.000,0.006,,0,24953,3694.4,49.8
 bank_final_3,stq_bank,final,0.081,0.000,0.006,,0,24944,3692.5,49.8
 bank_ir_0,stq_bank,final,0.068,0.000,0.005,,0,25366,3813.7,49.4
 bank_ir_1,stq_bank,final,0.067,0.000,0.005,,0,25517,3820.8,49.5
+top_place_1,stq_top,place,-0.841,,0.005,1803,,48076,4916.9,41.9
+top_place_2,stq_top,place,-0.831,-10.726,0.005,16668,,48279,5056.6,42.0
+top_cts_2,stq_top,cts,-0.126,-1.930,0.007,,,51522,6774.4,42.9

@@ -22,7 +22,8 @@ setup WNS at placement, shift SS   -3068.7 ps            +984.4 ps
 global-route overflow              1,803 edges           16,668 edges
 cut above the hub                  3,669 nets (79%)      3,983 nets (85%)
 after the clock stage, func SS     -371 ps / -7.6 ps     -107 ps / +23 ps
-(setup / hold)
+(setup / hold)                                           (-126 ps in the stage's
+                                                         own report)
 failing endpoints after it         not counted           64
 top registers' clock latency, SS   500 to 700 ps         450 to 650 ps
 clock skew between joined          238 ps                190 ps
