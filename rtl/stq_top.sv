@@ -217,6 +217,7 @@ module stq_top
   logic [NUM_BANKS-1:0] drain_req;
   logic [SLOT_W-1:0]    issue_slot;
   logic                 drain_valid5;
+  logic                 drain_pick5;
   logic [NUM_BANKS-1:0] rel_we;
   logic [SLOT_W-1:0]    rel_slot;
   logic                 credit_q;
@@ -370,7 +371,8 @@ module stq_top
     .lane_valid5 (lane_valid5),
     .lane_id5    (lane_id5),
     .lane_status5(lane_status5),
-    .drain_valid5(drain_valid5)
+    .drain_valid5(drain_valid5),
+    .drain_pick5 (drain_pick5)
   );
 
   top_merge u_merge (
@@ -413,6 +415,7 @@ module stq_top
     .drain_req    (drain_req),
     .issue_slot   (issue_slot),
     .drain_granted(drain_valid5),
+    .drain_pick   (drain_pick5),
     .rel_we       (rel_we),
     .rel_slot     (rel_slot),
     .credit_q     (credit_q),

@@ -33,7 +33,8 @@ module top_sel
   output logic [1:0]              lane_valid5,
   output logic [1:0][LD_ID_W-1:0] lane_id5,
   output logic [1:0][1:0]         lane_status5,
-  output logic                    drain_valid5
+  output logic                    drain_valid5,
+  output logic                    drain_pick5
 );
 
   // a is older than b: bit 9 of a - b, which is the top bits' difference and the borrow of the rest.
@@ -185,13 +186,17 @@ module top_sel
     end
   end
 
+  // drain_pick5 is a copy of drain_valid5 that only selects the next drain request, so that the
+  // grant loop does not carry the counters', pointers' and merge's load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid5 <= '0;
       drain_valid5 <= 1'b0;
+      drain_pick5 <= 1'b0;
     end else begin
       lane_valid5 <= lane_valid4;
       drain_valid5 <= drain_grant;
+      drain_pick5 <= drain_grant;
     end
   end
 
