@@ -627,10 +627,48 @@ word.
 Drain pipeline
 --------------
 
-The issue decision is made in the same cycle as the arbitration of edge 5, and the grant is registered
-there. The SRAM registers the read at the next edge, the bank registers the data and the entry's
-address and mask at the one after, and the top's drain output register is loaded three edges after the
-grant. The bank marks the entry issued when the grant reaches it.
+Each bank registers a drain-ready bit for each of its entries: valid, addr_valid and data_valid set,
+no effective taint, and not issued. The top registers every bank's bits again at the hub's inputs, so
+that the wires from the far banks have a cycle of their own, and makes the issue decision from these
+registers and its commit and credit counts. The decision is made in the same cycle as the arbitration
+of edge 5, and the grant is registered there. The SRAM registers the read at the next edge, the bank
+registers the data and the entry's address and mask at the one after, and the top's drain output
+register is loaded three edges after the grant. The bank marks the entry issued when the grant reaches
+it, and its ready bit is clear at the hub's inputs from the third cycle after the grant.
+
+The top forms the requests of the store at the issue pointer and of the store after it, both from
+registers, and the grant of the last cycle chooses between them. So consecutive ready stores are
+granted in consecutive cycles, and a granted store, whose bit is still set at the hub's inputs in the
+two cycles after its grant, is never asked for again: the pointer has left it at the grant and comes
+back to its entry only after a whole ring of grants. A ready bit falls before its store issues only by
+a kill, and a kill never reaches a committed store. A new store in a killed entry counts as committed
+from the fifth cycle after the kill at the earliest, and the killed store's bit is clear at the hub's
+inputs from the fourth.
+
+The first issue decision that can grant a store follows from the last of its conditions to be met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Last condition, in cycle t
+     - First decision
+     - ``drain_valid`` at the earliest
+   * - commit
+     - t+2
+     - t+6
+   * - store-address write, store-data write, untaint
+     - t+5
+     - t+9
+   * - store-data write on port 1 of a pair to one bank
+     - t+6
+     - t+10
+   * - credit, with the outstanding count at the limit
+     - t+2
+     - t+6
+
+The store must also be at the issue pointer, which it reaches in the cycle after the grant of the
+store before it, and win its bank's read port.
 
 Write paths
 -----------
