@@ -102,9 +102,8 @@ The derivation, by group:
   the hierarchy.
 - Search results, read data and drain-ready bits leave bank flops. Clock to output (about 70 ps for a
   ``DFFHQNx1`` at the slow corner) and one output buffer take 100 to 150 ps, so the bank must deliver within
-  328 ps. The top keeps 750 ps for the trunk to the hub, where the search results enter registers of their own
-  and the drain-ready bits go on through the drain request and the read grant, and for the response lanes' AND-OR
-  stages ahead of the output registers.
+  328 ps. The top keeps 750 ps for the trunk to the hub, where the search results and the drain-ready bits enter
+  registers of their own, and for the response lanes' AND-OR stages ahead of the output registers.
 
 These budgets are checked again once the bank is placed. Where a group misses, the split moves towards the side
 with slack, and this table changes with it.

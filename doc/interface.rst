@@ -40,7 +40,7 @@ The following are left free, and a testbench accepts any value or order within t
   ``rp_ack``,
 - when a released entry counts as free for ``alloc_ready`` (one to three cycles after the credit),
 - the delay from commit to drain, which depends on the readiness of the stores, the read ports and
-  the credits.
+  the credits, within the bounds of the section Readiness and the drain below.
 
 Everything else is fixed. A search is answered in the eighth cycle after it. Stores are drained in
 allocation order, each with the address, mask and data that landed for it. The stores drained and
@@ -218,6 +218,31 @@ A commit may cover only stores allocated in an earlier cycle, so stores allocate
 commit are never part of it. A kill in the same cycle as a commit must not reach the stores that the
 commit covers. A committed store whose address, data or untaint is missing stays in the queue and holds
 back the drain of every younger store until it is ready.
+
+Readiness and the drain
+-----------------------
+
+The oldest store not yet drained is on ``drain_valid`` no earlier than the following, counted from the
+last of its conditions to be met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Last condition, in cycle t
+     - ``drain_valid`` at the earliest
+   * - commit
+     - t+6
+   * - store-address write, store-data write, untaint
+     - t+9
+   * - store-data write on port 1 of a pair to one bank
+     - t+10
+   * - credit, with the outstanding count at the limit
+     - t+6
+
+The drain asks for the read port four cycles before these and in every later cycle until its bank
+grants it, which happens within three consecutive cycles of asking. The store after it can go out in
+the next cycle, so stores that are ready together leave one a cycle while credits suffice.
 
 Credits and release
 -------------------
