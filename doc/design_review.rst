@@ -165,3 +165,18 @@ A row stays open until its test or run has passed.
        next. A search is answered in 8 cycles, the limit.
      - ``+test=workload`` (``fwd_latency_max`` at most 8), the top's placement run
      - open
+   * - P-2
+     - In the same placement (run ``top_place_1``) the banks' registered drain-ready bits travelled up to
+       350 um to the hub and went on through the drain-ready select, the drain request and the read grant
+       in one cycle: ``u_sel`` missed by 587 ps from ``u_bank6/drain_rdy[1]``, by 125 ps from bank 4 and by
+       88 ps from bank 7. The drain's issue loop in the top, from the grant register through the issue
+       pointer and the request back to the grant, missed by 449 ps.
+     - major
+     - Every bank's drain-ready bits are registered at the hub's inputs, so a store asks for its read port
+       one cycle later after its last write or untaint (five cycles, was four), and the output still
+       follows its grant by three edges. The next issue pointer is kept with its bank and slot one-hot in
+       registers, the requests of the store at the pointer and of the one after it are both formed from
+       registers, and a copy of the grant register chooses between them. A granted store's ready bit,
+       still set at the hub for two cycles, is not asked for again since the pointer has left it.
+     - ``+test=workload`` (``drains_per_kcycle``), the top's placement run
+     - open
