@@ -26,6 +26,11 @@ stq_top_SDC ?= constraints/stq_top.sdc
 stq_top_VT ?= LVT
 stq_top_HARD := stq_bank:$(BUILD_ROOT)/stq_bank/abstract/stq_bank_slow.lib
 
+# abstracts that the layout stages read: block:folder, with block.lef and block_CORNER.lib
+stq_bank_VIEWS :=
+stq_top_VIEWS := stq_bank:$(BUILD_ROOT)/stq_bank/abstract
+view_files = $(foreach view,$($(1)_VIEWS),$(addprefix $(word 2,$(subst :, ,$(view)))/$(word 1,$(subst :, ,$(view))),.lef _slow.lib _fast.lib))
+
 # scripts each layout stage reads
 LIB := flow/lib
 floorplan_SCRIPTS := $(LIB)/setup.tcl $(LIB)/floorplan.tcl $(LIB)/power.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
@@ -60,13 +65,13 @@ all: final
 
 # one layout stage of one level: $(1) level, $(2) stage
 define pnr_stage
-$(BUILD_ROOT)/$(1)/$(2).sig: $(BUILD_ROOT)/$(1)/$($(2)_IN) $(BUILD_ROOT)/$(1)/mfg/rules.tcl FORCE
+$(BUILD_ROOT)/$(1)/$(2).sig: $(BUILD_ROOT)/$(1)/$($(2)_IN) $(BUILD_ROOT)/$(1)/mfg/rules.tcl $(call view_files,$(1)) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $($(2)_SCRIPTS) $(addprefix flow/blocks/$(1)/,$($(2)_BLOCK)) $$($(1)_SDC) $(TOOL_FILES) -- $(THREADS)
 
 $(BUILD_ROOT)/$(1)/$($(2)_OUT): $(BUILD_ROOT)/$(1)/$(2).sig
 	@rm -f $$@
 	@echo "[$(1)] $(2)"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$(THREADS) \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$(THREADS) FLOW_BLOCKS="$$($(1)_VIEWS)" \
 	  $$(PNR) $(LIB)/$(subst cts,clock,$(subst final,eco,$(2))).tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $$@ || { echo "$(2) wrote no $$@"; exit 1; }
@@ -117,13 +122,15 @@ $(ABSTRACT_DIR)/stq_bank.lef $(ABSTRACT_DIR)/stq_bank_slow.lib &: $(BUILD_ROOT)/
 	    $(PNR) $(LIB)/abstracts.tcl > $(BUILD_ROOT)/stq_bank/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
+include flow/blocks/stq_top/stq_top.mk
+
 # layout picture of a placed or finished level into runs/: make picture RUN=name [STAGE=place|final]
 STAGE ?= place
 place_DEF := 3_place.def
 final_DEF := final/final.def
 picture: $(LEVEL)-$(STAGE)
 	@test -n "$(RUN)" || { echo "picture needs RUN=name"; exit 1; }
-	@FLOW_BUILD=$(BUILD_ROOT)/$(LEVEL) FLOW_DEF=$($(STAGE)_DEF) FLOW_IMAGE=$(BUILD_ROOT)/$(LEVEL)/$(STAGE).png \
+	@FLOW_BUILD=$(BUILD_ROOT)/$(LEVEL) FLOW_DEF=$($(STAGE)_DEF) FLOW_IMAGE=$(BUILD_ROOT)/$(LEVEL)/$(STAGE).png FLOW_BLOCKS="$($(LEVEL)_VIEWS)" \
 	  $(PICTURE) $(LIB)/picture.tcl > $(BUILD_ROOT)/$(LEVEL)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_ROOT)/$(LEVEL)/logs/picture.log; exit 1; }
 	@convert $(BUILD_ROOT)/$(LEVEL)/$(STAGE).png -colors 32 -strip runs/$(RUN).png
@@ -196,7 +203,7 @@ $(1)-eqcheck: $$($(1)_EQ_NETLIST)
 $(1)-place-checks: $$($(1)_CHECK_DB)
 	@echo "[$(1)] place checks"
 	@mkdir -p $(BUILD_ROOT)/$(1)/place_checks
-	@CHECK_DB=$$($(1)_CHECK_DB) CHECK_DIR=$(BUILD_ROOT)/$(1)/place_checks FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) \
+	@CHECK_DB=$$($(1)_CHECK_DB) CHECK_DIR=$(BUILD_ROOT)/$(1)/place_checks FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_BLOCKS="$$($(1)_VIEWS)" \
 	  FLOW_SDC=$$($(1)_CHECK_SDC) FLOW_THREADS=$$(CHECK_THREADS) \
 	  $$(CHECK_PNR) flow/checks/place_checks.tcl > $(BUILD_ROOT)/$(1)/place_checks/run.log 2>&1 \
 	  || { tail -n 20 $(BUILD_ROOT)/$(1)/place_checks/run.log; echo "[$(1)] place checks FAIL"; exit 1; }

@@ -286,12 +286,17 @@ read_constraints
 set_layout_cells
 set_wire_values
 
-source $block_dir/floorplan.tcl
-
+# Scan flops first, so that the block's floorplan puts the flops it finds
+# into their regions as they stay.
 scan_swap_flops
 scan_tie_gate_enables
 
-source flow/lib/power.tcl
+source $block_dir/floorplan.tcl
+
+# taps and grid of the library, unless the block lays its own
+if {![info exists own_power_grid] || !$own_power_grid} {
+  source flow/lib/power.tcl
+}
 
 report_stage floorplan
 save_stage 2_floorplan

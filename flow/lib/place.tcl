@@ -6,10 +6,95 @@ source flow/lib/reports.tcl
 
 load_stage 2_floorplan
 
+# Bounding box of the pins of a cell's signal nets, its own pins left out,
+# and the place of the driver of its first input.
+proc net_pins_box {inst} {
+  set box {1e18 1e18 -1e18 -1e18}
+  set driver ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend points [list $x $y]
+        if {$driver eq "" && [$iterm isInputSignal] && [$other isOutputSignal]} {
+          set driver [list $x $y]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set pin_box [$bpin getBBox]
+        lappend points [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      }
+    }
+    foreach point $points {
+      lassign $point x y
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  return [list $box $driver]
+}
+
+# A buffer that the timed placement or repair added can stay far outside
+# the box of the pins it serves, on the far side of a hardened block from
+# all of them, where legalisation put it. Such buffers go back to their
+# driver, after global placement and again after repair, so that no wire
+# and no repair has to cross the block.
+proc pull_back_strays {distance} {
+  set limit [dbu $distance]
+  set total 0
+  # a chain of strays comes back one buffer a round
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach inst [[db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]]} {
+        continue
+      }
+      lassign [net_pins_box $inst] box driver
+      lassign $box x0 y0 x1 y1
+      if {$x0 > $x1 || $driver eq ""} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set away [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+      if {$away > $limit} {
+        $inst setLocation {*}$driver
+        incr moved
+      }
+    }
+    incr total $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  puts "place: $total buffers more than $distance um outside their nets' pins moved to their driver"
+}
+
 global_placement -timing_driven -density $place_density
+if {[info exists stray_distance]} {
+  pull_back_strays $stray_distance
+}
 
 # chains by location, once the flops have their places
-scan_stitch $scan_chains $scan_column_width
+set first_chain 0
+set chain_clocks {}
+if {[info exists scan_first_chain]} {
+  set first_chain $scan_first_chain
+}
+if {[info exists scan_chain_clocks]} {
+  set chain_clocks $scan_chain_clocks
+}
+scan_stitch $scan_chains $scan_column_width $first_chain $chain_clocks
 
 # A buffer at every port that switches, the scan ports included. Later
 # repairs would take some away again, so they are kept as placed here.
@@ -31,6 +116,10 @@ puts "place: [llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
 repair_design
+
+if {[info exists stray_distance]} {
+  pull_back_strays $stray_distance
+}
 detailed_placement
 check_placement
 check_design

@@ -99,10 +99,12 @@ proc report_stage {stage} {
   flow_hook report $stage
 }
 
-# congestion estimate from a global route that is not kept
+# Congestion estimate from a global route that is not kept; its guides
+# serve the wire budget.
 proc report_congestion {stage} {
   global report_dir
-  global_route -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
+  global_route -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt \
+    -guide_file $report_dir/$stage.guide -verbose
 }
 
 # A placed level must have every endpoint timed in both modes, its macros

@@ -121,40 +121,125 @@ proc remove_dead_tie {net} {
   }
 }
 
-# Chains by location: the scan flops are ordered in a serpentine over
-# columns of the core, west to east, and the order is cut into balanced
-# chains. The tie that held each scan_out low goes.
-proc scan_stitch {chains column_width} {
+# clock port that a flop's clock pin comes from, through buffers and clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [lindex $inputs 0]
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# The two stages of a synchroniser (stq_sync: stage1, stage2) stand next to
+# each other in a chain, the second behind the first.
+proc keep_sync_stages {order} {
+  set names [lmap item $order {lindex $item 2}]
+  foreach item $order {
+    set name [lindex $item 2]
+    if {![string match *.stage1* $name]} {
+      continue
+    }
+    set partner [string map {.stage1 .stage2} $name]
+    set from [lsearch -exact $names $partner]
+    if {$from < 0} {
+      continue
+    }
+    set moved [lindex $order $from]
+    set order [lreplace $order $from $from]
+    set names [lreplace $names $from $from]
+    set to [expr {[lsearch -exact $names $name] + 1}]
+    set order [linsert $order $to $moved]
+    set names [linsert $names $to $partner]
+  }
+  return $order
+}
+
+# Chains by location: the scan flops of each clock are ordered in a
+# serpentine over columns of the core, west to east, and the order is cut
+# into balanced chains. Chains are numbered from first_chain; clocks names
+# the clock port of each chain, or is empty for one clock. No chain ends on
+# a synchroniser's first stage. The tie that held each scan_out low goes.
+proc scan_stitch {chains column_width {first_chain 0} {clocks {}}} {
   set core [[db_block] getCoreArea]
   set width [dbu $column_width]
-  set flops {}
+  if {[llength $clocks] == 0} {
+    set clocks [lrepeat $chains ""]
+  }
+  if {[llength $clocks] != $chains} {
+    error "[llength $clocks] chain clocks for $chains chains"
+  }
+  set domains [dict create]
+  foreach clock [lsort -unique $clocks] {
+    dict set domains $clock {}
+  }
   foreach inst [[db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
+    set clock ""
+    if {![dict exists $domains ""]} {
+      set clock [clock_source $inst]
+      if {![dict exists $domains $clock]} {
+        error "scan flop [$inst getName] is clocked by $clock, which no chain takes"
+      }
+    }
     lassign [$inst getLocation] x y
     set column [expr {($x - [$core xMin]) / $width}]
     set key [expr {$column % 2 ? -$y : $y}]
-    lappend flops [list $column $key [$inst getName] $inst]
+    dict lappend domains $clock [list $column $key [$inst getName] $inst]
   }
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set net [port_net scan_in\[$chain\]]
-    for {set index $first} {$index <= $last} {incr index} {
-      set inst [lindex $flops $index 3]
-      [$inst findITerm SI] connect $net
-      set net [output_net $inst QN]
+  dict for {clock flops} $domains {
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    set flops [keep_sync_stages $flops]
+    set members [lsearch -all -exact $clocks $clock]
+    set count [llength $members]
+    set total [llength $flops]
+    set first 0
+    set rank 0
+    foreach chain_index $members {
+      incr rank
+      set last [expr {$rank * $total / $count - 1}]
+      while {$last < $total - 1 && [string match *.stage1* [lindex $flops $last 2]]} {
+        incr last
+      }
+      set chain [expr {$first_chain + $chain_index}]
+      set net [port_net scan_in\[$chain\]]
+      for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $flops $index 3]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+      }
+      set bterm [[db_block] findBTerm scan_out\[$chain\]]
+      set old [$bterm getNet]
+      $bterm connect $net
+      if {$old ne "NULL"} {
+        remove_dead_tie $old
+      }
+      puts "scan: chain $chain has [expr {$last - $first + 1}] flops[expr {$clock eq {} ? {} : " on $clock"}]"
+      set first [expr {$last + 1}]
     }
-    set bterm [[db_block] findBTerm scan_out\[$chain\]]
-    set old [$bterm getNet]
-    $bterm connect $net
-    if {$old ne "NULL"} {
-      remove_dead_tie $old
-    }
-    puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
   }
 }

@@ -16,12 +16,28 @@ set vt_tags {LVT L SLVT SL}
 set macro_lefs [list $platform/lef/fakeregfile_32x46.lef]
 set macro_libs [list $lib_dir/fakeregfile_32x46.lib]
 
+# Hardened blocks below this level, as name:folder pairs: each folder holds
+# the block's LEF and one timing view a corner, as the abstract step writes
+# them.
+set block_views {}
+if {[info exists ::env(FLOW_BLOCKS)]} {
+  foreach entry $::env(FLOW_BLOCKS) {
+    lassign [split $entry :] block_name block_folder
+    set block_lef $block_folder/$block_name.lef
+    if {![file exists $block_lef]} {
+      error "no abstract of $block_name at $block_lef"
+    }
+    lappend macro_lefs $block_lef
+    dict set block_views $block_name $block_folder
+  }
+}
+
 # Corners: slow for setup, fast and slow for hold. The SRAM has one timing
 # view, which serves both.
 set corner_tags {slow SS fast FF typical TT}
 
 proc corner_libs {corner} {
-  global lib_dir vt_tags corner_tags macro_libs
+  global lib_dir vt_tags corner_tags macro_libs block_views
   set tag [dict get $corner_tags $corner]
   set files {}
   foreach vt [dict keys $vt_tags] {
@@ -30,7 +46,15 @@ proc corner_libs {corner} {
     }
     lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
   }
-  return [concat $files $macro_libs]
+  set files [concat $files $macro_libs]
+  dict for {block_name block_folder} $block_views {
+    set view $block_folder/${block_name}_$corner.lib
+    if {![file exists $view]} {
+      error "no $corner timing view of $block_name at $view"
+    }
+    lappend files $view
+  }
+  return $files
 }
 
 proc read_lefs {} {
@@ -111,9 +135,14 @@ proc read_constraints {} {
     define_scene shift_fast -mode shift -liberty [corner_libs fast]
     set ::shift_scenes 1
   }
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    foreach mode {func shift} {
-      set_mode $mode
+  foreach mode {func shift} {
+    set_mode $mode
+    if {[info exists ::max_delay_inputs]} {
+      foreach {clock ports} $::max_delay_inputs {
+        set_input_delay 0 -clock [get_clocks $clock] -add_delay [get_ports $ports]
+      }
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
   }
