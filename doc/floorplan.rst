@@ -189,17 +189,20 @@ layer  direction           width     pair pitch   use
 M1/M2  rails               0.018 um  row          the top's own rows
 M5     vertical            0.12 um   10.56 um     over the top's rows, centred on tracks
 M6     horizontal          0.16 um   10.88 um     over the top's rows, centred on tracks
-M7     vertical            0.032 um  2.56 um      on reserved tracks, over everything
+M7     vertical            0.032 um  2.56 um      on free tracks, over everything
 M8     horizontal          1.6 um    6.4 um       over everything
 M9     vertical            1.6 um    6.4 um       over everything, supply pins
 =====  ==================  ========  ===========  ================================================
 
-The rules leave the reserved M7 tracks to power at this level, so the M7 straps sit on every eighth reserved track
-(VDD) and half way between (VSS) and take no signal track. They meet the banks' M6 supply pins through V6 and the
-M8 straps through V7. Each strap layer joins the next one up: a connection that skips layers over the banks leaves
-channels that the grid generator cannot repair. The grid generator cuts straps at every obstruction, also at the
-reserved-track ones that leave power free, so those are taken away for its run and laid again. V6 and V8 arrays
-use a wider cut pitch than the generator draws (78 and 114 nm), as the kit's spacing needs.
+The reserved M7 tracks stay free of power as well as of signals ("Greisen-STQ: requirements", item 7). Each M7
+strap sits on the free track three pitches after a reserved track and two before the next, in every eighth gap
+between reserved tracks (VDD) and half way between (VSS), so that neither the strap nor the enclosures of its vias
+come within spacing of a reserved track; the straps take one M7 signal track in twenty. They meet the banks' M6
+supply pins through V6 and the M8 straps through V7. Each strap layer joins the next one up: a connection that skips
+layers over the banks leaves channels that the grid generator cannot repair. The grid generator cuts straps at every
+obstruction, so the reserved tracks' obstructions are taken away for its run and laid again. V6 and V8 arrays use a
+wider cut pitch than the generator draws (78 and 114 nm), as the kit's spacing needs. The manufacturability check
+counts supply shapes on reserved tracks as violations at both levels.
 
 The supplies come in through bumps, each rail on a 50 um square grid with the two rails offset by half a pitch both
 ways; a bump feeds the M9 straps under its 16 um pad at four points on each. The floorplan writes these points for

@@ -632,23 +632,13 @@ class Checker:
                 shapes += 1
                 for track in self.shape_hits(rect):
                     found.append(f"net {net_name}: {kind} {rect} on reserved {layer} track {track}")
-        power = 0
+        # Supply straps, vias and pins count like any other shape, at every level
         for net_name, use, (shape_layer, rect, kind) in self.design.special_shapes:
             if shape_layer != layer:
                 continue
-            hits = self.shape_hits(rect)
-            if not hits:
-                continue
-            if use in ("POWER", "GROUND") and not reserved["power_counts"]:
-                power += 1
-                continue
-            for track in hits:
+            for track in self.shape_hits(rect):
                 found.append(f"special net {net_name} ({use}): {kind} {rect} on reserved {layer} track {track}")
-        if power:
-            self.notes.append(f"reserved-track: {power} power shapes on reserved {layer} tracks, allowed at this level")
         for pin_name, pin in self.design.pins.items():
-            if pin["use"] in ("POWER", "GROUND") and not reserved["power_counts"]:
-                continue
             for shape_layer, rect in pin["shapes"]:
                 if shape_layer == layer:
                     for track in self.shape_hits(rect):
@@ -660,8 +650,7 @@ class Checker:
             if not macro.macro_class.startswith(("BLOCK", "PAD", "RING", "COVER")):
                 continue
             width, height = self.dbu(macro.width), self.dbu(macro.height)
-            groups = [(f"pin {pin.name}", pin.rects) for pin in macro.pins.values()
-                      if reserved["power_counts"] or pin.use not in ("POWER", "GROUND")]
+            groups = [(f"pin {pin.name}", pin.rects) for pin in macro.pins.values()]
             groups.append(("obstruction", macro.obstructions))
             for label, rects in groups:
                 for rect in rects.get(layer, []):

@@ -26,7 +26,6 @@ STUB_ALLOWANCE_ROWS = 2
 LEVELS = {
     "stq_bank": {
         "reserved_layer": "M6",
-        "power_counts": True,
         "clock_layers": ["M5", "M6"],
         "clock_ports": ["clk"],
         "blocks": {},
@@ -34,7 +33,6 @@ LEVELS = {
     },
     "stq_top": {
         "reserved_layer": "M7",
-        "power_counts": False,
         "clock_layers": ["M6", "M7"],
         "clock_ports": ["clk", "rp_clk"],
         "blocks": {"stq_bank": {"clock_pins": ["clk"], "reserved_layer": "M6"}},
@@ -134,7 +132,6 @@ def reserved_rules(lef, patterns, level, config, site):
         "wire_width": min_width,
         "wire_spacing": min_spacing,
         "spacing_table": layer.spacing_table,
-        "power_counts": config["power_counts"],
         "widest_strap_between": widest,
         "free_track_residues": [residue for residue in range(RESERVED_PERIOD) if residue != GLOBAL_PHASE],
     })
@@ -375,11 +372,6 @@ def write_tcl(path, level, rules):
         "  }",
         "  set obstruction [odb::dbObstruction_create $mfg_block $mfg_layer {*}$box]",
     ]
-    if not reserved["power_counts"]:
-        lines += [
-            "  # Power may use the reserved tracks at this level",
-            "  $obstruction setExceptPGNetsObstruction",
-        ]
     lines += [
         "}",
         f"puts \"manufacturability rules: $mfg_reserved_count reserved {reserved['layer']} tracks\"",

@@ -24,6 +24,7 @@ EXPECTED = [
     ("top_clean", "stq_top", 0, (0, 0, 0)),
     ("top_bank_offset", "stq_top", 1, (0, 1, 0)),
     ("top_reserved_signal", "stq_top", 1, (0, 2, 0)),
+    ("top_reserved_power", "stq_top", 1, (0, 1, 0)),
 ]
 
 COUNT = re.compile(r"^(padding|reserved-track|clock-layer)\s+(\d+)$", re.MULTILINE)

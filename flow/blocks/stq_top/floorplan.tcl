@@ -225,9 +225,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_pin [lindex [[[find_master $tap_master] findMTerm VDD] getMPins] 0]
 set rail_width [microns [[$rail_pin getBBox] dy]]
 
-# Straps centred on tracks. M7 straps sit on reserved tracks, VDD on every
-# m7_strap_period-th one and VSS half way between: the rules leave those
-# tracks to power at this level, so the straps take no signal track.
+# Straps centred on tracks. The rules keep the reserved M7 tracks free of
+# power too, so each M7 strap sits on the free track three pitches after a
+# reserved track and two before the next, where neither the strap nor the
+# enclosures of its vias come within spacing of a reserved track: VDD in
+# every m7_strap_period-th gap and VSS half way between.
 set tech [[ord::get_db] getTech]
 foreach layer_name {M5 M6} {
   set layer [$tech findLayer $layer_name]
@@ -243,7 +245,7 @@ set m5_offset [expr {$first_track(M5) + 16 * $track_pitch(M5) - $m5_strap_width 
 set m6_offset [expr {$first_track(M6) + 32 * $track_pitch(M6) - $m6_strap_width / 2}]
 set m7_width $mfg_reserved_width
 set m7_strap_pitch [expr {$m7_strap_period * $mfg_reserved_period * $mfg_reserved_pitch}]
-set m7_offset [expr {$mfg_reserved_offset + $mfg_reserved_phase * $mfg_reserved_pitch - $m7_width / 2}]
+set m7_offset [expr {$mfg_reserved_offset + ($mfg_reserved_phase + 3) * $mfg_reserved_pitch - $m7_width / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
@@ -275,9 +277,9 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells stq_bank \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# The grid generator cuts straps at every obstruction, also at the
-# reserved-track ones that leave power free, so those go for its run and
-# the rules lay them again.
+# The grid generator cuts straps at every obstruction, and the reserved
+# tracks' run beside the M7 straps, so those go for its run and the rules
+# lay them again.
 set reserved_layer [$tech findLayer $mfg_reserved_layer]
 foreach obstruction [[db_block] getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $reserved_layer} {

@@ -292,6 +292,11 @@ def main():
     planted.replace_route("bus_0", bus)
     cases["top_reserved_signal"] = planted
 
+    # Planted: a VDD strap of the top's grid on reserved M7 track 207 (207 mod 5 = 2)
+    planted = top_case()
+    planted.special[0] = ("VDD", "POWER", rails(60480, 40500)[0::2] + [("M7", 32, (m7_track(207), 0), (m7_track(207), 40500))])
+    cases["top_reserved_power"] = planted
+
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name, case in cases.items():
         (arguments.out / f"{name}.def").write_text(case.text())
