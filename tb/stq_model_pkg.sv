@@ -16,8 +16,24 @@ package stq_model_pkg;
   // searches see events of cycle S-VIS_SURE and earlier
   localparam int VIS_SURE = 2;
 
-  // drain eligibility events are at least this many cycles older than the drain output
-  localparam int DRAIN_CAUSAL = 5;
+  // a search that transfers in cycle S is answered in cycle S+FWD_LATENCY
+  localparam int FWD_LATENCY = 8;
+
+  // earliest drain output after the last of a store's conditions: commit, a write or untaint, port 1's data write
+  // of a pair to one bank, and a credit with the outstanding count at the limit
+  localparam int DRAIN_AFTER_COMMIT = 6;
+  localparam int DRAIN_AFTER_WRITE = 9;
+  localparam int DRAIN_AFTER_PAIR = 10;
+  localparam int DRAIN_AFTER_CREDIT = 6;
+
+  // a store granted in cycle g is on drain_valid in cycle g+DRAIN_GRANT_TO_VALID
+  localparam int DRAIN_GRANT_TO_VALID = 4;
+
+  // a credit of cycle c frees issue from the decision of cycle c+CREDIT_TO_DECISION
+  localparam int CREDIT_TO_DECISION = DRAIN_AFTER_CREDIT - DRAIN_GRANT_TO_VALID;
+
+  // a store whose conditions were all met this many cycles ago has surely drained, lost read ports included
+  localparam int DRAIN_SETTLE = DRAIN_AFTER_PAIR + 3;
 
   // role of one entry in one search
   localparam int ROLE_NONE = 0;
@@ -108,6 +124,9 @@ package stq_model_pkg;
     bit data_taint;
     logic [PAR_GROUPS-1:0] perr;
 
+    // the data write was port 1's of a pair to one bank, and landed a cycle late
+    bit data_late;
+
     // plan of the bench's dispatch and address units
     bit planned;
     logic [ADDR_W-1:0] plan_addr;
@@ -145,6 +164,7 @@ package stq_model_pkg;
       mask = '0;
       data = '0;
       perr = '0;
+      data_late = 0;
       planned = 0;
       sta_due = NEVER;
       std_due = NEVER;
@@ -404,6 +424,7 @@ package stq_model_pkg;
     int drain_lost;
     int reset_cycle;
     int drain_checked;
+    int drains_earliest;
     int retry_bank [2];
     int retry_last [2];
     int fwd_latency_max;
@@ -424,6 +445,7 @@ package stq_model_pkg;
       for (int k = 0; k < 4; k++) n_status[k] = 0;
       fwd_latency_max = 0;
       drain_checked = 0;
+      drains_earliest = 0;
     endfunction
 
     function void reset(int cycle);
@@ -720,6 +742,7 @@ package stq_model_pkg;
           if (s != null && s.alive()) begin
             if (s.data_cycle != NEVER) fail("bench", "second store-data write");
             s.data_cycle = cycle;
+            s.data_late = p == 1 && c.std[0] && (c.std_idx[0] % NUM_BANKS) == (c.std_idx[1] % NUM_BANKS);
             s.data = c.std_data[p];
             s.data_taint = c.std_taint[p];
             s.perr = inject;
@@ -792,7 +815,7 @@ package stq_model_pkg;
         if (c.ld[lane]) begin
           stq_search q;
           q = search(cycle, lane, c.ld_id[lane], c.ld_addr[lane], c.ld_mask[lane], c.ld_seq[lane]);
-          pending[lane][(cycle + 7) % 16] = q;
+          pending[lane][(cycle + FWD_LATENCY) % 16] = q;
           n_search++;
         end
       end
@@ -832,20 +855,22 @@ package stq_model_pkg;
     function void check_drain(int cycle, cycle_t c);
       stq_store s;
       int grant;
-      grant = cycle - 4;
+      grant = cycle - DRAIN_GRANT_TO_VALID;
       if (n_drained >= held.size()) begin
         fail("drain", $sformatf("drain of addr %h with no store left to drain", c.drain_addr));
         return;
       end
       s = held[n_drained];
-      if (n_drained >= n_committed || s.commit_cycle > cycle - DRAIN_CAUSAL) begin
-        fail("drain", $sformatf("drain of uncommitted idx %0d seq %0d", s.idx, s.seq));
+      if (n_drained >= n_committed || s.commit_cycle > cycle - DRAIN_AFTER_COMMIT) begin
+        fail("drain", $sformatf("drain of idx %0d seq %0d committed in cycle %0d", s.idx, s.seq, s.commit_cycle));
       end
-      if (s.addr_cycle > cycle - DRAIN_CAUSAL || s.data_cycle > cycle - DRAIN_CAUSAL) begin
-        fail("drain", $sformatf("drain of idx %0d seq %0d before its writes", s.idx, s.seq));
+      if (s.addr_cycle > cycle - DRAIN_AFTER_WRITE || s.data_cycle > cycle - (s.data_late ? DRAIN_AFTER_PAIR : DRAIN_AFTER_WRITE)) begin
+        fail("drain", $sformatf("drain of idx %0d seq %0d too soon after its writes (address %0d, data %0d%s)", s.idx, s.seq,
+                                s.addr_cycle, s.data_cycle, s.data_late ? " on port 1 of a pair" : ""));
       end
-      if ((s.addr_taint && s.ua_cycle > cycle - DRAIN_CAUSAL) || (s.data_taint && s.ud_cycle > cycle - DRAIN_CAUSAL)) begin
-        fail("drain", $sformatf("drain of tainted idx %0d seq %0d", s.idx, s.seq));
+      if ((s.addr_taint && s.ua_cycle > cycle - DRAIN_AFTER_WRITE) || (s.data_taint && s.ud_cycle > cycle - DRAIN_AFTER_WRITE)) begin
+        fail("drain", $sformatf("drain of idx %0d seq %0d too soon after its untaint (address %0d, data %0d)", s.idx, s.seq,
+                                s.ua_cycle, s.ud_cycle));
       end
       if (c.drain_addr !== s.addr || c.drain_mask !== s.mask || c.drain_data !== s.data) begin
         fail("drain", $sformatf("idx %0d seq %0d: addr %h mask %h data %h, expected addr %h mask %h data %h",
@@ -854,10 +879,21 @@ package stq_model_pkg;
       if (c.drain_perr !== (s.perr != '0)) begin
         fail("drain", $sformatf("idx %0d drain_perr %b, expected %b", s.idx, c.drain_perr, s.perr != '0));
       end
-      // credits up to the grant cycle at most can have lowered the count seen at the issue decision
-      if (drain_total - credit_total_at[grant % 16] >= limit_at(grant)) begin
+      begin
+        int earliest;
+        earliest = s.commit_cycle + DRAIN_AFTER_COMMIT;
+        if (s.addr_cycle + DRAIN_AFTER_WRITE > earliest) earliest = s.addr_cycle + DRAIN_AFTER_WRITE;
+        if (s.data_cycle + (s.data_late ? DRAIN_AFTER_PAIR : DRAIN_AFTER_WRITE) > earliest) begin
+          earliest = s.data_cycle + (s.data_late ? DRAIN_AFTER_PAIR : DRAIN_AFTER_WRITE);
+        end
+        if (s.addr_taint && s.ua_cycle + DRAIN_AFTER_WRITE > earliest) earliest = s.ua_cycle + DRAIN_AFTER_WRITE;
+        if (s.data_taint && s.ud_cycle + DRAIN_AFTER_WRITE > earliest) earliest = s.ud_cycle + DRAIN_AFTER_WRITE;
+        if (cycle == earliest) drains_earliest++;
+      end
+
+      if (drain_total - credit_total_at[(grant - CREDIT_TO_DECISION) % 16] >= limit_at(grant)) begin
         fail("credit", $sformatf("idx %0d issued with %0d drains outstanding against a limit of %0d", s.idx,
-                                 drain_total - credit_total_at[grant % 16], limit_at(grant)));
+                                 drain_total - credit_total_at[(grant - CREDIT_TO_DECISION) % 16], limit_at(grant)));
       end
       s.drain_cycle = cycle;
       n_drained++;
@@ -976,12 +1012,12 @@ package stq_model_pkg;
       for (int lane = 0; lane < 2; lane++) begin
         q[lane] = pending[lane][cycle % 16];
         pending[lane][cycle % 16] = null;
-        if (q[lane] != null && q[lane].cycle != cycle - 7) q[lane] = null;
+        if (q[lane] != null && q[lane].cycle != cycle - FWD_LATENCY) q[lane] = null;
         if (c.fwd[lane] && q[lane] == null) begin
-          fail("fwd", $sformatf("fwd%0d_valid with no search 7 cycles before (id %0d)", lane, c.fwd_id[lane]));
+          fail("fwd", $sformatf("fwd%0d_valid with no search %0d cycles before (id %0d)", lane, FWD_LATENCY, c.fwd_id[lane]));
         end
         if (!c.fwd[lane] && q[lane] != null) begin
-          fail("fwd", $sformatf("no response 7 cycles after %s", q[lane].show()));
+          fail("fwd", $sformatf("no response %0d cycles after %s", FWD_LATENCY, q[lane].show()));
           q[lane] = null;
         end
         if (!c.fwd[lane]) q[lane] = null;
@@ -1015,7 +1051,7 @@ package stq_model_pkg;
         end
         n_status[status]++;
         if (c.fwd_id[lane] !== s.id) fail("fwd", $sformatf("id %0d, expected %s", c.fwd_id[lane], s.show()));
-        if (7 > fwd_latency_max) fwd_latency_max = 7;
+        if (FWD_LATENCY > fwd_latency_max) fwd_latency_max = FWD_LATENCY;
         ok = 0;
         case (status)
           STATUS_MISS: ok = s.miss_ok;
@@ -1076,16 +1112,14 @@ package stq_model_pkg;
       end
     endfunction
 
-    // A drain that surely wants its bank at grant cycle g: its store is ready since well before, a credit is surely
-    // free, and no register write of the limit is near. Then the bank is granted to the drain or to a lane in g,
-    // and the drain does not lose three cycles in a row.
+    // A drain that surely wants its bank at grant cycle g: the last of its store's conditions came in time for the
+    // decision of g, a credit is surely free, and no register write of the limit is near. Then the bank is granted to
+    // the drain or to a lane in g, and the drain does not lose three cycles in a row.
     function void check_drain_grant(int cycle, cycle_t c, logic [NUM_BANKS-1:0] banks [2]);
       stq_store s;
       int grant;
-      int settle;
       int b;
-      grant = cycle - 4;
-      settle = grant - 8;
+      grant = cycle - DRAIN_GRANT_TO_VALID;
       if (c.drain || grant - reset_cycle < 16) begin
         drain_lost = 0;
         return;
@@ -1095,9 +1129,8 @@ package stq_model_pkg;
         return;
       end
       s = held[n_drained];
-      if (s.commit_cycle > settle || s.addr_cycle > settle || s.data_cycle > settle ||
-          (s.addr_taint && s.ua_cycle > settle) || (s.data_taint && s.ud_cycle > settle) ||
-          drain_total - credit_total_at[(grant - 2) % 16] >= limit_low(grant) || limit_writing || grant <= limit_window_end + 2) begin
+      if (!drain_asks(s, grant) || drain_total - credit_total_at[(grant - CREDIT_TO_DECISION) % 16] >= limit_low(grant) || limit_writing ||
+          grant <= limit_window_end + 2) begin
         drain_lost = 0;
         return;
       end
@@ -1113,6 +1146,18 @@ package stq_model_pkg;
         fail("grant", $sformatf("drain of idx %0d lost bank %0d three cycles in a row", s.idx, b));
         drain_lost = 0;
       end
+    endfunction
+
+    // the issue decision of cycle g asks for store s: its last condition came early enough
+    function bit drain_asks(stq_store s, int g);
+      int first;
+      first = g + DRAIN_GRANT_TO_VALID;
+      if (s.commit_cycle > first - DRAIN_AFTER_COMMIT) return 0;
+      if (s.addr_cycle > first - DRAIN_AFTER_WRITE) return 0;
+      if (s.data_cycle > first - (s.data_late ? DRAIN_AFTER_PAIR : DRAIN_AFTER_WRITE)) return 0;
+      if (s.addr_taint && s.ua_cycle > first - DRAIN_AFTER_WRITE) return 0;
+      if (s.data_taint && s.ud_cycle > first - DRAIN_AFTER_WRITE) return 0;
+      return 1;
     endfunction
 
     // the next store to drain, if it has been drain-ready for a while

@@ -464,18 +464,19 @@ module stq_top_tb;
     // one bubble after two same-bank data writes
     std_bubble = c.std[0] && c.std[1] && (c.std_idx[0] % NUM_BANKS) == (c.std_idx[1] % NUM_BANKS);
 
-    // with a limit of 1, a credit frees the next ready store onto drain_valid 6 cycles later
+    // with a limit of 1, a credit frees the next ready store onto drain_valid DRAIN_AFTER_CREDIT cycles later
     if (check_credit_gap && c.drain && model.limit == 1 && model.limit_pending == 0 && model.n_drained == 0 &&
         model.held.size() > 0) begin
       stq_store next;
       int settled;
       next = model.held[0];
-      settled = last_credit_cycle - 6;
+      settled = last_credit_cycle - DRAIN_AFTER_CREDIT;
       if (next.commit_cycle <= settled && next.addr_cycle <= settled && next.data_cycle <= settled &&
           (!next.addr_taint || next.ua_cycle <= settled) && (!next.data_taint || next.ud_cycle <= settled)) begin
         credit_gaps++;
-        if (cycle != last_credit_cycle + 6) begin
-          fail("credit", $sformatf("drain %0d cycles after the credit that freed it, expected 6", cycle - last_credit_cycle));
+        if (cycle != last_credit_cycle + DRAIN_AFTER_CREDIT) begin
+          fail("credit", $sformatf("drain %0d cycles after the credit that freed it, expected %0d", cycle - last_credit_cycle,
+                                   DRAIN_AFTER_CREDIT));
         end
       end
     end
@@ -1355,7 +1356,7 @@ module stq_top_tb;
   function automatic int drain_bank_at(int grant);
     int last_grant;
     if (model.last_drain_idx >= 0 && model.last_drain_cycle >= cycle - 3) begin
-      last_grant = model.last_drain_cycle - 4;
+      last_grant = model.last_drain_cycle - DRAIN_GRANT_TO_VALID;
       return (model.last_drain_idx + grant - last_grant) % NUM_BANKS;
     end
     if (model.n_drained < model.held.size()) return model.held[model.n_drained].bank();
@@ -1366,7 +1367,8 @@ module stq_top_tb;
     stq_store pick [$];
     int avoid;
     bit addressed;
-    avoid = drain_bank_at(n + 3);
+    // a search comes out together with the drain granted in its grant cycle
+    avoid = drain_bank_at(n + FWD_LATENCY - DRAIN_GRANT_TO_VALID);
     addressed = 1;
     foreach (model.held[k]) begin
       stq_store s;
@@ -1478,9 +1480,10 @@ module stq_top_tb;
 
   task automatic finish_run();
     if (error_count == 0) begin
-      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses, %0d drain grant checks",
+      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses, %0d drain grant checks, %0d drains at the earliest cycle",
                test_name, seed, cycle, model.n_alloc, model.n_kill, model.n_resolve, model.n_drain, model.n_search,
-               model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses, model.drain_checked);
+               model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses, model.drain_checked,
+               model.drains_earliest);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", error_count);
@@ -1631,7 +1634,7 @@ module stq_top_tb;
   // drain stall: the next store is drain-ready and a credit is free, yet nothing drains
   always @(posedge clk) begin
     if (checks_on && rst_n === 1'b1 && model != null) begin
-      if (model.drain_waiting(cycle, 10) && cycle - model.last_drain_cycle > 16 && !cache_hold) begin
+      if (model.drain_waiting(cycle, DRAIN_SETTLE) && cycle - model.last_drain_cycle > 16 && !cache_hold) begin
         fail("drain", $sformatf("drain stalled: %s; %0d outstanding, limit %0d, last drain at %0d", next_drain_text(),
                                 model.n_drained, model.limit, model.last_drain_cycle));
         model.last_drain_cycle = cycle;
@@ -2659,7 +2662,7 @@ module stq_top_tb;
       step(8);
       rp_write(REG_PERR_LOG, 32'h0);
       commit_at = cycle + 9;
-      load_at = commit_at + latency - 7;
+      load_at = commit_at + latency - FWD_LATENCY;
       while (cycle < commit_at + latency + 2) begin
         if (cycle + 1 == commit_at) rq_commit = 1;
         ld_target[0] = cycle + 1 == load_at ? y[0] : null;
@@ -2668,8 +2671,8 @@ module stq_top_tb;
       ld_target[0] = null;
       wait_until_quiet(12);
       $display("parity: the drain of idx %0d at cycle %0d, the failing search of idx %0d answered at cycle %0d", x[0].idx,
-               x[0].drain_cycle, y[0].idx, load_at + 7);
-      if (x[0].drain_cycle != load_at + 7) fail("bench", "the drain and the search did not fail in the same cycle");
+               x[0].drain_cycle, y[0].idx, load_at + FWD_LATENCY);
+      if (x[0].drain_cycle != load_at + FWD_LATENCY) fail("bench", "the drain and the search did not fail in the same cycle");
       rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after a lane and the drain failed in one cycle");
       p_commit = 100;
       while (model.n_drained < model.held.size()) step();
