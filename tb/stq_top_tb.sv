@@ -2705,7 +2705,66 @@ module stq_top_tb;
       wait_until_quiet(12);
       rp_expect(REG_PERR_LOG, model.log_word(), "PERR_LOG after a same-bank pair");
     end
+    parity_groups();
     end_checks();
+  endtask
+
+  // every parity group as the only failing one, in a store of every bank, with the log's fields read back exactly
+  task automatic parity_groups();
+    stq_store made [$];
+    int checked;
+    checked = 0;
+    ld_mode = LD_OFF;
+    for (int round = 0; round < PAR_GROUPS; round++) begin
+      stq_store batch [$];
+      p_commit = 0;
+      while (batch.size() < NUM_BANKS) begin
+        alloc_now(batch.size() <= NUM_BANKS - 2 ? 2 : 1, -1, made);
+        foreach (made[j]) begin
+          made[j].plan_addr_taint = 0;
+          made[j].plan_data_taint = 0;
+          made[j].std_due = NEVER;
+          batch.push_back(made[j]);
+        end
+      end
+      wait_until_quiet(4);
+
+      // one armed group for each store's data write
+      foreach (batch[k]) begin
+        int group;
+        group = (round + batch[k].bank()) % PAR_GROUPS;
+        rp_write(REG_PERR_INJECT, 32'(1) << group);
+        batch[k].std_due = cycle + 1;
+        step(4);
+        if (batch[k].perr != PAR_GROUPS'(1) << group) fail("bench", $sformatf("idx %0d took injection %h", batch[k].idx, batch[k].perr));
+      end
+
+      // a lone failing search on lane 0 fills a cleared log
+      foreach (batch[k]) begin
+        logic [31:0] expected;
+        expected = '0;
+        expected[0] = 1'b1;
+        expected[3:2] = 2'd0;
+        expected[11:4] = 8'(batch[k].idx);
+        expected[15:12] = 4'((round + batch[k].bank()) % PAR_GROUPS);
+        expected[23:16] = 8'd1;
+        rp_write(REG_PERR_LOG, 32'h0);
+        rq_ld[0] = 1;
+        rq_ld_addr[0] = batch[k].plan_addr;
+        rq_ld_mask[0] = sub_mask(batch[k].plan_mask);
+        rq_ld_seq[0] = seq_add(batch[k].seq, 1);
+        step(FWD_LATENCY + 4);
+        if (model.log_word() !== expected) fail("bench", $sformatf("search of idx %0d not logged alone: model %h", batch[k].idx, model.log_word()));
+        rp_expect(REG_PERR_LOG, expected, $sformatf("PERR_LOG of group %0d alone in bank %0d", expected[15:12], batch[k].bank()));
+        checked++;
+      end
+
+      // the batch drains with drain_perr
+      p_commit = 100;
+      while (model.n_drained < model.held.size()) step();
+      wait_until_quiet(12);
+    end
+    $display("parity: %0d stores, each with one failing group, logged exactly", checked);
   endtask
 
   // register map, credit limit during drain, STATUS
