@@ -70,13 +70,13 @@ the rows are r0, spine S1, r1 and r2.
 part          set    drawn               how it follows
 ============  =====  ==================  =================================================
 bank                 79.92 x 118.80 um   the bank's abstract
-T1            70 um  70.416 um           next step of 0.432 um; width from the wire budget
+T1            88 um  88.128 um           next step of 0.432 um; width from the global route
 channel       10 um  9.936 um            last step of 0.432 um within 10 um
-T2            60 um  60.048 um           next step of 0.432 um; width from the wire budget
-S1            56 um  62.64 um            next step of 8.64 um for row r1
+T2            68 um  68.256 um           next step of 0.432 um; width from the global route
+S1            64 um  71.28 um            next step of 8.64 um for row r1
 r1 to r2 gap  0      2.16 um             next step of 8.64 um for row r2
-die                  460.08 x 421.20 um  sum of the columns and of the rows
-notch                219.89 x 239.76 um  from (240.19, 181.44): 27.2% of the bounding box
+die                  486.00 x 429.84 um  sum of the columns and of the rows
+notch                228.10 x 239.76 um  from (257.90, 190.08): 26.2% of the bounding box
 ============  =====  ==================  =================================================
 
 Banks west of their trunk are mirrored so that every pin edge faces a trunk:
@@ -85,13 +85,13 @@ Banks west of their trunk are mirrored so that every pin edge faces a trunk:
 instance    slot   lower left (um)        orientation
 ==========  =====  =====================  ===========
 u_bank0     c0 r0  (0.000, 0.000)         MY
-u_bank1     c1 r0  (150.336, 0.000)       R0
-u_bank2     c2 r0  (240.192, 0.000)       MY
-u_bank3     c3 r0  (380.160, 0.000)       R0
-u_bank4     c0 r1  (0.000, 181.440)       MY
-u_bank5     c1 r1  (150.336, 181.440)     R0
-u_bank6     c0 r2  (0.000, 302.400)       MY
-u_bank7     c1 r2  (150.336, 302.400)     R0
+u_bank1     c1 r0  (168.048, 0.000)       R0
+u_bank2     c2 r0  (257.904, 0.000)       MY
+u_bank3     c3 r0  (406.080, 0.000)       R0
+u_bank4     c0 r1  (0.000, 190.080)       MY
+u_bank5     c1 r1  (168.048, 190.080)     R0
+u_bank6     c0 r2  (0.000, 311.040)       MY
+u_bank7     c1 r2  (168.048, 311.040)     R0
 ==========  =====  =====================  ===========
 
 The plain channels, the one beside the notch and the gaps between stacked banks, get no rows: a row shorter than
@@ -151,8 +151,12 @@ S1 east              85%     48%     59%     41%     56%     30%
 
 Two floorplan measures keep the routes in the trunks. Each broadcast that reaches the south arm and another part
 goes through one buffer near T2's head, so its tree follows S1 and T2 instead of the shorter way across the south
-row's banks, which repair would otherwise buffer (1,007 nets). A soft blockage 5 um deep in front of every bank's
-pin edge keeps the placer's buffers from crowding its 1,450 pins.
+row's banks, which repair would otherwise buffer (1,007 nets). A placement blockage from behind the rows' end caps
+to 5 um off every bank's pin edge keeps the buffers from crowding its 1,450 pins; while it was soft, repair packed
+buffers into it, and the global route, short of tracks there, crossed the banks on M6 (run ``top_place_3``). Buffers
+that the timed placement or repair left more than 20 um outside the box of their nets' pins, where legalisation had
+pushed them out of a bank to its far side, go back to their driver. The trunks were widened to the sizes above in the
+same run; the wire budget below is still that of ``top_place_1``.
 
 Pins
 ----
@@ -206,8 +210,8 @@ counts supply shapes on reserved tracks as violations at both levels.
 
 The supplies come in through bumps, each rail on a 50 um square grid with the two rails offset by half a pitch both
 ways; a bump feeds the M9 straps under its 16 um pad at four points on each. The floorplan writes these points for
-the sign-off's ``power.sources`` (``make stq_top-sources``): 492 points under 52 VDD bumps and 420 under 47 VSS
-bumps.
+the sign-off's ``power.sources`` (``make stq_top-sources``): 560 points under 60 VDD bumps and 420 under 47 VSS
+bumps; ``signoff/stq_top.toml`` lists them under ``[power]``.
 
 The requirements (item 4) allow 3% static drop per rail across the hierarchy; the plan splits it 0.5% to the bank
 and 2.5% to the top ("Greisen-STQ: design review", DR-9). The top's grid was solved with the open tools' grid
@@ -233,13 +237,14 @@ along S1, and ends in taps of ``BUFx12f``: one beside each pair of banks, which 
 each group of the top's registers one for the registers and one for the clock gates, each placed at the centre of
 the pins nearest to it. The tree builder builds trees under the taps and under the gates alone, so the trunk stays
 as drawn, and the rules route every net above the last buffer level on M6 and M7. A bank's registers see its pin's
-clock plus the tree inside it, which its timing view gives (217 ps at the slow corner). After the trees are built,
-each tap gets buffers in front until the mean latency of its registers, gated ones and the banks' counted with
-their own trees, equals the latest tap's. ``rp_clk`` has one tree from its port.
+clock plus the tree inside it, which its slow timing view gives as a table over the slew at the pin (206 to 239 ps;
+213 ps at the 30 ps that the taps give). After the trees are built, each clock gate whose registers come early gets
+buffers in front of its clock pin until their mean latency reaches that of the latest gate, since the tree builder
+balances no gate's tree against another's; then each tap gets buffers in front until the mean latency of its
+registers, gated ones and the banks' counted with their own trees, equals the latest tap's. ``rp_clk`` has one tree
+from its port.
 
-On the placement of run ``top_place_1`` the taps ended within 28 ps of each other in mean latency (530 to 558 ps,
-187 pad buffers). At the slow corner the top's own registers then lie between 500 and 700 ps, 2,400 of the 2,527
-between 550 and 650 ps; the timer's clock skew between registers joined by a path is 238 ps, against the 100 ps
-that the requirements allow through the hierarchy. The tree is therefore not finished: the spread within the trees
-under a tap and the clock gates' own delays remain to be evened out, and the total latency, which the south arm's
-tap sets, brought down. These figures are before routing.
+On the placement of run ``top_place_3`` (``top_cts_3``) the top's registers on ``clk`` lie between 550 and 608 ps at
+the slow corner and the banks' registers at about 580 to 590 ps, so the clock spreads by about 60 ps over the
+hierarchy, against the 100 ps that the requirements allow. Without the gates' padding the top's registers spread from
+525 to 665 ps. These figures are before routing.

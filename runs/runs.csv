@@ -11,3 +11,5 @@ bank_ir_1,stq_bank,final,0.067,0.000,0.005,,0,25517,3820.8,49.5
 top_place_1,stq_top,place,-0.841,,0.005,1803,,48076,4916.9,41.9
 top_place_2,stq_top,place,-0.831,-10.726,0.005,16668,,48279,5056.6,42.0
 top_cts_2,stq_top,cts,-0.126,-1.930,0.007,,,51522,6774.4,42.9
+top_place_3,stq_top,place,-0.098,-1.685,0.005,11,,50692,5272.6,39.1
+top_cts_3,stq_top,cts,-0.078,-2.285,0.007,,,60580,7229.9,40.0

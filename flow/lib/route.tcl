@@ -11,7 +11,25 @@ set trunk_nets [mfg_clock_trunk_nets]
 flow_hook net_layers [join [list [lindex $mfg_clock_layers 0] [lindex $mfg_clock_layers end]] -] $trunk_nets
 puts "route: [llength $trunk_nets] clock trunk nets on [join $mfg_clock_layers /]"
 
-global_route -congestion_report_file $report_dir/route.congestion.rpt
+# A level may accept a few overflowing gcell edges (route_overflow_limit)
+# where global routing cannot model the access to a block's pins; the
+# detailed router then has to finish them clean.
+set overflow_limit 0
+if {[info exists route_overflow_limit]} {
+  set overflow_limit $route_overflow_limit
+}
+if {$overflow_limit > 0} {
+  global_route -allow_congestion -congestion_report_file $report_dir/route.congestion.rpt
+  set in [open $report_dir/route.congestion.rpt]
+  set overflow [regexp -all {violation type:} [read $in]]
+  close $in
+  puts "route: $overflow overflowing gcell edges after global routing, $overflow_limit accepted"
+  if {$overflow > $overflow_limit} {
+    error "global routing left $overflow overflowing gcell edges"
+  }
+} else {
+  global_route -congestion_report_file $report_dir/route.congestion.rpt
+}
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

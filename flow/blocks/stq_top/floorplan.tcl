@@ -145,20 +145,6 @@ foreach net [[db_block] getNets] {
 }
 puts "floorplan: $split_count broadcasts split at T2's head"
 
-# A soft blockage in front of each bank's pin edge keeps the placer's
-# cells away, so the wires into its 1,450 pins find room: the buffers of the
-# broadcasts would otherwise crowd right up to the pins. It is soft, since
-# the row ends there hold taps.
-foreach {name column row} $bank_slots {
-  set box [[[db_block] findInst $name] getBBox]
-  if {[dict get $bank_orient $column] eq "R0"} {
-    set strip [list [expr {[$box xMin] - [dbu $pin_strip_width]}] [$box yMin] [$box xMin] [$box yMax]]
-  } else {
-    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $pin_strip_width]}] [$box yMax]]
-  }
-  create_blockage -region [lmap value $strip {microns $value}] -soft
-}
-
 # register regions
 set region_boxes [dict create \
   spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
@@ -214,6 +200,22 @@ foreach lib [[ord::get_db] getLibs] {
 # Only wires use the channels.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width -row_min_height $row_min_height
+
+# A blockage in front of each bank's pin edge keeps the placer's cells
+# away, so the wires into its 1,450 pins find room: the buffers of the
+# broadcasts would otherwise crowd right up to the pins. It starts behind
+# the end caps that close the rows at the bank.
+set cap_width [[find_master $tap_master] getWidth]
+foreach {name column row} $bank_slots {
+  set box [[[db_block] findInst $name] getBBox]
+  set clear [expr {[dbu $macro_halo] + $cap_width}]
+  if {[dict get $bank_orient $column] eq "R0"} {
+    set strip [list [expr {[$box xMin] - [dbu $pin_strip_width]}] [$box yMin] [expr {[$box xMin] - $clear}] [$box yMax]]
+  } else {
+    set strip [list [expr {[$box xMax] + $clear}] [$box yMin] [expr {[$box xMax] + [dbu $pin_strip_width]}] [$box yMax]]
+  }
+  create_blockage -region [lmap value $strip {microns $value}]
+}
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -4,9 +4,9 @@
 # between bank columns c0 and c1, trunk T2 runs up the south arm between c2
 # and c3, and spine S1 runs west to east between row r0 and the notch.
 # Widths come from the wire budget in the floorplan document.
-set trunk1_width 70.0
-set trunk2_width 60.0
-set spine_height 56.0
+set trunk1_width 88.0
+set trunk2_width 68.0
+set spine_height 64.0
 set notch_channel 10.0
 
 # Banks by column and row. Copies west of their trunk are mirrored (MY) so
@@ -96,8 +96,10 @@ set notch_corner_size 40.0
 set trunk1_south_depth 60.0
 
 # Power grid: M1/M2 rails; M5 and M6 straps over the top's own rows; M7
-# straps on reserved tracks; M8 and M9 over everything. M5 and M6 pairs
-# repeat on a whole number of track pitches, so both nets sit on tracks.
+# straps on free tracks between the reserved ones; M8 and M9 over
+# everything. M5 and M6 pairs repeat on a whole number of track pitches, so
+# both nets sit on tracks. The floorplan lays the grid and its taps itself.
+set own_power_grid 1
 set m5_strap_width 0.12
 set m5_strap_pitch 10.56
 set m6_strap_width 0.16
@@ -119,8 +121,25 @@ set tap_distance 25
 set row_min_width 14.0
 set row_min_height 10.0
 
-# placement and routing
+# The register port's inputs and rst_n carry only a max delay in the
+# constraints, from a port without an input delay, which leaves the timer
+# here no path. The flow gives them an input delay of 0 on the clocks that
+# they reach, so that placement and repair keep those paths within the bound.
+set max_delay_inputs {
+  clk {rp_req rp_we rp_addr* rp_wdata* rst_n}
+  rp_clk {rst_n}
+}
+
+# placement and routing; buffers more than stray_distance um outside their
+# nets' pins go back to their driver before legalisation
 set place_density 0.55
+set stray_distance 20.0
+set place_routability 0
+
+# Global routing puts the access of a few of u_bank5's search pins, next to
+# the hub, into the gcell inside the bank, behind an edge without capacity;
+# up to this many such edges go on to the detailed router.
+set route_overflow_limit 8
 set signal_layers M2-M7
 
 # The top's own chains are 24 to 26: two on clk, one on rp_clk. The banks'
