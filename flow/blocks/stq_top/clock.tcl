@@ -176,28 +176,44 @@ repair_clock_nets
 
 # The trees under the taps are balanced one by one, not against each other
 # over the trunk. A bank's registers see its pin's clock plus the tree
-# inside it, which its timing view gives.
-proc bank_tree_delay {} {
-  set delay ""
+# inside it, which its slow timing view gives as a table over the slew at
+# the pin (206 to 239 ps); the padding below reads it at the pin's slew.
+proc bank_tree_table {} {
   foreach cell [get_lib_cells */stq_bank] {
-    set in [open [get_property [get_property $cell library] filename]]
+    set file [get_property [get_property $cell library] filename]
+    if {![string match *_slow.lib $file]} {
+      continue
+    }
+    set in [open $file]
     set text [read $in]
     close $in
-    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.]+)} $text -> value]} {
-      set delay [expr {$delay eq "" ? $value : max($delay, $value)}]
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> template values]} {
+      continue
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"}]
+    if {[regexp $pattern $text -> index]} {
+      return [list [split $index ,] [split $values ,]]
     }
   }
-  if {$delay eq ""} {
-    error "the bank's views give no clock tree delay"
+  error "the bank's slow view gives no clock tree delay"
+}
+
+proc bank_tree_delay {table slew} {
+  lassign $table index values
+  for {set point 1} {$point < [llength $index] - 1 && $slew > [lindex $index $point]} {incr point} {
   }
-  return $delay
+  set x0 [lindex $index [expr {$point - 1}]]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values [expr {$point - 1}]]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 # register clock pins (and bank clock pins) below a tap, through the
 # buffers and clock gates of its tree
-proc tap_sinks {tap} {
+proc tap_sinks {tap {pin Y}} {
   set sinks {}
-  set nets [list [[[[db_block] findInst $tap] findITerm Y] getNet]]
+  set nets [list [[[[db_block] findInst $tap] findITerm $pin] getNet]]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -221,25 +237,23 @@ proc tap_sinks {tap} {
   return $sinks
 }
 
-proc tap_latency {tap bank_delay} {
+proc tap_latency {tap bank_table {output Y}} {
   set total 0.0
-  set sinks [tap_sinks $tap]
+  set sinks [tap_sinks $tap $output]
   foreach pin $sinks {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     if {[[[[db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
-      set arrival [expr {$arrival + $bank_delay}]
+      set arrival [expr {$arrival + [bank_tree_delay $bank_table [get_property [get_pins $pin] slew_max_rise]]}]
     }
     set total [expr {$total + $arrival}]
   }
   return [expr {$total / max([llength $sinks], 1)}]
 }
 
-# Each early tap gets buffers in front of it until its registers' clock
-# comes as late as the latest tap's; two rounds, the second on measured
-# steps.
+# taps by name, clock propagated through the trees
 set_mode func
 set_propagated_clock [all_clocks]
-set bank_delay [bank_tree_delay]
+set bank_table [bank_tree_table]
 set tap_names {}
 foreach net_name $tap_nets {
   set driver [[[db_block] findNet $net_name] getFirstOutput]
@@ -247,12 +261,64 @@ foreach net_name $tap_nets {
     lappend tap_names [[$driver getInst] getName]
   }
 }
+
+# The tree under each clock gate is as deep as the gate's registers are
+# many, so the gates of one tap spread their registers' clock by over
+# 100 ps. Each gate whose registers come early gets buffers in front of its
+# clock pin until their mean latency reaches that of the latest gate; two
+# rounds, the second on measured steps.
+set gates {}
+foreach net_name $tap_nets {
+  set driver [[[db_block] findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    lappend gates [[$driver getInst] getName]
+  }
+}
+set step $clock_pad_step
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set latency {}
+  foreach gate $gates {
+    dict set latency $gate [tap_latency $gate $bank_table GCLK]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latency]]
+  set added 0
+  dict for {gate value} $latency {
+    set count [expr {int(($latest - $value) / $step)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set location [[[db_block] findInst $gate] getLocation]
+      insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $gate/CLK] \
+        -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+        -buffer_name clk_gate_pad -net_name clk_gate_pad
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set moved 0.0
+  set pads 0
+  dict for {gate value} $latency {
+    set count [expr {int(($latest - $value) / $step)}]
+    if {$count > 0} {
+      set moved [expr {$moved + ([tap_latency $gate $bank_table GCLK] - $value)}]
+      incr pads $count
+    }
+  }
+  set step [expr {$pads > 0 ? max(5.0, $moved / $pads) : $step}]
+  puts [format "clock: %d gates, latest at %.1f ps, %d pad buffers, %.1f ps each" [llength $gates] $latest $added $step]
+}
+
+# Each early tap gets buffers in front of it until its registers' clock
+# comes as late as the latest tap's; two rounds, the second on measured
+# steps.
 set step $clock_pad_step
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set latency {}
   foreach tap $tap_names {
-    dict set latency $tap [tap_latency $tap $bank_delay]
+    dict set latency $tap [tap_latency $tap $bank_table]
   }
   set latest [tcl::mathfunc::max {*}[dict values $latency]]
   set added 0
@@ -274,7 +340,7 @@ for {set round 0} {$round < 2} {incr round} {
   set moved 0.0
   set pads 0
   dict for {tap value} $latency {
-    set after [tap_latency $tap $bank_delay]
+    set after [tap_latency $tap $bank_table]
     set count [expr {int(($latest - $value) / $step)}]
     if {$count > 0} {
       set moved [expr {$moved + ($after - $value)}]
