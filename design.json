@@ -57,7 +57,8 @@
       "+test=full",
       "+test=parity",
       "+test=regs",
-      "+test=reset"
+      "+test=reset",
+      "+test=bank"
     ]
   },
   "spec": "spec/stq.rst",

@@ -286,6 +286,10 @@ package stq_model_pkg;
     bit wait_ok;
     stq_store hits [$];
 
+    // the answer, once it has come
+    bit answered;
+    logic [1:0] status;
+
     function new(int cycle_in, int lane_in, logic [LD_ID_W-1:0] id_in, logic [ADDR_W-1:0] addr_in,
                  logic [MASK_W-1:0] mask_in, int seq_in);
       cycle = cycle_in;
@@ -296,6 +300,18 @@ package stq_model_pkg;
       seq = seq_in;
       miss_ok = 0;
       wait_ok = 0;
+      answered = 0;
+      status = STATUS_MISS;
+    endfunction
+
+    // only a WAIT is right
+    function bit must_wait();
+      return wait_ok && !miss_ok && hits.size() == 0;
+    endfunction
+
+    // only a HIT with the data of store s is right (or RETRY after a lost read)
+    function bit must_hit(stq_store s);
+      return !wait_ok && !miss_ok && hits.size() == 1 && hits[0] == s && s.perr == '0;
     endfunction
 
     function string show();
@@ -1050,6 +1066,8 @@ package stq_model_pkg;
           continue;
         end
         n_status[status]++;
+        s.answered = 1;
+        s.status = status;
         if (c.fwd_id[lane] !== s.id) fail("fwd", $sformatf("id %0d, expected %s", c.fwd_id[lane], s.show()));
         if (FWD_LATENCY > fwd_latency_max) fwd_latency_max = FWD_LATENCY;
         ok = 0;

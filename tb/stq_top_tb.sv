@@ -213,6 +213,11 @@ module stq_top_tb;
   int p_split_untaint = 30;
   int ld_mode = LD_OFF;
   int p_load = 0;
+
+  // write ports the engine may use
+  logic [1:0] sta_ports = 2'b11;
+  logic [1:0] std_ports = 2'b11;
+
   bit auto_plan = 1;
   stq_store ld_target [2];
   int ld_bank = 0;
@@ -1088,8 +1093,8 @@ module stq_top_tb;
       for (int p = 0; p < 2; p++) begin
         logic ready;
         ready = p == 0 ? sta0_ready : sta1_ready;
-        used[p] = ready !== 1'b1;
-        if (!used[p] && rq_sta_raw[p]) begin
+        used[p] = ready !== 1'b1 || !sta_ports[p];
+        if (ready === 1'b1 && rq_sta_raw[p]) begin
           drive_sta(p, rq_sta_idx[p], rq_sta_seq[p], rq_sta_gen[p], rq_sta_addr[p], '1, 1'b0);
           rq_sta_raw[p] = 0;
           used[p] = 1;
@@ -1137,8 +1142,8 @@ module stq_top_tb;
       for (int p = 0; p < 2; p++) begin
         logic ready;
         ready = p == 0 ? std0_ready : std1_ready;
-        used[p] = ready !== 1'b1;
-        if (!used[p] && rq_std_raw[p]) begin
+        used[p] = ready !== 1'b1 || !std_ports[p];
+        if (ready === 1'b1 && rq_std_raw[p]) begin
           drive_std(p, rq_std_idx[p], rq_std_seq[p], rq_std_gen[p], rnd_data(), 1'b0);
           rq_std_raw[p] = 0;
           used[p] = 1;
@@ -2902,6 +2907,417 @@ module stq_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // bank-level sequences: youngest of a full bank, taint on port 1, gen across a kill, a reused branch tag
+
+  // the model's outcomes of the search that transferred on a lane in cycle at
+  function automatic stq_search search_of(int lane, int at);
+    stq_search q;
+    q = model.pending[lane][(at + FWD_LATENCY) % 16];
+    if (q != null && q.cycle == at) return q;
+    return null;
+  endfunction
+
+  // held stores of one bank older than s
+  function automatic int older_in_bank(stq_store s);
+    int count;
+    count = 0;
+    foreach (model.held[k]) begin
+      stq_store t;
+      t = model.held[k];
+      if (t != s && t.bank() == s.bank() && seq_older(t.seq, s.seq)) count++;
+    end
+    return count;
+  endfunction
+
+  // One search for each store once its writes are surely seen, two banks a cycle at most. A search that loses its
+  // read port is asked again. Returns the stores whose only right answer was the expected one, and got it.
+  task automatic search_each(stq_store list [$], logic [1:0] expected, output stq_store confirmed [$]);
+    stq_store todo [$];
+    stq_search asked [$];
+    stq_store asked_for [$];
+    int guard;
+    confirmed.delete();
+    todo = list;
+    guard = 0;
+    while ((todo.size() > 0 || asked.size() > 0) && guard < 300) begin
+      int n;
+      int used_bank;
+      stq_store pick [2];
+      n = cycle + 1;
+      used_bank = -1;
+      for (int lane = 0; lane < 2; lane++) begin
+        pick[lane] = null;
+        for (int k = 0; k < todo.size(); k++) begin
+          stq_store s;
+          s = todo[k];
+          if (s.addr_cycle > n - VIS_SURE || s.data_cycle > n - VIS_SURE || s.bank() == used_bank) continue;
+          rq_ld[lane] = 1;
+          rq_ld_addr[lane] = s.plan_addr;
+          rq_ld_mask[lane] = sub_mask(s.plan_mask);
+          rq_ld_seq[lane] = seq_add(s.seq, 1);
+          pick[lane] = s;
+          used_bank = s.bank();
+          todo.delete(k);
+          break;
+        end
+      end
+      step();
+      guard++;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pick[lane] != null) begin
+          stq_search q;
+          q = search_of(lane, cycle);
+          if (q == null) begin
+            fail("bench", $sformatf("search for idx %0d on lane %0d did not transfer", pick[lane].idx, lane));
+          end else begin
+            asked.push_back(q);
+            asked_for.push_back(pick[lane]);
+          end
+        end
+      end
+      for (int k = asked.size() - 1; k >= 0; k--) begin
+        if (asked[k].answered) begin
+          stq_search q;
+          stq_store s;
+          q = asked[k];
+          s = asked_for[k];
+          if (q.status == STATUS_RETRY && s.alive()) begin
+            todo.push_back(s);
+          end else if (q.status == expected) begin
+            if ((expected == STATUS_WAIT && q.must_wait()) || (expected == STATUS_HIT && q.must_hit(s))) confirmed.push_back(s);
+          end
+          asked.delete(k);
+          asked_for.delete(k);
+        end
+      end
+    end
+    if (guard >= 300) fail("bench", $sformatf("%0d searches never made", todo.size()));
+  endtask
+
+  // The queue is kept full while one store a third cycle leaves and a new one comes, so each new store has the
+  // other 23 slots of its bank held, older than itself, on both sides of the wrap of the slot index. All stores of
+  // a bank write one line, and a search just younger than each new store must take that store's data. With
+  // port >= 0 the writes go through that port alone, the address tainted, and a search before the untaint must wait.
+  task automatic bank_ages(int port);
+    logic [LINE_W-1:0] bank_line [NUM_BANKS];
+    stq_store todo [$];
+    int stage [int];
+    stq_search asked [$];
+    stq_store asked_for [$];
+    int asked_kind [$];
+    bit row_done [NUM_ENTRIES];
+    bit wait_done [NUM_ENTRIES];
+    int rows;
+    int waits;
+    int allocated;
+    int guard;
+    for (int b = 0; b < NUM_BANKS; b++) bank_line[b] = unique_line();
+    for (int k = 0; k < NUM_ENTRIES; k++) begin
+      row_done[k] = 0;
+      wait_done[k] = 0;
+    end
+    p_alloc = 0;
+    p_commit = 0;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 0;
+    p_bogus = 0;
+    p_late = 0;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    auto_plan = 0;
+    cache_fixed = 1;
+    cache_lat = 2;
+    sta_ports = port == 0 ? 2'b01 : (port == 1 ? 2'b10 : 2'b11);
+    std_ports = sta_ports;
+    rows = 0;
+    waits = 0;
+    allocated = 0;
+    guard = 0;
+    while ((rows < NUM_ENTRIES || (port >= 0 && waits < NUM_ENTRIES)) && guard < 3000) begin
+      int n;
+      int serial_from;
+      int used_bank;
+      stq_store pick [2];
+      int kind [2];
+      n = cycle + 1;
+      serial_from = model.serial;
+      if (alloc_ready === 1'b1) rq_alloc = chance(70) ? 2'b11 : 2'b01;
+      // the oldest store leaves only once the searches have caught up, so that the queue stays full
+      if (cycle % 3 == 0 && todo.size() <= 3 && model.n_committed < model.held.size() &&
+          committable(model.held[model.n_committed], n)) rq_commit = 1;
+
+      // searches: a waiting one before the untaint, then one for the data
+      used_bank = -1;
+      for (int lane = 0; lane < 2; lane++) begin
+        pick[lane] = null;
+        for (int k = 0; k < todo.size(); k++) begin
+          stq_store s;
+          int st;
+          s = todo[k];
+          st = stage[s.serial];
+          if (s.bank() == used_bank) continue;
+          if (s.addr_cycle > n - VIS_SURE || s.data_cycle > n - VIS_SURE) continue;
+          if (st == 1 && s.ua_cycle > n - VIS_SURE) continue;
+          if (st == 0 && port >= 0) begin
+            s.ua_due = n + 1;
+            kind[lane] = 0;
+          end else begin
+            kind[lane] = 1;
+          end
+          rq_ld[lane] = 1;
+          rq_ld_addr[lane] = {bank_line[s.bank()], 5'(rnd(0, 31))};
+          rq_ld_mask[lane] = rnd_mask(30);
+          rq_ld_seq[lane] = seq_add(s.seq, 1);
+          pick[lane] = s;
+          used_bank = s.bank();
+          todo.delete(k);
+          break;
+        end
+      end
+      step();
+      guard++;
+
+      // plan the new stores
+      foreach (model.held[k]) begin
+        stq_store s;
+        s = model.held[k];
+        if (s.serial < serial_from) continue;
+        s.planned = 1;
+        s.plan_addr = {bank_line[s.bank()], 5'(rnd(0, 31))};
+        s.plan_mask = '1;
+        s.plan_data = rnd_data();
+        s.plan_addr_taint = port >= 0;
+        s.plan_data_taint = 0;
+        s.sta_due = s.alloc_cycle + 2;
+        s.std_due = s.alloc_cycle + 2;
+        s.ua_due = NEVER;
+        s.ud_due = NEVER;
+        stage[s.serial] = 0;
+        todo.push_back(s);
+        allocated++;
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pick[lane] != null) begin
+          stq_search q;
+          q = search_of(lane, cycle);
+          stage[pick[lane].serial] = kind[lane] == 0 ? 1 : 2;
+          if (q == null) begin
+            fail("bench", "search did not transfer");
+          end else begin
+            asked.push_back(q);
+            asked_for.push_back(pick[lane]);
+            // a data search counts as a row of the bank only while the whole bank is held
+            asked_kind.push_back(kind[lane] == 0 ? 0 : (older_in_bank(pick[lane]) == ENTRIES_PER_BANK - 1 ? 2 : 1));
+            if (trace_on && kind[lane] != 0) begin
+              $display("ages: cycle %0d idx %0d allocated %0d, %0d older in its bank, occupancy %0d", cycle, pick[lane].idx,
+                       pick[lane].alloc_cycle, older_in_bank(pick[lane]), model.held.size());
+            end
+          end
+          if (kind[lane] == 0) todo.push_back(pick[lane]);
+        end
+      end
+      for (int k = asked.size() - 1; k >= 0; k--) begin
+        if (asked[k].answered) begin
+          stq_search q;
+          stq_store s;
+          q = asked[k];
+          s = asked_for[k];
+          if (asked_kind[k] == 0) begin
+            if (q.status == STATUS_WAIT && q.must_wait() && !wait_done[s.idx]) begin
+              wait_done[s.idx] = 1;
+              waits++;
+            end
+          end else if (q.status == STATUS_RETRY && s.alive()) begin
+            todo.push_back(s);
+          end else if (asked_kind[k] == 2 && q.status == STATUS_HIT && q.must_hit(s) && !row_done[s.idx]) begin
+            row_done[s.idx] = 1;
+            rows++;
+          end
+          asked.delete(k);
+          asked_for.delete(k);
+          asked_kind.delete(k);
+        end
+      end
+    end
+    step(FWD_LATENCY + 2);
+    $display("bank ages, address port %0d: %0d stores, %0d of %0d entries searched as the youngest of a full bank, %0d waited on a tainted address",
+             port, allocated, rows, NUM_ENTRIES, waits);
+    if (rows < NUM_ENTRIES) fail("bench", $sformatf("only %0d entries searched as the youngest of a full bank", rows));
+    if (port >= 0 && waits < NUM_ENTRIES) fail("bench", $sformatf("only %0d entries waited on a tainted address", waits));
+    foreach (model.held[k]) begin
+      if (model.held[k].plan_addr_taint && model.held[k].ua_due == NEVER) model.held[k].ua_due = cycle + 1;
+    end
+    sta_ports = 2'b11;
+    std_ports = 2'b11;
+    auto_plan = 1;
+  endtask
+
+  // Stores whose address and data writes come after an unrelated kill, with the gen of their allocation, land and
+  // forward, also when every bank has taken a store of the new gen in between. Batches of sixteen stores walk every
+  // idx; the kill takes an empty branch or one with stores of its own.
+  task automatic gen_across_kill();
+    bit covered [NUM_ENTRIES];
+    int count;
+    int round;
+    p_alloc = 0;
+    p_commit = 100;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 0;
+    p_bogus = 0;
+    p_late = 0;
+    p_taint = 0;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    cache_fixed = 0;
+    for (int k = 0; k < NUM_ENTRIES; k++) covered[k] = 0;
+    count = 0;
+    round = 0;
+    while (count < NUM_ENTRIES && round < 40) begin
+      stq_store batch [$];
+      stq_store made [$];
+      stq_store found [$];
+      int tag;
+      int kill_at;
+      int gen_before;
+      for (int k = 0; k < 8; k++) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) begin
+          made[j].sta_due = NEVER;
+          made[j].std_due = NEVER;
+          made[j].ua_due = NEVER;
+          made[j].ud_due = NEVER;
+          batch.push_back(made[j]);
+        end
+      end
+      if (round % 2 == 0) begin
+        while (alloc_ready !== 1'b1) step();
+        dispatch_empty_branch();
+        tag = last_dispatch_tag;
+        step();
+      end else begin
+        alloc_now(2, 0, made);
+        tag = last_dispatch_tag;
+        step();
+      end
+      gen_before = model.gen;
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+      kill_at = cycle;
+      if (model.gen == gen_before) fail("bench", "kill did not transfer");
+      // a store of the new gen in every bank before the old gen's writes come
+      step();
+      for (int k = 0; k < NUM_BANKS / 2 + round % 3; k++) alloc_now(2, -1, made);
+      step(3);
+      foreach (batch[k]) begin
+        batch[k].sta_due = cycle + 1;
+        batch[k].std_due = cycle + 1;
+      end
+      search_each(batch, STATUS_HIT, found);
+      foreach (found[k]) begin
+        if (found[k].addr_cycle > kill_at + 2 && found[k].data_cycle > kill_at + 2 && found[k].gen != model.gen &&
+            !covered[found[k].idx]) begin
+          covered[found[k].idx] = 1;
+          count++;
+        end
+      end
+      round++;
+    end
+    $display("gen across a kill: %0d of %0d entries written and searched after a kill, in %0d rounds", count, NUM_ENTRIES, round);
+    if (count < NUM_ENTRIES) fail("bench", $sformatf("only %0d entries written after a kill", count));
+  endtask
+
+  // A resolution leaves its one-hot tag on the branch link. A new branch that takes the same tag right after must
+  // still hold its stores: a search younger than them waits until that branch is resolved in turn.
+  task automatic resolve_tag_reuse();
+    bit covered [NUM_ENTRIES];
+    int count;
+    int round;
+    int held_tag;
+    p_alloc = 0;
+    p_commit = 100;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 0;
+    p_bogus = 0;
+    p_late = 0;
+    p_taint = 0;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    for (int k = 0; k < NUM_ENTRIES; k++) covered[k] = 0;
+    count = 0;
+    round = 0;
+    held_tag = -1;
+    while (count < NUM_ENTRIES && round < 60) begin
+      stq_store batch [$];
+      stq_store made [$];
+      stq_store found [$];
+      int tag;
+      tag = round % SHADOW_W;
+      // resolve the branch of the last batch, and then an empty branch of this round's tag
+      if (held_tag >= 0) begin
+        rq_br = 1;
+        rq_br_tag = held_tag;
+        step();
+      end
+      want_tag = tag;
+      dispatch_empty_branch();
+      if (last_dispatch_tag != tag) fail("bench", "tag not free");
+      step();
+      rq_br = 1;
+      rq_br_tag = tag;
+      step();
+      // a new branch with the same tag, and eight stores under it
+      step();
+      alloc_now(2, 0, made);
+      if (last_dispatch_tag != tag) fail("bench", "tag not reused");
+      want_tag = -1;
+      foreach (made[j]) batch.push_back(made[j]);
+      for (int k = 0; k < 3; k++) begin
+        alloc_now(2, -1, made);
+        foreach (made[j]) batch.push_back(made[j]);
+      end
+      foreach (batch[k]) begin
+        batch[k].plan_addr_taint = 0;
+        batch[k].plan_data_taint = 0;
+        batch[k].sta_due = batch[k].alloc_cycle + 2;
+        batch[k].std_due = batch[k].alloc_cycle + 2;
+        batch[k].ua_due = NEVER;
+        batch[k].ud_due = NEVER;
+      end
+      held_tag = tag;
+      search_each(batch, STATUS_WAIT, found);
+      foreach (found[k]) begin
+        if (found[k].shadow == SHADOW_W'(1) << tag && !covered[found[k].idx]) begin
+          covered[found[k].idx] = 1;
+          count++;
+        end
+      end
+      round++;
+    end
+    if (held_tag >= 0) begin
+      rq_br = 1;
+      rq_br_tag = held_tag;
+      step();
+    end
+    $display("reused branch tag: %0d of %0d entries held under a tag just resolved, in %0d rounds", count, NUM_ENTRIES, round);
+    if (count < NUM_ENTRIES) fail("bench", $sformatf("only %0d entries held under a reused tag", count));
+  endtask
+
+  task automatic test_bank();
+    engine_on = 1;
+    bank_ages(1);
+    gen_across_kill();
+    resolve_tag_reuse();
+    random_knobs();
+    step(300);
+    end_checks();
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   initial begin
@@ -2945,6 +3361,7 @@ module stq_top_tb;
       "parity": test_parity();
       "regs": test_regs();
       "reset": test_reset();
+      "bank": test_bank();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
