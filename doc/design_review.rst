@@ -29,7 +29,7 @@ A row stays open until its test or run has passed.
      - An issue pointer advances at the grant, the credit is taken at issue, and issued entries drop
        out of the banks' ready bits.
      - ``+test=workload``
-     - open
+     - closed: workload run, 1000 drains per 1000 cycles (bank_signoff_1)
    * - DR-2
      - A store was freed when its read was sampled, before its data reached the cache. A younger load
        to its address then got MISS and read the old value from the cache.
@@ -37,7 +37,7 @@ A row stays open until its test or run has passed.
      - An entry stays valid and forwardable until a returned credit releases it, oldest first. Full
        and empty come from the release pointer and the tail.
      - ``+test=drain_hold``
-     - open
+     - closed: drain_hold run passes (bank_signoff_1)
    * - DR-3
      - A resolution in the cycle of an allocation reached the entries one edge before the allocation
        wrote its entry, so the shadow bit stuck. A later kill of the reused tag then removed a
@@ -48,7 +48,7 @@ A row stays open until its test or run has passed.
        the restore wins over an increment, readies do not depend on valid, and an allocation's shadow
        reflects every branch transfer of earlier cycles.
      - ``+test=kill``
-     - open
+     - closed: kill run passes (bank_signoff_1)
    * - DR-4
      - An untaint that overtook its store's address write was undone by the write's taint, and the
        drain deadlocked on the store. After a kill restored the tail, a killed store's late write
@@ -58,7 +58,7 @@ A row stays open until its test or run has passed.
        Allocation clears the entry's state, untaint is sticky and masks later taint, and a kill cancels
        writes on their way.
      - ``+test=writes``, ``+test=taint``
-     - open
+     - closed: writes and taint runs pass (bank_signoff_1)
    * - DR-5
      - With both lanes on one bank, the one-entry retry slot overflowed because loads already in the
        pipeline could not be stopped. A response was lost, and one lane could starve.
@@ -66,7 +66,7 @@ A row stays open until its test or run has passed.
      - Nothing waits for the read port. A lane that loses answers RETRY at the normal latency, and the
        grant rotates over lane 0, lane 1 and the drain in each bank.
      - ``+test=conflict``
-     - open
+     - closed: conflict run passes (bank_signoff_1)
    * - DR-6
      - ``scan_en`` was held constant in both modes, which sign-off refuses for an inserted enable. In
        shift, clock gates with their test enable at 1 passed no edge, so gated registers went untimed
@@ -76,7 +76,7 @@ A row stays open until its test or run has passed.
        ``scan_en`` free, and chains keep a synchroniser's flops together and never end on a first
        flop.
      - ``signoff run --early`` at both levels in both modes
-     - open
+     - closed: early sign-off passes at both levels in both modes (CI)
    * - DR-7
      - The cut across the west arm above the hub needed about 2,860 vertical wires against about
        3,000 raw tracks, before power vias and the clock trunk. The spine was narrower than its wires
@@ -86,7 +86,7 @@ A row stays open until its test or run has passed.
        channel of at most 10 um runs along the notch's west-facing edge, and each cut has a wire
        budget.
      - global route of the top with no overflow (not yet run)
-     - open
+     - open: the top has not routed without overflow yet
    * - DR-8
      - The bank's cells with their padding and six SRAMs filled the planned area to about 62% instead
        of 48%. A second SRAM column faced its pins into the back of the first, with no room left for
@@ -96,7 +96,7 @@ A row stays open until its test or run has passed.
        column on the far edge, pins toward the logic, a strip of at least 5 um, and the hold buffers
        counted.
      - global route of the bank with no overflow (not yet run)
-     - open
+     - closed: bank placed at 48% with no global-route overflow (bank_place_2), routed clean (bank_signoff_1)
    * - DR-9
      - The SRAMs draw about 1 W/mm2 in a bank. Fed at points on a 50 um pitch, a comparable grid
        dropped about 2.7%, so the planned split of 2% in the top and 1% in the bank would sum to 3.7%
@@ -105,7 +105,7 @@ A row stays open until its test or run has passed.
      - The grid is fed over pad-sized areas on the M9 straps, the split is set from the sign-off
        figures (first plan 0.5% bank, 2.5% top), and a script adds the two levels' drops.
      - sign-off ``ir`` at both levels and the summed drop (not yet run)
-     - open
+     - open: bank 0.153% a rail (bank_signoff_1); the top and the sum are not measured yet
    * - R2-1
      - A kill restored the tail to idx 40 and seq 40, and the next store got the idx and seq of a
        killed one. The killed store's late address write matched and became the new store's address,
@@ -115,7 +115,7 @@ A row stays open until its test or run has passed.
        and every write and untaint must match it as well as the seq. A write must come before 15
        kills and 1024 allocations have followed its store's allocation.
      - ``+test=kill``
-     - open
+     - closed: kill and bank runs pass (bank_signoff_1)
    * - R2-2
      - An older store with no address yet was not a candidate, so a load passed it. The load got HIT
        with an older store's data, or MISS and the cache's data, both stale if the unknown store wrote
@@ -125,7 +125,7 @@ A row stays open until its test or run has passed.
        load gets WAIT unless a store younger than that entry and older than the load supplies the
        data.
      - ``+test=writes``, ``+test=random``
-     - open
+     - closed: writes and random runs pass (bank_signoff_1)
    * - R2-3
      - A kill in cycle t restores the tail only at the end of cycle t+1. A correct-path store allocated
        in t+1 took the old tail, lay outside the ring, and the first commit marked the wrong store.
@@ -133,7 +133,7 @@ A row stays open until its test or run has passed.
      - ``alloc_ready`` is 0 in the cycle after a kill, so the first store after it sees the restored
        tail on ``alloc_idx`` and ``alloc_seq``.
      - ``+test=kill``
-     - open
+     - closed: kill run passes (bank_signoff_1)
    * - R2-4
      - A cache that completes stores out of order wrote a later store first and returned its credit.
        The credit released the oldest store, which the cache did not have yet, and a load to its
@@ -143,7 +143,7 @@ A row stays open until its test or run has passed.
        is written and visible. The testbench's cache model completes stores out of order and returns
        credits in order.
      - ``+test=drain_hold``
-     - open
+     - closed: drain_hold run passes (bank_signoff_1)
    * - R2-5
      - A short reset cleared the pointers and the credit count while the cache still owed credits. A
        late credit then released a new store before the cache had it. A pulse between two ``rp_clk``
@@ -153,7 +153,7 @@ A row stays open until its test or run has passed.
        credits it owes and sends none for earlier stores after ``rst_n`` rises, and credits are
        ignored during reset. The testbench's reset test covers these rules.
      - ``+test=reset``
-     - open
+     - closed: reset run passes (bank_signoff_1)
    * - P-1
      - In the top's first placement (run ``top_place_1``) the cross-bank select and read grant could not
        meet 1.111 ns in the cycle after the banks' search results left their registers. The results leave
@@ -164,7 +164,7 @@ A row stays open until its test or run has passed.
        bank's search results, so the wire to the hub has a cycle of its own and the select and grant the
        next. A search is answered in 8 cycles, the limit.
      - ``+test=workload`` (``fwd_latency_max`` at most 8), the top's placement run
-     - open
+     - closed: workload latency 8 (bank_signoff_1); the select meets at placement (top_place_2)
    * - P-2
      - In the same placement (run ``top_place_1``) the banks' registered drain-ready bits travelled up to
        350 um to the hub and went on through the drain-ready select, the drain request and the read grant
@@ -179,4 +179,4 @@ A row stays open until its test or run has passed.
        registers, and a copy of the grant register chooses between them. A granted store's ready bit,
        still set at the hub for two cycles, is not asked for again since the pointer has left it.
      - ``+test=workload`` (``drains_per_kcycle``), the top's placement run
-     - open
+     - open: workload passes; the top has not been timed routed with the change yet
