@@ -259,6 +259,44 @@ vt-share: $(foreach level,$(LEVELS),$($(level)_VT_NETLIST))
 
 .PHONY: vt-share
 
+# Flat timing of the top with its eight banks, from both final netlists, one
+# session a corner. Parasitics are the sign-off's extraction where it is not
+# older than the netlist, else the final stage's; FLAT_*_SPEF=FILE names others.
+FLAT_DIR ?= $(BUILD_ROOT)/flat
+FLAT_CORNERS ?= SS TT FF
+FLAT_TOP_NETLIST ?= $(BUILD_ROOT)/stq_top/final/final.v
+FLAT_BLOCK_NETLIST ?= $(BUILD_ROOT)/stq_bank/final/final.v
+FLAT_TOP_SPEF ?= auto
+FLAT_BLOCK_SPEF ?= auto
+
+# Requirements, section 4 (timing and power): skew 100 ps through the hierarchy
+FLAT_SKEW_LIMIT_PS := 100
+
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST)
+	@rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_CORNERS) flat_timing.txt)
+	@mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_DIR)/$$corner; \
+	  FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR)/$$corner FLAT_BUILD=$(BUILD_ROOT) FLAT_THREADS=$(CHECK_THREADS) \
+	  FLAT_TOP=stq_top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(stq_top_SDC) \
+	  FLAT_BLOCK=stq_bank FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	    $(CHECK_PNR) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$$corner/run.log 2>&1 \
+	    || echo "FAIL the $$corner session stopped: $$(grep -m1 -i error $(FLAT_DIR)/$$corner/run.log)" >> $(FLAT_DIR)/$$corner/result.txt; \
+	  test -s $(FLAT_DIR)/$$corner/result.txt || echo "$$corner: no result, see $(FLAT_DIR)/$$corner/run.log" > $(FLAT_DIR)/$$corner/result.txt; \
+	  head -n 1 $(FLAT_DIR)/$$corner/result.txt; \
+	  cat $(FLAT_DIR)/$$corner/result.txt >> $(FLAT_DIR)/flat_timing.txt; \
+	  echo >> $(FLAT_DIR)/flat_timing.txt; \
+	done
+	@if grep -q '^FAIL\|no result' $(FLAT_DIR)/flat_timing.txt; then \
+	  echo "FLAT TIMING FAIL ($(FLAT_DIR)/flat_timing.txt)" | tee -a $(FLAT_DIR)/flat_timing.txt; exit 1; \
+	else \
+	  echo "FLAT TIMING PASS ($(FLAT_DIR)/flat_timing.txt)" | tee -a $(FLAT_DIR)/flat_timing.txt; \
+	fi
+
+.PHONY: flat-timing
+
+
 # continuous integration: the checks of scripts/ci.py, closing with a count of passed and failed checks
 ci:
 	$(PYTHON) scripts/ci.py
