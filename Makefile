@@ -294,8 +294,13 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST)
 	  echo "FLAT TIMING PASS ($(FLAT_DIR)/flat_timing.txt)" | tee -a $(FLAT_DIR)/flat_timing.txt; \
 	fi
 
-.PHONY: flat-timing
+# Static IR drop of a bank and of the top added per rail, from their sign-off reports
+IR_REPORTS ?= $(BUILD_ROOT)/signoff/stq_bank/report.json $(BUILD_ROOT)/signoff/stq_top/report.json
 
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --limits signoff/stq_top.limits.toml $(IR_REPORTS)
+
+.PHONY: flat-timing ir-sum
 
 # continuous integration: the checks of scripts/ci.py, closing with a count of passed and failed checks
 ci:
