@@ -111,16 +111,50 @@ foreach bank $banks {
   read_spef -path $bank $block_spef
 }
 
-# Every driver must have parasitics from one of the files.
-with_output_to_variable annotation {report_parasitic_annotation}
-set unannotated 0
+# Every driver with a load must have parasitics from one of the files.
+# Drivers of nets without a load (spare adder outputs, unused register file
+# bits and inputs) have no wire, so no file lists them.
+proc has_load {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    return 1
+  }
+  set self [get_full_name $object]
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $pin] ne $self} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_full_name $port] ne $self} {
+      return 1
+    }
+  }
+  return 0
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set unloaded 0
 foreach line [split $annotation "\n"] {
-  if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-    incr unannotated $count
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  if {[has_load $name]} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
   }
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+if {[llength $unannotated] > 0} {
+  fail "[llength $unannotated] drivers without parasitics, as [lrange $unannotated 0 4]"
 }
 
 # slack
@@ -192,10 +226,7 @@ dict for {name latency} $latencies {
 # every register file's clock pin must be among them
 set macro_pins 0
 set macro_count 0
-foreach inst [get_cells -hierarchical *] {
-  if {[get_property $inst ref_name] ne "fakeregfile_32x46"} {
-    continue
-  }
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] {
   incr macro_count
   foreach pin [get_pins -of_objects $inst] {
     if {[dict exists $latencies [get_full_name $pin]]} {
@@ -214,6 +245,7 @@ puts $report "top netlist $top_netlist"
 puts $report "top parasitics $top_spef"
 puts $report "block netlist $block_netlist"
 puts $report "block parasitics $block_spef (for [join $banks {, }])"
+puts $report "$unloaded drivers without a load and without parasitics"
 puts $report [format "setup slack %.1f ps" $setup]
 puts $report [format "hold slack %.1f ps" $hold]
 puts $report [format "clk skew %.1f ps over %d clock pins (%d of them SRAM pins)" $skew $pin_count $macro_pins]
