@@ -300,7 +300,11 @@ IR_REPORTS ?= $(BUILD_ROOT)/signoff/stq_bank/report.json $(BUILD_ROOT)/signoff/s
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --limits signoff/stq_top.limits.toml $(IR_REPORTS)
 
-.PHONY: flat-timing ir-sum
+# the two scripts above on inputs made wrong on purpose, under build/flat/tests
+test-own-signoff:
+	$(PYTHON) scripts/test_own_signoff.py --build $(BUILD_ROOT)
+
+.PHONY: flat-timing ir-sum test-own-signoff
 
 # continuous integration: the checks of scripts/ci.py, closing with a count of passed and failed checks
 ci:
