@@ -173,27 +173,65 @@ if {$setup < 0} {
 if {$hold < 0} {
   fail "hold slack [format %.1f $hold] ps"
 }
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} -digits 1 > $out_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 > $out_dir/hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/hold.rpt
+
+proc worst_endpoint {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {[regexp -line {^Endpoint: (\S+)} $text -> endpoint]} {
+    return $endpoint
+  }
+  return "no path"
+}
+set setup_end [worst_endpoint $out_dir/setup.rpt]
+set hold_end [worst_endpoint $out_dir/hold.rpt]
 
 # Skew of clk over the register and SRAM clock pins of the whole hierarchy:
 # each pin's latency is taken midway between its early and late arrival, so
 # that the on-chip variation derates, which the slack counts, stay out.
+proc pin_latency {pin edge offset} {
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {$early eq "" || $late eq ""} {
+    fail "no clock arrival at [get_full_name $pin]"
+    return
+  }
+  dict set ::latencies [get_full_name $pin] [expr {($early + $late) / 2.0 - $offset}]
+}
+
 set clock [get_clocks clk]
 set period [get_property $clock period]
 set latencies {}
 foreach {edge option} {rise -rise_clock fall -fall_clock} {
   set offset [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
   foreach pin [all_registers $option $clock -clock_pins] {
-    set early [get_property $pin arrival_min_$edge]
-    set late [get_property $pin arrival_max_$edge]
-    if {$early eq "" || $late eq ""} {
-      fail "no clock arrival at [get_full_name $pin]"
-      continue
-    }
-    dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0 - $offset}]
+    pin_latency $pin $edge $offset
   }
 }
+
+# The register files' write clock has checks but no arc to an output, so
+# it is not among the registers' pins: take every clock pin of theirs.
+set macro_count 0
+set macro_pins 0
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] {
+  incr macro_count
+  foreach pin [get_pins -of_objects $inst] {
+    set port [get_property $pin liberty_port]
+    if {$port eq "" || ![get_property $port is_clock]} {
+      continue
+    }
+    incr macro_pins
+    if {![dict exists $latencies [get_full_name $pin]]} {
+      pin_latency $pin rise 0.0
+    }
+  }
+}
+if {$macro_count == 0} {
+  fail "no register file in the design"
+}
+
 set pin_count [dict size $latencies]
 if {$pin_count == 0} {
   fail "no register clock pin on clk"
@@ -223,21 +261,6 @@ dict for {name latency} $latencies {
   dict lappend groups $group $latency
 }
 
-# every register file's clock pin must be among them
-set macro_pins 0
-set macro_count 0
-foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] {
-  incr macro_count
-  foreach pin [get_pins -of_objects $inst] {
-    if {[dict exists $latencies [get_full_name $pin]]} {
-      incr macro_pins
-    }
-  }
-}
-if {$macro_pins != $macro_count} {
-  fail "$macro_pins clock pins timed on $macro_count register files"
-}
-
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set report [open $out_dir/result.txt w]
 puts $report [format "%s: setup %.1f ps, hold %.1f ps, clk skew %.1f ps: %s" $corner $setup $hold $skew $verdict]
@@ -246,9 +269,9 @@ puts $report "top parasitics $top_spef"
 puts $report "block netlist $block_netlist"
 puts $report "block parasitics $block_spef (for [join $banks {, }])"
 puts $report "$unloaded drivers without a load and without parasitics"
-puts $report [format "setup slack %.1f ps" $setup]
-puts $report [format "hold slack %.1f ps" $hold]
-puts $report [format "clk skew %.1f ps over %d clock pins (%d of them SRAM pins)" $skew $pin_count $macro_pins]
+puts $report [format "setup slack %.1f ps at %s" $setup $setup_end]
+puts $report [format "hold slack %.1f ps at %s" $hold $hold_end]
+puts $report [format "clk skew %.1f ps over %d clock pins (%d of them on %d register files)" $skew $pin_count $macro_pins $macro_count]
 if {$pin_count > 0} {
   puts $report [format "earliest %.1f ps at %s" [lindex $earliest 1] [lindex $earliest 0]]
   puts $report [format "latest %.1f ps at %s" [lindex $latest 1] [lindex $latest 0]]
