@@ -260,7 +260,7 @@ vt-share: $(foreach level,$(LEVELS),$($(level)_VT_NETLIST))
 .PHONY: vt-share
 
 # Flat timing of the top with its eight banks, from both final netlists, one
-# session a corner. Parasitics are the sign-off's extraction where it is not
+# run a corner. Parasitics are the sign-off's extraction where it is not
 # older than the netlist, else the final stage's; FLAT_*_SPEF=FILE names others.
 FLAT_DIR ?= $(BUILD_ROOT)/flat
 FLAT_CORNERS ?= SS TT FF
@@ -282,7 +282,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST)
 	  FLAT_BLOCK=stq_bank FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
 	    $(CHECK_PNR) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$$corner/run.log 2>&1 \
-	    || echo "FAIL the $$corner session stopped: $$(grep -m1 -i error $(FLAT_DIR)/$$corner/run.log)" >> $(FLAT_DIR)/$$corner/result.txt; \
+	    || echo "FAIL the $$corner run stopped: $$(grep -m1 -i error $(FLAT_DIR)/$$corner/run.log)" >> $(FLAT_DIR)/$$corner/result.txt; \
 	  test -s $(FLAT_DIR)/$$corner/result.txt || echo "$$corner: no result, see $(FLAT_DIR)/$$corner/run.log" > $(FLAT_DIR)/$$corner/result.txt; \
 	  head -n 1 $(FLAT_DIR)/$$corner/result.txt; \
 	  cat $(FLAT_DIR)/$$corner/result.txt >> $(FLAT_DIR)/flat_timing.txt; \
