@@ -16,3 +16,4 @@ top_cts_3,stq_top,cts,-0.078,-2.285,0.007,,,60580,7229.9,40.0
 top_route_3,stq_top,route,-0.208,-8.399,0.010,,104941,63399,8631.8,40.7
 bank_signoff_1,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
 bank_signoff_2,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
+top_route_4,stq_top,route,-0.622,-38.839,0.011,,9489,61150,7749.9,40.3

@@ -132,7 +132,7 @@ set max_delay_inputs {
 
 # placement and routing; buffers more than stray_distance um outside their
 # nets' pins go back to their driver before legalisation
-set place_density 0.55
+set place_density 0.35
 set stray_distance 20.0
 set place_routability 0
 
