@@ -80,7 +80,11 @@ proc pull_back_strays {distance} {
   puts "place: $total buffers more than $distance um outside their nets' pins moved to their driver"
 }
 
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 if {[info exists stray_distance]} {
   pull_back_strays $stray_distance
 }
