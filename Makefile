@@ -146,9 +146,21 @@ model:
 # the test command of the README: the checks that continuous integration runs
 test: ci
 
-signoff: stq_bank-final stq_top-final
-	signoff run signoff/stq_bank.toml
-	signoff run signoff/stq_top.toml
+# Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
+# failure, and the target fails if any did; the misses are the next work.
+OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck flat-timing ir-sum vt-share
+signoff: stq_bank-final abstract stq_top-final
+	@status=0; \
+	signoff run signoff/stq_bank.toml || status=1; \
+	signoff run signoff/stq_top.toml || status=1; \
+	$(PYTHON) scripts/mfg_check.py --rules $(BUILD_ROOT)/stq_bank/mfg/rules.json --def $(BUILD_ROOT)/stq_bank/final/final.def \
+	  --report $(BUILD_ROOT)/stq_bank/mfg/check.json || status=1; \
+	$(PYTHON) scripts/mfg_check.py --rules $(BUILD_ROOT)/stq_top/mfg/rules.json --def $(BUILD_ROOT)/stq_top/final/final.def \
+	  --lef $(ABSTRACT_DIR)/stq_bank.lef --report $(BUILD_ROOT)/stq_top/mfg/check.json || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level stq_bank --build $(BUILD_ROOT)/stq_bank || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level stq_top --build $(BUILD_ROOT)/stq_top || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
