@@ -16,11 +16,17 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# A layout with shorts is refused by extraction. The hand-off views are then still written, so that the
+# sign-off can report on them, and the stage fails at its end.
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set extracted [expr {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} extract_message]}]
 file mkdir $build_dir/final
-write_spef $build_dir/final/final.spef
-read_spef $build_dir/final/final.spef
+if {$extracted} {
+  write_spef $build_dir/final/final.spef
+  read_spef $build_dir/final/final.spef
+} else {
+  puts "final: extraction refused the layout: $extract_message"
+}
 report_stage final
 
 save_stage 6_final
@@ -28,3 +34,7 @@ write_def $build_dir/final/final.def
 write_verilog $build_dir/final/final.v
 write_sdc $build_dir/final/final.sdc
 flow_hook gds $build_dir/final/final.gds
+
+if {!$extracted} {
+  error "final: no parasitics, since extraction refused the layout; the views were written for the sign-off's report"
+}
