@@ -79,7 +79,7 @@ The pending list (signoff/pending) holds the items of the sign-off that are know
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (about 15 minutes); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (about 8 minutes); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level |
