@@ -17,3 +17,4 @@ top_route_3,stq_top,route,-0.208,-8.399,0.010,,104941,63399,8631.8,40.7
 bank_signoff_1,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
 bank_signoff_2,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
 top_route_4,stq_top,route,-0.622,-38.839,0.011,,9489,61150,7749.9,40.3
+top_final_1,stq_top,final,-0.622,-38.8,0.011,7,9489,61150,7749.9,40.3
