@@ -11,9 +11,13 @@ a time and get the youngest older store's data, or a wait, within eight cycles. 
 bank_signoff_2). The top level does not: its detailed route stops with 9,489 router violations, most of them at
 the hub where the eight banks' search results and response lanes meet, and its routed setup slack is -622 ps
 (run top_route_4). The figures below come from the runs named beside them; the bank's are from commit 1bfc027,
-the top's from commit 8dff35a.
+the top's from commit 8dff35a (top_route_4) and d60dcf3 (top_final_1, the same route).
 
 ![The routed bank partition](runs/bank_signoff_1.png)
+
+The top, routed with violations at the hub (run top_final_1):
+
+![The top level](runs/top_final_1.png)
 
 ## Targets and results
 
@@ -30,6 +34,7 @@ the top's from commit 8dff35a.
 | top: setup at SS, 1.111 ns | slack at least 0 | -622 ps (the flow's figure, routed with 9,489 violations) | top_route_4 |
 | top: placed setup at SS | within 5% of the period (-56 ps) | -98 ps | top_place_3 |
 | top: global route | no overflow | 7 pin-access edges | top_route_4 |
+| top: manufacturability rules | zero violations | 0 padding, 0 reserved-track, 298 clock-layer | rule checker on top_final_1's DEF |
 | top: L outline, notch | about 30% | 26.2% | floorplan checker on top_place_3 |
 | clock skew through the hierarchy | at most 100 ps | about 60 ps before routing (estimate of the clock stage) | top_cts_3 |
 | SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, bank final; the top's synthesis uses LVT only |
