@@ -120,6 +120,11 @@ begin
   return (b + SEQ_MOD - a) % SEQ_MOD;
 end;
 
+function gen_dist(a: gen_t; b: gen_t): gen_t;
+begin
+  return (b + GEN_MOD - a) % GEN_MOD;
+end;
+
 function older(a: seq_t; b: seq_t): boolean;
 begin
   return dist(b, a) >= SEQ_MOD / 2;
@@ -246,9 +251,9 @@ begin
     return true;
   end;
   return (forall i: idx_t do
-            any_flying(i) -> dist(store[i].gen, gen) < KILL_LIMIT
+            any_flying(i) -> gen_dist(store[i].gen, gen) < KILL_LIMIT
           end)
-       & (late.used -> dist(late.gen, gen) < KILL_LIMIT);
+       & (late.used -> gen_dist(late.gen, gen) < KILL_LIMIT);
 end;
 
 -- allocations since the write's store are exact while no kill came between (otherwise gen differs)

@@ -22,9 +22,15 @@ THREADS = 2
 TIME_LIMIT = 300
 
 # link model sizes; deadlock runs leave reset out, because a reset always empties the queue
-LINK_RING = {"MASKS": "1", "TAINT": "false", "RESET": "false"}
+LINK_RING = {"MASKS": "1", "TAINT": "false", "RESET": "false", "TAGS": "1"}
 LINK_FORWARD = {"ENTRIES": "2", "SEQ_MOD": "4", "CREDIT_LIMIT": "1", "RESET": "false"}
 LINK_SMALL = {"ENTRIES": "2", "SEQ_MOD": "4"}
+
+# pipeline model input groups
+PIPE_KILL = {"LATE": "false"}
+PIPE_LATE = {"COMMITS": "0"}
+PIPE_STD = {"KILLS": "false", "LATE": "false", "STD_PAIRS": "true", "PAIRS": "2"}
+PIPE_FORWARD = {"KILLS": "false", "LATE": "false", "LOADS": "true", "PAIRS": "3"}
 
 # (model, run name, constants, expected error or None)
 RUNS = [
@@ -47,6 +53,23 @@ RUNS = [
      "data: every search answers as program order demands"),
     ("stq_link", "link_untaint_not_sticky", {**LINK_FORWARD, "STICKY_UNTAINT": "false"},
      "deadlock: the queue can always empty"),
+
+    ("stq_pipe", "pipe_kill", PIPE_KILL, None),
+    ("stq_pipe", "pipe_late", PIPE_LATE, None),
+    ("stq_pipe", "pipe_std", PIPE_STD, None),
+    ("stq_pipe", "pipe_forward", PIPE_FORWARD, None),
+    ("stq_pipe", "pipe_no_alloc_bubble", {**PIPE_KILL, "ALLOC_BUBBLE": "false"},
+     "allocation while alloc_idx shows a stale tail"),
+    ("stq_pipe", "pipe_br_misses_alloc_stages", {**PIPE_KILL, "BR_ON_ALLOC_STAGES": "false"},
+     "ownership: entries match dispatch"),
+    ("stq_pipe", "pipe_no_kill_limit", {**PIPE_LATE, "KILL_LIMIT": "4"},
+     "late store-address write lands on another store"),
+    ("stq_pipe", "pipe_no_std_bubble", {**PIPE_STD, "STD_BUBBLE": "false"},
+     "store-data write overruns a held port-1 write"),
+    ("stq_pipe", "pipe_write_with_alloc", {**PIPE_STD, "WRITE_GAP": "0"},
+     "deadlock: no write or credit is lost"),
+    ("stq_pipe", "pipe_search_with_alloc", {**PIPE_FORWARD, "SEARCH_GAP": "0"},
+     "MISS while an older store is not yet in the cache"),
 ]
 
 
