@@ -432,6 +432,8 @@ dispatched the branch, which is the place of the first store after the branch. O
 may be killed, so ``br_tail_idx`` lies between the commit pointer (after the commits of the same and
 earlier cycles) and the tail (after the kills of earlier cycles), in ring order. Kills may come in
 consecutive cycles. Each restores the tail and increments gen, and each is followed by its own bubble.
+``alloc_idx`` and ``alloc_seq`` are not defined in the cycle after a kill, so a branch dispatched in that
+cycle takes as its tail the ``br_tail_idx`` and ``br_tail_seq`` of that kill, which the queue restores.
 
 Store writes and untaint
 ------------------------
@@ -893,6 +895,10 @@ testbench checks that its stimulus keeps clear of them.
      - Error
    * - any write link
      - an idx of 192 or more
+   * - ``sta_``, ``std_``, ``untaint_``, ``commit_``, ``br_``
+     - a transfer after a reset for a store or branch dispatched before it: the sending units drop what
+       they hold when the reset begins, since a held write would otherwise land on the new store at the
+       same idx, seq and gen
    * - ``alloc_``
      - ``alloc_valid`` = 2'b10
    * - ``alloc_``
