@@ -1067,3 +1067,9 @@ sources.VSS = [
   ["M9", 192.800, 402.000],
   ["M9", 192.800, 406.000]
 ]
+
+# inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["ld0_addr[0]", "ld0_addr[1]", "ld0_addr[2]", "ld0_addr[3]", "ld0_addr[4]", "ld1_addr[0]", "ld1_addr[1]", "ld1_addr[2]", "ld1_addr[3]", "ld1_addr[4]", "rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "a search compares 32-byte blocks (address bits 43 to 5) and selects bytes by its mask, so the load address's low five bits are not used; no register holds more than 16 writable bits"

@@ -75,7 +75,13 @@ Open:
   and fail as they must, since the top has no final netlist with parasitics and no sign-off report.
 - One mutant survives (bank_rdy.sv line 30, the issued mark's slot compare stuck at 1 in one bank); the bench
   engineer's reasoning is that no port sequence shows it, but its proof timed out, so it stands as a survivor.
-- The Murphi pipeline model is not finished; the link model is in model/ and is run by `make model`, outside CI.
+- The Murphi models (model/, `make model`, outside CI, about 13 minutes) pass at their small sizes, but the
+  pipeline model follows the earlier 7-edge forwarding pipeline; the 8-edge pipeline of the specification is not
+  modelled yet (doc/protocol_models.rst).
+- The top's whole sign-off was started on top_final_1 as the session's last run; its first checks read
+  structure failing on 26 unread inputs (now listed under [[allow]] with their reason), electrical failing on
+  124 slew misses at SS, setup -117 ps at SS (87 endpoints, inside the hub's select) and power failing; the run's
+  complete report is not part of this commit.
 - The RTL is not frozen.
 
 The pending list (signoff/pending) holds the items of the sign-off that are known to fail.
