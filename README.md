@@ -40,7 +40,7 @@ The top, routed with violations at the hub (run top_final_1):
 | SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, bank final; the top's synthesis uses LVT only |
 | cells a bank | about 24,000 | 19,401 synthesised, 25,979 placed with repair and hold buffers | bank_signoff_2 |
 | cells of the top's own logic | about 16,000 | 11,860 synthesised, 61,150 placed (most of them repair buffers) | top_route_4 |
-| top: static IR drop, sum of levels | 3% a rail | not measured (the top has no sign-off run) | |
+| top: static IR drop, sum of levels | 3% a rail | 2.35% VDD, 3.13% VSS (top 2.19% and 2.98%; estimates) | top's sign-off on top_final_1 plus bank_signoff_2 |
 
 Entries per bank stay at the planned 24 (192 entries): the placed bank, 25,979 cells with 2,100 hold buffers, lies
 within 8% of the planned 24,000, and its synthesised count of 19,401 leaves the range of 16 to 32 entries for a
@@ -80,8 +80,10 @@ Open:
   modelled yet (doc/protocol_models.rst).
 - The top's whole sign-off was started on top_final_1 as the session's last run; its first checks read
   structure failing on 26 unread inputs (now listed under [[allow]] with their reason), electrical failing on
-  124 slew misses at SS, setup -117 ps at SS (87 endpoints, inside the hub's select) and power failing; the run's
-  complete report is not part of this commit.
+  124 slew misses at SS, setup -117 ps at SS (87 endpoints, inside the hub's select), LVS 712 shorts, and a
+  static IR drop of 2.19% on VDD and 2.98% on VSS at the top, which with the bank's adds to 2.35% and 3.13%
+  (over 3% on VSS; estimates). Power and IR pass at the top's own level; the run's complete report is not part of
+  this commit.
 - The RTL is not frozen.
 
 The pending list (signoff/pending) holds the items of the sign-off that are known to fail.
