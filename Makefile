@@ -24,6 +24,8 @@ stq_bank_HARD :=
 stq_top_RTL ?= rtl/stq_pkg.sv $(filter-out rtl/stq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 stq_top_SDC ?= constraints/stq_top.sdc
 stq_top_VT ?= LVT
+# modules synthesis keeps whole, in place: the response lanes' links stay beside their banks
+stq_top_KEEP := top_lane_link top_lane_hub
 stq_top_HARD := stq_bank:$(BUILD_ROOT)/stq_bank/abstract/stq_bank_slow.lib
 
 # abstracts that the layout stages read: block:folder, with block.lef and block_CORNER.lib
@@ -85,12 +87,12 @@ $(1)_HARD_VIEWS = $$(foreach block,$$($(1)_HARD),$$(word 2,$$(subst :, ,$$(block
 
 $(BUILD_ROOT)/$(1)/synth.sig: $$($(1)_HARD_VIEWS) FORCE
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
-	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_HARD_VIEWS) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS)
+	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_HARD_VIEWS) tools/synth.tcl $(TOOL_FILES) -- $$($(1)_VT) $$($(1)_HARD) $(THREADS) keep $$($(1)_KEEP)
 
 $(BUILD_ROOT)/$(1)/synth/synth.v: $(BUILD_ROOT)/$(1)/synth.sig
 	@rm -f $$@
 	@echo "[$(1)] synth"
-	@SYNTH_HARD_BLOCKS="$$($(1)_HARD)" \
+	@SYNTH_HARD_BLOCKS="$$($(1)_HARD)" SYNTH_KEEP_MODULES="$$($(1)_KEEP)" \
 	  $$(call SYNTH,$(1),$(BUILD_ROOT)/$(1)) $(1) $(BUILD_ROOT)/$(1) $$($(1)_SDC) $(THREADS) "$$($(1)_VT)" $$($(1)_RTL) \
 	  > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; }
 

@@ -32,6 +32,8 @@
       "rtl/top_wr.sv",
       "rtl/top_bcast.sv",
       "rtl/top_sel.sv",
+      "rtl/top_lane_hub.sv",
+      "rtl/top_lane_link.sv",
       "rtl/top_merge.sv",
       "rtl/top_drain.sv",
       "rtl/top_regs.sv",

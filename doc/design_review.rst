@@ -180,3 +180,24 @@ A row stays open until its test or run has passed.
        still set at the hub for two cycles, is not asked for again since the pointer has left it.
      - ``+test=workload`` (``drains_per_kcycle``), the top's placement run
      - open: workload passes; the top has not been timed routed with the change yet
+   * - P-3
+     - The top's detailed route (run ``top_route_4``) stopped at 9,489 violations, 5,097 of them in the
+       40 um square at the hub. The cut above the hub carried 4,226 nets, 1,442 of them bank outputs: the
+       lane merge was one flat AND-OR over the eight banks, which synthesis built from cells that mix
+       three banks, so every bank's 345-bit response ran to the hub. Placed free, the merged logic also sat
+       by the pins of u_bank0 and u_bank1 below the spine, and the responses from T2 crowded round the
+       corner of u_bank1 to reach it. The parity log took the errors of all three lanes in the cycle of
+       the responses, so its registers at the hub were reached from T2 through the drain lane's end at
+       T1's north end (about 820 um).
+     - major
+     - The four banks of T1 north of the hub feed chains of links (``top_lane_link``), one beside each
+       bank's response pins: the forward lanes run south past banks 6, 7, 4 and 5, the drain lane north
+       past banks 5, 4, 7 and 6. The south row's four banks merge flat at the hub (``top_lane_hub``), in
+       the spine's lowest rows over T1. Synthesis keeps both modules whole, and the floorplan holds their
+       cells in regions. The cut above the hub carries the forward lanes once and the drain lane once.
+       Each lane's parity error, idx and group are registered at the lane's end, and the log takes them a
+       cycle later. The outputs and their cycles are unchanged. A failure reaches PERR_LOG one core cycle
+       later, which the specification leaves free, since the register port reads the log through its
+       crossing.
+     - every run of the testbench; the top's placement and route
+     - open: the bench passes; the placed top (``top_place_4``) meets the hub's cut, routing not yet

@@ -61,6 +61,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Modules kept whole, each place built where it stands with the timing of the
+# whole design, so that their cells can be placed by module (the response
+# lanes' links beside their banks). The netlist is written flat, with the
+# kept modules' paths in their cells' names.
+if {[info exists env(SYNTH_KEEP_MODULES)] && [string trim $env(SYNTH_KEEP_MODULES)] ne ""} {
+  set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP_MODULES)
+}
+
 # one level at a time
 set box_options {}
 foreach block $hard_blocks {
@@ -73,7 +81,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -stages $report_dir/stages
 write_hints $report_dir/hints
 
-write_netlist $report_dir/synth.v
+write_netlist -flat -paths $report_dir/synth.v
 report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cell_usage.rpt
 report_estimate -path_count 4 > $report_dir/estimate.rpt
