@@ -38,6 +38,7 @@ TOP_PIN_EDGES = [
     (re.compile(r"^(sta[01]|alloc)_"), "notch_west"),
     (re.compile(r"^std[01]_"), "notch_south"),
     (re.compile(r"^drain_"), "north"),
+    (re.compile(r"^scan_(in|out)\[(1[2-9]|2[0-3])\]$"), "north"),
     (re.compile(r"^(br|untaint|commit|rp|scan)_|^(clk|rst_n)$"), "south"),
 ]
 
@@ -1177,7 +1178,8 @@ class Checker:
             text += f"; {len(unknown)} with no edge given: " + ", ".join(unknown[:4])
         self.record(name, not wrong and not unknown,
                     text + "; target ld/fwd west, sta/alloc notch west-facing, std notch south-facing, drain north "
-                    "of the west arm, br/untaint/commit/rp/scan/clk/rst_n south")
+                    "of the west arm, the scan chains of banks 4 to 7 north, br/untaint/commit/rp/clk/rst_n and the other "
+                    "scan ports south")
 
     # scan
 

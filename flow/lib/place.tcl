@@ -80,6 +80,49 @@ proc pull_back_strays {distance} {
   puts "place: $total buffers more than $distance um outside their nets' pins moved to their driver"
 }
 
+# Until the tree is built the clocks are ideal, but a hardened block's
+# timing view already holds its own tree's delay, which puts the block's
+# registers that much after this level's. The tree will balance them (this
+# level's registers get the delay that the blocks' trees have), so every
+# clock gets that delay now as an ideal latency, the ports' budgets with
+# it, and the blocks' clock pins none, and timing-driven placement and the
+# placed report weigh the paths between blocks and registers as they will be.
+proc block_tree_delay {} {
+  global block_views
+  set delays {}
+  dict for {block_name block_folder} $block_views {
+    set in [open $block_folder/${block_name}_slow.lib]
+    set text [read $in]
+    close $in
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*\{\s*values\s*\(\s*"([^",]+)} $text -> delay]} {
+      error "the slow view of $block_name gives no clock tree delay"
+    }
+    lappend delays $delay
+  }
+  return [tcl::mathfunc::min {*}$delays]
+}
+
+if {[dict size $block_views] > 0} {
+  set tree_delay [block_tree_delay]
+  set block_clock_pins {}
+  foreach inst [[db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![dict exists $block_views [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend block_clock_pins $pin
+      }
+    }
+  }
+  if {[llength $block_clock_pins] == 0} {
+    error "no clock pins on the hardened blocks"
+  }
+  set_clock_latency $tree_delay [all_clocks]
+  set_clock_latency 0 $block_clock_pins
+  puts [format "place: clocks at the blocks' tree delay, %.1f ps, and %d block clock pins at 0" $tree_delay [llength $block_clock_pins]]
+}
+
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
@@ -120,6 +163,9 @@ puts "place: [llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
 repair_design
+if {[info exists place_repair_timing] && $place_repair_timing} {
+  repair_timing -setup -setup_margin 0
+}
 
 if {[info exists stray_distance]} {
   pull_back_strays $stray_distance

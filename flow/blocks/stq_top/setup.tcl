@@ -27,7 +27,9 @@ set pin_strip_width 5.0
 set arm_buffer_cell BUFx4_ASAP7_75t_L
 set arm_buffer_height 4.0
 
-# Pins by edge, each group in order along its stretch. Stretches on the
+# Pins by edge, each group in order along its stretch. A bank's scan
+# chains (3b to 3b+2) leave at the die's edge nearest the bank: those of
+# rows r1 and r2 north, those of T2's banks south under T2. Stretches on the
 # notch's edges stay clear of the die's outline by pin_inset, since the
 # router takes the notch for an obstruction.
 set pin_inset 0.2
@@ -63,6 +65,13 @@ set pin_edges {
     layers {M5 M7}
     groups {
       drain {drain_*}
+      scan_r1r2 {{scan_*\[1[2-9]\]} {scan_*\[2[0-3]\]}}
+    }
+  }
+  south_t2 {
+    layers {M5 M7}
+    groups {
+      scan_c2c3 {{scan_*\[[6-9]\]} {scan_*\[1[01]\]}}
     }
   }
   south {
@@ -85,10 +94,22 @@ set register_regions {
   spine_west {u_ldin.* u_merge.fwd* u_merge.lane*}
   trunk1_north {u_merge.drain*}
   notch_south {u_wr.std*}
-  notch_corner {u_wr.sta* u_alloc.*}
-  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.*}
+  notch_corner {u_wr.sta* u_alloc.alloc* u_alloc.lane_s* u_alloc.occupancy*}
+  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask* u_alloc.lane_we*}
   trunk1_south {u_regs.* u_rst.*}
 }
+# Lane links: their cells by instance path, the bank pins they face, and
+# the size of their regions in front of those pins
+set link_pattern {^(u_merge\.g_chain\\?\[[0-9]+\\?\]\.link_(?:fwd|drn))\.}
+set link_expected 8
+set link_pin_pattern {resp_data*}
+set link_region_depth 20.0
+set link_region_overhang 4.0
+# The south row's lane merge: its cells, and its region in S1 over T1
+set lane_hub_pattern {^u_merge\.lane_hub\.}
+set lane_hub_west 10.0
+set lane_hub_east 30.0
+set lane_hub_height 24.0
 set spine_west_length 40.0
 set trunk1_north_depth 20.0
 set notch_south_depth 16.0
@@ -135,6 +156,8 @@ set max_delay_inputs {
 set place_density 0.35
 set stray_distance 20.0
 set place_routability 0
+# setup repair at placement, on the clocks the tree will give
+set place_repair_timing 1
 
 # Global routing puts the access of a few of u_bank5's search pins, next to
 # the hub, into the gcell inside the bank, behind an edge without capacity;
