@@ -191,8 +191,10 @@ A row stays open until its test or run has passed.
        T1's north end (about 820 um).
      - major
      - The four banks of T1 north of the hub feed chains of links (``top_lane_link``), one beside each
-       bank's response pins: the forward lanes run south past banks 6, 7, 4 and 5, the drain lane north
-       past banks 5, 4, 7 and 6. The south row's four banks merge flat at the hub (``top_lane_hub``), in
+       bank's response pins: the forward lanes run south past banks 6, 7, 4 and 5; the drain lane runs
+       north past banks 5 and 4 and south past banks 6 and 7, and the two meet at the drain registers in
+       T1 between rows r1 and r2 (from T2's banks to T1's north end the lane missed by 92 ps at the
+       clock stage). The south row's four banks merge flat at the hub (``top_lane_hub``), in
        the spine's lowest rows over T1. Synthesis keeps both modules whole, and the floorplan holds their
        cells in regions. The cut above the hub carries the forward lanes once and the drain lane once.
        Each lane's parity error, idx and group are registered at the lane's end, and the log takes them a
@@ -201,3 +203,13 @@ A row stays open until its test or run has passed.
        crossing.
      - every run of the testbench; the top's placement and route
      - open: the bench passes; the placed top (``top_place_4``) meets the hub's cut, routing not yet
+   * - P-4
+     - After the tree (run ``top_route_5``'s clock stage) the select at the hub still missed by 70 ps
+       from ``hub_seq``: eight 10-bit age compares a lane, the youngest-candidate AND, the grant and the
+       lane status in one cycle, over cells spread across the hub (424 um of wire on a 49 um path).
+     - minor
+     - The 28 pairwise age compares of each lane are made in the cycle of the wires from the banks and
+       registered at the hub's inputs as one bit a pair, in place of the candidates' sequence numbers.
+       The select's cycle starts from these bits. Outputs and cycles unchanged.
+     - every run of the testbench; the top's placement
+     - open: the bench passes; the select has no failing end at placement (``top_place_4``)

@@ -74,11 +74,13 @@ module top_merge
   // a flat AND-OR takes them (top_lane_hub): a chain past two banks would carry more wires than the
   // two responses.
   // Forward lanes: chain 6, 7, 4, 5 down T1, ORed with the south row's lanes ahead of the forward
-  // registers at S1's west end. Drain lane: the south row's drain lane at the hub, then chain 5, 4,
-  // 7, 6 up T1 to the drain registers at T1's north end.
+  // registers at S1's west end. Drain lane: the south row's drain lane at the hub, then chain 5, 4
+  // up T1, and chain 6, 7 down from row r2, which meet at the drain registers in T1 between rows r1
+  // and r2; the way from T2's banks to T1's north end is too long for one cycle.
   localparam int CHAIN = 4;
   localparam int FWD_ORDER [CHAIN] = '{6, 7, 4, 5};
-  localparam int DRAIN_ORDER [CHAIN] = '{5, 4, 7, 6};
+  localparam int DRAIN_ORDER [CHAIN] = '{5, 4, 6, 7};
+  localparam int DRAIN_NORTH = 2;
 
   logic [2:0][DATA_W-1:0] hub_data;
   logic [2:0]             hub_perr;
@@ -132,6 +134,17 @@ module top_merge
       assign drn_in_idx[pos] = hub_idx[2];
       assign drn_in_addr[pos] = hub_addr;
       assign drn_in_mask[pos] = hub_mask;
+    end else if (pos == DRAIN_NORTH) begin : g_north
+      assign fwd_in_data[pos] = fwd_out_data[pos-1];
+      assign fwd_in_perr[pos] = fwd_out_perr[pos-1];
+      assign fwd_in_group[pos] = fwd_out_group[pos-1];
+      assign fwd_in_idx[pos] = fwd_out_idx[pos-1];
+      assign drn_in_data[pos] = '0;
+      assign drn_in_perr[pos] = '0;
+      assign drn_in_group[pos] = '0;
+      assign drn_in_idx[pos] = '0;
+      assign drn_in_addr[pos] = '0;
+      assign drn_in_mask[pos] = '0;
     end else begin : g_next
       assign fwd_in_data[pos] = fwd_out_data[pos-1];
       assign fwd_in_perr[pos] = fwd_out_perr[pos-1];
@@ -200,12 +213,12 @@ module top_merge
       lane_group[lane] = fwd_out_group[CHAIN-1][lane] | hub_group[lane];
       lane_idx[lane] = fwd_out_idx[CHAIN-1][lane] | hub_idx[lane];
     end
-    lane_data[2] = drn_out_data[CHAIN-1][0];
-    lane_perr[2] = drn_out_perr[CHAIN-1][0];
-    lane_group[2] = drn_out_group[CHAIN-1][0];
-    lane_idx[2] = drn_out_idx[CHAIN-1][0];
-    lane_addr = drn_out_addr[CHAIN-1];
-    lane_mask = drn_out_mask[CHAIN-1];
+    lane_data[2] = drn_out_data[DRAIN_NORTH-1][0] | drn_out_data[CHAIN-1][0];
+    lane_perr[2] = drn_out_perr[DRAIN_NORTH-1][0] | drn_out_perr[CHAIN-1][0];
+    lane_group[2] = drn_out_group[DRAIN_NORTH-1][0] | drn_out_group[CHAIN-1][0];
+    lane_idx[2] = drn_out_idx[DRAIN_NORTH-1][0] | drn_out_idx[CHAIN-1][0];
+    lane_addr = drn_out_addr[DRAIN_NORTH-1] | drn_out_addr[CHAIN-1];
+    lane_mask = drn_out_mask[DRAIN_NORTH-1] | drn_out_mask[CHAIN-1];
   end
 
   // id and status, edges 6 and 7
@@ -289,7 +302,7 @@ module top_merge
 
   // Parity errors, lowest source first. Each lane's error is registered at the lane's end first,
   // beside the lane's output registers (the drain lane's by drain_perr), and goes to the log a cycle
-  // later: the drain lane ends at T1's north end, the forward lanes at S1's west end, and no wire
+  // later: the drain lane ends in T1 north of the hub, the forward lanes at S1's west end, and no wire
   // joins the two ends and the hub within one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

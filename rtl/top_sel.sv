@@ -1,7 +1,8 @@
 // Hub select. The banks' search results are registered at the hub's inputs at edge 4, so that the
-// wires from the far banks have a cycle of their own. From there each search lane takes the youngest
-// candidate over the eight banks by pairwise age compare, and asks that bank's read port only when
-// the candidate does not block. Every bank grants its port in rotating order among fwd0, fwd1 and
+// wires from the far banks have a cycle of their own; the pairwise age compares of the banks'
+// candidates are made in that cycle too and registered as one bit a pair. From there each search lane
+// takes the youngest candidate over the eight banks, and asks that bank's read port only when the
+// candidate does not block. Every bank grants its port in rotating order among fwd0, fwd1 and
 // the drain; a lane that asked and lost answers RETRY. Grants, lane status and the drain issue are
 // registered at edge 5.
 module top_sel
@@ -58,10 +59,17 @@ module top_sel
     return (a[SEQ_W-1] ^ b[SEQ_W-1]) ^ below[0];
   endfunction
 
+  // bank pairs, lower bank first
+  localparam int PAIRS = NUM_BANKS * (NUM_BANKS - 1) / 2;
+
+  function automatic int pair(input int bank, input int other);
+    return bank * NUM_BANKS - bank * (bank + 1) / 2 + (other - bank - 1);
+  endfunction
+
   // hub input register (edge 4)
   logic [1:0][NUM_BANKS-1:0]             hub_hit;
   logic [1:0][NUM_BANKS-1:0][SLOT_W-1:0] hub_slot;
-  logic [1:0][NUM_BANKS-1:0][SEQ_W-1:0]  hub_seq;
+  logic [1:0][PAIRS-1:0]                 hub_older;
   logic [1:0][NUM_BANKS-1:0]             hub_block;
   logic [1:0]                            lane_valid4;
   logic [1:0][LD_ID_W-1:0]               lane_id4;
@@ -81,9 +89,19 @@ module top_sel
     always_ff @(posedge clk) begin
       if (lane_valid3[lane]) begin
         hub_slot[lane] <= srch_slot[lane];
-        hub_seq[lane] <= srch_seq[lane];
         hub_block[lane] <= srch_block[lane];
         lane_id4[lane] <= lane_id3[lane];
+      end
+    end
+
+    // one bit a pair: the lower bank's candidate is older
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+      for (genvar other = bank + 1; other < NUM_BANKS; other++) begin : g_other
+        always_ff @(posedge clk) begin
+          if (lane_valid3[lane]) begin
+            hub_older[lane][pair(bank, other)] <= is_older(srch_seq[lane][bank], srch_seq[lane][other]);
+          end
+        end
       end
     end
   end
@@ -104,11 +122,9 @@ module top_sel
         win[lane][bank] = hub_hit[lane][bank];
         for (int other = 0; other < NUM_BANKS; other++) begin
           if (other < bank) begin
-            win[lane][bank] &= !hub_hit[lane][other]
-                               || is_older(hub_seq[lane][other], hub_seq[lane][bank]);
+            win[lane][bank] &= !hub_hit[lane][other] || hub_older[lane][pair(other, bank)];
           end else if (other > bank) begin
-            win[lane][bank] &= !hub_hit[lane][other]
-                               || !is_older(hub_seq[lane][bank], hub_seq[lane][other]);
+            win[lane][bank] &= !hub_hit[lane][other] || !hub_older[lane][pair(bank, other)];
           end
         end
         want[lane][bank] = win[lane][bank] && !hub_block[lane][bank];

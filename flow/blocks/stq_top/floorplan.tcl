@@ -148,7 +148,8 @@ puts "floorplan: $split_count broadcasts split at T2's head"
 # register regions
 set region_boxes [dict create \
   spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
-  trunk1_north [list $trunk1_x0 [expr {$die_y - [dbu $trunk1_north_depth]}] $trunk1_x1 $die_y] \
+  trunk1_middle [list [expr {$trunk1_x0 + [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) - [dbu $trunk1_middle_height] / 2}] \
+    [expr {$trunk1_x1 - [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) + [dbu $trunk1_middle_height] / 2}]] \
   notch_south [list $notch_x [expr {$notch_y - [dbu $notch_south_depth]}] \
     [expr {$notch_x + [dbu $notch_south_pin_reach]}] $notch_y] \
   notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \

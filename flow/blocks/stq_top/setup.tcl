@@ -92,10 +92,10 @@ set pin_edges {
 # notch corner's region, toward the middle of the banks' search outputs.
 set register_regions {
   spine_west {u_ldin.* u_merge.fwd* u_merge.lane*}
-  trunk1_north {u_merge.drain*}
+  trunk1_middle {u_merge.drain*}
   notch_south {u_wr.std*}
-  notch_corner {u_wr.sta* u_alloc.alloc* u_alloc.lane_s* u_alloc.occupancy*}
-  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask* u_alloc.lane_we*}
+  notch_corner {u_wr.sta* u_alloc.alloc* u_alloc.lane_slot* u_alloc.lane_seq* u_alloc.occupancy*}
+  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask* u_alloc.lane_we* u_alloc.lane_shadow*}
   trunk1_south {u_regs.* u_rst.*}
 }
 # Lane links: their cells by instance path, the bank pins they face, and
@@ -111,7 +111,10 @@ set lane_hub_west 10.0
 set lane_hub_east 30.0
 set lane_hub_height 24.0
 set spine_west_length 40.0
-set trunk1_north_depth 20.0
+# the drain registers where the drain lane's chains meet, between the
+# lane links of rows r1 and r2
+set trunk1_middle_inset 26.0
+set trunk1_middle_height 30.0
 set notch_south_depth 16.0
 set notch_corner_size 40.0
 set trunk1_south_depth 60.0
