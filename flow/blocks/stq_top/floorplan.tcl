@@ -150,11 +150,11 @@ set region_boxes [dict create \
   spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
   trunk1_middle [list [expr {$trunk1_x0 + [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) - [dbu $trunk1_middle_height] / 2}] \
     [expr {$trunk1_x1 - [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) + [dbu $trunk1_middle_height] / 2}]] \
-  notch_south [list $notch_x [expr {$notch_y - [dbu $notch_south_depth]}] \
+  notch_south [list [expr {$notch_x + [dbu $notch_corner_size] / 2}] [expr {$notch_y - [dbu $notch_south_depth]}] \
     [expr {$notch_x + [dbu $notch_south_pin_reach]}] $notch_y] \
   notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \
-    [expr {$notch_x + [dbu $notch_corner_size] / 2}] [expr {$notch_y - [dbu $notch_south_depth]}]] \
-  hub [list $trunk1_x0 [expr {$spine_y0 + [dbu $lane_hub_height]}] [expr {$notch_x - [dbu $notch_corner_size]}] $spine_y1] \
+    [expr {$notch_x + [dbu $notch_corner_size] / 2}] $notch_y] \
+  hub [list $trunk1_x0 [expr {$spine_y0 + [dbu $hub_floor_height]}] [expr {$notch_x - [dbu $notch_corner_size]}] $spine_y1] \
   trunk1_south [list $trunk1_x0 0 $trunk1_x1 [dbu $trunk1_south_depth]]]
 dict for {name box} $region_boxes {
   set region [odb::dbRegion_create [db_block] $name]
@@ -186,107 +186,6 @@ foreach inst [[db_block] getInsts] {
 foreach {region patterns} $register_regions {
   puts [format "floorplan: region %s holds %d registers" $region $region_count($region)]
 }
-
-# Response lane links beside their banks. Each link of a lane chain
-# reads one bank's response and passes the partial lanes on; left free,
-# the placer pulls a chain's links together at its end, and every bank's
-# response runs down the trunk again. A link's bank is the one whose
-# pins its cells read. Its region stands in front of that bank's response
-# pins, past the blockage at the pin edge.
-set link_cells [dict create]
-foreach inst [[db_block] getInsts] {
-  if {[regexp $link_pattern [$inst getName] -> link]} {
-    dict lappend link_cells $link $inst
-  }
-}
-set link_count 0
-dict for {link insts} $link_cells {
-  set reads [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set source [$other getInst]
-        if {[$other isOutputSignal] && [[$source getMaster] isBlock]} {
-          dict incr reads [$source getName]
-        }
-      }
-    }
-  }
-  if {[dict size $reads] == 0} {
-    error "link $link reads no bank"
-  }
-  set bank [lindex [lsort -stride 2 -index 1 -integer -decreasing $reads] 0]
-  set column [dict get [dict create {*}[concat {*}[lmap {n c r} $bank_slots {list $n $c}]]] $bank]
-  set bank_inst [[db_block] findInst $bank]
-  set box [$bank_inst getBBox]
-  set pin_y0 ""
-  set pin_y1 ""
-  foreach iterm [$bank_inst getITerms] {
-    if {[string match $link_pin_pattern [[$iterm getMTerm] getName]]} {
-      set pin_box [$iterm getBBox]
-      if {$pin_y0 eq "" || [$pin_box yMin] < $pin_y0} {
-        set pin_y0 [$pin_box yMin]
-      }
-      if {$pin_y1 eq "" || [$pin_box yMax] > $pin_y1} {
-        set pin_y1 [$pin_box yMax]
-      }
-    }
-  }
-  if {$pin_y0 eq ""} {
-    error "bank $bank has no pins $link_pin_pattern"
-  }
-  set y0 [expr {max([$box yMin], $pin_y0 - [dbu $link_region_overhang])}]
-  set y1 [expr {min([$box yMax], $pin_y1 + [dbu $link_region_overhang])}]
-  if {[dict get $bank_orient $column] eq "R0"} {
-    set x1 [expr {[$box xMin] - [dbu $pin_strip_width]}]
-    set x0 [expr {$x1 - [dbu $link_region_depth]}]
-  } else {
-    set x0 [expr {[$box xMax] + [dbu $pin_strip_width]}]
-    set x1 [expr {$x0 + [dbu $link_region_depth]}]
-  }
-  set name "link_$bank"
-  if {![info exists region_group($name)]} {
-    set region [odb::dbRegion_create [db_block] $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set region_group($name) [odb::dbGroup_create $region $name]
-    puts [format "floorplan: region %s (%.2f %.2f) (%.2f %.2f)" $name [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
-  }
-  foreach inst $insts {
-    $region_group($name) addInst $inst
-  }
-  puts [format "floorplan: link %s of %s, %d cells" $link $bank [llength $insts]]
-  incr link_count
-}
-if {$link_count != $link_expected} {
-  error "found $link_count lane links, expected $link_expected"
-}
-
-# The south row's lane merge in S1's lowest rows where T1 crosses it. Left
-# free, the placer puts it by the pins of the row's two T1 banks, below
-# S1, and the responses from T2 crowd round the corner of u_bank1 to
-# reach it.
-set lane_hub_box [list [expr {$trunk1_x0 + [dbu $lane_hub_west]}] $spine_y0 \
-  [expr {$trunk1_x1 + [dbu $lane_hub_east]}] [expr {$spine_y0 + [dbu $lane_hub_height]}]]
-set region [odb::dbRegion_create [db_block] lane_hub]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}$lane_hub_box
-set lane_hub_group [odb::dbGroup_create $region lane_hub]
-set lane_hub_count 0
-foreach inst [[db_block] getInsts] {
-  if {[regexp $lane_hub_pattern [$inst getName]]} {
-    $lane_hub_group addInst $inst
-    incr lane_hub_count
-  }
-}
-if {$lane_hub_count == 0} {
-  error "no cells of the hub's lane merge"
-}
-puts [format "floorplan: region lane_hub (%.2f %.2f) (%.2f %.2f), %d cells" {*}[lmap value $lane_hub_box {microns $value}] $lane_hub_count]
 
 # well taps, also closing the rows at the banks and the die's edges
 set tap_master ""

@@ -98,24 +98,18 @@ set register_regions {
   hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask* u_alloc.lane_we* u_alloc.lane_shadow*}
   trunk1_south {u_regs.* u_rst.*}
 }
-# Lane links: their cells by instance path, the bank pins they face, and
-# the size of their regions in front of those pins
-set link_pattern {^(u_merge\.g_chain\\?\[[0-9]+\\?\]\.link_(?:fwd|drn))\.}
-set link_expected 8
-set link_pin_pattern {resp_data*}
-set link_region_depth 20.0
-set link_region_overhang 4.0
-# The south row's lane merge: its cells, and its region in S1 over T1
-set lane_hub_pattern {^u_merge\.lane_hub\.}
-set lane_hub_west 10.0
-set lane_hub_east 30.0
-set lane_hub_height 24.0
+# The hub's registers leave the spine's lowest rows over T1 to the south
+# row's lane merge and the wires that turn there.
+set hub_floor_height 24.0
 set spine_west_length 40.0
 # the drain registers where the drain lane's chains meet, between the
 # lane links of rows r1 and r2
 set trunk1_middle_inset 26.0
 set trunk1_middle_height 30.0
-set notch_south_depth 16.0
+# The store-data registers fill a band of the spine under the notch, not
+# its top rows alone, so that their 568 broadcasts to the west arm spread
+# over the spine's height on their way to T1.
+set notch_south_depth 40.0
 set notch_corner_size 40.0
 set trunk1_south_depth 60.0
 
