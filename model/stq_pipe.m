@@ -1,7 +1,8 @@
 -- Store queue pipeline, one rule firing per clock edge: the entry table, pointers and credits, the
--- allocation, branch, write, commit and release stages, the seven-edge search pipeline with the
--- per-bank read port, and the drain output. Inputs that transfer at an edge are chosen per firing,
--- at most two of them; ghost state checks every answer against program order.
+-- allocation, branch, write, commit and release stages, the eight-edge search pipeline with the hub's
+-- input register and the per-bank read port, and the drain with the hub's drain-ready register.
+-- Inputs that transfer at an edge are chosen per firing, at most two of them; ghost state checks
+-- every answer against program order.
 
 const
   -- sizes: 2 banks x 2 slots
@@ -14,7 +15,7 @@ const
   -- inputs in use (run_models.py picks one group a run): branch dispatch, resolve and kill; writes
   -- of killed stores that arrive late; two store-data writes in one cycle; searches; PAIRS: 0 = one
   -- input a cycle, 1 = a branch transfer may meet an allocation or a write, 2 = any two inputs,
-  -- 3 = the two searches, or a search and an allocation, may meet;
+  -- 3 = the two searches, or a search and an allocation or a credit, may meet;
   -- COMMITS: most stores a commit transfer may carry (0: none, so nothing drains)
   KILLS: true;
   LATE: true;
@@ -22,6 +23,9 @@ const
   LOADS: false;
   PAIRS: 1;
   COMMITS: 2;
+  -- true: a store commits only once its writes have transferred; false: in any cycle after its
+  -- allocation, as the specification allows
+  COMMIT_SENT: true;
 
   -- rules of the queue and its links (run_models.py changes these to reproduce each counterexample)
   KILL_LIMIT: 2;
@@ -30,6 +34,11 @@ const
   STD_BUBBLE: true;
   WRITE_GAP: 1;
   SEARCH_GAP: 1;
+  -- an SRAM read and write of one word at one edge return the old word
+  READ_OLD: true;
+  -- false: the issue pointer takes a grant a cycle late from its register and the request of that
+  -- cycle is for the store at the old pointer, whose bit is still set at the hub's inputs
+  DRAIN_NEXT: true;
 
   -- every state is turned to release_seq = 0 and gen = 0
   NORMALIZE: true;
@@ -146,6 +155,7 @@ var
   entry: array[idx_t] of entry_t;
   sram: array[idx_t] of word_t;
   drain_rdy: array[idx_t] of boolean;
+  hub_rdy: array[idx_t] of boolean;
   tail_seq: seq_t;
   commit_seq: seq_t;
   issue_seq: seq_t;
@@ -160,6 +170,7 @@ var
   br_reg: br_reg_t;
   commit_reg: 0..2;
   credit_reg: boolean;
+  rel_reg: boolean;
   sta_top: array[port_t] of write_t;
   sta_bank: array[port_t] of write_t;
   std_top: array[port_t] of write_t;
@@ -269,7 +280,8 @@ begin
   switch PAIRS
     case 0: return false;
     case 1: return is_branch(a) & (is_alloc(b) | is_write(b));
-    case 3: return (is_load(a, 0) & is_load(b, 1)) | (is_alloc(a) & (is_load(b, 0) | is_load(b, 1)));
+    case 3: return (is_load(a, 0) & is_load(b, 1)) | (is_alloc(a) & (is_load(b, 0) | is_load(b, 1)))
+                 | (a = 30 & is_load(b, 0));
   else
     return true;
   end;
@@ -329,11 +341,36 @@ begin
   store[i].phase := FREE;
 end;
 
--- ghost: forget an SRAM word that no read can return any more, to keep states few: at a kill, at
--- an allocation (a search that chose the previous occupant has read it by then), and at a release
--- where no search runs
+-- ghost: forget an SRAM word that no read can return any more, to keep states few: at a kill and
+-- at an allocation, unless a search still has to read the previous occupant, and at a release where
+-- no search runs. A search that chose the entry before its release reads it at its edge 6, which
+-- can come after the next allocation's edge 3.
+function read_pending(i: idx_t): boolean;
+begin
+  for l: lane_t do
+    if ld[l].stage = 3 | ld[l].stage = 4 then
+      if ld[l].hit then
+        if !ld[l].block & ld[l].cand = i then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for b: bank_t do
+    if grant[b].valid then
+      if grant[b].owner != DRAIN & grant[b].idx = i then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure forget(i: idx_t);
 begin
+  if read_pending(i) then
+    return;
+  end;
   undefine sram[i];
   sram[i].known := false;
 end;
@@ -369,7 +406,7 @@ begin
        & forall k: 0..1 do
            k < n -> (store[idx_of(add(core_commit_seq, k))].phase = LIVE
                      & !store[idx_of(add(core_commit_seq, k))].shadow
-                     & store[idx_of(add(core_commit_seq, k))].sent)
+                     & (store[idx_of(add(core_commit_seq, k))].sent | !COMMIT_SENT))
          end;
 end;
 
@@ -463,29 +500,64 @@ begin
   return FWD1;
 end;
 
--- read-port requests in the hub cycle (from registers only)
+-- drain grant of the last cycle, as its register shows it
+function drain_granted(): boolean;
+begin
+  for b: bank_t do
+    if grant[b].valid then
+      if grant[b].owner = DRAIN then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the store the drain asks for: the one at the issue pointer, which moves at the grant
+-- (DRAIN_NEXT false: the one at the pointer before the last cycle's grant)
+function drain_seq(): seq_t;
+begin
+  if !DRAIN_NEXT & drain_granted() then
+    return (issue_seq + SEQ_MOD - 1) % SEQ_MOD;
+  end;
+  return issue_seq;
+end;
+
+-- with DRAIN_NEXT false the counts take the last grant a cycle late
+function drain_ready(): boolean;
+begin
+  if !DRAIN_NEXT & drain_granted() then
+    return credits - 1 < CREDIT_LIMIT;
+  end;
+  return issue_seq != commit_seq & credits < CREDIT_LIMIT;
+end;
+
+-- read-port requests in the hub cycle, from the hub's input registers only: the search results
+-- registered at edge 4 and the drain-ready bits registered at the hub
 function wants(b: bank_t; o: owner_t): boolean;
 var l: lane_t;
 begin
   if o = DRAIN then
-    return issue_seq != commit_seq & credits < CREDIT_LIMIT & drain_rdy[idx_of(issue_seq)]
-         & bank_of(issue_seq) = b;
+    return drain_ready() & hub_rdy[idx_of(drain_seq())] & bank_of(drain_seq()) = b;
   end;
   if o = FWD0 then
     l := 0;
   else
     l := 1;
   end;
-  if ld[l].stage != 3 then
+  if ld[l].stage != 4 then
     return false;
   end;
-  return ld[l].hit & !ld[l].block & ld[l].cand % BANKS = b;
+  if !ld[l].hit then
+    return false;
+  end;
+  return !ld[l].block & ld[l].cand % BANKS = b;
 end;
 
 function want_idx(o: owner_t): idx_t;
 begin
   if o = DRAIN then
-    return idx_of(issue_seq);
+    return idx_of(drain_seq());
   elsif o = FWD0 then
     return ld[0].cand;
   end;
@@ -515,7 +587,7 @@ begin
   return contended | win = FWD0;
 end;
 
--- edge 7: exactly one answer, and what program order demands
+-- edge 8: exactly one answer, and what program order demands
 procedure respond(l: lane_t);
 var hits: 0..BANKS;
     word: word_t;
@@ -592,6 +664,7 @@ var r: seq_t;
     old_entry: array[idx_t] of entry_t;
     old_sram: array[idx_t] of word_t;
     old_rdy: array[idx_t] of boolean;
+    old_hub_rdy: array[idx_t] of boolean;
     old_store: array[idx_t] of store_t;
     old_alloc_bank: array[bank_t] of alloc_t;
     old_std_bank: array[bank_t] of write_t;
@@ -608,11 +681,13 @@ begin
   old_entry := entry;
   old_sram := sram;
   old_rdy := drain_rdy;
+  old_hub_rdy := hub_rdy;
   old_store := store;
   for i: idx_t do
     entry[ri(i, r)] := old_entry[i];
     sram[ri(i, r)] := old_sram[i];
     drain_rdy[ri(i, r)] := old_rdy[i];
+    hub_rdy[ri(i, r)] := old_hub_rdy[i];
     store[ri(i, r)] := old_store[i];
   end;
   for i: idx_t do
@@ -662,11 +737,13 @@ begin
   rot_read(drain_out, r, g);
   for l: lane_t do
     if ld[l].stage != 0 then
-      ld[l].seq := rs(ld[l].seq, r);
+      if ld[l].stage <= 2 then
+        ld[l].seq := rs(ld[l].seq, r);
+      end;
       if ld[l].expect_valid then
         rot_id(ld[l].expect, r, g);
       end;
-      if ld[l].stage = 3 then
+      if ld[l].stage = 3 | ld[l].stage = 4 then
         if ld[l].hit then
           ld[l].cand := ri(ld[l].cand, r);
         end;
@@ -693,6 +770,21 @@ begin
   gen := 0;
 end;
 
+-- Ready bits that no request will read are cleared, to keep states few. A hub bit is read only by
+-- the next cycle's drain request, and a bank bit only becomes the hub bit at the next edge, when the
+-- issue pointer has moved one store at most.
+procedure drop_unread_rdy();
+begin
+  for k: idx_t do
+    if !(drain_ready() & k = idx_of(drain_seq())) then
+      hub_rdy[k] := false;
+    end;
+    if k != idx_of(issue_seq) & k != idx_of(add(issue_seq, 1)) then
+      drain_rdy[k] := false;
+    end;
+  end;
+end;
+
 startstate "reset"
 begin
   chosen := false;
@@ -702,6 +794,7 @@ begin
     undefine sram[i];
     sram[i].known := false;
     drain_rdy[i] := false;
+    hub_rdy[i] := false;
     clear_store(i);
   end;
   tail_seq := 0;
@@ -729,6 +822,7 @@ begin
   br_reg.valid := false;
   commit_reg := 0;
   credit_reg := false;
+  rel_reg := false;
   clear_read(drain_out);
   for l: lane_t do
     clear_load(l);
@@ -777,7 +871,6 @@ ruleset e1: event_t; win: owner_t do
       winner: owner_t;
       old_std_top: array[port_t] of write_t;
       held: write_t;
-      rel: boolean;
       w: write_t;
       i: idx_t;
       j: idx_t;
@@ -798,19 +891,26 @@ ruleset e1: event_t; win: owner_t do
     kill_now := br_act.valid & br_act.kill;
     pre_commit := commit_seq;
 
-    -- drain-ready registers sample the entries as they stand before this edge
+    -- bank drain-ready registers sample the entries as they stand before this edge, less the slot
+    -- whose drain grant reaches the bank in this cycle
     for k: idx_t do
       new_rdy[k] := entry[k].valid;
       if entry[k].valid then
         new_rdy[k] := entry[k].addr_valid & entry[k].data_valid & !entry[k].issued;
       end;
     end;
+    for b: bank_t do
+      if grant[b].valid then
+        if grant[b].owner = DRAIN then
+          new_rdy[grant[b].idx] := false;
+        end;
+      end;
+    end;
 
-    ---------------------------------------------------------------- read port, edges 5 to 7
+    ---------------------------------------------------------------- read port, edges 6 to 8
     -- top outputs: search answers and the drain
     for l: lane_t do
-      if ld[l].stage = 6 then
-        ld[l].stage := 7;
+      if ld[l].stage = 7 then
         respond(l);
       end;
     end;
@@ -854,7 +954,7 @@ ruleset e1: event_t; win: owner_t do
       end;
     end;
 
-    ---------------------------------------------------------------- hub, edge 4
+    ---------------------------------------------------------------- hub, edge 5
     -- read requests: searches whose answer would be HIT, and the drain at the issue pointer
     for b: bank_t do
       for o: owner_t do
@@ -881,14 +981,15 @@ ruleset e1: event_t; win: owner_t do
         grant[b].owner := winner;
         grant[b].idx := req_idx[winner];
         if winner = DRAIN then
+          assert entry[grant[b].idx].valid & !entry[grant[b].idx].issued "drain grant of a store already issued";
           issue_seq := add(issue_seq, 1);
           credits := credits + 1;
         end;
       end;
     end;
     for l: lane_t do
-      if ld[l].stage = 3 then
-        ld[l].stage := 4;
+      if ld[l].stage = 4 then
+        ld[l].stage := 5;
         if !ld[l].hit then
           ld[l].status := MISS;
         elsif ld[l].block then
@@ -901,21 +1002,37 @@ ruleset e1: event_t; win: owner_t do
         undefine ld[l].hit;
         undefine ld[l].cand;
         undefine ld[l].block;
-      elsif ld[l].stage >= 4 & ld[l].stage <= 5 then
+        -- ghost: keep only what the response is still checked against, to keep states few
+        if ld[l].status = HIT then
+          if ld[l].expect_valid then
+            ld[l].expect_released := true;
+          end;
+        elsif !(ld[l].status = MISS & ld[l].expect_valid & !ld[l].expect_released) then
+          undefine ld[l].expect;
+          undefine ld[l].expect_released;
+          ld[l].expect_valid := false;
+        end;
+      elsif ld[l].stage >= 5 & ld[l].stage <= 6 then
         ld[l].stage := ld[l].stage + 1;
       end;
     end;
 
-    ---------------------------------------------------------------- search, edges 2 and 3
+    ---------------------------------------------------------------- search, edges 2 to 4
+    -- the compare of edge 3 is the youngest candidate over all banks; the hub's input register of
+    -- edge 4 holds it unchanged, and the select of edge 5 over the banks' own youngest gives the same
     for l: lane_t do
-      if ld[l].stage = 2 then
+      if ld[l].stage = 3 then
+        ld[l].stage := 4;
+      elsif ld[l].stage = 2 then
         ld[l].stage := 3;
         compare(l);
+        undefine ld[l].seq;
       elsif ld[l].stage = 1 then
         ld[l].stage := 2;
       end;
     end;
 
+    hub_rdy := drain_rdy;
     drain_rdy := new_rdy;
 
     ---------------------------------------------------------------- entry writes at this edge
@@ -945,6 +1062,15 @@ ruleset e1: event_t; win: owner_t do
           entry[i].data_valid := true;
           sram[i].known := true;
           sram[i].id := w.id;
+          if !READ_OLD then
+            for r: bank_t do
+              if rd[r].valid then
+                if rd[r].owner != DRAIN & rd[r].idx = i then
+                  rd[r].word := sram[i];
+                end;
+              end;
+            end;
+          end;
         end;
       end;
       clear_write(std_bank[b]);
@@ -1055,17 +1181,24 @@ ruleset e1: event_t; win: owner_t do
       clear_alloc(alloc_top[p]);
     end;
 
-    -- release: a credit sampled at the previous edge clears the oldest held entry
-    rel := credit_reg;
-    if rel then
-      assert credits > 0 "drain credit with no store outstanding";
-      i := idx_of(release_seq);
-      assert entry[i].valid & entry[i].issued "credit for an entry that was not drained";
+    -- release, edge 3: the release register clears the entry left by the release pointer (and the
+    -- store on the dispatch side, which a search up to this edge may still find)
+    if rel_reg then
+      i := idx_of((release_seq + SEQ_MOD - 1) % SEQ_MOD);
       clear_entry(i);
       if !LOADS then
         forget(i);
       end;
       clear_store(i);
+    end;
+
+    -- release, edge 2: a credit sampled at the previous edge moves the release pointer past the
+    -- oldest held entry and lowers the count
+    rel_reg := credit_reg;
+    if credit_reg then
+      assert credits > 0 "drain credit with no store outstanding";
+      i := idx_of(release_seq);
+      assert entry[i].valid & entry[i].issued "credit for an entry that was not drained";
       release_seq := add(release_seq, 1);
       credits := credits - 1;
     end;
@@ -1229,6 +1362,7 @@ ruleset e1: event_t; win: owner_t do
                    & bank_of(std_top[0].id.seq) = bank_of(std_top[1].id.seq));
 
     normalize();
+    drop_unread_rdy();
   end;
 end;
 
@@ -1242,12 +1376,23 @@ invariant "ownership: entries match dispatch"
         | (br_reg.valid & br_reg.kill & entry[k].shadow))
   end;
 
+-- the entry that the release register clears at the next edge
+function releasing(k: idx_t): boolean;
+begin
+  return rel_reg & k = idx_of((release_seq + SEQ_MOD - 1) % SEQ_MOD);
+end;
+
 invariant "order: pointers"
   (forall k: idx_t do
-     entry[k].valid -> dist(release_seq, entry[k].seq) < dist(release_seq, tail_seq)
+     entry[k].valid & !releasing(k) -> dist(release_seq, entry[k].seq) < dist(release_seq, tail_seq)
    end)
   & (forall k: idx_t do
-       store[k].phase = LIVE -> dist(release_seq, store[k].id.seq) < dist(release_seq, core_tail)
+       store[k].phase = LIVE & !releasing(k)
+       -> dist(release_seq, store[k].id.seq) < dist(release_seq, core_tail)
+     end)
+  & (forall k: idx_t do
+       releasing(k) -> entry[k].valid & entry[k].issued & store[k].phase = LIVE
+                       & entry[k].seq = (release_seq + SEQ_MOD - 1) % SEQ_MOD
      end)
   & dist(release_seq, issue_seq) <= dist(release_seq, commit_seq)
   & dist(release_seq, commit_seq) <= dist(release_seq, core_commit_seq)
