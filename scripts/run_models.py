@@ -29,7 +29,10 @@ LINK_SMALL = {"ENTRIES": "2", "SEQ_MOD": "4"}
 # pipeline model input groups
 PIPE_KILL = {"LATE": "false"}
 PIPE_LATE = {"COMMITS": "0"}
-PIPE_STD = {"KILLS": "false", "LATE": "false", "STD_PAIRS": "true", "PAIRS": "2"}
+PIPE_STD = {"KILLS": "false", "LATE": "false", "STD_PAIRS": "true", "PAIRS": "2", "COMMIT_SENT": "false"}
+# a store in a killed entry committed as early as allowed, against the killed store's hub ready bit;
+# one input a cycle and one-store commits keep it within the limit (pipe_kill has the pairs)
+PIPE_COMMIT_EARLY = {"LATE": "false", "COMMIT_SENT": "false", "PAIRS": "0", "COMMITS": "1"}
 PIPE_FORWARD = {"KILLS": "false", "LATE": "false", "LOADS": "true", "PAIRS": "3"}
 
 # (model, run name, constants, expected error or None)
@@ -58,6 +61,7 @@ RUNS = [
     ("stq_pipe", "pipe_late", PIPE_LATE, None),
     ("stq_pipe", "pipe_std", PIPE_STD, None),
     ("stq_pipe", "pipe_forward", PIPE_FORWARD, None),
+    ("stq_pipe", "pipe_kill_commit_early", PIPE_COMMIT_EARLY, None),
     ("stq_pipe", "pipe_no_alloc_bubble", {**PIPE_KILL, "ALLOC_BUBBLE": "false"},
      "allocation while alloc_idx shows a stale tail"),
     ("stq_pipe", "pipe_br_misses_alloc_stages", {**PIPE_KILL, "BR_ON_ALLOC_STAGES": "false"},
@@ -70,6 +74,10 @@ RUNS = [
      "deadlock: no write or credit is lost"),
     ("stq_pipe", "pipe_search_with_alloc", {**PIPE_FORWARD, "SEARCH_GAP": "0"},
      "MISS while an older store is not yet in the cache"),
+    ("stq_pipe", "pipe_read_returns_new_word", {**PIPE_FORWARD, "READ_OLD": "false"},
+     "HIT returns data other than the youngest older store's"),
+    ("stq_pipe", "pipe_drain_pointer_late", {**PIPE_STD, "DRAIN_NEXT": "false"},
+     "drain grant of a store already issued"),
 ]
 
 
