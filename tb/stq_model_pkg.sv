@@ -98,12 +98,14 @@ package stq_model_pkg;
   class stq_store;
 
     int serial;
+    int epoch;
     int idx;
     int seq;
     int gen;
     logic [SHADOW_W-1:0] shadow;
     int res_cycle [SHADOW_W];
     int kills_at_alloc;
+    int allocs_at_alloc;
 
     // event cycles
     int alloc_cycle;
@@ -146,6 +148,7 @@ package stq_model_pkg;
 
     function new(int serial_in, int idx_in, int seq_in, int gen_in, logic [SHADOW_W-1:0] shadow_in, int cycle);
       serial = serial_in;
+      epoch = 0;
       idx = idx_in;
       seq = seq_in;
       gen = gen_in;
@@ -396,6 +399,13 @@ package stq_model_pkg;
     // stores killed, kept for late writes
     stq_store killed [$];
 
+    // resets so far; a store belongs to the epoch of its allocation
+    int epoch = 0;
+
+    // tail restored by the last kill
+    int kill_tail_idx;
+    int kill_tail_seq;
+
     // registers
     int limit;
     int limit_pending;
@@ -465,6 +475,9 @@ package stq_model_pkg;
     endfunction
 
     function void reset(int cycle);
+      epoch++;
+      kill_tail_idx = 0;
+      kill_tail_seq = 0;
       tail_idx = 0;
       tail_seq = 0;
       tail_seq_prev = 0;
@@ -657,6 +670,7 @@ package stq_model_pkg;
             stq_store s;
             s = new(serial, idx, seq, gen, sh, cycle);
             serial++;
+            s.epoch = epoch;
             s.kills_at_alloc = kills;
             if (c.br && !c.br_kill) begin
               for (int b = 0; b < SHADOW_W; b++) begin
@@ -670,6 +684,7 @@ package stq_model_pkg;
           end
         end
       end
+      foreach (made[k]) made[k].allocs_at_alloc = n_alloc;
       if (c.alloc[0]) begin
         int count;
         count = c.alloc[1] ? 2 : 1;
@@ -717,6 +732,8 @@ package stq_model_pkg;
         end
         tail_idx = c.br_tail_idx;
         tail_seq = c.br_tail_seq;
+        kill_tail_idx = c.br_tail_idx;
+        kill_tail_seq = c.br_tail_seq;
         gen = (gen + 1) % (1 << GEN_W);
         kills++;
       end
@@ -862,6 +879,7 @@ package stq_model_pkg;
           if (killed[k].idx == idx && killed[k].seq == seq && killed[k].gen == store_gen) s = killed[k];
         end
       end
+
       if (s != null && (kills - s.kills_at_alloc >= 15 || serial - s.serial >= 1024)) begin
         fail("bench", $sformatf("write of idx %0d seq %0d after 15 kills or 1024 allocations", idx, seq));
       end

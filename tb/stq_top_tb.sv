@@ -159,6 +159,19 @@ module stq_top_tb;
   bit drv_ut_addr;
   bit drv_ut_data;
 
+  // +break_rule=NAME breaks one stimulus rule on purpose, so that its checker is seen to fail the run:
+  // reset_write and reset_credit in the reset run, branch_tail in the kill run, untaint_limit in the writes run
+  string break_rule = "";
+
+  // stores held at a reset whose writes a broken sending unit keeps (break_rule reset_write only)
+  stq_store kept [$];
+
+  // offers while ready is low, which take nothing
+  bit offer_alloc_low = 0;
+  bit offer_std_low = 0;
+  int offers_low_alloc = 0;
+  int offers_low_std = 0;
+
   // load latency and figures
   int ld_fifo [2][$];
   int ld_id_next [2];
@@ -245,6 +258,7 @@ module stq_top_tb;
   int rq_ut_idx;
   int rq_ut_seq;
   int rq_ut_gen;
+  stq_store rq_ut_store = null;
 
   // branches in flight, oldest first
   typedef struct {
@@ -257,8 +271,11 @@ module stq_top_tb;
   int last_dispatch_tag = -1;
   int want_tag = -1;
 
-  // L1 cache model
+  // L1 cache model; each credit owed keeps its store
   int cache_q [$];
+  stq_store cache_s [$];
+  stq_store credit_store = null;
+  stq_store stale_credit = null;
   int cache_last = 0;
   bit cache_fixed = 0;
   int cache_lat = 4;
@@ -395,7 +412,9 @@ module stq_top_tb;
     c.alloc = alloc_ready === 1'b1 ? alloc_valid : 2'b00;
     c.shadow0 = alloc_shadow0;
     c.shadow1 = alloc_shadow1;
-    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1) fail("bench", "allocation offered while alloc_ready is low");
+    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1 && !offer_alloc_low) fail("bench", "allocation offered while alloc_ready is low");
+    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1) offers_low_alloc++;
+    offers_low_std += int'(std0_valid && std0_ready !== 1'b1) + int'(std1_valid && std1_ready !== 1'b1);
     c.sta[0] = sta0_valid && sta0_ready === 1'b1;
     c.sta_idx[0] = sta0_idx;
     c.sta_seq[0] = sta0_seq;
@@ -456,6 +475,16 @@ module stq_top_tb;
     c.fwd_data[1] = fwd1_data;
     if (fwd0_valid === 1'bx || fwd1_valid === 1'bx || drain_valid === 1'bx) fail("x", "unknown valid output");
 
+    // stimulus rules, judged by the store that each write or credit was sent for
+    for (int p = 0; p < 2; p++) begin
+      if (c.sta[p] && drv_sta[p] != null) check_sender(drv_sta[p], $sformatf("sta%0d", p));
+      if (c.std[p] && drv_std[p] != null) check_sender(drv_std[p], $sformatf("std%0d", p));
+    end
+    if (c.ut && drv_ut != null) check_sender(drv_ut, "untaint");
+    if (c.credit && credit_store != null && credit_store.epoch != model.epoch) begin
+      fail("stimulus", $sformatf("credit after a reset for idx %0d seq %0d, drained before it", credit_store.idx, credit_store.seq));
+    end
+
     // sent flags of the bench's plans
     for (int p = 0; p < 2; p++) begin
       if (c.sta[p] && drv_sta[p] != null) drv_sta[p].sta_sent = 1;
@@ -512,6 +541,7 @@ module stq_top_tb;
       if (at <= cache_last) at = cache_last + 1;
       cache_last = at;
       cache_q.push_back(at);
+      cache_s.push_back(model.last_drained);
     end
 
     // latency and figures
@@ -536,12 +566,15 @@ module stq_top_tb;
     if (error_count >= MAX_ERRORS) finish_run();
   endtask
 
-  // everything that a reset clears, on the bench's side
+  // everything that a reset clears, on the bench's side. The sending units drop every write they hold: the
+  // held and killed stores leave the model here, and the driver takes writes from nowhere else.
   task automatic reset_begins();
+    if (break_rule == "reset_write") begin
+      foreach (model.held[k]) kept.push_back(model.held[k]);
+    end
     model.reset(cycle);
     branches.delete();
-    cache_q.delete();
-    cache_last = 0;
+    cache_cancel();
     for (int lane = 0; lane < 2; lane++) begin
       ld_fifo[lane].delete();
       drv_sta[lane] = null;
@@ -706,15 +739,28 @@ module stq_top_tb;
   // ------------------------------------------------------------------
   // L1 cache: one credit per drained store, in drain order
 
+  // the cache cancels every credit it owes at a reset (break_rule reset_credit keeps the first)
+  task automatic cache_cancel();
+    if (break_rule == "reset_credit" && stale_credit == null && cache_s.size() > 0) stale_credit = cache_s[0];
+    cache_q.delete();
+    cache_s.delete();
+    cache_last = 0;
+  endtask
+
   always @(negedge clk) begin
+    credit_store = null;
     if (rst_n !== 1'b1) begin
-      cache_q.delete();
-      cache_last = 0;
+      cache_cancel();
       drain_credit <= !rst_release_soon && chance(30);
     end else begin
       drain_credit <= 1'b0;
-      if (!cache_hold && cache_q.size() > 0 && cache_q[0] <= cycle + 1) begin
+      if (stale_credit != null && model.n_drained > 0) begin
+        drain_credit <= 1'b1;
+        credit_store = stale_credit;
+        stale_credit = null;
+      end else if (!cache_hold && cache_q.size() > 0 && cache_q[0] <= cycle + 1) begin
         void'(cache_q.pop_front());
+        credit_store = cache_s.pop_front();
         drain_credit <= 1'b1;
       end
     end
@@ -902,13 +948,49 @@ module stq_top_tb;
     if (s.ud_due < s.alloc_cycle + 2) s.ud_due = s.alloc_cycle + 2;
   endfunction
 
-  // writes of a store allocated in cycle a transfer from cycle a+2 on, and within 15 kills
+  // writes of a store allocated in cycle a transfer from cycle a+2 on, within 15 kills and 1024 allocations
   function automatic bit write_allowed(stq_store s, int n);
     if (s.alloc_cycle > n - 2) return 0;
     if (s.alive()) return 1;
     if (s.kill_cycle == NEVER) return 0;
-    return model.kills - s.kills_at_alloc < 15;
+    return model.kills - s.kills_at_alloc < 15 && model.n_alloc - s.allocs_at_alloc < 1024;
   endfunction
+
+  // A write or untaint of a store transfers within its epoch (no reset since its allocation), before 15 kills and
+  // before 1024 allocations after it. Released stores count too, which the model no longer holds.
+  function automatic void check_sender(stq_store s, string link);
+    int kills_since;
+    int allocs_since;
+    if (s.epoch != model.epoch) begin
+      fail("stimulus", $sformatf("%s write after a reset for idx %0d seq %0d gen %0d, allocated before it", link, s.idx, s.seq, s.gen));
+      return;
+    end
+    kills_since = model.kills - s.kills_at_alloc;
+    allocs_since = model.n_alloc - s.allocs_at_alloc;
+    if (kills_since >= 15 || allocs_since >= 1024) begin
+      fail("stimulus", $sformatf("%s write for idx %0d seq %0d after %0d kills and %0d allocations", link, s.idx, s.seq,
+                                 kills_since, allocs_since));
+    end
+  endfunction
+
+  // The tail that dispatch gives a branch in cycle cycle+1 (lane 1 for a branch between the lanes). It reads
+  // alloc_idx and alloc_seq, except in the cycle after a kill, where they are not defined and the kill's own
+  // br_tail_idx and br_tail_seq stand. The result is checked against the model's tail.
+  task automatic dispatch_tail(int lane, output int idx, output int seq);
+    if (model.kill_within(cycle, 1) && break_rule != "branch_tail") begin
+      idx = model.kill_tail_idx;
+      seq = model.kill_tail_seq;
+    end else begin
+      idx = int'(alloc_idx);
+      seq = int'(alloc_seq);
+    end
+    idx = idx_add(idx, lane);
+    seq = seq_add(seq, lane);
+    if (idx != idx_add(model.tail_idx, lane) || seq != seq_add(model.tail_seq, lane)) begin
+      fail("stimulus", $sformatf("branch dispatched with tail %0d/%0d, the tail is %0d/%0d", idx, seq,
+                                 idx_add(model.tail_idx, lane), seq_add(model.tail_seq, lane)));
+    end
+  endtask
 
   task automatic engine();
     int n;
@@ -993,6 +1075,8 @@ module stq_top_tb;
     if (alloc_ready === 1'b1) begin
       if (rq_alloc != 2'b00) lanes = rq_alloc == 2'b11 ? 2 : 1;
       else if (chance(p_alloc)) lanes = chance(p_two) ? 2 : 1;
+    end else if (offer_alloc_low && rq_alloc != 2'b00) begin
+      lanes = rq_alloc == 2'b11 ? 2 : 1;
     end
     rq_alloc = 2'b00;
     dispatch = -1;
@@ -1021,8 +1105,7 @@ module stq_top_tb;
     if (dispatch >= 0) begin
       branch_t b;
       b.tag = tag;
-      b.tail_idx = idx_add(model.tail_idx, dispatch == 1 ? 1 : 0);
-      b.tail_seq = seq_add(model.tail_seq, dispatch == 1 ? 1 : 0);
+      dispatch_tail(dispatch == 1 ? 1 : 0, b.tail_idx, b.tail_seq);
       b.dispatch_cycle = n;
       branches.push_back(b);
       last_dispatch_tag = tag;
@@ -1061,12 +1144,12 @@ module stq_top_tb;
     int pass_count;
 
     ut_pick = null;
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
       int count;
-      count = pass == 0 ? model.held.size() : model.killed.size();
+      count = pass == 0 ? model.held.size() : (pass == 1 ? model.killed.size() : kept.size());
       for (int k = 0; k < count; k++) begin
         stq_store s;
-        s = pass == 0 ? model.held[k] : model.killed[k];
+        s = pass == 0 ? model.held[k] : (pass == 1 ? model.killed[k] : kept[k]);
         if (!s.planned || !write_allowed(s, n)) continue;
         if (pass == 1 && !chance(p_late)) continue;
         if (!s.sta_sent && s.sta_due <= n && sta_pick.size() < 2) begin
@@ -1142,7 +1225,7 @@ module stq_top_tb;
       for (int p = 0; p < 2; p++) begin
         logic ready;
         ready = p == 0 ? std0_ready : std1_ready;
-        used[p] = ready !== 1'b1 || !std_ports[p];
+        used[p] = (ready !== 1'b1 && !offer_std_low) || !std_ports[p];
         if (ready === 1'b1 && rq_std_raw[p]) begin
           drive_std(p, rq_std_idx[p], rq_std_seq[p], rq_std_gen[p], rnd_data(), 1'b0);
           rq_std_raw[p] = 0;
@@ -1170,7 +1253,11 @@ module stq_top_tb;
         untaint_gen <= GEN_W'(rq_ut_gen);
         untaint_addr <= 1'b1;
         untaint_data <= 1'b1;
+        drv_ut = rq_ut_store;
+        drv_ut_addr = 1;
+        drv_ut_data = 1;
         rq_ut_raw = 0;
+        rq_ut_store = null;
       end else if (ut_pick != null) begin
         drv_ut = ut_pick;
         drv_ut_addr = !ut_pick.ua_sent && ut_pick.ua_due <= n;
@@ -1985,8 +2072,7 @@ module stq_top_tb;
   task automatic dispatch_empty_branch();
     branch_t b;
     b.tag = free_tag();
-    b.tail_idx = model.tail_idx;
-    b.tail_seq = model.tail_seq;
+    dispatch_tail(0, b.tail_idx, b.tail_seq);
     b.dispatch_cycle = cycle;
     branches.push_back(b);
     last_dispatch_tag = b.tag;
@@ -2023,6 +2109,7 @@ module stq_top_tb;
     cache_hold = 0;
     p_commit = 100;
   endtask
+
 
   task automatic test_kill();
     engine_on = 1;
@@ -3324,6 +3411,7 @@ module stq_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("break_rule=%s", break_rule));
     trace_on = $test$plusargs("trace");
     void'($urandom(seed));
     model = new();
