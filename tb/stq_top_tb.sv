@@ -2110,6 +2110,269 @@ module stq_top_tb;
     p_commit = 100;
   endtask
 
+  // ------------------------------------------------------------------
+  // Directed tests from the model checker's counterexamples, named as in the document "Greisen-STQ: protocol
+  // models", section Counterexamples and tests. Each is a phase of the run it fits.
+
+  // allocation whose stores write a line of their own in cycle a+2, untainted
+  task automatic alloc_plain(int lanes, int dispatch, output stq_store made [$]);
+    alloc_now(lanes, dispatch, made);
+    foreach (made[k]) plan_plain(made[k], made[k].alloc_cycle + 2, made[k].alloc_cycle + 2, 0);
+  endtask
+
+  // a search on a lane in the next cycle
+  task automatic ask(int lane, logic [ADDR_W-1:0] addr, logic [MASK_W-1:0] mask, int seq);
+    rq_ld[lane] = 1;
+    rq_ld_addr[lane] = addr;
+    rq_ld_mask[lane] = mask;
+    rq_ld_seq[lane] = seq;
+  endtask
+
+  // the searches asked for in the cycle just ended
+  task automatic asked_now(inout stq_search list [$]);
+    for (int lane = 0; lane < 2; lane++) begin
+      stq_search q;
+      q = search_of(lane, cycle);
+      if (q != null && !q.answered) list.push_back(q);
+    end
+  endtask
+
+  // every search of the list answered with the status that alone was right
+  task automatic expect_answers(stq_search list [$], logic [1:0] status, int at_least, string what);
+    int right;
+    step(FWD_LATENCY + 1);
+    right = 0;
+    foreach (list[k]) begin
+      stq_search q;
+      q = list[k];
+      if (!q.answered) begin
+        fail("fwd", $sformatf("%s: no answer for %s", what, q.show()));
+      end else if (q.status != status) begin
+        fail("fwd", $sformatf("%s: status %0d for %s, expected %0d", what, q.status, q.show(), status));
+      end else if ((status == STATUS_WAIT && q.must_wait()) || (status == STATUS_MISS && !q.wait_ok && q.hits.size() == 0)) begin
+        right++;
+      end
+    end
+    if (right < at_least) fail("bench", $sformatf("%s: %0d of %0d searches had only the expected answer", what, right, at_least));
+  endtask
+
+  // late_write_after_14_kills: store X heads branch B with its writes held; 13 younger branches are dispatched and
+  // killed, then B (14 kills since X). Y takes X's idx and seq with a gen 14 apart, X's writes come then and are
+  // dropped: Y blocks a load of X's line until its own address write, and then forwards its own data.
+  task automatic kill_fourteen();
+    stq_store xs [$];
+    stq_store ys [$];
+    stq_store made [$];
+    stq_store found [$];
+    stq_search loads [$];
+    stq_store x;
+    stq_store y;
+    int tag_b;
+    int saved_commit;
+    saved_commit = p_commit;
+    p_commit = 0;
+    alloc_now(1, 0, xs);
+    tag_b = last_dispatch_tag;
+    x = xs[0];
+    plan_plain(x, NEVER, NEVER, 0);
+    for (int k = 0; k < 13; k++) begin
+      int tag;
+      alloc_now(1, 0, made);
+      tag = last_dispatch_tag;
+      foreach (made[j]) plan_plain(made[j], NEVER, NEVER, 0);
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+    end
+    step(2);
+    rq_br = 2;
+    rq_br_tag = tag_b;
+    step();
+    alloc_now(1, -1, ys);
+    y = ys[0];
+    plan_plain(y, NEVER, NEVER, 0);
+    if (y.idx != x.idx || y.seq != x.seq || y.gen != (x.gen + 14) % (1 << GEN_W) || model.kills - x.kills_at_alloc != 14) begin
+      fail("bench", $sformatf("Y at %0d/%0d/%0d after %0d kills, X at %0d/%0d/%0d", y.idx, y.seq, y.gen,
+                              model.kills - x.kills_at_alloc, x.idx, x.seq, x.gen));
+    end
+
+    // X's late writes, after 14 kills
+    p_late = 100;
+    x.sta_due = cycle + 2;
+    x.std_due = cycle + 2;
+    while (!(x.sta_sent && x.std_sent) && cycle < y.alloc_cycle + 12) step();
+    p_late = 0;
+    if (!(x.sta_sent && x.std_sent)) fail("bench", "X's late writes were not sent");
+    step(2);
+    for (int k = 0; k < 8; k++) begin
+      ask(0, x.plan_addr, x.plan_mask, seq_add(y.seq, 1));
+      ask(1, x.plan_addr, sub_mask(x.plan_mask), seq_add(y.seq, 1));
+      step();
+      asked_now(loads);
+    end
+    expect_answers(loads, STATUS_WAIT, 16, "Y after X's late writes");
+
+    // Y's own writes
+    y.sta_due = cycle + 1;
+    y.std_due = cycle + 1;
+    search_each(ys, STATUS_HIT, found);
+    if (found.size() != 1) fail("fwd", "Y did not forward its own data after its own writes");
+    $display("kill: X idx %0d seq %0d gen %0d written after 14 kills, dropped; Y gen %0d forwards its own data", x.idx, x.seq,
+             x.gen, y.gen);
+    p_commit = saved_commit;
+  endtask
+
+  // alloc_after_kill: a kill in cycle t moves the tail back by four; dispatch offers two stores in t+1, while
+  // alloc_ready is 0, and in t+2. Nothing is taken in t+1, and the stores of t+2 get the restored tail.
+  task automatic kill_then_offer();
+    for (int round = 0; round < 2; round++) begin
+      stq_store made [$];
+      stq_store taken [$];
+      stq_store found [$];
+      int tag;
+      int restored_idx;
+      int restored_seq;
+      int serial_from;
+      int offers;
+      alloc_now(2, -1, made);
+      alloc_now(2, 0, made);
+      tag = last_dispatch_tag;
+      restored_idx = made[0].idx;
+      restored_seq = made[0].seq;
+      alloc_now(2, -1, made);
+      step(1 + round);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step();
+      serial_from = model.serial;
+      offers = offers_low_alloc;
+      offer_alloc_low = 1;
+      rq_alloc = 2'b11;
+      step();
+      if (model.serial != serial_from) fail("alloc", "a store was taken in the cycle after a kill");
+      if (offers_low_alloc != offers + 1) fail("bench", "no allocation offered in the cycle after the kill");
+      rq_alloc = 2'b11;
+      step();
+      offer_alloc_low = 0;
+      foreach (model.held[k]) begin
+        if (model.held[k].serial >= serial_from) begin
+          taken.push_back(model.held[k]);
+          plan_plain(model.held[k], cycle + 2, cycle + 2, 0);
+        end
+      end
+      if (taken.size() != 2 || taken[0].idx != restored_idx || taken[0].seq != restored_seq || taken[0].alloc_cycle != cycle) begin
+        fail("alloc", $sformatf("the stores offered two cycles after a kill did not get the restored tail %0d/%0d", restored_idx,
+                                restored_seq));
+      end else begin
+        search_each(taken, STATUS_HIT, found);
+        if (found.size() != 2) fail("fwd", "a store taken two cycles after a kill did not forward");
+        $display("kill: two stores offered in the cycle after the kill of cycle %0d were not taken; offered again, they took idx %0d seq %0d",
+                 taken[0].alloc_cycle - 2, taken[0].idx, taken[0].seq);
+      end
+    end
+  endtask
+
+  // resolve_during_allocation: two stores with a branch between the lanes in cycle t, so that only the second
+  // carries its bit; one store a cycle after them carries it too, and the resolution comes in cycle t+offset. The
+  // tag is then reused by a new branch, which is killed. The stores of the resolved branch survive and forward.
+  task automatic kill_resolve_between_lanes();
+    int saved_commit;
+    saved_commit = p_commit;
+    p_commit = 0;
+    for (int offset = 0; offset <= 3; offset++) begin
+      stq_store pair [$];
+      stq_store made [$];
+      stq_store kept_stores [$];
+      stq_store found [$];
+      int tag;
+      while (alloc_ready !== 1'b1) step();
+      if (offset == 0) first_resolve = 1;
+      alloc_plain(2, 1, pair);
+      tag = last_dispatch_tag;
+      if (pair.size() != 2 || pair[0].shadow[tag] || !pair[1].shadow[tag]) fail("bench", "no branch between the lanes");
+      kept_stores = pair;
+      for (int k = 1; k <= offset; k++) begin
+        if (k == offset) begin
+          rq_br = 1;
+          rq_br_tag = tag;
+        end
+        alloc_plain(1, -1, made);
+        foreach (made[j]) kept_stores.push_back(made[j]);
+      end
+
+      // the same tag for a new branch, killed
+      step(2);
+      want_tag = tag;
+      alloc_now(2, 0, made);
+      want_tag = -1;
+      if (last_dispatch_tag != tag) fail("bench", "tag not reused");
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag;
+      step(2);
+      search_each(kept_stores, STATUS_HIT, found);
+      if (found.size() != kept_stores.size()) begin
+        fail("fwd", $sformatf("resolution %0d cycles after a branch between the lanes: %0d of %0d stores forward after a kill of the reused tag",
+                              offset, found.size(), kept_stores.size()));
+      end
+      $display("kill: branch %0d between the lanes at cycle %0d, resolved at +%0d; %0d of its stores forward after the kill of its reused tag",
+               tag, pair[0].alloc_cycle, offset, found.size());
+    end
+    p_commit = saved_commit;
+  endtask
+
+  // branch_dispatched_after_kill: a kill in cycle t moves the tail back; branch C is dispatched in t+1 with the kill's
+  // restored tail, stores are allocated under it and it is killed. The tail returns to the same place, and the
+  // stores before the first branch remain.
+  task automatic kill_branch_after_kill();
+    int saved_commit;
+    saved_commit = p_commit;
+    p_commit = 0;
+    for (int round = 0; round < 2; round++) begin
+      stq_store first_stores [$];
+      stq_store made [$];
+      stq_store after [$];
+      stq_store found [$];
+      int tag_a;
+      int tag_c;
+      int restored_idx;
+      int restored_seq;
+      alloc_plain(2, -1, first_stores);
+      alloc_plain(2, round, made);
+      tag_a = last_dispatch_tag;
+      restored_idx = made[round].idx;
+      restored_seq = made[round].seq;
+      if (round == 1) first_stores.push_back(made[0]);
+      alloc_now(2, -1, made);
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag_a;
+      step();
+      dispatch_empty_branch();
+      tag_c = last_dispatch_tag;
+      alloc_now(2, -1, made);
+      if (made.size() != 2 || made[0].idx != restored_idx || made[0].seq != restored_seq || !made[0].shadow[tag_c]) begin
+        fail("alloc", "the first stores after the kill are not at the restored tail under the new branch");
+      end
+      alloc_now(1, -1, made);
+      step(2);
+      rq_br = 2;
+      rq_br_tag = tag_c;
+      step();
+      alloc_plain(2, -1, after);
+      if (after.size() != 2 || after[0].idx != restored_idx || after[0].seq != restored_seq) begin
+        fail("alloc", $sformatf("the kill of a branch dispatched after a kill did not restore the tail to %0d/%0d", restored_idx,
+                                restored_seq));
+      end
+      foreach (after[k]) first_stores.push_back(after[k]);
+      search_each(first_stores, STATUS_HIT, found);
+      if (found.size() != first_stores.size()) fail("fwd", $sformatf("%0d of %0d stores around the two kills forward", found.size(), first_stores.size()));
+      $display("kill: branch %0d dispatched the cycle after a kill took tail %0d/%0d; its kill restored the tail there, %0d stores forward",
+               tag_c, restored_idx, restored_seq, found.size());
+    end
+    p_commit = saved_commit;
+  endtask
 
   task automatic test_kill();
     engine_on = 1;
@@ -2124,6 +2387,10 @@ module stq_top_tb;
     kill_tag_reuse();
     kill_late_writes();
     kill_when_full();
+    kill_fourteen();
+    kill_then_offer();
+    kill_resolve_between_lanes();
+    kill_branch_after_kill();
     // random kills against allocations in flight
     random_knobs();
     p_kill = 15;
