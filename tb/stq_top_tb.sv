@@ -2550,6 +2550,10 @@ module stq_top_tb;
       ld_target[0] = null;
       ld_target[1] = null;
     end
+    ld_mode = LD_OFF;
+    writes_at_two_cycles();
+    writes_pairs_back_to_back();
+    writes_untaint_after_release();
     random_knobs();
     p_kill = 2;
     sta_min = 2;
@@ -2558,6 +2562,178 @@ module stq_top_tb;
     std_max = 4;
     step(1500);
     end_checks();
+  endtask
+
+  // untaint_after_release: store X writes without taint and its untaint is held. X drains and is released, and
+  // 1023 further allocations run through the ring with no kill; among them Y, at X's idx five turns later, is
+  // tainted with its own untaint held. X's untaint then comes (the last cycle the rule allows) and is dropped: Y
+  // stays undrained, and a search just younger than Y waits, until Y's own untaint.
+  task automatic writes_untaint_after_release();
+    stq_store xs [$];
+    stq_store ys [$];
+    stq_store made [$];
+    stq_store found [$];
+    stq_store x;
+    stq_store y;
+    int guard;
+    int count;
+    int limit;
+    p_alloc = 0;
+    p_commit = 100;
+    p_taint = 0;
+    cache_fixed = 1;
+    cache_lat = 2;
+    alloc_plain(1, -1, xs);
+    x = xs[0];
+    guard = 0;
+    while (x.release_cycle == NEVER && guard < 200) begin
+      step();
+      guard++;
+    end
+    if (x.release_cycle == NEVER) fail("drain", "X was not released");
+
+    // the ring, up to the place of X five turns on
+    p_alloc = 100;
+    p_two = 100;
+    while (model.n_alloc - x.allocs_at_alloc < 5 * NUM_ENTRIES - 24) step();
+    p_alloc = 0;
+    step(2);
+    while (model.tail_idx != x.idx) alloc_now(1, -1, made);
+    alloc_plain(1, -1, ys);
+    y = ys[0];
+    y.plan_addr_taint = 1;
+    y.plan_data_taint = 1;
+    y.ua_due = NEVER;
+    y.ud_due = NEVER;
+    if (y.idx != x.idx || y.gen != x.gen || y.seq == x.seq) fail("bench", "Y is not at X's idx and gen");
+
+    // up to 1023 allocations after X
+    limit = break_rule == "untaint_limit" ? 1024 : 1023;
+    while (model.n_alloc - x.allocs_at_alloc < limit) alloc_now(model.n_alloc - x.allocs_at_alloc < limit - 1 ? 2 : 1, -1, made);
+    count = model.n_alloc - x.allocs_at_alloc;
+    step(8);
+    rq_ut_raw = 1;
+    rq_ut_idx = x.idx;
+    rq_ut_seq = x.seq;
+    rq_ut_gen = x.gen;
+    rq_ut_store = x;
+    step(4);
+    if (!x.ua_sent) fail("bench", "X's untaint was not sent");
+    step(20);
+    if (y.drain_cycle != NEVER) fail("drain", "Y drained on X's untaint");
+    search_each(ys, STATUS_WAIT, found);
+    if (found.size() != 1) fail("fwd", "a search younger than Y did not wait on Y's taint");
+    if (y.drain_cycle != NEVER) fail("drain", "Y drained on X's untaint");
+    y.ua_due = cycle + 1;
+    y.ud_due = cycle + 1;
+    guard = 0;
+    while (y.drain_cycle == NEVER && guard < 100) begin
+      step();
+      guard++;
+    end
+    if (y.drain_cycle == NEVER) fail("drain", "Y did not drain after its own untaint");
+    $display("writes: the untaint of idx %0d seq %0d came %0d allocations after it and was dropped; idx %0d seq %0d drained after its own",
+             x.idx, x.seq, count, y.idx, y.seq);
+    cache_fixed = 0;
+    p_taint = 50;
+  endtask
+
+  // std_pairs_back_to_back: three pairs of data writes to one bank, all offered from cycle t on. The pairs transfer
+  // in t, t+2 and t+4, both readies are 0 in t+1, t+3 and t+5, and every write lands: each store forwards and drains
+  // with its own data.
+  task automatic writes_pairs_back_to_back();
+    stq_store made [$];
+    stq_store group [$];
+    stq_store found [$];
+    int bank;
+    int w;
+    int guard;
+    int offers;
+    p_commit = 0;
+    alloc_plain(2, -1, made);
+    bank = made[0].bank();
+    while (group.size() < 6) begin
+      foreach (made[k]) begin
+        if (made[k].bank() == bank && group.size() < 6) begin
+          made[k].std_due = NEVER;
+          group.push_back(made[k]);
+        end
+      end
+      if (group.size() < 6) alloc_plain(2, -1, made);
+    end
+    step(4);
+    guard = 0;
+    while (guard < 40) begin
+      bit busy;
+      busy = 0;
+      foreach (model.held[k]) begin
+        if (model.held[k].planned && !model.held[k].std_sent && model.held[k].std_due != NEVER) busy = 1;
+      end
+      if (!busy) break;
+      step();
+      guard++;
+    end
+    w = cycle + 1;
+    offers = offers_low_std;
+    offer_std_low = 1;
+    foreach (group[k]) group[k].std_due = w;
+    step(8);
+    offer_std_low = 0;
+    if (offers_low_std != offers + 4) fail("bench", $sformatf("%0d data writes offered while the readies were low, not 4", offers_low_std - offers));
+    for (int k = 0; k < 6; k++) begin
+      if (group[k].data_cycle != w + 2 * (k / 2)) begin
+        fail("std", $sformatf("data write of idx %0d in cycle %0d, expected %0d (pairs from %0d)", group[k].idx, group[k].data_cycle,
+                              w + 2 * (k / 2), w));
+      end
+    end
+    search_each(group, STATUS_HIT, found);
+    if (found.size() != 6) fail("fwd", $sformatf("%0d of 6 stores of back-to-back data pairs forward", found.size()));
+    p_commit = 100;
+    guard = 0;
+    while (group[5].drain_cycle == NEVER && guard < 200) begin
+      step();
+      guard++;
+    end
+    if (group[5].drain_cycle == NEVER) fail("drain", "the stores of the data pairs did not drain");
+    $display("writes: three data pairs to bank %0d offered from cycle %0d transferred in %0d, %0d and %0d; all six forward and drain",
+             bank, w, group[0].data_cycle, group[2].data_cycle, group[4].data_cycle);
+  endtask
+
+  // write_two_cycles_after_allocation: two stores allocated in cycle a write address and data in a+2, and loads
+  // search them in a+4, once in every bank. Each load gets HIT with the store's data, and the stores drain.
+  task automatic writes_at_two_cycles();
+    int hits;
+    hits = 0;
+    p_commit = 0;
+    while (model.n_drained < model.n_committed) step();
+    step(4);
+    for (int round = 0; round < NUM_BANKS / 2; round++) begin
+      stq_store made [$];
+      stq_search loads [$];
+      alloc_plain(2, -1, made);
+      step(3);
+      ask(0, made[0].plan_addr, sub_mask(made[0].plan_mask), seq_add(made[0].seq, 1));
+      ask(1, made[1].plan_addr, sub_mask(made[1].plan_mask), seq_add(made[1].seq, 1));
+      step();
+      asked_now(loads);
+      step(FWD_LATENCY + 1);
+      foreach (made[k]) begin
+        if (made[k].addr_cycle != made[k].alloc_cycle + 2 || made[k].data_cycle != made[k].alloc_cycle + 2) begin
+          fail("bench", $sformatf("writes of idx %0d not in cycle a+2", made[k].idx));
+        end
+      end
+      foreach (loads[k]) begin
+        if (loads[k].cycle != made[k].alloc_cycle + 4) fail("bench", "search not in cycle a+4");
+        if (!loads[k].answered || loads[k].status != STATUS_HIT || !loads[k].must_hit(made[k])) begin
+          fail("fwd", $sformatf("search in a+4 of a store written in a+2: status %0d for %s", loads[k].status, loads[k].show()));
+        end else begin
+          hits++;
+        end
+      end
+    end
+    if (hits != NUM_BANKS) fail("bench", $sformatf("%0d of %0d searches in a+4 hit", hits, NUM_BANKS));
+    $display("writes: %0d stores written in cycle a+2 and searched in a+4, each HIT", hits);
+    p_commit = 100;
   endtask
 
   // ld0, ld1 and the drain on one bank
