@@ -3388,6 +3388,101 @@ module stq_top_tb;
     end_checks();
   endtask
 
+  // no new work from the engine, a fixed short cache latency
+  task automatic quiet_knobs();
+    p_alloc = 0;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 0;
+    p_bogus = 0;
+    p_late = 0;
+    p_commit = 100;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    cache_fixed = 1;
+    cache_lat = 3;
+  endtask
+
+  task automatic wait_drained(stq_store s, int limit);
+    int guard;
+    guard = 0;
+    while (s.drain_cycle == NEVER && guard < limit) begin
+      step();
+      guard++;
+    end
+    if (s.drain_cycle == NEVER) fail("drain", $sformatf("idx %0d seq %0d not drained within %0d cycles", s.idx, s.seq, limit));
+  endtask
+
+  // no_write_across_reset: X (idx 0, seq 0, gen 0) holds its data write over a reset at full length; Y then takes
+  // idx 0, seq 0 and gen 0 again. The data unit would send X's write in Y's cycle a+2, but it dropped it at the reset
+  // (with +break_rule=reset_write it keeps it, and the stimulus check fails). Y drains with its own data.
+  task automatic reset_no_write_across();
+    stq_store xs [$];
+    stq_store ys [$];
+    stq_store x;
+    stq_store y;
+    quiet_knobs();
+    finish_all(3000);
+    apply_reset();
+    wait_up(60);
+    step(2);
+    alloc_plain(1, -1, xs);
+    x = xs[0];
+    x.std_due = NEVER;
+    step(8);
+    apply_reset();
+    wait_up(60);
+    step(2);
+    alloc_plain(1, -1, ys);
+    y = ys[0];
+    y.std_due = y.alloc_cycle + 4;
+    x.std_due = y.alloc_cycle + 2;
+    if (x.idx != 0 || x.seq != 0 || x.gen != 0 || y.idx != 0 || y.seq != 0 || y.gen != 0) begin
+      fail("bench", "X and Y are not both at idx 0, seq 0, gen 0");
+    end
+    wait_drained(y, 100);
+    if (x.std_sent) fail("bench", "a data write held at the reset was sent after it");
+    $display("reset: idx 0 seq 0 gen 0 before and after a reset; the write held at the reset was %0s, and the new store drained at %0d",
+             x.std_sent ? "sent" : "dropped", y.drain_cycle);
+  endtask
+
+  // credit_across_reset: D drains and the reset comes before its credit. After the reset Z0 and Z1 drain, and one
+  // credit comes: it releases Z0 only (STATUS, a search of Z1), and with +break_rule=reset_credit the cache sends
+  // D's credit instead, which the stimulus check fails.
+  task automatic reset_credit_across();
+    stq_store ds [$];
+    stq_store zs [$];
+    stq_store found [$];
+    int guard;
+    quiet_knobs();
+    finish_all(3000);
+    wait_until_quiet(4);
+    cache_hold = 1;
+    alloc_plain(1, -1, ds);
+    wait_drained(ds[0], 100);
+    step(2);
+    if (cache_q.size() != 1) fail("bench", "no credit owed at the reset");
+    apply_reset();
+    wait_up(60);
+    step(2);
+    alloc_plain(2, -1, zs);
+    wait_drained(zs[1], 100);
+    step(4);
+    cache_hold = 0;
+    step();
+    cache_hold = 1;
+    step(6);
+    if (zs[0].release_cycle == NEVER || zs[1].release_cycle != NEVER) fail("credit", "one credit after the reset did not release Z0 alone");
+    wait_until_quiet(4);
+    check_status("one credit after a reset");
+    p_commit = 0;
+    search_each(zs, STATUS_HIT, found);
+    if (found.size() != 1 || found[0] != zs[1]) fail("fwd", "Z1 does not forward while its credit is held");
+    cache_hold = 0;
+    p_commit = 100;
+    $display("reset: a credit owed at the reset was cancelled; the first credit after it released idx %0d alone", zs[0].idx);
+  endtask
+
   // resets at the minimum length, mid-traffic, in each phase of a register access
   task automatic test_reset();
     random_knobs();
@@ -3433,6 +3528,8 @@ module stq_top_tb;
       check_status_window("STATUS after reset");
     end
     first_mode = 0;
+    reset_no_write_across();
+    reset_credit_across();
     end_checks();
   endtask
 
