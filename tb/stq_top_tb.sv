@@ -2803,6 +2803,8 @@ module stq_top_tb;
   task automatic test_drain_hold();
     stq_store made [$];
     stq_store group [$];
+    int searched_behind;
+    searched_behind = 0;
     engine_on = 1;
     p_commit = 0;
     commit_needs_writes = 1;
@@ -2810,6 +2812,7 @@ module stq_top_tb;
     p_taint = 0;
     for (int round = 0; round < 8; round++) begin
       int start;
+      stq_search behind [$];
       group.delete();
       for (int k = 0; k < 4; k++) begin
         alloc_now(2, -1, made);
@@ -2830,9 +2833,21 @@ module stq_top_tb;
       step();
       start = cycle;
       while (group[group.size() - 1].release_cycle == NEVER && cycle - start < 200) begin
-        // the second lane walks the stores held behind the first one's credit
+        // The second lane walks the stores held behind the first one's credit. Every other cycle it searches the
+        // first store's line instead, younger than the whole group: from the drain of the second store to the first
+        // one's credit that gets HIT or WAIT, never MISS.
         ld_target[1] = group[1 + (cycle % (group.size() - 1))];
+        if (cycle % 2 == 0) ask(1, group[0].plan_addr, sub_mask(group[0].plan_mask), seq_add(group[group.size() - 1].seq, 1));
         step();
+        asked_now(behind);
+      end
+      step(FWD_LATENCY + 1);
+      foreach (behind[k]) begin
+        if (behind[k].lane == 1 && behind[k].addr == group[0].plan_addr && group[1].drain_cycle != NEVER &&
+            behind[k].cycle >= group[1].drain_cycle && behind[k].cycle < group[0].release_cycle) begin
+          if (!behind[k].answered || behind[k].status == STATUS_MISS) fail("fwd", $sformatf("MISS while the credit is held: %s", behind[k].show()));
+          else searched_behind++;
+        end
       end
       step(4);
       ld_target[0] = null;
@@ -2846,6 +2861,9 @@ module stq_top_tb;
       ld_mode = LD_OFF;
       step(4);
     end
+    $display("drain_hold: %0d searches of the first store's line between the second store's drain and the first one's credit",
+             searched_behind);
+    if (searched_behind < 40) fail("bench", $sformatf("only %0d searches while a credit was held behind a later drain", searched_behind));
     end_checks();
   endtask
 
@@ -2963,12 +2981,73 @@ module stq_top_tb;
       ld_target[0] = null;
     end
     ld_mode = LD_OFF;
+    taint_unknown_address();
+    taint_search_at_two_cycles();
     p_commit = 100;
     random_knobs();
     p_taint = 80;
     p_kill = 2;
     step(1000);
     end_checks();
+  endtask
+
+  // search_past_unknown_address: S has its data but not its address; a younger load to a line that no store writes
+  // waits. Once S's address (another line) lands, the same load misses.
+  task automatic taint_unknown_address();
+    for (int round = 0; round < 4; round++) begin
+      stq_store made [$];
+      stq_search waits [$];
+      stq_search misses [$];
+      logic [ADDR_W-1:0] addr;
+      stq_store s;
+      alloc_plain(1, -1, made);
+      s = made[0];
+      s.sta_due = NEVER;
+      addr = line_addr(unique_line());
+      step(4);
+      for (int k = 0; k < 4; k++) begin
+        ask(0, addr, rnd_mask(30), seq_add(s.seq, 1 + round));
+        ask(1, addr, rnd_mask(30), seq_add(s.seq, 1));
+        step();
+        asked_now(waits);
+      end
+      expect_answers(waits, STATUS_WAIT, 8, "load past a store with no address");
+      s.sta_due = cycle + 1;
+      step(3);
+      for (int k = 0; k < 2; k++) begin
+        ask(0, addr, rnd_mask(30), seq_add(s.seq, 1));
+        step();
+        asked_now(misses);
+      end
+      expect_answers(misses, STATUS_MISS, 2, "load once the unknown address lands elsewhere");
+    end
+    $display("taint: 4 stores without an address made 32 loads to an unwritten line wait, and 8 miss once the address landed");
+  endtask
+
+  // search_two_cycles_after_allocation: S is allocated in cycle a with its writes held, and a younger load searches
+  // in cycle a+2, on each lane and in every bank: it waits, never misses.
+  task automatic taint_search_at_two_cycles();
+    stq_store held_stores [$];
+    stq_search waits [$];
+    for (int round = 0; round < NUM_BANKS; round++) begin
+      stq_store made [$];
+      alloc_plain(1, -1, made);
+      made[0].sta_due = NEVER;
+      made[0].std_due = NEVER;
+      held_stores.push_back(made[0]);
+      step();
+      ask(round % 2, line_addr(unique_line()), '1, seq_add(made[0].seq, 1));
+      step();
+      asked_now(waits);
+      if (waits.size() != round + 1 || waits[round].cycle != made[0].alloc_cycle + 2) fail("bench", "search not in cycle a+2");
+    end
+    expect_answers(waits, STATUS_WAIT, NUM_BANKS, "load two cycles after the allocation of an older store");
+    $display("taint: %0d loads in cycle a+2 of an older store with no writes, each WAIT", waits.size());
+    foreach (held_stores[k]) begin
+      held_stores[k].sta_due = cycle + 1;
+      held_stores[k].std_due = cycle + 1;
+    end
+    step(4);
   endtask
 
   // queue full, wrap of idx and seq
