@@ -18,3 +18,5 @@ bank_signoff_1,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
 bank_signoff_2,stq_bank,final,0.084,0.000,0.005,0,0,25979,3861.9,50.0
 top_route_4,stq_top,route,-0.622,-38.839,0.011,,9489,61150,7749.9,40.3
 top_final_1,stq_top,final,-0.622,-38.8,0.011,7,9489,61150,7749.9,40.3
+top_place_4,stq_top,place,-0.066,-1.051,-0.154,0,,49740,5751.2,39.3
+top_route_5,stq_top,route,-0.044,-0.701,0.008,,3879,62167,7995.4,40.4

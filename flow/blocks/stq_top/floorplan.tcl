@@ -295,56 +295,6 @@ foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
 
-# Feed points for static IR: bumps of each rail on a square grid, the rails
-# offset by half a pitch both ways; a bump feeds its rail's M9 straps at
-# four points along each strap under its pad.
-proc inside_outline {x0 y0 x1 y1} {
-  global notch_x notch_y die_x die_y
-  if {$x0 < 0 || $y0 < 0 || $x1 > $die_x || $y1 > $die_y} {
-    return 0
-  }
-  return [expr {$x1 <= $notch_x || $y1 <= $notch_y}]
-}
-set sources_file [open $report_dir/power_sources.toml w]
-puts $sources_file "\[power\]"
-set half_pad [expr {[dbu $bump_pad] / 2}]
-set bump_step [dbu $bump_pitch]
-foreach net_name {VDD VSS} start [list [expr {$bump_step / 2}] $bump_step] {
-  set straps {}
-  foreach swire [[[db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-  set points {}
-  set bumps 0
-  for {set y $start} {$y + $half_pad <= $die_y} {incr y $bump_step} {
-    for {set x $start} {$x + $half_pad <= $die_x} {incr x $bump_step} {
-      if {![inside_outline [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]} {
-        continue
-      }
-      incr bumps
-      foreach strap $straps {
-        lassign $strap strap_x strap_y0 strap_y1
-        if {abs($strap_x - $x) > $half_pad - [dbu $m9_strap_width] / 2} {
-          continue
-        }
-        foreach step {-3 -1 1 3} {
-          set point_y [expr {$y + $step * $half_pad / 4}]
-          if {$point_y > $strap_y0 && $point_y < $strap_y1} {
-            lappend points [format {["M9", %.3f, %.3f]} [microns $strap_x] [microns $point_y]]
-          }
-        }
-      }
-    }
-  }
-  puts $sources_file "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
-  puts [format "floorplan: %s fed at %d points under %d bumps" $net_name [llength $points] $bumps]
-}
-close $sources_file
-
 # Pins: each edge's stretch, its pins on every second track of its layers,
 # clear of reserved tracks and supply shapes. The ports found by each
 # group's patterns share the stretch by their count, in group order from

@@ -6,7 +6,7 @@
 # Widths come from the wire budget in the floorplan document.
 set trunk1_width 88.0
 set trunk2_width 68.0
-set spine_height 64.0
+set spine_height 72.0
 set notch_channel 10.0
 
 # Banks by column and row. Copies west of their trunk are mirrored (MY) so
@@ -29,7 +29,8 @@ set arm_buffer_height 4.0
 
 # Pins by edge, each group in order along its stretch. A bank's scan
 # chains (3b to 3b+2) leave at the die's edge nearest the bank: those of
-# rows r1 and r2 north, those of T2's banks south under T2. Stretches on the
+# rows r1 and r2 north, those of T2's banks south under T2. The top's chain
+# 25 ends in the east, so its output leaves under T2 too. Stretches on the
 # notch's edges stay clear of the die's outline by pin_inset, since the
 # router takes the notch for an obstruction.
 set pin_inset 0.2
@@ -71,7 +72,7 @@ set pin_edges {
   south_t2 {
     layers {M5 M7}
     groups {
-      scan_c2c3 {{scan_*\[[6-9]\]} {scan_*\[1[01]\]}}
+      scan_c2c3 {{scan_*\[[6-9]\]} {scan_*\[1[01]\]} {scan_out\[25\]}}
     }
   }
   south {
@@ -127,11 +128,6 @@ set m8_strap_width 1.6
 set m8_strap_pitch 6.4
 set m9_strap_width 1.6
 set m9_strap_pitch 6.4
-
-# Supply bumps: each rail on a 50 um square grid, the two rails offset by
-# half a pitch both ways; each bump feeds the M9 straps under a 16 um pad.
-set bump_pitch 50.0
-set bump_pad 16.0
 
 # taps at most 25 um apart, within sign-off's 30; no row piece shorter than
 # 14 um, and no stack of rows lower than 10 um

@@ -13,8 +13,13 @@ stq_top-budget: $(TOP_BUILD)/3_place.odb
 	  $$(test -f $(TOP_BUILD)/reports/place.guide && echo --guides $(TOP_BUILD)/reports/place.guide) \
 	  --rst $(TOP_BUILD)/reports/wire_budget.rst
 
-# supply feed points for the static IR check, as the floorplan wrote them
-stq_top-sources: $(TOP_BUILD)/2_floorplan.odb
-	@cat $(TOP_BUILD)/reports/power_sources.toml
+# Supply feed points for the static IR check, from the bumps' settings and
+# the floorplan's M9 straps; signoff/stq_top.toml lists them under [power].
+$(TOP_BUILD)/reports/power_sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/blocks/stq_top/bumps.tcl flow/lib/sources.tcl
+	@FLOW_LEVEL=stq_top FLOW_BUILD=$(TOP_BUILD) FLOW_OUT=$@ $(PNR) flow/lib/sources.tcl > $(TOP_BUILD)/logs/sources.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/sources.log; exit 1; }
+
+stq_top-sources: $(TOP_BUILD)/reports/power_sources.toml
+	@cat $<
 
 .PHONY: stq_top-budget stq_top-sources
