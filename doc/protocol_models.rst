@@ -43,12 +43,12 @@ Properties
        out because a reset always empties it. Pipeline model: no write and no credit is ever lost, and
        the credit count equals the drains on their way plus those held by the cache.
    * - one response
-     - Pipeline model: every search gets exactly one response, in the seventh cycle, with a read for
+     - Pipeline model: every search gets exactly one response, in the eighth cycle, with a read for
        every HIT and none for any other status, and no two bank responses merge into one lane.
 
 Any message that a state does not expect stops the run: a credit with no store outstanding, a second
 address or data write for a store, an allocation into a valid entry, a kill of a committed store, a
-commit past the tail, or a drain beyond the credit limit.
+commit past the tail, a drain beyond the credit limit, or a drain grant of a store already issued.
 
 
 Link model
@@ -121,10 +121,10 @@ Pipeline model
 ==============
 
 One firing is one clock edge, with the registers of the queue: the entry table, the SRAM words (as the
-identity of the store whose data they hold), the drain-ready bits, tail, commit, issue and release
-pointers, gen, the credit count, ``alloc_ready`` and the std readies, and the stages below. The
-timing is that of the plan (the document "Greisen-STQ: architecture and implementation plan",
-section 4), edge 1 being the transfer edge:
+identity of the store whose data they hold), the banks' drain-ready bits and their copy at the hub's
+inputs, tail, commit, issue and release pointers, gen, the credit count, ``alloc_ready`` and the std
+readies, and the stages below. The timing is that of the specification ("Greisen-STQ: specification",
+sections Forwarding pipeline, Drain pipeline and Write paths), edge 1 being the transfer edge:
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +133,19 @@ section 4), edge 1 being the transfer edge:
    * - Path
      - Stages in the model
    * - search
-     - edge 2 key, edge 3 compare of the entries as after edge 2 (youngest older valid entry, block),
-       edge 4 status and read grant per bank, edge 5 SRAM read (a word written at the same edge reads
-       old), edge 6 bank response, edge 7 lane output
+     - edge 1 load input register, edge 2 key, edge 3 compare of the entries as after edge 2 (youngest
+       older valid entry, block), edge 4 hub input register, edge 5 status and read grant per bank,
+       edge 6 SRAM read (a word written at the same edge reads old), edge 7 bank output, edge 8 lane
+       output
    * - drain
-     - issue with the edge-4 arbitration from the registered drain-ready bits, issue pointer and count
-       at the grant, entry marked issued at edge 5, output 3 edges after the grant
+     - bank drain-ready bit (valid, addr_valid and data_valid set, not issued, and not the slot whose
+       grant reaches the bank in that cycle), registered again at the hub's inputs; issue decision in
+       the cycle of the edge-5 arbitration from the hub's bits, the commit pointer and the count; issue
+       pointer and count at the grant, entry marked issued at the next edge, output 3 edges after the
+       grant
    * - allocation
-     - top register at edge 1, bank register at edge 2, entry at edge 3
+     - top register at edge 1, bank register at edge 2, entry at edge 3; ``alloc_ready`` counts an
+       entry free from the cycle after the release pointer has passed it
    * - store address, store data
      - top register at edge 1, bank register at edge 2, entry (or SRAM and data_valid) at edge 3;
        port 1 of a same-bank data pair one edge later, and both std readies 0 in the next cycle
@@ -151,7 +156,14 @@ section 4), edge 1 being the transfer edge:
    * - commit
      - hub register at edge 1, commit pointer at edge 2
    * - credit
-     - input register at edge 1, release pointer, count and entry valid at edge 2
+     - input register at edge 1, release pointer and count at edge 2, entry valid at edge 3
+
+The banks compare their own entries at edge 3 and the hub selects the youngest of the banks'
+candidates at edge 5. That is the youngest candidate over all entries, so the model compares once at
+edge 3 and holds the result through the hub register. A granted store's bit is still set at the hub's
+inputs in the two cycles after its grant, and the request in the cycle after a grant is for the store
+after it, as the specification describes. A released store stays on the dispatch side (ghost state)
+until its entry is cleared at edge 3, because searches up to that edge still find it.
 
 The read port of a bank serves lane 0, lane 1 and the drain. Where two or more want one bank, any of
 them may win (the firing chooses), so the checks hold for every priority. At most two inputs transfer
@@ -166,39 +178,53 @@ at one edge, and each run enables one group of inputs:
      - Pairs in one cycle
    * - ``pipe_kill``
      - allocation (one or two lanes, a branch between the lanes), branch dispatch, resolution, kill,
-       writes, commit of one or two, credit
+       writes, commit of one or two once their writes have transferred, credit
      - branch transfer with an allocation or a write
    * - ``pipe_late``
      - as ``pipe_kill`` with late writes of killed stores, no commit
      - as ``pipe_kill``
    * - ``pipe_std``
-     - allocation, single writes and same-bank or cross-bank data pairs, commit, credit
+     - allocation, single writes and same-bank or cross-bank data pairs, commit in any cycle after the
+       allocation (also before the writes), credit
      - any two
    * - ``pipe_forward``
-     - allocation, writes, commit, credit, searches (one in flight per lane, lane 1 only together with
-       lane 0)
-     - the two lanes, or a search and an allocation
+     - allocation, writes, commit once the writes have transferred, credit, searches (one in flight per
+       lane, lane 1 only together with lane 0)
+     - the two lanes, or a search and an allocation or a credit
+   * - ``pipe_kill_commit_early``
+     - as ``pipe_kill``, with commits of one store in any cycle after its allocation (also before its
+       writes)
+     - none
+
+``pipe_kill_commit_early`` lets a store that takes a killed store's entry commit as early as the
+specification allows, so the drain meets the killed store's bit while it is still set at the hub's
+inputs. With pairs and commits of two it took 5,563,815 states and 280 s in a run by hand, too close
+to the limit, so it has one input a cycle and commits of one; ``pipe_kill`` has the pairs.
 
 Sizes: 2 banks x 2 slots, seq mod 8, gen mod 4, one branch tag, credit limit 2, one
 address and one full mask for every store and load. A write event carries a store's address and data
 together (port 0, or ports 0 and 1 for a pair). States are turned to release seq 0 and gen 0, with
-the banks swapped where the turn is odd.
+the banks swapped where the turn is odd. Ready bits that no request reads before they are loaded
+again are cleared, and so are a search's seq after its compare and the expected answer of a search
+whose status needs no more check. These steps join states that have the same future, so they lose
+no behaviour.
 
 What the pipeline model leaves out: byte masks, taint and untaint (checked at the link level); parity
 and the register port; reset (at the link level it leads back to the start state); more than one
 search in flight per lane, so the three-cycle service bound of the read port is left to the testbench;
 three or more inputs in one cycle, and kills together with searches; commits in ``pipe_late``; a
 liveness check (rumur's liveness pass did not finish within the limit, so the no-loss invariant stands
-in for it). The model keeps the seven-edge pipeline of the plan. The specification ("Greisen-STQ:
-specification", section Pipelines) has since added a hub input register (eight edges), registers the
-drain-ready bits again at the hub and clears a released entry at the credit's edge 3. Those stages are
-not modelled.
+in for it). ``alloc_ready`` counts a released entry free in the second cycle after its credit, as the
+design does; the specification allows the first. Writes may transfer in the cycle after their
+store's allocation, one cycle before the specification allows, so a data write still reaches the
+SRAM at the same edge as in the specification's earliest case.
 
 
 Results
 =======
 
-Runs of ``make model`` on one machine, two threads each:
+The run: ``python3 scripts/run_models.py --out build/model2/full`` (the runs of ``make model``, in
+another folder) at commit ``d348cbb``, one run at a time, two threads each, 16 min 26 s in all:
 
 .. list-table::
    :header-rows: 1
@@ -210,39 +236,39 @@ Runs of ``make model`` on one machine, two threads each:
      - Result
    * - ``link_ring``
      - 1,994,958
-     - 141.7
+     - 141.9
      - no error
    * - ``link_forward``
      - 158,091
-     - 13.6
+     - 15.5
      - no error
    * - ``link_reset``
      - 159,179
-     - 12.4
+     - 14.4
      - no error
    * - ``link_kill_limit_3``
      - 252,512
-     - 22.8
+     - 24.9
      - no error
    * - ``link_no_kill_limit``
-     - 121,356
-     - 5.9
+     - 68,608
+     - 3.5
      - counterexample, "late write lands on another store"
    * - ``link_no_alloc_limit``
-     - 123,998
-     - 6.2
+     - 150,147
+     - 8.0
      - counterexample, "late write lands on another store"
    * - ``link_reset_keeps_writes``
-     - 330
-     - 0.0
+     - 1,744
+     - 0.1
      - counterexample, "late write lands on another store"
    * - ``link_reset_keeps_credits``
-     - 1,361
-     - 0.1
+     - 542
+     - 0.0
      - counterexample, "drain credit with no store outstanding"
    * - ``link_credits_out_of_order``
-     - 244,085
-     - 9.7
+     - 206,975
+     - 8.5
      - counterexample, "store released before the cache wrote it"
    * - ``link_unknown_address_passed``
      - 1
@@ -250,55 +276,75 @@ Runs of ``make model`` on one machine, two threads each:
      - counterexample, "data: every search answers as program order demands"
    * - ``link_untaint_not_sticky``
      - 211,327
-     - 27.9
+     - 28.6
      - counterexample, "deadlock: the queue can always empty"
    * - ``pipe_kill``
-     - 2,555,916
-     - 120.7
+     - 2,836,100
+     - 136.1
      - no error
    * - ``pipe_late``
-     - 2,537,075
-     - 131.1
+     - 1,896,223
+     - 95.9
      - no error
    * - ``pipe_std``
-     - 34,466
-     - 1.5
+     - 114,924
+     - 5.5
      - no error
    * - ``pipe_forward``
-     - 2,168,656
-     - 76.1
+     - 3,777,201
+     - 131.0
+     - no error
+   * - ``pipe_kill_commit_early``
+     - 3,708,497
+     - 127.8
      - no error
    * - ``pipe_no_alloc_bubble``
-     - 957
+     - 466
      - 0.0
      - counterexample, "allocation while alloc_idx shows a stale tail"
    * - ``pipe_br_misses_alloc_stages``
-     - 972
-     - 0.1
+     - 184
+     - 0.0
      - counterexample, "ownership: entries match dispatch"
    * - ``pipe_no_kill_limit``
-     - 3,542,995
-     - 163.7
+     - 142,402
+     - 5.5
      - counterexample, "late store-address write lands on another store"
    * - ``pipe_no_std_bubble``
-     - 2,766
-     - 0.1
+     - 11,449
+     - 0.4
      - counterexample, "store-data write overruns a held port-1 write"
    * - ``pipe_write_with_alloc``
-     - 1,254
-     - 0.1
+     - 92
+     - 0.0
      - counterexample, "deadlock: no write or credit is lost"
    * - ``pipe_search_with_alloc``
-     - 224,840
-     - 5.5
+     - 23,772
+     - 0.5
      - counterexample, "MISS while an older store is not yet in the cache"
+   * - ``pipe_read_returns_new_word``
+     - 1,600,996
+     - 51.4
+     - counterexample, "HIT returns data other than the youngest older store's"
+   * - ``pipe_drain_pointer_late``
+     - 54,104
+     - 2.5
+     - counterexample, "drain grant of a store already issued"
 
-The main runs found no error, and the whole set took about 13 minutes. Each variant ended with the
-error named in the table, and its trace is the counterexample below. ``link_kill_limit_3`` lets a
-write arrive after three kills (``KILL_LIMIT`` 3, the real 15) and passes. The same change in
-``pipe_late`` was run once by hand and passed (5,948,690 states, 291 s); it is too close to the limit
-for the regular set. So a 16-value gen is safe up to 15 kills, one more than the specification
-allows.
+The main runs found no error. Each variant ended with the error named in the table, and its trace is
+the counterexample below. A variant's count is that of the states explored when a thread found the
+first error, so it differs between runs. ``link_kill_limit_3`` lets a write arrive after three kills
+(``KILL_LIMIT`` 3, the real 15) and passes. The same change in ``pipe_late`` was run once by hand on
+this model and passed (4,404,278 states, 223 s); it is too close to the limit for the regular set. So
+a 16-value gen is safe up to 15 kills, one more than the specification allows.
+
+Two more runs by hand, on a copy of the model with the inputs of ``pipe_kill_commit_early``, measured
+the margin of the hub's drain-ready register. With one more register stage at the hub the run passed
+(12,101,603 states, 397 s). With two it ended with "drain carries another store's data" (9,176,642
+states, 232 s): a branch, a store X under it with its writes, the kill, a store Y allocated into X's
+entry two cycles after the kill and committed in the next cycle, and Y issued on X's bit before Y's
+data were written. So the design's single hub register leaves one cycle of margin, as the
+specification states (section Drain pipeline).
 
 
 Rules the writer had to decide
@@ -319,7 +365,8 @@ Each of these is a rule of the specification that the models depend on. Where th
    3072 allocations, so 1024 has margin.
 #. A store's writes transfer no earlier than the cycle after its allocation; the same cycle loses the
    write to the allocation at the same edge (``pipe_write_with_alloc``). The specification asks for
-   the second cycle (section Store writes and untaint), which has one cycle of margin in this pipeline.
+   the second cycle (section Store writes and untaint), which has one cycle of margin against the
+   allocation. Against a search's read it has none (the rule on SRAM reads below).
 #. A load searches no earlier than the cycle after the allocation of the youngest store older than it;
    in the same cycle the compare misses that store (``pipe_search_with_alloc``). The specification
    asks for the second cycle (section Visibility to searches).
@@ -350,13 +397,28 @@ Each of these is a rule of the specification that the models depend on. Where th
    resolution and kill defines the tail as the ``alloc_idx`` that dispatch saw, which leaves this case
    open. The first version of the pipeline model took ``alloc_idx`` and a later kill then restored a
    tail beyond the ring.
+#. An SRAM read and a write of one word at one edge return the old word (section Forwarding
+   pipeline). With the hub's input register a HIT reads its word at edge 6, and the data of a store
+   that takes the entry after the credit can reach the SRAM at that same edge: a credit for X and a
+   search that chooses X in cycle c, Y allocated into X's entry in c+2 (the first cycle that
+   ``alloc_ready`` allows), Y's data write in c+3 and the SRAM write at the end of c+5, the search's
+   edge 6. A read that returned the new word would answer HIT with Y's data
+   (``pipe_read_returns_new_word``). The specification's own earliest case (allocation in c+1, writes
+   two cycles later) reaches the same edge, so this rule has no margin, and the register file must
+   keep it.
+#. In the cycle after a drain grant the drain asks for the store after the granted one (section Drain
+   pipeline). The granted store's bit is still set at the hub's inputs in the two cycles after its
+   grant, so an issue pointer that took the grant a cycle late from its register would ask for the
+   granted store again and issue it twice (``pipe_drain_pointer_late``: two stores allocated and
+   written, the older committed, granted, and granted again in the next cycle).
 
 
 Counterexamples and tests
 =========================
 
 Each counterexample becomes a directed test of the testbench. The stimulus is given at the real size;
-where the counterexample breaks a rule, the test drives the legal limit and checks the outcome.
+where the counterexample breaks a rule, the test drives the legal limit and checks the outcome. The
+last two rows come from the eight-edge model and are not yet in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +473,11 @@ where the counterexample breaks a rule, the test drives the legal limit and chec
      - Kill in cycle t that moves the tail back; dispatch a branch in t+1 with the restored tail, then
        allocate under it and kill it.
      - The tail returns to the restored place, and the stores before the branch remain.
+   * - ``hit_read_meets_new_data_write``
+     - Store X complete and drained. In cycle c its credit and a search by a younger load to X's
+       line; allocate Y into X's entry in the first cycle ``alloc_ready`` allows, and send Y's data
+       write in the second cycle after its allocation, with other data.
+     - The search gets HIT with X's data.
+   * - ``drain_back_to_back_grants``
+     - Three consecutive stores written and committed together, credits free, no searches.
+     - The stores are on ``drain_valid`` in three consecutive cycles, each once and in order.
