@@ -73,10 +73,10 @@ bank                 79.92 x 118.80 um   the bank's abstract
 T1            88 um  88.128 um           next step of 0.432 um; width from the global route
 channel       10 um  9.936 um            last step of 0.432 um within 10 um
 T2            68 um  68.256 um           next step of 0.432 um; width from the global route
-S1            64 um  71.28 um            next step of 8.64 um for row r1
+S1            72 um  79.92 um            next step of 8.64 um for row r1
 r1 to r2 gap  0      2.16 um             next step of 8.64 um for row r2
-die                  486.00 x 429.84 um  sum of the columns and of the rows
-notch                228.10 x 239.76 um  from (257.90, 190.08): 26.2% of the bounding box
+die                  486.00 x 438.48 um  sum of the columns and of the rows
+notch                228.10 x 239.76 um  from (257.90, 198.72): 25.7% of the bounding box
 ============  =====  ==================  =================================================
 
 Banks west of their trunk are mirrored so that every pin edge faces a trunk:
@@ -88,10 +88,10 @@ u_bank0     c0 r0  (0.000, 0.000)         MY
 u_bank1     c1 r0  (168.048, 0.000)       R0
 u_bank2     c2 r0  (257.904, 0.000)       MY
 u_bank3     c3 r0  (406.080, 0.000)       R0
-u_bank4     c0 r1  (0.000, 190.080)       MY
-u_bank5     c1 r1  (168.048, 190.080)     R0
-u_bank6     c0 r2  (0.000, 311.040)       MY
-u_bank7     c1 r2  (168.048, 311.040)     R0
+u_bank4     c0 r1  (0.000, 198.720)       MY
+u_bank5     c1 r1  (168.048, 198.720)     R0
+u_bank6     c0 r2  (0.000, 319.680)       MY
+u_bank7     c1 r2  (168.048, 319.680)     R0
 ==========  =====  =====================  ===========
 
 The plain channels, the one beside the notch and the gaps between stacked banks, get no rows: a row shorter than
@@ -105,84 +105,108 @@ Wire budget
 Every bank receives about 1,025 broadcast wires (search keys 164, store address 192, store data and parity
 injection 568, allocation 58, branch 14, untaint 21, release 5, reset and scan enable), 19 wires of its own
 (write and read enables, read slot, scan) and sends 406 (search results 34, response 345, drain-ready 24, scan 3).
-The responses leave the bank once and are merged into three lanes: two forward lanes of about 265 wires flow to
-the spine's west end, the drain lane of about 345 flows north up T1. A cut across a trunk therefore carries the
-broadcasts once, the lanes, and the own wires of the banks beyond it, about 2,100 to 2,300 wires, as the design
-review found ("Greisen-STQ: design review", DR-7).
+A cut across a trunk carries the broadcasts once, the response lanes, and the own wires of the banks beyond it
+("Greisen-STQ: design review", DR-7).
+
+The responses merge into three lanes, two forward lanes of about 270 wires to the spine's west end and a drain
+lane of about 345. A flat merge over the eight banks brought every bank's 345-bit response to the hub, and the
+detailed route stopped there (``top_route_4``). The merge is now split by where the banks stand (review row P-3):
+
+- The four banks of T1 north of the hub feed chains of links, one link a bank, which synthesis keeps whole. The
+  forward lanes run south past banks 6, 7, 4 and 5. The drain lane runs north past banks 5 and 4 and south past
+  banks 6 and 7, and the two halves meet at the drain registers in T1 between rows r1 and r2.
+- The four banks of the south row send their responses to a flat merge at the hub, whose forward lanes join the
+  chain's at the forward registers and whose drain lane starts the northward chain. A chain past two banks would
+  carry three lanes, more wires than the two responses.
+
+The links and the hub's merge are placed free. Held in regions in front of their banks' pins they packed up to
+1,800 cells into a few hundred square microns, and the router's routability estimate read 17.7 violations a net
+where they lie, against 3.6 without the regions (``top_place_4``). Free, the links settle by row r1's read pins
+and the merge over T1 in the spine's lowest rows, which the hub's registers leave to it.
 
 A bank blocks M1 to M6, and M7 is vertical, so the M7 tracks over a bank can only be reached from S1 or from the
-gap above the bank: the vertical capacity of the west arm is that of T1 and of the channel. Widths were set so
-that the placed top's global route has no overflow in the trunks' middle and each cut stays under about 80% of
-its trunk's own tracks.
+gap above the bank: the vertical capacity of the west arm is that of T1 and of the channel.
 
 ``scripts/wire_budget.py`` counts the nets that cross each cut in the placed DEF, traced through buffers, and the
 free tracks of the layers that cross the cut outside the banks, less the reserved M7 tracks and the tracks under
-supply straps (``make stq_top-budget``). The figures below are from the placement of run ``top_place_1``:
+supply straps (``make stq_top-budget``). The figures below are from the placement of run ``top_place_4``, with the
+spine at 71.3 um; ``top_place_1`` had the flat merge:
 
-================  ====  =========  ========  ========  ====  ===============================  ==================  ===
-cut               nets  broadcast  one bank  bank out  top   free tracks                      M7 over banks       use
-================  ====  =========  ========  ========  ====  ===============================  ==================  ===
-T1 north          2293  1008       102       826       357   4659 (M3 2187, M5 1594, M7 878)  1748                49%
-T1 over the hub   3669  1101       160       1302      1106  4659 (M3 2187, M5 1594, M7 878)  1748                79%
-T1 under the hub  2888  1600       89        887       312   4375 (M3 2049, M5 1501, M7 825)  1748                66%
-T2                2032  1148       72        812       0     3783 (M3 1774, M5 1299, M7 710)  1748                54%
-S1 east           2412  1143       140       758       371   3149 (M2 921, M4 1305, M6 923)   0                   77%
-S1 west           1297  372        4         305       616   3151 (M2 923, M4 1305, M6 923)   0                   41%
-================  ====  =========  ========  ========  ====  ===============================  ==================  ===
+================  =====  =====  ========  ========  ================================  ===========
+cut               nets   nets   bank out  bank out  free tracks (top_place_4)         use
+                  1      4      1         4                                           (4)
+================  =====  =====  ========  ========  ================================  ===========
+T1 north          2293   2152   826       652       5617 (M3 2673, M5 1948, M7 996)   38%
+T1 over the hub   3669   3643   1302      436       5617 (M3 2673, M5 1948, M7 996)   65%
+T1 under the hub  2888   2577   887       632       5336 (M3 2535, M5 1855, M7 946)   48%
+T2                2032   1937   812       750       4193 (M3 1990, M5 1460, M7 743)   46%
+S1 east           2412   2484   758       740       3584 (M2 1050, M4 1485, M6 1049)  69%
+S1 west           1297   1032   305       0         3584 (M2 1051, M4 1485, M6 1048)  29%
+================  =====  =====  ========  ========  ================================  ===========
 
-The cut above the hub carries 1,302 bank outputs and 1,106 wires between top cells, where merged lanes would
-need about 875 for both: synthesis builds each lane bit as a flat AND-OR over all eight banks (AO332 cells that mix
-three banks), so the partial merges cannot sit beside their banks. A lane merge written as a chain in the order
-of the banks along the trunks would take about 1,000 wires off this cut. The broadcast counts exceed 1,025 where a
-buffered tree crosses a cut more than once.
-
-The global route of the same placement uses the parts of the L as follows (share of the free track length):
-
-===================  ======  ======  ======  ======  ======  ======
-part                 M2 use  M3 use  M4 use  M5 use  M6 use  M7 use
-===================  ======  ======  ======  ======  ======  ======
-T1 north of the hub  82%     77%     57%     69%     54%     61%
-hub                  61%     64%     52%     61%     49%     51%
-T1 south of the hub  53%     47%     42%     41%     40%     32%
-T2                   56%     37%     46%     35%     43%     32%
-S1 west              38%     17%     36%     9%      32%     3%
-S1 east              85%     48%     59%     41%     56%     30%
-===================  ======  ======  ======  ======  ======  ======
+The detailed route of ``top_place_4`` (``top_route_5``) stopped at 3,879 violations, all on horizontal layers in
+the spine's lowest rows between T1 and T2, where the south row's responses and the broadcasts to T1's south half
+run: their ends lie below the spine, so they keep to its bottom. The spine was then widened by one row step to
+79.9 um.
 
 Two floorplan measures keep the routes in the trunks. Each broadcast that reaches the south arm and another part
 goes through one buffer near T2's head, so its tree follows S1 and T2 instead of the shorter way across the south
 row's banks, which repair would otherwise buffer (1,007 nets). A placement blockage from behind the rows' end caps
-to 5 um off every bank's pin edge keeps the buffers from crowding its 1,450 pins; while it was soft, repair packed
-buffers into it, and the global route, short of tracks there, crossed the banks on M6 (run ``top_place_3``). Buffers
+to 5 um off every bank's pin edge keeps the buffers from crowding its 1,450 pins (run ``top_place_3``). Buffers
 that the timed placement or repair left more than 20 um outside the box of their nets' pins, where legalisation had
-pushed them out of a bank to its far side, go back to their driver. The trunks were widened to the sizes above in the
-same run; the wire budget below is still that of ``top_place_1``.
+pushed them out of a bank to its far side, go back to their driver.
+
+Placement times the paths between the banks and the top with the latency that the tree will give: a bank's view
+holds its own tree's delay (206 ps at SS), and the top's tree gives its registers the same delay, so placement
+sets it on every clock and none on the banks' clock pins, and repairs setup before legalising.
 
 Pins
 ----
 
-Each port sits on the edge that item 5 of "Greisen-STQ: requirements" names. The script finds the ports by name
-and puts them on every second track of their layers, clear of reserved tracks and supply straps; the groups of an
-edge share its stretch by pin count, in the order given.
+Each port sits on the edge that item 5 of "Greisen-STQ: requirements" names. The requirements give the scan ports
+no edge, so each bank's three chains (``scan_in`` and ``scan_out`` 3b to 3b+2) leave at the die's edge nearest the
+bank: from the south edge to row r2 the functional mode's 500 ps port budget was missed by 150 ps. The script finds
+the ports by name and puts them on every second track of their layers, clear of reserved tracks and supply straps;
+the groups of an edge share its stretch by pin count, in the order given.
 
-==========================  ==================================================================================  ======  ====  =====
-edge                        ports, in order                                                                     layers  pins  slots
-==========================  ==================================================================================  ======  ====  =====
-west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``                             M4, M6  722   1031
-notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                                 M4, M6  251   657
-notch south-facing, 120 um  ``std0_data``, the controls of both, ``std1_data``                                  M5, M7  562   1868
-north, T1's span            ``drain_*``                                                                         M5, M7  335   1019
-south, T1's span            ``rp_*``, ``scan_*``, ``rst_n`` and ``clk``, ``br_*``, ``untaint_*``, ``commit_*``  M5, M7  192   1019
-==========================  ==================================================================================  ======  ====  =====
+==========================  ===================================================================  ======  ====  =====
+edge                        ports, in order                                                      layers  pins  slots
+==========================  ===================================================================  ======  ====  =====
+west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``              M4, M6  722   1335
+notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                  M4, M6  251   645
+notch south-facing, 120 um  ``std0_data``, the controls of both, ``std1_data``                   M5, M7  562   1868
+north, T1's span            ``drain_*``, the chains of banks 4 to 7                              M5, M7  359   1355
+south, T2's span            the chains of banks 2 and 3, ``scan_out[25]``                        M5, M7  13    985
+south, T1's span            ``rp_*``, the other scan ports, ``rst_n`` and ``clk``, ``br_*``,     M5, M7  155   1289
+                            ``untaint_*``, ``commit_*``
+==========================  ===================================================================  ======  ====  =====
 
 The store pins take only the stretches of the notch's edges nearest the hub: registers at the far end of the
-south-facing edge were 560 um from the farthest bank.
+south-facing edge were 560 um from the farthest bank. The top's own chain 25 ends in the east, so its output
+leaves under T2.
 
-Registers of the top's own units are held in placement regions: load and forward registers at S1's west end,
-the drain output registers at T1's north end, the store-data registers along the notch's south-facing stretch, the
-store-address and allocation registers at the notch's corner, the search-result input, select, branch, drain-issue
-and write-arbitration registers at the hub (T1 and S1 up to 40 um short of the notch's corner), and the register
-port and reset synchronisers at T1's south end.
+Registers of the top's own units are held in placement regions:
+
+==============  ==========================================================  ==================================
+region          place                                                       registers
+==============  ==========================================================  ==================================
+spine_west      S1's west end, 40 um                                        load and forward registers
+trunk1_middle   T1 between rows r1 and r2, 36 x 30 um                       drain output registers
+notch_south     a 40 um band of S1 under the notch's south-facing stretch   store-data registers
+notch_corner    S1 at the notch's corner                                    store-address and allocation
+hub             S1 over T1 up to the notch corner, above its lowest 24 um   search-result input, select,
+                                                                            branch, drain issue, write
+                                                                            arbitration, parity log, the
+                                                                            credit limit and injection mask,
+                                                                            the allocation's write enables
+                                                                            and shadows
+trunk1_south    T1's south end, 60 um                                       register port, reset synchronisers
+==============  ==========================================================  ==================================
+
+The store-data registers fill a band of the spine rather than its top rows, so that their 568 broadcasts to the
+west arm spread over the spine's height: in the top rows they crowded the corner of u_bank5 (4,530 gcell edges short
+in the placement's global route). The drain registers stand where the drain lane's two halves meet; the way from
+T2's banks to T1's north end missed by 92 ps after the tree.
 
 Power grid and IR drop
 ----------------------
@@ -209,9 +233,14 @@ wider cut pitch than the generator draws (78 and 114 nm), as the kit's spacing n
 counts supply shapes on reserved tracks as violations at both levels.
 
 The supplies come in through bumps, each rail on a 50 um square grid with the two rails offset by half a pitch both
-ways; a bump feeds the M9 straps under its 16 um pad at four points on each. The floorplan writes these points for
-the sign-off's ``power.sources`` (``make stq_top-sources``): 560 points under 60 VDD bumps and 420 under 47 VSS
-bumps; ``signoff/stq_top.toml`` lists them under ``[power]``.
+ways; a bump feeds the M9 straps under its 16 um pad at four points on each. The VSS grid starts at (17, 9) um and
+VDD half a pitch further, which puts bumps of both rails within about 25 um of every bank's register-file column,
+where the sign-off's static IR check draws the bank's current. With the VSS grid at (50, 50) um the column c0 banks
+lay 33 um from the nearest VSS bump, and the top's VSS drop at them read 2.98% (``top_final_1``); the bank's own
+0.146% took the sum over 3%. On the same layout the grid at (17, 9) um read 2.36% on VDD and 2.31% on VSS, by the
+sign-off's grid analysis run alone on its own database with only the feed points changed. ``make stq_top-sources``
+writes the points from ``flow/blocks/stq_top/bumps.tcl`` and the floorplan's M9 straps (496 points under 56 VDD
+bumps and 572 under 65 VSS bumps on the current floorplan); ``signoff/stq_top.toml`` lists them under ``[power]``.
 
 The requirements (item 4) allow 3% static drop per rail across the hierarchy; the plan splits it 0.5% to the bank
 and 2.5% to the top ("Greisen-STQ: design review", DR-9). The top's grid was solved with the open tools' grid
