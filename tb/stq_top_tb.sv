@@ -4013,11 +4013,99 @@ module stq_top_tb;
     if (count < NUM_ENTRIES) fail("bench", $sformatf("only %0d entries held under a reused tag", count));
   endtask
 
+  // The youngest candidate across the banks, for every pair of banks i < j and on both lanes: two stores of one line,
+  // either in one block of eight entries (j's store the younger) or with i's store in the block after j's (i's the
+  // younger), and every other store on a line of its own. A load just younger than the pair takes the younger
+  // store's data. Since seq and idx agree in their low six bits, the low bits of the compared seqs are the banks', and
+  // only these two arrangements put a pair within eight stores. The 28 pairs are met as 7 rounds of 4 disjoint pairs.
+  task automatic bank_pairs_youngest();
+    int checked;
+    p_alloc = 0;
+    p_commit = 0;
+    p_dispatch = 0;
+    p_kill = 0;
+    p_resolve = 0;
+    p_bogus = 0;
+    p_late = 0;
+    commit_needs_writes = 1;
+    ld_mode = LD_OFF;
+    cache_fixed = 1;
+    cache_lat = 3;
+    checked = 0;
+    for (int order = 0; order < 2; order++) begin
+      for (int round = 0; round < NUM_BANKS - 1; round++) begin
+        stq_store made [$];
+        stq_store window [$];
+        stq_store younger [$];
+        logic [LINE_W-1:0] line_of [2 * NUM_BANKS];
+        int first [NUM_BANKS / 2];
+        int second [NUM_BANKS / 2];
+        int guard;
+
+        // pairs of the round (circle method), and the line of each place in a block-aligned window of 16
+        for (int k = 0; k < 2 * NUM_BANKS; k++) line_of[k] = unique_line();
+        for (int p = 0; p < NUM_BANKS / 2; p++) begin
+          int u;
+          int v;
+          u = p == 0 ? NUM_BANKS - 1 : (round + p) % (NUM_BANKS - 1);
+          v = p == 0 ? round : (round + NUM_BANKS - 1 - p) % (NUM_BANKS - 1);
+          first[p] = u < v ? u : v;
+          second[p] = u < v ? v : u;
+          if (order == 0) line_of[NUM_BANKS + second[p]] = line_of[NUM_BANKS + first[p]];
+          else line_of[NUM_BANKS + first[p]] = line_of[second[p]];
+        end
+        while (model.tail_idx % NUM_BANKS != 0) alloc_plain(1, -1, made);
+        for (int k = 0; k < NUM_BANKS; k++) begin
+          alloc_plain(2, -1, made);
+          foreach (made[j]) begin
+            made[j].plan_addr = {line_of[window.size()], 5'(rnd(0, 31))};
+            window.push_back(made[j]);
+          end
+        end
+        for (int p = 0; p < NUM_BANKS / 2; p++) begin
+          younger.push_back(order == 0 ? window[NUM_BANKS + second[p]] : window[NUM_BANKS + first[p]]);
+        end
+        while (model.n_drained < model.n_committed) step();
+        step(4);
+
+        // one load a cycle, so that no two requesters meet at a read port
+        for (int lane = 0; lane < 2; lane++) begin
+          stq_search loads [$];
+          foreach (younger[p]) begin
+            ask(lane, younger[p].plan_addr, sub_mask(younger[p].plan_mask), seq_add(younger[p].seq, 1));
+            step();
+            asked_now(loads);
+          end
+          step(FWD_LATENCY + 1);
+          foreach (loads[p]) begin
+            if (!loads[p].answered || loads[p].status != STATUS_HIT || !loads[p].must_hit(younger[p])) begin
+              fail("fwd", $sformatf("pair of banks %0d and %0d on lane %0d: status %0d for %s", first[p], second[p], lane,
+                                    loads[p].status, loads[p].show()));
+            end else begin
+              checked++;
+            end
+          end
+        end
+        p_commit = 100;
+        guard = 0;
+        while (model.n_drained < model.held.size() && guard < 200) begin
+          step();
+          guard++;
+        end
+        p_commit = 0;
+      end
+    end
+    $display("bank pairs: %0d loads just younger than two stores of one line in two banks answered HIT, every pair on both lanes",
+             checked);
+    if (checked != 2 * 2 * NUM_BANKS * (NUM_BANKS - 1) / 2) fail("bench", $sformatf("only %0d of 112 pair searches made", checked));
+  endtask
+
   task automatic test_bank();
     engine_on = 1;
     bank_ages(1);
     gen_across_kill();
     resolve_tag_reuse();
+    bank_pairs_youngest();
     random_knobs();
     step(300);
     end_checks();
