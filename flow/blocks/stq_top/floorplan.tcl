@@ -196,6 +196,45 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+# The inner corners where T1 meets S1 beside u_bank1 and u_bank5: every
+# route between S1's east part and T1 turns there, and the repair buffers
+# on those routes crowded round the two corners, whose 20 um squares held
+# most of the detailed router's violations (top_route_6). The rows are cut
+# out of a square round each corner, so that only wires use it; the row
+# pieces get their end caps and taps below.
+proc cut_rows {x0 y0 x1 y1} {
+  set cut 0
+  foreach row [[db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create [db_block] ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_x1 - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create [db_block] ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
+    }
+    incr cut
+  }
+  return $cut
+}
+set keepout [dbu $corner_keepout]
+foreach corner_y [list $spine_y0 $spine_y1] {
+  set cut [cut_rows [expr {$trunk1_x1 - $keepout}] [expr {$corner_y - $keepout}] [expr {$trunk1_x1 + $keepout}] [expr {$corner_y + $keepout}]]
+  puts [format "floorplan: %d rows cut round T1's corner at y = %.2f um" $cut [microns $corner_y]]
+}
+
 # Rows in the plain channels go: beside the notch they are too short to
 # hold a tap, and between stacked banks too low to leave room for wires out.
 # Only wires use the channels.
