@@ -4,6 +4,44 @@
 set router_left [finish_route]
 puts "eco: $router_left router violations left after mending"
 
+# Nets that the router's last markers name lose their wires and are routed
+# again on the rest, up to three rounds.
+proc marker_nets {report} {
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set names {}
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set round 0
+set markers $report_dir/route.drc.rpt
+while {$router_left > 0 && $round < 3} {
+  incr round
+  set names [marker_nets $markers]
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [[db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set markers $report_dir/eco_$round.drc.rpt
+  detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  set router_left [finish_route]
+  puts "eco: round $round routed [llength $names] nets again ([join $names {, }]); $router_left violations left"
+}
+
 # Setup, hold, slew and capacitance on extracted wires, both modes and
 # corners; each round is routed and extracted again, and a round that
 # makes things worse is undone. Extraction refuses a layout with shorts,

@@ -196,12 +196,13 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-# The inner corners where T1 meets S1 beside u_bank1 and u_bank5: every
-# route between S1's east part and T1 turns there, and the repair buffers
-# on those routes crowded round the two corners, whose 20 um squares held
-# most of the detailed router's violations (top_route_6). The rows are cut
-# out of a square round each corner, so that only wires use it; the row
-# pieces get their end caps and taps below.
+# The inner corners where a trunk meets S1: routes between the spine and
+# a trunk turn there, and the repair buffers on those routes crowded round
+# the corners beside u_bank1 and u_bank5, whose 20 um squares held most of
+# the detailed router's violations (top_route_6); with those two cleared,
+# the last shorts stood at the corner of u_bank2 (top_route_7). The rows
+# are cut out of a square round each corner, so that only wires use it;
+# the row pieces get their end caps and taps below.
 proc cut_rows {x0 y0 x1 y1} {
   set cut 0
   foreach row [[db_block] getRows] {
@@ -230,9 +231,11 @@ proc cut_rows {x0 y0 x1 y1} {
   return $cut
 }
 set keepout [dbu $corner_keepout]
-foreach corner_y [list $spine_y0 $spine_y1] {
-  set cut [cut_rows [expr {$trunk1_x1 - $keepout}] [expr {$corner_y - $keepout}] [expr {$trunk1_x1 + $keepout}] [expr {$corner_y + $keepout}]]
-  puts [format "floorplan: %d rows cut round T1's corner at y = %.2f um" $cut [microns $corner_y]]
+set corners [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y0 $trunk1_x0 $spine_y1 $trunk1_x1 $spine_y1 \
+  $trunk2_x0 $spine_y0 $trunk2_x1 $spine_y0]
+foreach {corner_x corner_y} $corners {
+  set cut [cut_rows [expr {$corner_x - $keepout}] [expr {$corner_y - $keepout}] [expr {$corner_x + $keepout}] [expr {$corner_y + $keepout}]]
+  puts [format "floorplan: %d rows cut round the corner at (%.2f, %.2f) um" $cut [microns $corner_x] [microns $corner_y]]
 }
 
 # Rows in the plain channels go: beside the notch they are too short to

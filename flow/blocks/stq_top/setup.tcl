@@ -24,8 +24,8 @@ set bank_slots {
 set bank_orient {c0 MY c1 R0 c2 MY c3 R0}
 set macro_halo 0.54
 set pin_strip_width 5.0
-# half the side of the square kept free of cells round T1's two inner
-# corners at the spine
+# half the side of the square kept free of cells round each inner corner
+# where a trunk meets the spine
 set corner_keepout 14.0
 set arm_buffer_cell BUFx12f_ASAP7_75t_L
 set arm_buffer_height 4.0
