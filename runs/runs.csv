@@ -22,4 +22,5 @@ top_place_4,stq_top,place,-0.066,-1.051,-0.154,0,,49740,5751.2,39.3
 top_route_5,stq_top,route,-0.044,-0.701,0.008,,3879,62167,7995.4,40.4
 top_place_5,stq_top,place,-0.604,-6.852,-0.154,0,,49068,5101.1,38.2
 top_route_6,stq_top,route,-0.121,-1.485,0.006,,1570,60265,7193.4,39.2
+top_place_6,stq_top,place,-0.032,-0.037,-0.153,0,,49058,5973.1,38.6
 top_route_7,stq_top,route,-0.018,-0.018,0.005,,2,61940,7820.9,39.5
