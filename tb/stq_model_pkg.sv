@@ -292,6 +292,7 @@ package stq_model_pkg;
     // the answer, once it has come
     bit answered;
     logic [1:0] status;
+    logic [DATA_W-1:0] data;
 
     function new(int cycle_in, int lane_in, logic [LD_ID_W-1:0] id_in, logic [ADDR_W-1:0] addr_in,
                  logic [MASK_W-1:0] mask_in, int seq_in);
@@ -305,6 +306,7 @@ package stq_model_pkg;
       wait_ok = 0;
       answered = 0;
       status = STATUS_MISS;
+      data = '0;
     endfunction
 
     // only a WAIT is right
@@ -1086,6 +1088,7 @@ package stq_model_pkg;
         n_status[status]++;
         s.answered = 1;
         s.status = status;
+        s.data = c.fwd_data[lane];
         if (c.fwd_id[lane] !== s.id) fail("fwd", $sformatf("id %0d, expected %s", c.fwd_id[lane], s.show()));
         if (FWD_LATENCY > fwd_latency_max) fwd_latency_max = FWD_LATENCY;
         ok = 0;

@@ -3088,8 +3088,146 @@ module stq_top_tb;
       while (model.n_release < (round + 1) * 200 && model.n_release < 1250) step();
     end
     if (model.n_alloc < 1100) fail("bench", "seq did not wrap");
+    full_hit_meets_new_write();
     full_kill_all();
     end_checks();
+  endtask
+
+  // one held credit, sent in the next cycle once it is due
+  task automatic credit_one();
+    int guard;
+    guard = 0;
+    while ((cache_q.size() == 0 || cache_q[0] > cycle + 1) && guard < 40) begin
+      step();
+      guard++;
+    end
+    if (cache_q.size() == 0) fail("bench", "no credit owed");
+    cache_hold = 0;
+    step();
+    cache_hold = 1;
+  endtask
+
+  // hit_read_meets_new_data_write: the queue holds 191 stores, and the head X is drained with its credit held. In
+  // cycle c the credit for X comes with a search of X's line just younger than X, on one lane (searches in c-1 and
+  // c+1 too). The released X and the entry before it are the only free ones, so a pair in the first cycle that
+  // alloc_ready allows (c+2) puts Y, lane 1, into X's entry; Y's data write, other data in every byte, transfers in
+  // the second cycle after (c+4). The search of cycle c reads X's word at its edge 6 (end of c+5) and must get HIT
+  // with X's data. The model's exact case writes Y's data in c+3, which the write rule (a+2) does not allow with the
+  // design's alloc_ready, so Y's word reaches the SRAM one edge after that read, at the edge 6 of the search of
+  // c+1; that search no longer finds X (the credit's edge 3 comes before its compare), and the model checks any
+  // answer it gives. Y then forwards its own data. Two series of four rounds put X in every bank.
+  task automatic full_hit_meets_new_write();
+    bit bank_done [NUM_BANKS];
+    int banks;
+    int hits;
+    int late_miss;
+    for (int b = 0; b < NUM_BANKS; b++) bank_done[b] = 0;
+    banks = 0;
+    hits = 0;
+    late_miss = 0;
+    for (int series = 0; series < 2; series++) begin
+      stq_store made [$];
+      ld_mode = LD_OFF;
+      p_alloc = 0;
+      p_commit = 100;
+      finish_all(3000);
+      p_commit = 0;
+      p_resolve = 0;
+      cache_hold = 1;
+
+      // fill: pairs close the queue at 192 stores, a single first at 191
+      if (series == 1) alloc_plain(1, -1, made);
+      while (alloc_ready === 1'b1) alloc_plain(2, -1, made);
+      step(6);
+      if (model.occupancy() != NUM_ENTRIES - series) fail("alloc", $sformatf("queue closed at %0d entries", model.occupancy()));
+
+      for (int round = 0; round < 4; round++) begin
+        stq_store x;
+        stq_store ys [$];
+        stq_store found [$];
+        stq_search ahead [$];
+        stq_search credited [$];
+        stq_search later [$];
+        int need;
+        int lane;
+        int c;
+
+        // the head drained and its credit held, 191 stores held, the free entry just before X's
+        need = model.occupancy() == NUM_ENTRIES ? 2 : 1;
+        rq_commit = need;
+        step();
+        wait_drained(model.held[need - 1], 100);
+        if (need == 2) credit_one();
+        step(6);
+        x = model.held[0];
+        lane = (series + round) % 2;
+        if (model.occupancy() != NUM_ENTRIES - 1 || x.drain_cycle == NEVER || x.release_cycle != NEVER ||
+            model.tail_idx != idx_add(x.idx, NUM_ENTRIES - 1) || alloc_ready !== 1'b0 || cache_q.size() != 1) begin
+          fail("bench", $sformatf("no full queue with X drained at its head: %0d held, tail %0d, X idx %0d, alloc_ready %b",
+                                  model.occupancy(), model.tail_idx, x.idx, alloc_ready));
+          break;
+        end
+
+        // searches in c-1, c and c+1; X's credit in c
+        ask(lane, x.plan_addr, '1, seq_add(x.seq, 1));
+        step();
+        asked_now(ahead);
+        ask(lane, x.plan_addr, '1, seq_add(x.seq, 1));
+        cache_hold = 0;
+        step();
+        cache_hold = 1;
+        c = cycle;
+        asked_now(credited);
+        ask(lane, x.plan_addr, '1, seq_add(x.seq, 1));
+        step();
+        asked_now(later);
+        if (x.release_cycle != c) fail("bench", $sformatf("X's credit came in cycle %0d, not %0d", x.release_cycle, c));
+
+        // Y into X's entry in the first cycle alloc_ready allows, its data write two cycles later
+        alloc_now(2, -1, ys);
+        if (ys.size() != 2 || ys[1].idx != x.idx || ys[1].alloc_cycle != c + 2) begin
+          fail("alloc", $sformatf("Y not allocated into X's entry %0d in cycle %0d", x.idx, c + 2));
+          break;
+        end
+        foreach (ys[k]) plan_plain(ys[k], ys[k].alloc_cycle + 2, ys[k].alloc_cycle + 2, 0);
+        ys[1].plan_data = ~x.data;
+        step(FWD_LATENCY + 2);
+        if (ys[1].data_cycle != c + 4) fail("bench", $sformatf("Y's data write in cycle %0d, not %0d", ys[1].data_cycle, c + 4));
+
+        // the answers
+        if (ahead.size() != 1 || credited.size() != 1 || later.size() != 1) begin
+          fail("bench", "searches around the credit did not transfer");
+          break;
+        end
+        if (!ahead[0].answered || ahead[0].status != STATUS_HIT || !ahead[0].must_hit(x) || ahead[0].data !== x.data) begin
+          fail("fwd", $sformatf("search a cycle before X's credit: status %0d for %s", ahead[0].status, ahead[0].show()));
+        end
+        if (!credited[0].answered || credited[0].status != STATUS_HIT || credited[0].data !== x.data) begin
+          fail("fwd", $sformatf("search in the cycle of X's credit: status %0d, data %s, for %s", credited[0].status,
+                                credited[0].data === x.data ? "X's" : (credited[0].data === ys[1].plan_data ? "Y's" : "other"), credited[0].show()));
+        end else begin
+          hits++;
+        end
+        if (later[0].answered && later[0].status == STATUS_MISS) late_miss++;
+        if (!bank_done[x.bank()]) begin
+          bank_done[x.bank()] = 1;
+          banks++;
+        end
+
+        // Y forwards its own data
+        search_each(ys, STATUS_HIT, found);
+        if (found.size() != 2) fail("fwd", "Y does not forward its own data from X's entry");
+        if (trace_on) begin
+          $display("full: X idx %0d credit %0d, Y allocated %0d data %0d; searches %0d %0d %0d answered %0d %0d %0d", x.idx, c,
+                   ys[1].alloc_cycle, ys[1].data_cycle, ahead[0].cycle, credited[0].cycle, later[0].cycle, ahead[0].status,
+                   credited[0].status, later[0].status);
+        end
+      end
+      cache_hold = 0;
+    end
+    $display("full: %0d searches in the cycle of the credit got HIT with the old store's data while a new store took its entry, %0d banks; a cycle later %0d of %0d missed",
+             hits, banks, late_miss, hits);
+    if (hits != 8 || banks != NUM_BANKS) fail("bench", $sformatf("hit_read_meets_new_data_write: %0d of 8 rounds, %0d banks", hits, banks));
   endtask
 
   // 192 stores under one branch fill the queue, tail equal to release, and one kill empties it
