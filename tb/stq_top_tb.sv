@@ -2864,7 +2864,142 @@ module stq_top_tb;
     $display("drain_hold: %0d searches of the first store's line between the second store's drain and the first one's credit",
              searched_behind);
     if (searched_behind < 40) fail("bench", $sformatf("only %0d searches while a credit was held behind a later drain", searched_behind));
+    drain_back_to_back();
     end_checks();
+  endtask
+
+  // all writes of the stores sent, and settled for the drain
+  task automatic wait_written(stq_store list [$]);
+    int guard;
+    bit done;
+    guard = 0;
+    done = 0;
+    while (!done && guard < 40) begin
+      done = 1;
+      foreach (list[k]) begin
+        if (list[k].addr_cycle == NEVER || list[k].data_cycle == NEVER) done = 0;
+      end
+      step();
+      guard++;
+    end
+    if (!done) fail("bench", "writes not sent");
+    step(4);
+  endtask
+
+  // drain_back_to_back_grants: with credits free and no searches, three consecutive stores written and committed
+  // together are on drain_valid in three consecutive cycles, each once and in order; 16 rounds start the three in
+  // every bank. The model checker's trace, two stores written and the older committed alone, is driven with the
+  // younger one's commit 1 to 4 cycles later or not at all: the granted store is not granted again in the next
+  // cycle (no second drain, nor one of the uncommitted store), and the younger drains once, one cycle after the
+  // older at the soonest and 6 cycles after its own commit. A third store after each pair moves the next triple's
+  // first bank on.
+  task automatic drain_back_to_back();
+    int triples;
+    int pairs;
+    bit start_bank [NUM_BANKS];
+    int banks;
+    quiet_knobs();
+    cache_fixed = 0;
+    finish_all(3000);
+    p_commit = 0;
+    triples = 0;
+    pairs = 0;
+    banks = 0;
+    for (int b = 0; b < NUM_BANKS; b++) start_bank[b] = 0;
+    for (int round = 0; round < 24; round++) begin
+      stq_store group [$];
+      stq_store made [$];
+      int drains_before;
+      int commit_at;
+      int guard;
+      guard = 0;
+      while (model.held.size() > 0 && guard < 100) begin
+        step();
+        guard++;
+      end
+      step(2);
+      drains_before = model.n_drain;
+      if (round % 3 != 2) begin
+        // three stores, committed together
+        if (round % 2 == 0) begin
+          alloc_plain(2, -1, made);
+          foreach (made[k]) group.push_back(made[k]);
+          alloc_plain(1, -1, made);
+        end else begin
+          alloc_plain(1, -1, made);
+          foreach (made[k]) group.push_back(made[k]);
+          alloc_plain(2, -1, made);
+        end
+        foreach (made[k]) group.push_back(made[k]);
+        wait_written(group);
+        rq_commit = 3;
+        step();
+        commit_at = cycle;
+        wait_drained(group[2], 40);
+        step(8);
+        if (group[1].drain_cycle != group[0].drain_cycle + 1 || group[2].drain_cycle != group[0].drain_cycle + 2 ||
+            model.n_drain != drains_before + 3) begin
+          fail("drain", $sformatf("three stores committed together in cycle %0d drained in cycles %0d %0d %0d, %0d drains in all",
+                                  commit_at, group[0].drain_cycle, group[1].drain_cycle, group[2].drain_cycle,
+                                  model.n_drain - drains_before));
+        end else begin
+          triples++;
+          if (!start_bank[group[0].bank()]) begin
+            start_bank[group[0].bank()] = 1;
+            banks++;
+          end
+        end
+      end else begin
+        // two stores, the older committed alone; the younger a few cycles later or not at all
+        int offset;
+        offset = (round / 3) % 5;
+        alloc_plain(2, -1, group);
+        wait_written(group);
+        rq_commit = 1;
+        step();
+        commit_at = cycle;
+        for (int k = 1; k <= offset; k++) begin
+          if (k == offset) rq_commit = 1;
+          step();
+        end
+        wait_drained(group[0], 40);
+        step(10);
+        if (offset == 0) begin
+          if (group[1].drain_cycle != NEVER || model.n_drain != drains_before + 1) begin
+            fail("drain", $sformatf("older store committed alone in cycle %0d: %0d drains, the uncommitted younger at %0d",
+                                    commit_at, model.n_drain - drains_before, group[1].drain_cycle));
+          end
+          rq_commit = 1;
+          step();
+          wait_drained(group[1], 40);
+          step(8);
+        end
+        begin
+          int expected;
+          expected = group[0].drain_cycle + 1;
+          if (group[1].commit_cycle + DRAIN_AFTER_COMMIT > expected) expected = group[1].commit_cycle + DRAIN_AFTER_COMMIT;
+          if (group[0].drain_cycle != commit_at + DRAIN_AFTER_COMMIT || group[1].drain_cycle != expected ||
+              model.n_drain != drains_before + 2) begin
+            fail("drain", $sformatf("pair committed in cycles %0d and %0d drained in cycles %0d and %0d (expected %0d and %0d), %0d drains in all",
+                                    commit_at, group[1].commit_cycle, group[0].drain_cycle, group[1].drain_cycle,
+                                    commit_at + DRAIN_AFTER_COMMIT, expected, model.n_drain - drains_before));
+          end else begin
+            pairs++;
+          end
+        end
+
+        // one more store, so that the triples of later rounds start in every bank
+        alloc_plain(1, -1, made);
+        wait_written(made);
+        rq_commit = 1;
+        step();
+        wait_drained(made[0], 40);
+      end
+    end
+    $display("drain back to back: %0d of 16 triples committed together drained in consecutive cycles from %0d start banks, %0d of 8 pairs with the older committed first drained once each",
+             triples, banks, pairs);
+    if (triples != 16 || banks != NUM_BANKS || pairs != 8) fail("bench", "drain_back_to_back_grants: rounds missing");
+    cache_fixed = 0;
   endtask
 
   // taint, sticky untaint, shadow and older unknown addresses
