@@ -418,7 +418,7 @@ Counterexamples and tests
 
 Each counterexample becomes a directed test of the testbench. The stimulus is given at the real size;
 where the counterexample breaks a rule, the test drives the legal limit and checks the outcome. The
-last two rows come from the eight-edge model and are not yet in the testbench.
+last two rows come from the eight-edge model.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +477,12 @@ last two rows come from the eight-edge model and are not yet in the testbench.
      - Store X complete and drained. In cycle c its credit and a search by a younger load to X's
        line; allocate Y into X's entry in the first cycle ``alloc_ready`` allows, and send Y's data
        write in the second cycle after its allocation, with other data.
-     - The search gets HIT with X's data.
+     - The search gets HIT with X's data. Run ``full``, phase ``full_hit_meets_new_write``, with X in
+       every bank. Y is allocated in c+2 and written in c+4, so its data reach the SRAM at the end of
+       c+6, one edge after the read at the end of c+5; that edge needs the write in c+3, a cycle
+       before the write rule allows.
    * - ``drain_back_to_back_grants``
      - Three consecutive stores written and committed together, credits free, no searches.
-     - The stores are on ``drain_valid`` in three consecutive cycles, each once and in order.
+     - The stores are on ``drain_valid`` in three consecutive cycles, each once and in order. Run
+       ``drain_hold``, phase ``drain_back_to_back``, from every bank, with the model checker's trace
+       as well (the older of two stores committed alone).
