@@ -157,7 +157,11 @@ if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] drivers without parasitics, as [lrange $unannotated 0 4]"
 }
 
-# slack
+# Slack of the paths between registers, across the hierarchy. Port paths
+# are left to each level's sign-off: their budgets count from the mean
+# clock arrival at the level's own registers, and in the flat design that
+# mean takes in the banks' registers too, which moves it. Their worst slack
+# is reported beside, for information.
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 3}
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
@@ -165,16 +169,39 @@ proc worst_slack {side} {
   }
   return $slack
 }
-set setup [worst_slack max]
-set hold [worst_slack min]
+set register_from [all_registers -clock_pins]
+set register_to [all_registers -data_pins]
+proc worst_register_slack {side} {
+  set paths [find_timing_paths -path_delay $side -from $::register_from -to $::register_to -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $side path between registers"
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set setup [worst_register_slack max]
+set hold [worst_register_slack min]
+set all_setup [worst_slack max]
+set all_hold [worst_slack min]
 if {$setup < 0} {
   fail "setup slack [format %.1f $setup] ps"
 }
 if {$hold < 0} {
   fail "hold slack [format %.1f $hold] ps"
 }
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/hold.rpt
+
+report_checks -path_delay max -from $register_from -to $register_to -group_path_count 10 -sort_by_slack \
+  -fields {slew capacitance} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -from $register_from -to $register_to -group_path_count 10 -sort_by_slack \
+  -fields {slew capacitance} -digits 1 > $out_dir/hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/all_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $out_dir/all_hold.rpt
 
 proc worst_endpoint {file} {
   set in [open $file]
@@ -269,8 +296,10 @@ puts $report "top parasitics $top_spef"
 puts $report "block netlist $block_netlist"
 puts $report "block parasitics $block_spef (for [join $banks {, }])"
 puts $report "$unloaded drivers without a load and without parasitics"
-puts $report [format "setup slack %.1f ps at %s" $setup $setup_end]
-puts $report [format "hold slack %.1f ps at %s" $hold $hold_end]
+puts $report [format "setup slack %.1f ps at %s (between registers)" $setup $setup_end]
+puts $report [format "hold slack %.1f ps at %s (between registers)" $hold $hold_end]
+puts $report [format "with the ports, for information: setup %.1f ps at %s, hold %.1f ps at %s" \
+  $all_setup [worst_endpoint $out_dir/all_setup.rpt] $all_hold [worst_endpoint $out_dir/all_hold.rpt]]
 puts $report [format "clk skew %.1f ps over %d clock pins (%d of them on %d register files)" $skew $pin_count $macro_pins $macro_count]
 if {$pin_count > 0} {
   puts $report [format "earliest %.1f ps at %s" [lindex $earliest 1] [lindex $earliest 0]]
