@@ -37,11 +37,8 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# The clock trunk nets go first, so that they find room on their layers:
-# routed among the rest they took short stretches below them where tracks
-# ran out (top_final_2).
 detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -first_nets $trunk_nets -verbose 1
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 
 report_stage route
 save_stage 5_route

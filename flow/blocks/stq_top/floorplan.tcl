@@ -155,9 +155,6 @@ set region_boxes [dict create \
   notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \
     [expr {$notch_x + [dbu $notch_corner_size] / 2}] $notch_y] \
   hub [list $trunk1_x0 [expr {$spine_y0 + [dbu $hub_floor_height]}] [expr {$notch_x - [dbu $notch_corner_size]}] $spine_y1] \
-  trunk1_under_hub [list [expr {$trunk1_x0 + [dbu $trunk1_under_hub_inset]}] \
-    [expr {$spine_y0 - [dbu $corner_keepout] - [dbu $trunk1_under_hub_height]}] \
-    [expr {$trunk1_x1 - [dbu $trunk1_under_hub_inset]}] [expr {$spine_y0 - [dbu $corner_keepout]}]] \
   trunk1_south [list $trunk1_x0 0 $trunk1_x1 [dbu $trunk1_south_depth]]]
 dict for {name box} $region_boxes {
   set region [odb::dbRegion_create [db_block] $name]

@@ -99,8 +99,7 @@ set register_regions {
   trunk1_middle {u_merge.drain*}
   notch_south {u_wr.std*}
   notch_corner {u_wr.sta* u_alloc.alloc* u_alloc.lane_slot* u_alloc.lane_seq* u_alloc.occupancy*}
-  trunk1_under_hub {u_alloc.lane_we* u_alloc.lane_shadow*}
-  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask*}
+  hub {u_sel.* u_bcast.* u_drain.* u_merge.perr* u_wr.* u_regs.credit_limit* u_regs.inject_mask* u_alloc.lane_we* u_alloc.lane_shadow*}
   trunk1_south {u_regs.* u_rst.*}
 }
 # The hub's registers leave the spine's lowest rows over T1 to the south
@@ -110,11 +109,6 @@ set spine_west_length 40.0
 # the drain registers where the drain lane's chains meet, between the
 # lane links of rows r1 and r2
 set trunk1_middle_inset 26.0
-# The allocation's write enables and shadows take the branch inputs from
-# the south edge in the cycle of their transfer: they stand in T1 under the
-# hub, between the corners' keep-outs.
-set trunk1_under_hub_inset 20.0
-set trunk1_under_hub_height 26.0
 set trunk1_middle_height 30.0
 # The store-data registers fill a band of the spine under the notch, not
 # its top rows alone, so that their 568 broadcasts to the west arm spread
