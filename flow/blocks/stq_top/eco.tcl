@@ -44,10 +44,14 @@ while {$router_left > 0 && $round < 3} {
 
 # Setup, hold, slew and capacitance on extracted wires, both modes and
 # corners; each round is routed and extracted again, and a round that
-# makes things worse is undone. Extraction refuses a layout with shorts,
-# so with markers left the repair is not tried and the stage fails later.
+# makes things worse is undone. Hold gets a wider margin here: on
+# top_final_2 the flow read +5.3 ps at FF and the sign-off -8.3 ps, on
+# store-data inputs whose port budget counts from another reference pin.
+# Extraction refuses a layout with shorts, so with markers left the repair
+# is not tried and the stage fails later.
+set eco_hold_margin 20
 if {$router_left == 0} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 } else {
   puts "eco: no repair on extracted wires, since the route is not clean"
