@@ -1,5 +1,58 @@
 # Top ECO steps on the routed database
 
+# V7 vias at the ends of the M7 straps, at the die's top and at the
+# notch's edge, where a strap ends inside the M8 strap it meets: the deck
+# wants M7 to enclose a V7 by 11 nm on two opposite sides (V7.M7.EN.1, 40
+# markers in top_final_2's sign-off). Those vias go; every strap keeps its
+# V7 vias to the other M8 straps, 6.4 um apart.
+proc strap_end_vias {net_name reach} {
+  set net [[db_block] findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M7"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach strap $straps {
+        lassign $strap x0 x1 y0 y1
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        if {abs($y - $y1) < $reach || abs($y - $y0) < $reach} {
+          lappend found $box
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach net_name {VDD VSS} {
+  set vias [strap_end_vias $net_name [dbu 1.0]]
+  foreach box $vias {
+    odb::dbSBox_destroy $box
+  }
+  puts "eco: $net_name loses [llength $vias] V7 vias at the ends of M7 straps"
+}
+
 # markers the detailed router left
 set router_left [finish_route]
 puts "eco: $router_left router violations left after mending"
