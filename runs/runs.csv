@@ -24,3 +24,8 @@ top_place_5,stq_top,place,-0.604,-6.852,-0.154,0,,49068,5101.1,38.2
 top_route_6,stq_top,route,-0.121,-1.485,0.006,,1570,60265,7193.4,39.2
 top_place_6,stq_top,place,-0.032,-0.037,-0.153,0,,49058,5973.1,38.6
 top_route_7,stq_top,route,-0.018,-0.018,0.005,,2,61940,7820.9,39.5
+top_place_7,stq_top,place,-0.049,-0.404,-0.156,0,,50074,5961.0,38.6
+top_route_8,stq_top,route,-0.068,-0.489,0.011,,0,60429,7533.7,39.4
+top_final_2,stq_top,final,-0.049,-0.425,0.005,,0,63290,7714.1,39.5
+top_place_8,stq_top,place,-0.055,-0.660,-0.158,0,,49707,5996.6,38.7
+top_route_9,stq_top,route,-0.141,-2.256,0.007,,0,64121,7394.0,39.3
