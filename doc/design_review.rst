@@ -85,8 +85,10 @@ A row stays open until its test or run has passed.
      - Bank responses run in three AND-OR lanes along the trunks, the trunks are wider, a plain
        channel of at most 10 um runs along the notch's west-facing edge, and each cut has a wire
        budget.
-     - global route of the top with no overflow (not yet run)
-     - open: the top has not routed without overflow yet
+     - global route and detailed route of the top
+     - closed: the placed top's global route has no overflow and the detailed route ends with no violation
+       (top_route_8); the chained lanes of P-3 and the cut corners took the hub's cut from 4,226 nets to
+       3,643
    * - DR-8
      - The bank's cells with their padding and six SRAMs filled the planned area to about 62% instead
        of 48%. A second SRAM column faced its pins into the back of the first, with no room left for
@@ -104,8 +106,9 @@ A row stays open until its test or run has passed.
      - major
      - The grid is fed over pad-sized areas on the M9 straps, the split is set from the sign-off
        figures (first plan 0.5% bank, 2.5% top), and a script adds the two levels' drops.
-     - sign-off ``ir`` at both levels and the summed drop (not yet run)
-     - open: bank 0.153% a rail (bank_signoff_1); the top and the sum are not measured yet
+     - sign-off ``ir`` at both levels and the summed drop (``make ir-sum``)
+     - closed: bank 0.156% VDD and 0.146% VSS (bank_signoff_3), top 2.36% and 1.82% (top_signoff_1), sum
+       2.52% and 1.97%; estimates, since the register files have no power view beyond the stated 1.2 mW
    * - R2-1
      - A kill restored the tail to idx 40 and seq 40, and the next store got the idx and seq of a
        killed one. The killed store's late address write matched and became the new store's address,
@@ -179,7 +182,8 @@ A row stays open until its test or run has passed.
        registers, and a copy of the grant register chooses between them. A granted store's ready bit,
        still set at the hub for two cycles, is not asked for again since the pointer has left it.
      - ``+test=workload`` (``drains_per_kcycle``), the top's placement run
-     - open: workload passes; the top has not been timed routed with the change yet
+     - closed: workload passes; no drain-ready or issue path misses in the routed top's sign-off
+       (top_signoff_1)
    * - P-3
      - The top's detailed route (run ``top_route_4``) stopped at 9,489 violations, 5,097 of them in the
        40 um square at the hub. The cut above the hub carried 4,226 nets, 1,442 of them bank outputs: the
@@ -190,19 +194,20 @@ A row stays open until its test or run has passed.
        the responses, so its registers at the hub were reached from T2 through the drain lane's end at
        T1's north end (about 820 um).
      - major
-     - The four banks of T1 north of the hub feed chains of links (``top_lane_link``), one beside each
-       bank's response pins: the forward lanes run south past banks 6, 7, 4 and 5; the drain lane runs
+     - The four banks of T1 north of the hub feed chains of links (``top_lane_link``), one for each bank: the forward lanes run south past banks 6, 7, 4 and 5; the drain lane runs
        north past banks 5 and 4 and south past banks 6 and 7, and the two meet at the drain registers in
        T1 between rows r1 and r2 (from T2's banks to T1's north end the lane missed by 92 ps at the
        clock stage). The south row's four banks merge flat at the hub (``top_lane_hub``), in
-       the spine's lowest rows over T1. Synthesis keeps both modules whole, and the floorplan holds their
-       cells in regions. The cut above the hub carries the forward lanes once and the drain lane once.
+       the spine's lowest rows over T1. Synthesis keeps both modules whole and the placer puts their
+       cells; regions that held them in front of their banks' pins crowded the route and were dropped
+       (``top_place_4``). The cut above the hub carries the forward lanes once and the drain lane once.
        Each lane's parity error, idx and group are registered at the lane's end, and the log takes them a
        cycle later. The outputs and their cycles are unchanged. A failure reaches PERR_LOG one core cycle
        later, which the specification leaves free, since the register port reads the log through its
        crossing.
      - every run of the testbench; the top's placement and route
-     - open: the bench passes; the placed top (``top_place_4``) meets the hub's cut, routing not yet
+     - closed: the bench passes; the top routes with no violation (top_route_8), and no lane or parity
+       path misses in its sign-off (top_signoff_1)
    * - P-4
      - After the tree (run ``top_route_5``'s clock stage) the select at the hub still missed by 70 ps
        from ``hub_seq``: eight 10-bit age compares a lane, the youngest-candidate AND, the grant and the
@@ -212,4 +217,4 @@ A row stays open until its test or run has passed.
        registered at the hub's inputs as one bit a pair, in place of the candidates' sequence numbers.
        The select's cycle starts from these bits. Outputs and cycles unchanged.
      - every run of the testbench; the top's placement
-     - open: the bench passes; the select has no failing end at placement (``top_place_4``)
+     - closed: the bench passes; no select path misses in the routed top's sign-off (top_signoff_1)

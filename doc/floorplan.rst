@@ -94,6 +94,12 @@ u_bank6     c0 r2  (0.000, 319.680)       MY
 u_bank7     c1 r2  (168.048, 319.680)     R0
 ==========  =====  =====================  ===========
 
+The rows are also cut out of a 28 um square round each of the six inner corners where a trunk meets the spine
+(T1's four, T2's two), so that only wires use them: every route between the spine and a trunk turns there, and the
+repair buffers on those routes had crowded round them. With the corners beside u_bank1 and u_bank5 cleared the
+detailed route fell from 1,570 violations to 2 (``top_route_6``, ``top_route_7``), and with all six to none
+(``top_route_8``).
+
 The plain channels, the one beside the notch and the gaps between stacked banks, get no rows: a row shorter than
 14 um gets no tap, and a stack of rows lower than 10 um between two banks would trap cells whose wires can only
 leave over a bank. The channel between u_bank1 and u_bank2 faces no pin and ends at the die's edge, so it is closed
@@ -273,7 +279,8 @@ balances no gate's tree against another's; then each tap gets buffers in front u
 registers, gated ones and the banks' counted with their own trees, equals the latest tap's. ``rp_clk`` has one tree
 from its port.
 
-On the placement of run ``top_place_3`` (``top_cts_3``) the top's registers on ``clk`` lie between 550 and 608 ps at
-the slow corner and the banks' registers at about 580 to 590 ps, so the clock spreads by about 60 ps over the
-hierarchy, against the 100 ps that the requirements allow. Without the gates' padding the top's registers spread from
-525 to 665 ps. These figures are before routing.
+On the routed and extracted top (``top_final_2``) the flat timing of both levels reads the clock's spread over every
+register and register-file clock pin of ``clk`` in the hierarchy (38,601 pins): 59.1 ps at the slow corner, 56.4 ps
+at the typical and 57.6 ps at the fast one, against the 100 ps that the requirements allow. At the slow corner the
+top's registers lie between 473.6 and 524.2 ps and the banks' between 461.7 and 510.5 ps. Without the gates' padding
+the top's registers spread from 525 to 665 ps before routing (``top_cts_3``).
