@@ -602,7 +602,8 @@ grant have the next cycle to themselves.
      - compare and youngest candidate of the bank, per lane (hit, slot, seq, block)
    * - 4
      - top hub, inputs
-     - every bank's search results, per lane (hit, slot, seq, block), with the load's valid and id
+     - every bank's search results, per lane (hit, slot, block, and for each pair of banks which one's
+       candidate is older), with the load's valid and id
    * - 5
      - top hub
      - youngest candidate across the banks, status, read grant of each bank (valid, owner, slot), drain
