@@ -312,9 +312,12 @@ def top_case(orient=None, channel=6000, notch_y=None, pin_edges=None, pin_layers
         + [f"fwd0_data[{index}]" for index in range(4)],
         "notch_west": ["alloc_valid[0]", "alloc_valid[1]", "alloc_ready", "sta0_valid", "sta1_valid"],
         "notch_south": ["std0_valid", "std1_valid"] + [f"std0_data[{index}]" for index in range(4)],
-        "north": ["drain_valid", "drain_credit"],
+        # the chains of banks 4 to 7 (12 to 23) leave north, the others south
+        "north": ["drain_valid", "drain_credit"]
+        + [f"scan_in[{index}]" for index in range(12, 24)] + [f"scan_out[{index}]" for index in range(12, 24)],
         "south": ["br_valid", "untaint_valid", "commit_valid", "rp_req", "rp_ack", "rp_clk", "clk", "rst_n", "scan_en"]
-        + [f"scan_in[{index}]" for index in range(27)] + [f"scan_out[{index}]" for index in range(27)],
+        + [f"scan_in[{index}]" for index in range(27) if not 12 <= index < 24]
+        + [f"scan_out[{index}]" for index in range(27) if not 12 <= index < 24],
     }
     if extra_pin:
         edges["south"].append(extra_pin)
