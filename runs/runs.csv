@@ -29,3 +29,4 @@ top_route_8,stq_top,route,-0.068,-0.489,0.011,,0,60429,7533.7,39.4
 top_final_2,stq_top,final,-0.049,-0.425,0.005,,0,63290,7714.1,39.5
 top_place_8,stq_top,place,-0.055,-0.660,-0.158,0,,49707,5996.6,38.7
 top_route_9,stq_top,route,-0.141,-2.256,0.007,,0,64121,7394.0,39.3
+top_final_3,stq_top,final,-0.049,-0.425,0.008,,0,63892,7766.4,39.5

@@ -14,3 +14,19 @@ stq_bank,setup_slack_ns,0.083592
 stq_bank,synth_cells,19401
 stq_bank,timed_endpoints,25421
 stq_bank,wire_length_um,254157
+stq_top,bench_drains_per_kcycle,1000
+stq_top,bench_fwd_latency_max,8
+stq_top,bench_searches_per_kcycle,2000
+stq_top,cell_area_um2,7766.42
+stq_top,core_area_um2,213101
+stq_top,die_area_um2,213101
+stq_top,excepted_endpoints,228
+stq_top,exceptions,9
+stq_top,hold_slack_ns,-0.005293
+stq_top,max_delays_ns,1.111
+stq_top,period_ns,1.111
+stq_top,power_mw,391.54
+stq_top,setup_slack_ns,-0.036962
+stq_top,synth_cells,14773
+stq_top,timed_endpoints,34758
+stq_top,wire_length_um,2.22752e+06
