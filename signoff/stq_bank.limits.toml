@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: the 1.5:1 partition at 48% starting utilisation
+# (79.92 x 118.80 um die). It may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 9500

@@ -153,3 +153,9 @@ min = 2000
 [[goal]]
 figure = "bench_fwd_latency_max"
 max = 8
+
+# Outline at RTL freeze: the L's bounding box (486.0 x 438.5 um) around the
+# eight partitions, trunks and spine. It may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 213200
