@@ -271,7 +271,6 @@ module stq_top
     .alloc_gen    (alloc_gen),
     .br_transfer  (br_transfer),
     .br_kill_in   (br_kill),
-    .br_res_in    (br_res),
     .br_kill_q    (br_kill_q),
     .br_tail_idx_q(br_tail_idx_q),
     .br_tail_seq_q(br_tail_seq_q),

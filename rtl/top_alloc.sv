@@ -1,7 +1,8 @@
 // Tail pointer and allocation. The tail (idx, seq, gen) is the registered alloc_ idx/seq/gen output;
 // each allocation is registered here with per-bank enables and moves to the bank's own stage next.
-// A branch transfer of the same cycle is applied to the allocation as it is registered, and a kill
-// from the hub's branch register restores the tail, steps gen and takes alloc_ready low for a cycle.
+// A branch transfer of the same cycle reaches the allocation one stage later, from the hub's branch
+// register, which the bank applies as the allocation leaves this register. A kill from that register
+// restores the tail, steps gen and takes alloc_ready low for a cycle.
 module top_alloc
   import stq_pkg::*;
 #(
@@ -21,7 +22,6 @@ module top_alloc
   // branch transfer of this cycle
   input  logic                br_transfer,
   input  logic                br_kill_in,
-  input  logic [SHADOW_W-1:0] br_res_in,
 
   // branch register
   input  logic                br_kill_q,
@@ -54,8 +54,6 @@ module top_alloc
 
   logic [1:0] take;
   logic [1:0] count;
-  logic [1:0] lane_killed;
-  logic [SHADOW_W-1:0] resolved;
   logic [1:0][IDX_W-1:0] lane_idx;
   logic [IDX_W-1:0] tail_idx_two;
   logic [SEQ_W-1:0] tail_seq_one;
@@ -73,21 +71,15 @@ module top_alloc
   assign lane_idx[0] = alloc_idx;
   assign lane_idx[1] = idx_add(alloc_idx, 2'd1);
 
-  // same-cycle branch transfer
-  assign resolved = (br_transfer && !br_kill_in) ? br_res_in : '0;
-  for (genvar lane = 0; lane < 2; lane++) begin : g_killed
-    assign lane_killed[lane] = br_transfer && br_kill_in && ((br_res_in & alloc_shadow[lane]) != '0);
-  end
-
-  // allocation register
+  // Allocation register, taken without the branch transfer of this cycle: the transfer's register
+  // resolves or kills it in the next cycle, so the branch inputs end at their first register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_we <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          lane_we[lane][bank] <= take[lane] && !lane_killed[lane]
-                                 && (lane_idx[lane][BANK_W-1:0] == BANK_W'(bank));
+          lane_we[lane][bank] <= take[lane] && (lane_idx[lane][BANK_W-1:0] == BANK_W'(bank));
         end
       end
     end
@@ -98,7 +90,7 @@ module top_alloc
       if (take[lane]) begin
         lane_slot[lane] <= lane_idx[lane][IDX_W-1:BANK_W];
         lane_seq[lane] <= (lane == 0) ? alloc_seq : tail_seq_one;
-        lane_shadow[lane] <= alloc_shadow[lane] & ~resolved;
+        lane_shadow[lane] <= alloc_shadow[lane];
       end
     end
   end
