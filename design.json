@@ -63,7 +63,7 @@
       "+test=bank"
     ]
   },
-  "spec": "spec/stq.rst",
+  "spec": "doc/specification.rst",
   "model": "tb/stq_model_pkg.sv",
   "macros": [
     "fakeregfile_32x46",

@@ -58,7 +58,7 @@
       "+test=reset"
     ]
   },
-  "spec": "spec/stq.rst",
+  "spec": "doc/specification.rst",
   "model": "tb/stq_model_pkg.sv",
   "macros": [
     "fakeregfile_32x46"

@@ -49,7 +49,7 @@ within 8% of the planned 24,000. No synthesis at another entry count was run.
 
 Closed:
 
-- The specification (spec/stq.rst), the interface document, the reference model and the self-checking testbench
+- The specification (doc/specification.rst), the interface document, the reference model and the self-checking testbench
   (twelve runs, about 7 s of simulation), with directed phases for every counterexample of the protocol models.
   Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines and branches, in the
   sign-off's own runs (top_signoff_2).
@@ -119,8 +119,7 @@ is copied here.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file; `rtl/models/` holds the register file's simulation model |
 | `tb/` | the reference model (a SystemVerilog package) and the top-level testbench |
-| `spec/` | the specification, "Greisen-STQ: specification" |
-| `doc/` | interface, floorplan and clocking, constraints, design review record, protocol models |
+| `doc/` | specification ("Greisen-STQ: specification"), interface, floorplan and clocking, constraints, design review record, protocol models |
 | `constraints/` | the SDC of each level, both modes |
 | `flow/` | the Tcl flow library (`flow/lib`) and the setup, floorplan, clock and ECO files of each block |
 | `scripts/` | Python: manufacturability rules and their checker, floorplan checker, CI, scan flush, run records |
