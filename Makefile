@@ -125,6 +125,7 @@ $(ABSTRACT_DIR)/stq_bank.lef $(ABSTRACT_DIR)/stq_bank_slow.lib &: $(BUILD_ROOT)/
 	done
 
 include flow/blocks/stq_top/stq_top.mk
+include flow/handoff.mk
 
 # layout picture of a placed or finished level into runs/: make picture RUN=name [STAGE=place|final]
 STAGE ?= place
