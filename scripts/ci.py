@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Continuous-integration checks of Greisen-STQ, run by `make ci`.
 
-Each check is one command; a check passes only when its command exits 0.
-A check that cannot start (missing tool or file) fails like any other.
+Each check is one command; a check passes only when its command exits 0 and,
+where it runs the sign-off, the sign-off's last verdict line is a passing one.
+A check that cannot start (missing tool or file) fails like any other, and so
+does a sign-off run that prints no verdict line.
 """
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -23,6 +26,8 @@ CHECKS = [
      "python3 scripts/test_mfg_check.py"),
     ("floorplan checker on planted cases",
      "python3 scripts/test_check_floorplan.py"),
+    ("sign-off verdict reading on planted logs",
+     "python3 scripts/test_ci.py"),
     ("four-state reset check, bank",
      "make stq_bank-xcheck"),
     ("bank through placement",
@@ -46,11 +51,32 @@ CHECKS = [
 ]
 
 
+# verdicts of the sign-off that let a check pass: --only and --early end PARTIAL at best
+PASSING_VERDICTS = {"PASS", "OPEN", "PARTIAL"}
+VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)(?=[\s:]|$)")
+
+# a command of a check, split where the shell starts another command
+COMMAND_BREAK = re.compile(r"&&|\|\||[;|(]")
+
+
+def runs_signoff(command):
+    return any(part.split()[:1] == ["signoff"] for part in COMMAND_BREAK.split(command))
+
+
 def verdict_ok(log_text):
-    # --only and --early end PARTIAL at best; FAIL or ERROR end with a non-zero exit anyway
+    """The last verdict line of the sign-off passes; no verdict line, or one that does not parse, fails."""
     for line in reversed(log_text.splitlines()):
-        if line.startswith("SIGNOFF "):
-            return not (line.startswith("SIGNOFF FAIL") or line.startswith("SIGNOFF ERROR"))
+        if line.startswith("SIGNOFF"):
+            match = VERDICT.match(line)
+            return bool(match) and match.group(1) in PASSING_VERDICTS
+    return False
+
+
+def check_ok(command, returncode, log_text):
+    if returncode != 0:
+        return False
+    if runs_signoff(command):
+        return verdict_ok(log_text)
     return True
 
 
@@ -72,7 +98,7 @@ def main():
             result = subprocess.run(["bash", "-o", "pipefail", "-c", command],
                                     stdout=log, stderr=subprocess.STDOUT)
         text = open(log_path, errors="replace").read()
-        ok = result.returncode == 0 and verdict_ok(text)
+        ok = check_ok(command, result.returncode, text)
         seconds = time.time() - start
         tail = "\n".join(text.splitlines()[-15:])
         print(tail)
