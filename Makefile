@@ -171,7 +171,7 @@ clean-level:
 # Checks of each level beside the stages: equivalence through placement,
 # placement checks, scan flush, four-state reset and SLVT share. Each writes
 # under build/LEVEL/ and fails when it cannot run. Inputs can be pointed
-# elsewhere, as in make stq_bank-eqcheck stq_bank_EQ_NETLIST=FILE.
+# elsewhere, as in make stq_bank-equivalence stq_bank_EQ_NETLIST=FILE.
 include tools/checks.mk
 
 CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -192,25 +192,25 @@ stq_top_BLOCK_SYNTH = $(BUILD_ROOT)/stq_bank/synth/synth.v
 
 # $(1) level
 define check_rules
-$(1)_EQ_NETLIST ?= $(BUILD_ROOT)/$(1)/eqcheck/placed.v
+$(1)_EQ_NETLIST ?= $(BUILD_ROOT)/$(1)/equivalence/placed.v
 $(1)_CHECK_DB ?= $(BUILD_ROOT)/$(1)/3_place.odb
 $(1)_CHECK_SDC ?= $$($(1)_SDC)
 $(1)_FLUSH_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
 $(1)_XCHECK_RTL ?= $$($(1)_RTL)
 $(1)_VT_NETLIST ?= $(BUILD_ROOT)/$(1)/final/final.v
 
-$(BUILD_ROOT)/$(1)/eqcheck/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
-	@mkdir -p $(BUILD_ROOT)/$(1)/eqcheck
-	@CHECK_DB=$$< CHECK_NETLIST=$$@ $$(CHECK_PNR) flow/checks/netlist.tcl > $(BUILD_ROOT)/$(1)/eqcheck/netlist.log 2>&1 \
-	  || { tail -n 20 $(BUILD_ROOT)/$(1)/eqcheck/netlist.log; exit 1; }
+$(BUILD_ROOT)/$(1)/equivalence/placed.v: $(BUILD_ROOT)/$(1)/3_place.odb flow/checks/netlist.tcl
+	@mkdir -p $(BUILD_ROOT)/$(1)/equivalence
+	@CHECK_DB=$$< CHECK_NETLIST=$$@ $$(CHECK_PNR) flow/checks/netlist.tcl > $(BUILD_ROOT)/$(1)/equivalence/netlist.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$(1)/equivalence/netlist.log; exit 1; }
 
 $(BUILD_ROOT)/$(1)/final/final.v: $(BUILD_ROOT)/$(1)/6_final.odb
 	@test -f $$@ || { echo "the final stage wrote no $$@"; exit 1; }
 
 # netlist through placement against the RTL, scan held off
-$(1)-eqcheck: $$($(1)_EQ_NETLIST)
-	@echo "[$(1)] eqcheck"
-	@$$(EQUIVALENCE) --top $(1) --netlist $$($(1)_EQ_NETLIST) --out $(BUILD_ROOT)/$(1)/eqcheck/run \
+$(1)-equivalence: $$($(1)_EQ_NETLIST)
+	@echo "[$(1)] equivalence"
+	@$$(EQUIVALENCE) --top $(1) --netlist $$($(1)_EQ_NETLIST) --out $(BUILD_ROOT)/$(1)/equivalence/run \
 	  $$(addprefix --lib ,$$(CHECK_LIBS)) $$(addprefix --box ,$$($(1)_BOXES)) $$(addprefix --clock ,$$($(1)_CLOCKS)) \
 	  --hold scan_en=0 --remove-port scan_out --hints $(BUILD_ROOT)/$(1)/synth/hints --wall 300 $$($(1)_RTL)
 
@@ -263,7 +263,7 @@ $(1)-xcheck-synth: $(BUILD_ROOT)/$(1)/synth/synth.v $$($(1)_BLOCK_SYNTH)
 $(1)-vt-share: $$($(1)_VT_NETLIST)
 	@$$(PYTHON) scripts/vt_share.py $(1)=$$($(1)_VT_NETLIST)
 
-.PHONY: $(addprefix $(1)-,eqcheck place-checks scan-flush xcheck xcheck-rtl xcheck-synth vt-share)
+.PHONY: $(addprefix $(1)-,equivalence place-checks scan-flush xcheck xcheck-rtl xcheck-synth vt-share)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

@@ -40,7 +40,7 @@ CHECKS = [
     ("floorplan and scan targets, bank",
      "python3 scripts/check_floorplan.py --level stq_bank --build build/stq_bank"),
     ("equivalence of the placed bank netlist with the RTL",
-     "make stq_bank-eqcheck"),
+     "make stq_bank-equivalence"),
     ("early sign-off, bank (placed)",
      "signoff run signoff/stq_bank.toml --early build/stq_bank/3_place.def --out build/ci/bank_early"),
     # The top is synthesised with the bank as a black box, since CI builds no bank views.
