@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Equivalence of a netlist with the RTL: gatesyn's reference, then eqcheck."""
 import argparse
+import gzip
+import json
 import os
 import re
 import shutil
@@ -55,6 +57,46 @@ def strip_outputs(text, ports):
         if count != 1:
             fail(f"the netlist declares no output {port}")
     return header + body
+
+
+def box_modules(boxes_path, names):
+    """The declarations of the named black boxes in the reference's boxes file."""
+    with open(boxes_path) as source:
+        text = source.read()
+    modules = []
+    for name in names:
+        match = re.search(r"^(\(\*[^\n]*\*\)\s*)?module\s+" + re.escape(name) + r"\b.*?^endmodule\b", text,
+                          flags=re.S | re.M)
+        if not match:
+            fail(f"the reference's boxes file declares no {name}")
+        modules.append(match.group(0))
+    return "\n\n".join(modules) + "\n"
+
+
+def copy_hints(source, target, boxes, box_text):
+    """The synthesis stages, each with the black boxes' declarations.
+
+    The stages instantiate the boxes but do not declare them. Without the
+    declarations no stage is read, and the top's search found no relation
+    between the registers in 300 s.
+    """
+    shutil.copytree(source, target)
+    if not boxes:
+        return
+    for name in sorted(os.listdir(target)):
+        path = os.path.join(target, name)
+        packed = name.endswith(".v.gz")
+        if not (name.endswith(".v") or packed):
+            continue
+        opener = gzip.open if packed else open
+        with opener(path, "rt") as stage:
+            text = stage.read()
+        missing = [box for box in boxes if not re.search(r"^\s*module\s+" + re.escape(box) + r"\b", text, flags=re.M)]
+        if len(missing) == len(boxes):
+            with opener(path, "wt") as stage:
+                stage.write(text + "\n" + box_text)
+        elif missing:
+            fail(f"the stage {name} declares some of the boxes but not {', '.join(missing)}")
 
 
 def quoted(items):
@@ -120,14 +162,15 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(strip_outputs(text, args.remove_port))
 
+    boxes = "in/ref.v.boxes"
     hints = []
     if args.hints and os.path.isdir(args.hints):
-        shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+        box_text = box_modules(os.path.join(work, boxes), args.box) if args.box else ""
+        copy_hints(args.hints, os.path.join(inputs, "hints"), args.box, box_text)
         hints = ["in/hints"]
     else:
         print(f"equivalence: no hints at {args.hints}; the search goes without")
 
-    boxes = "in/ref.v.boxes"
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.hold))
     lines = [
         "input_paths:",
@@ -161,7 +204,19 @@ def main():
     with open(os.path.join(work, "eqcheck.out"), errors="replace") as out:
         for line in out:
             if "Verdict:" in line or "Found difference" in line:
-                print("equivalence: " + line.split("] ", 3)[-1].strip()[:600])
+                print("equivalence: " + line.split("] ", 3)[-1].strip()[:1500])
+    report_path = os.path.join(work, "report.json")
+    if os.path.isfile(report_path):
+        with open(report_path, errors="replace") as source:
+            try:
+                report = json.load(source)
+            except ValueError:
+                report = {}
+        if report.get("hints"):
+            print(f"equivalence: hints: {report['hints']}")
+        seconds = report.get("resources", {}).get("wall_s")
+        if seconds is not None:
+            print(f"equivalence: {seconds:.0f} s of a budget of {args.wall} s")
     if code != 0:
         fail(f"eqcheck ended with {code} ({VERDICTS.get(code, 'unknown')}); see {work}")
     print(f"equivalence: PASS {args.netlist} equals the RTL of {args.top}")
