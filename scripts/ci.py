@@ -44,6 +44,9 @@ CHECKS = [
     ("early sign-off, bank (placed)",
      "signoff run signoff/stq_bank.toml --early build/stq_bank/3_place.def --out build/ci/bank_early"),
     # The top is synthesised with the bank as a black box, since CI builds no bank views.
+    ("equivalence of the synthesised top netlist with the RTL, banks as boxes",
+     "make stq_top-equivalence BUILD_ROOT=build/ci/top stq_top_HARD=stq_bank: "
+     "stq_top_EQ_NETLIST=build/ci/top/stq_top/synth/synth.v"),
     ("early sign-off, top (synthesised)",
      "make stq_top-synth BUILD_ROOT=build/ci/top stq_top_HARD=stq_bank: && mkdir -p build/ci/no_views && "
      "signoff run signoff/stq_top.toml --early build/ci/top/stq_top/synth/synth.v "

@@ -98,7 +98,7 @@ Open (the first three stand in `signoff/pending` for the top):
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (14 checks, about 9 minutes on a fresh clone); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (15 checks, about 9 minutes on a fresh clone); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
