@@ -62,7 +62,8 @@ Closed:
   gone.
 - The project's own checks: manufacturability rules (bank 0 violations), floorplan and scan targets (13 of 13 at
   each level), scan flush through every chain of both levels (3 and 27 chains), four-state reset check on RTL and
-  synthesised netlist at both levels, equivalence of the bank's placed netlist with the RTL, SLVT share, flat
+  synthesised netlist at both levels, equivalence of the placed netlist with the RTL at both levels (the top's
+  with its eight banks as black boxes, on the RTL of commit 22c26a2, in 4 s of its 300 s budget), SLVT share, flat
   timing across the hierarchy at three corners, and the summed IR drop.
 - Early sign-off (constraints and taps) at both levels in both modes, in CI.
 - The findings of the design review, the second reading of the plan and the layout runs, each with its test or run
@@ -81,9 +82,6 @@ Open (the first three stand in `signoff/pending` for the top):
 - Hold at FF: 21 store-data inputs miss by up to 5.3 ps, where the flow reads +7.5 ps; the port budgets count from
   a reference pin that the flow and the sign-off choose apart. Delay on those inputs by ECO is the next step.
 - One pin over the slew limit at every corner (rebuffer19086/A, 340 ps against 320 ps).
-- The project's own equivalence check of the top's placed netlist ends without an answer: it found no relation
-  between the registers within its 300 s budget (exit 2), which counts as a failure. The sign-off's own equiv
-  check passes on the top (6 of 6 items).
 - The rule checker's 51 clock-layer findings on the top (top_final_3): short stretches of clock trunk nets on M5.
   Routing the trunk nets first (the try of top_route_9) was taken back with that run.
 - Weaknesses found and not mended: three mutants survive, within the bars. The one in bank_rdy.sv line 30 clears a
