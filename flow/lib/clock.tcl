@@ -9,8 +9,8 @@ source $block_dir/clock.tcl
 
 # port budgets count from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+time_ports
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

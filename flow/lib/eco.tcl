@@ -24,6 +24,7 @@ file mkdir $build_dir/final
 if {$extracted} {
   write_spef $build_dir/final/final.spef
   read_spef $build_dir/final/final.spef
+  time_ports
 } else {
   puts "final: extraction refused the layout: $extract_message"
 }

@@ -19,10 +19,15 @@ if {[info exists route_overflow_limit]} {
   set overflow_limit $route_overflow_limit
 }
 if {$overflow_limit > 0} {
+  # The router writes the report only where edges overflow.
+  file delete -force $report_dir/route.congestion.rpt
   global_route -allow_congestion -congestion_report_file $report_dir/route.congestion.rpt
-  set in [open $report_dir/route.congestion.rpt]
-  set overflow [regexp -all {violation type:} [read $in]]
-  close $in
+  set overflow 0
+  if {[file exists $report_dir/route.congestion.rpt]} {
+    set in [open $report_dir/route.congestion.rpt]
+    set overflow [regexp -all {violation type:} [read $in]]
+    close $in
+  }
   puts "route: $overflow overflowing gcell edges after global routing, $overflow_limit accepted"
   if {$overflow > $overflow_limit} {
     error "global routing left $overflow overflowing gcell edges"
@@ -31,6 +36,7 @@ if {$overflow_limit > 0} {
   global_route -congestion_report_file $report_dir/route.congestion.rpt
 }
 estimate_parasitics -global_routing
+time_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

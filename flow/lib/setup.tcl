@@ -145,8 +145,20 @@ proc read_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
+    if {[info exists ::flow_max_slew]} {
+      set_max_transition $::flow_max_slew [current_design]
+    }
   }
   set_scene slow
+}
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints find from the arrivals at the time they are read. Read
+# without parasitics, they took a register 17 ps late at FF on top_final_3,
+# so every stage behind the tree reads them again once its wires are
+# estimated or extracted.
+proc time_ports {} {
+  read_constraints
 }
 
 # Cells the layout may add: the first threshold alone, no weak cells, and

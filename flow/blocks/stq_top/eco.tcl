@@ -97,13 +97,18 @@ while {$router_left > 0 && $round < 3} {
 
 # Setup, hold, slew and capacitance on extracted wires, both modes and
 # corners; each round is routed and extracted again, and a round that
-# makes things worse is undone. Hold gets a wider margin here: on
-# top_final_2 the flow read +5.3 ps at FF and the sign-off -8.3 ps, on
-# store-data inputs whose port budget counts from another reference pin.
+# makes things worse is undone. Port budgets are read again on the
+# extracted wires first, so that they count from the register that the
+# sign-off takes. On top_final_3's worst store-data input that left the
+# flow at +0.5 ps and the sign-off at -5.3 ps (one reference register for
+# both corners here, one a corner there, and the sign-off's own
+# extraction), so hold is repaired to twice that difference.
 # Extraction refuses a layout with shorts, so with markers left the repair
 # is not tried and the stage fails later.
-set eco_hold_margin 20
+set eco_hold_margin 12
 if {$router_left == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  time_ports
   repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 } else {

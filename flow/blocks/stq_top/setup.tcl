@@ -181,3 +181,8 @@ set clock_max_skew 40
 set clock_cluster_size 20
 set setup_margin 10
 set hold_margin 5
+
+# Slew limit of the layout stages in ps, 20 ps under the cells' own 320:
+# one pin that the flow left within the limit read 340 ps at sign-off
+# (top_final_3, behind a long detour from a BUFx12f).
+set flow_max_slew 300
