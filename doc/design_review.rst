@@ -218,3 +218,21 @@ A row stays open until its test or run has passed.
        The select's cycle starts from these bits. Outputs and cycles unchanged.
      - every run of the testbench; the top's placement
      - closed: the bench passes; no select path misses in the routed top's sign-off (top_signoff_1)
+   * - P-5
+     - In the sign-off of the routed top (``top_signoff_2``) 15 ends missed setup at SS by up to 37 ps,
+       all from the branch inputs (``br_res``, ``br_kill``, ``br_valid``) at the south edge into the
+       allocation register's write enables at the hub: a branch transfer of the cycle of an allocation
+       killed or resolved it before it was registered, 205 to 255 um from the ports.
+     - major
+     - The allocation register takes the allocation without the same cycle's transfer. The branch
+       register, one cycle later, resolves or kills it as it enters each bank's allocation stage, where
+       the bank already applied the branch register to the allocation that the top holds. The branch
+       inputs then end at their own register and at ``alloc_ready``. The broadcast still reaches every
+       entry's shadow and valid bits one cycle after the input register. Outputs and cycles are
+       unchanged. The change was read against the requirements and the specification alone, with
+       cases worked by hand and in a separate random simulation (resolves and kills in the cycle of an
+       allocation on each lane and both, in the cycles before and after, back-to-back kills, resolve
+       then kill); no case failed.
+     - the kill run's phase of transfers in and after the cycle of an allocation; every run of the
+       testbench; the top's sign-off
+     - open until the top's sign-off shows no branch input path beyond its first register
