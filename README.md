@@ -110,6 +110,7 @@ the project's sign-off (only `SIGNOFF PASS` counts), Verilator, Yosys, OpenROAD 
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool
 runs each step. The ASAP7 kit is read from the OpenROAD flow scripts' platform folder (`$FLOW_HOME`); no kit file
 is copied here.
+The version that each tool printed for the recorded runs and the hand-off is listed in [tools/README.rst](tools/README.rst#versions).
 
 ## Where things are
 
