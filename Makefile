@@ -39,7 +39,7 @@ floorplan_SCRIPTS := $(LIB)/setup.tcl $(LIB)/floorplan.tcl $(LIB)/power.tcl $(LI
 place_SCRIPTS := $(LIB)/setup.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
 cts_SCRIPTS := $(LIB)/setup.tcl $(LIB)/clock.tcl $(LIB)/reports.tcl
 route_SCRIPTS := $(LIB)/setup.tcl $(LIB)/route.tcl $(LIB)/reports.tcl
-final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/reports.tcl
+final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/reports.tcl scripts/mfg_check.py
 
 floorplan_BLOCK := setup.tcl floorplan.tcl
 place_BLOCK := setup.tcl
@@ -126,6 +126,7 @@ $(ABSTRACT_DIR)/stq_bank.lef $(ABSTRACT_DIR)/stq_bank_slow.lib &: $(BUILD_ROOT)/
 
 include flow/blocks/stq_top/stq_top.mk
 include flow/handoff.mk
+include flow/breakdown.mk
 
 # layout picture of a placed or finished level into runs/: make picture RUN=name [STAGE=place|final]
 STAGE ?= place
@@ -151,7 +152,8 @@ test: ci
 
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
-OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck flat-timing ir-sum vt-share
+OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
+  flat-timing ir-sum vt-share
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
 	signoff run signoff/stq_bank.toml || status=1; \
