@@ -199,6 +199,13 @@ A branch transfer in cycle t and allocations around it:
      - ``alloc_ready`` is 0 in cycle t+1. In cycle t+2 it is 1 if the restore has left two entries
        free.
 
+Nothing at the ports shows where the queue applies a transfer to the stores offered in its own cycle.
+The top takes them into its allocation register as they were offered, and the branch register clears the
+bit in them or drops them at the end of cycle t+1, as they pass into their banks ("Greisen-STQ:
+specification", section Write paths). Their entries are written at the end of cycle t+2 already resolved,
+or stay invalid, so every search of cycle t+2 or later sees the outcome of the table, as for any allocation
+and branch transfer of cycle t.
+
 Late writes and reused entries
 ------------------------------
 

@@ -386,7 +386,9 @@ Each of these is a rule of the specification that the models depend on. Where th
    old tail (``pipe_no_alloc_bubble``).
 #. The branch register acts on the allocations in the top and bank registers (section Branch
    resolution and kill); without it a resolved bit stays set in a store allocated one cycle before the
-   resolution (``pipe_br_misses_alloc_stages``).
+   resolution (``pipe_br_misses_alloc_stages``). The model's top register takes an allocation without
+   the branch transfer of the same cycle, as the RTL does (section Write paths), so the stores offered
+   in the cycle of a resolution or kill also depend on this rule.
 #. Both std readies are 0 in the cycle after a same-bank data pair (section Store writes and untaint);
    without it the next pair overruns port 1's held write (``pipe_no_std_bubble``).
 #. The drain needs no shadow check: a committed store has no shadow bit, and no kill reached a

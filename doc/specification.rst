@@ -394,8 +394,9 @@ values to the units that write the stores.
 The shadow of an offered store reflects every ``br_`` transfer of earlier cycles. The bit of a branch
 resolved in an earlier cycle is clear, and no store on a path killed in an earlier cycle is offered.
 The queue applies a ``br_`` transfer of the same cycle to the offered stores itself. A resolution
-clears the branch's bit in them, and a kill drops them. Every store offered in the cycle of a kill is
-on the killed path and carries the killed branch's bit.
+clears the branch's bit in them, and a kill drops them, before they reach their entries (see `Write
+paths`_). Every store offered in the cycle of a kill is on the killed path and carries the killed
+branch's bit.
 
 ``alloc_ready`` is 1 in cycle c+1 when, and only when, the clk domain is out of reset, no kill
 transferred in cycle c, and at least two entries are free after the allocations of cycle c. The free
@@ -712,6 +713,14 @@ transfer cycle.
 An allocation clearing an entry wins over a write that reaches the entry at the same edge, and a kill
 cancels a write that reaches a killed entry at the same edge.
 
+A resolution or kill that transfers in the cycle of an allocation does not act on the stores as the top
+registers them. The top allocation register takes them with the shadow that dispatch offered, and at edge 2
+the hub's branch register, which every bank receives, clears the branch's bit in them or drops them as they
+pass into their bank's allocation stage. That is the edge at which the same transfer reaches every entry and
+the allocations one stage further on, so the broadcast still reaches every entry's shadow and valid bits one
+cycle after the input register. The branch inputs end at their first registers: the branch register, and the
+flop of ``alloc_ready``, which a kill input takes to 0 for the next cycle.
+
 Visibility to searches
 ----------------------
 
@@ -972,7 +981,8 @@ seq 300 to 309) carry shadow bit 5 and gen 3. Store X at idx 40 still waits for 
      - Event
    * - 100
      - Kill of branch 5 (``br_res`` = 0x020, ``br_tail_idx`` = 40, ``br_tail_seq`` = 300). Any store
-       offered in this cycle carries bit 5 and is dropped.
+       offered in this cycle carries bit 5. The top allocation register takes it, and it is dropped at the
+       end of cycle 101 on its way into its bank.
    * - 101
      - ``alloc_ready`` = 0. At the end of the cycle entries 40 to 49 become invalid, the tail becomes
        idx 40, seq 300, and gen becomes 4.
