@@ -2374,6 +2374,216 @@ module stq_top_tb;
     p_commit = saved_commit;
   endtask
 
+  // branch_with_allocation: a resolution or kill in the cycle of an allocation, which the top's allocation register
+  // takes unresolved and the branch register meets on its way into the bank, and in the cycle after it, which the
+  // bank's allocation stage meets. The branch's bit is on lane 0 alone (one store), on lane 1 alone, or on both lanes,
+  // and the first store starts in every bank. In the cycle of a kill every offered store must carry the killed bit,
+  // so there the lane-1 case has lane 1 carry a younger branch as well, dispatched between the lanes and killed with
+  // the first. The killed stores then get address and data writes with their own idx, seq and gen, and searches of
+  // those lines, younger than any store that could have been taken, must miss: a killed store that became valid would
+  // make them wait or hit. Resolved and surviving stores must forward, which they cannot with the bit still set. The
+  // stores that next take the killed entries are committed before their writes, so a trace of a killed store would
+  // drain early.
+  task automatic branch_with_allocation();
+    int rounds;
+    int killed_total;
+    int kept_total;
+    int misses;
+    rounds = 0;
+    killed_total = 0;
+    kept_total = 0;
+    misses = 0;
+    finish_all(3000);
+    p_resolve = 0;
+    p_commit = 100;
+    commit_needs_writes = 0;
+    ld_mode = LD_OFF;
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int after = 0; after <= 1; after++) begin
+        for (int lanes = 0; lanes <= 2; lanes++) begin
+          for (int bank = 0; bank < NUM_BANKS; bank++) begin
+            branch_with_allocation_round(kind, after, lanes, bank, killed_total, kept_total, misses);
+            rounds++;
+          end
+        end
+      end
+    end
+    $display("kill: %0d rounds of a branch transfer with or after an allocation: %0d stores killed, %0d searches of their lines missed, %0d resolved or kept stores forwarded",
+             rounds, killed_total, misses, kept_total);
+    commit_needs_writes = 1;
+    p_taint = 30;
+    ld_mode = LD_RANDOM;
+    p_load = 60;
+  endtask
+
+  // one round: kind 1 resolves and 2 kills, after 0 in the allocation's cycle and 1 in the next, lanes 0 (lane 0
+  // alone), 1 (lane 1) or 2 (both), the allocation's first store in bank
+  task automatic branch_with_allocation_round(int kind, int after, int lanes, int bank, inout int killed_total,
+                                              inout int kept_total, inout int misses);
+    stq_store made [$];
+    stq_store taken [$];
+    stq_store kept_stores [$];
+    stq_store found [$];
+    stq_search loads [$];
+    int victim_idx [$];
+    int victim_seq [$];
+    int victim_gen [$];
+    logic [LINE_W-1:0] victim_line [$];
+    bit between;
+    int count;
+    int tag;
+    int serial_from;
+    int drops_from;
+    int tail_idx;
+    int tail_seq;
+    int tail_gen;
+    int alloc_at;
+    int guard;
+    string what;
+    string kind_text;
+    string when_text;
+    string lane_text;
+    kind_text = "kill";
+    if (kind == 1) kind_text = "resolution";
+    when_text = "in the cycle after";
+    if (after == 0) when_text = "in the cycle of";
+    lane_text = "both lanes";
+    if (lanes == 0) lane_text = "lane 0";
+    if (lanes == 1) lane_text = "lane 1";
+    what = $sformatf("%s %s an allocation, bit on %s, first store in bank %0d", kind_text, when_text, lane_text, bank);
+    count = lanes == 0 ? 1 : 2;
+
+    // stores up to the chosen bank, committed before their late writes
+    while (model.tail_idx % NUM_BANKS != bank) begin
+      alloc_now(1, -1, made);
+      foreach (made[k]) plan_plain(made[k], made[k].alloc_cycle + 5, made[k].alloc_cycle + 5, 0);
+    end
+
+    // The branch goes between the lanes, dispatched with them, unless it is killed in their own cycle; otherwise it
+    // is dispatched just before with no stores of its own.
+    between = lanes == 1 && !(kind == 2 && after == 0);
+    tag = -1;
+    while (alloc_ready !== 1'b1) step();
+    if (!between) begin
+      dispatch_empty_branch();
+      tag = last_dispatch_tag;
+    end
+    tail_idx = int'(alloc_idx);
+    tail_seq = int'(alloc_seq);
+    tail_gen = int'(alloc_gen);
+    serial_from = model.serial;
+    drops_from = model.n_drop;
+    rq_alloc = lanes == 0 ? 2'b01 : 2'b11;
+    if (lanes == 1) rq_dispatch = 1;
+    if (after == 0 && between) begin
+      first_resolve = 1;
+    end else if (after == 0) begin
+      rq_br = kind;
+      rq_br_tag = tag;
+    end
+    step();
+    alloc_at = cycle;
+    if (between) tag = last_dispatch_tag;
+    foreach (model.held[k]) begin
+      if (model.held[k].serial >= serial_from) begin
+        taken.push_back(model.held[k]);
+        plan_plain(model.held[k], NEVER, NEVER, 0);
+      end
+    end
+    if (after == 1) begin
+      rq_br = kind;
+      rq_br_tag = tag;
+      step();
+    end
+
+    // which stores were taken, dropped, killed or kept
+    if (kind == 2 && after == 0) begin
+      if (taken.size() != 0 || model.n_drop != drops_from + count) fail("alloc", $sformatf("%s: stores taken", what));
+      for (int k = 0; k < count; k++) begin
+        victim_idx.push_back(idx_add(tail_idx, k));
+        victim_seq.push_back(seq_add(tail_seq, k));
+        victim_gen.push_back(tail_gen);
+      end
+    end else begin
+      if (taken.size() != count) fail("alloc", $sformatf("%s: %0d stores taken", what, taken.size()));
+      foreach (taken[k]) begin
+        stq_store s;
+        bit has_bit;
+        s = taken[k];
+        has_bit = !(lanes == 1 && k == 0);
+        if (s.shadow[tag] != has_bit) fail("bench", $sformatf("%s: store %0d shadow %h", what, k, s.shadow));
+        if (kind == 2 && has_bit) begin
+          if (s.alive()) fail("bench", $sformatf("%s: the model keeps store %0d", what, k));
+          victim_idx.push_back(s.idx);
+          victim_seq.push_back(s.seq);
+          victim_gen.push_back(s.gen);
+        end else begin
+          plan_plain(s, alloc_at + 2, alloc_at + 2, 0);
+          kept_stores.push_back(s);
+        end
+      end
+    end
+
+    // the killed stores' writes, from cycle a+2, each on its own line
+    if (cycle < alloc_at + 1) step();
+    foreach (victim_idx[k]) begin
+      victim_line.push_back(unique_line());
+      rq_sta_raw[k] = 1;
+      rq_sta_idx[k] = victim_idx[k];
+      rq_sta_seq[k] = victim_seq[k];
+      rq_sta_gen[k] = victim_gen[k];
+      rq_sta_addr[k] = line_addr(victim_line[k]);
+      rq_std_raw[k] = 1;
+      rq_std_idx[k] = victim_idx[k];
+      rq_std_seq[k] = victim_seq[k];
+      rq_std_gen[k] = victim_gen[k];
+    end
+    guard = 0;
+    while ((rq_sta_raw[0] || rq_sta_raw[1] || rq_std_raw[0] || rq_std_raw[1]) && guard < 20) begin
+      step();
+      guard++;
+    end
+    if (guard >= 20) fail("bench", $sformatf("%s: the killed stores' writes were not sent", what));
+
+    // resolved and surviving stores forward their own data, searched before they can drain
+    if (kept_stores.size() > 0) begin
+      search_each(kept_stores, STATUS_HIT, found);
+      if (found.size() != kept_stores.size()) begin
+        fail("fwd", $sformatf("%s: %0d of %0d stores forward", what, found.size(), kept_stores.size()));
+      end
+      kept_total += found.size();
+    end
+
+    // every held store's address known, then the killed lines searched younger than anything offered
+    guard = 0;
+    while (guard < 40) begin
+      bit settled;
+      settled = 1;
+      foreach (model.held[k]) begin
+        if (model.held[k].addr_cycle > cycle - VIS_SURE) settled = 0;
+      end
+      if (settled) break;
+      step();
+      guard++;
+    end
+    if (guard >= 40) fail("bench", $sformatf("%s: addresses of held stores not written", what));
+    step(2);
+    if (victim_idx.size() > 0) begin
+      loads.delete();
+      for (int round = 0; round < 2; round++) begin
+        foreach (victim_line[k]) begin
+          ask(0, line_addr(victim_line[k]), '1, seq_add(tail_seq, 4));
+          ask(1, line_addr(victim_line[k]), sub_mask('1), seq_add(tail_seq, 4));
+          step();
+          asked_now(loads);
+        end
+      end
+      expect_answers(loads, STATUS_MISS, loads.size(), what);
+      misses += loads.size();
+      killed_total += victim_idx.size();
+    end
+  endtask
+
   task automatic test_kill();
     engine_on = 1;
     p_commit = 100;
@@ -2391,6 +2601,7 @@ module stq_top_tb;
     kill_then_offer();
     kill_resolve_between_lanes();
     kill_branch_after_kill();
+    branch_with_allocation();
     // random kills against allocations in flight
     random_knobs();
     p_kill = 15;
