@@ -166,11 +166,17 @@ module stq_top_tb;
   // stores held at a reset whose writes a broken sending unit keeps (break_rule reset_write only)
   stq_store kept [$];
 
-  // offers while ready is low, which take nothing
+  // offers while ready is low, which take nothing; the allocation outputs of the cycle of such an offer
   bit offer_alloc_low = 0;
   bit offer_std_low = 0;
   int offers_low_alloc = 0;
   int offers_low_std = 0;
+  int p_offer_low = 0;
+  bit low_offer_seen = 0;
+  logic [IDX_W-1:0] low_offer_idx;
+  logic [SEQ_W-1:0] low_offer_seq;
+  logic [GEN_W-1:0] low_offer_gen;
+  int low_offers_checked = 0;
 
   // load latency and figures
   int ld_fifo [2][$];
@@ -412,8 +418,21 @@ module stq_top_tb;
     c.alloc = alloc_ready === 1'b1 ? alloc_valid : 2'b00;
     c.shadow0 = alloc_shadow0;
     c.shadow1 = alloc_shadow1;
-    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1 && !offer_alloc_low) fail("bench", "allocation offered while alloc_ready is low");
-    if (alloc_valid != 2'b00 && alloc_ready !== 1'b1) offers_low_alloc++;
+
+    // An offer while alloc_ready is low takes nothing: the tail and gen hold into the next cycle, unless a kill of
+    // the cycle before the offer restores the tail at its end.
+    if (low_offer_seen && !model.kill_within(cycle - 2, 1)) begin
+      low_offers_checked++;
+      if (alloc_idx !== low_offer_idx || alloc_seq !== low_offer_seq || alloc_gen !== low_offer_gen) begin
+        fail("alloc", $sformatf("offer while alloc_ready was low moved alloc idx/seq/gen from %0d/%0d/%0d to %0d/%0d/%0d",
+                                low_offer_idx, low_offer_seq, low_offer_gen, alloc_idx, alloc_seq, alloc_gen));
+      end
+    end
+    low_offer_seen = alloc_valid != 2'b00 && alloc_ready === 1'b0;
+    low_offer_idx = alloc_idx;
+    low_offer_seq = alloc_seq;
+    low_offer_gen = alloc_gen;
+    if (low_offer_seen) offers_low_alloc++;
     offers_low_std += int'(std0_valid && std0_ready !== 1'b1) + int'(std1_valid && std1_ready !== 1'b1);
     c.sta[0] = sta0_valid && sta0_ready === 1'b1;
     c.sta_idx[0] = sta0_idx;
@@ -585,6 +604,7 @@ module stq_top_tb;
       rq_std_raw[lane] = 0;
     end
     drv_ut = null;
+    low_offer_seen = 0;
     rq_alloc = 2'b00;
     rq_dispatch = -1;
     rq_br = 0;
@@ -1070,21 +1090,28 @@ module stq_top_tb;
     end
     if (br_ready !== 1'b1) action = 0;
 
-    // allocation with an optional branch dispatched before lane 0 or between the lanes
+    // Allocation with an optional branch dispatched before lane 0 or between the lanes. While alloc_ready is low,
+    // dispatch may still offer the stores it would send, which are not taken and dispatch no branch.
     lanes = 0;
     if (alloc_ready === 1'b1) begin
       if (rq_alloc != 2'b00) lanes = rq_alloc == 2'b11 ? 2 : 1;
       else if (chance(p_alloc)) lanes = chance(p_two) ? 2 : 1;
     end else if (offer_alloc_low && rq_alloc != 2'b00) begin
       lanes = rq_alloc == 2'b11 ? 2 : 1;
+    end else if (p_offer_low > 0 && chance(p_offer_low)) begin
+      lanes = chance(p_two) ? 2 : 1;
     end
     rq_alloc = 2'b00;
     dispatch = -1;
     if (rq_dispatch >= 0) begin
       dispatch = rq_dispatch;
       rq_dispatch = -1;
-    end else if (lanes > 0 && chance(p_dispatch)) begin
+    end else if (lanes > 0 && alloc_ready === 1'b1 && chance(p_dispatch)) begin
       dispatch = lanes == 2 ? rnd(0, 1) : 0;
+    end
+    if (dispatch >= 0 && alloc_ready !== 1'b1) begin
+      fail("bench", "branch dispatched with stores that alloc_ready does not take");
+      dispatch = -1;
     end
     base = branch_mask();
     tag = -1;
@@ -1572,10 +1599,10 @@ module stq_top_tb;
 
   task automatic finish_run();
     if (error_count == 0) begin
-      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses, %0d drain grant checks, %0d drains at the earliest cycle",
+      $display("run %s seed %0d: %0d cycles, %0d allocations, %0d kills, %0d resolutions, %0d drains, %0d searches (miss %0d hit %0d wait %0d retry %0d), %0d writes dropped, %0d register accesses, %0d drain grant checks, %0d drains at the earliest cycle, %0d allocations offered while alloc_ready was low (%0d with the tail held after them)",
                test_name, seed, cycle, model.n_alloc, model.n_kill, model.n_resolve, model.n_drain, model.n_search,
                model.n_status[0], model.n_status[1], model.n_status[2], model.n_status[3], model.n_drop, rp_accesses, model.drain_checked,
-               model.drains_earliest);
+               model.drains_earliest, offers_low_alloc, low_offers_checked);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", error_count);
@@ -1675,6 +1702,7 @@ module stq_top_tb;
   task automatic finish_all(int limit);
     int guard;
     p_alloc = 0;
+    p_offer_low = 0;
     p_dispatch = 0;
     p_kill = 0;
     p_resolve = 100;
@@ -1849,6 +1877,7 @@ module stq_top_tb;
 
   task automatic test_random();
     random_knobs();
+    p_offer_low = 50;
     engine_on = 1;
     fork
       begin
@@ -2374,16 +2403,16 @@ module stq_top_tb;
     p_commit = saved_commit;
   endtask
 
-  // branch_with_allocation: a resolution or kill in the cycle of an allocation, which the top's allocation register
-  // takes unresolved and the branch register meets on its way into the bank, and in the cycle after it, which the
-  // bank's allocation stage meets. The branch's bit is on lane 0 alone (one store), on lane 1 alone, or on both lanes,
-  // and the first store starts in every bank. In the cycle of a kill every offered store must carry the killed bit,
-  // so there the lane-1 case has lane 1 carry a younger branch as well, dispatched between the lanes and killed with
-  // the first. The killed stores then get address and data writes with their own idx, seq and gen, and searches of
-  // those lines, younger than any store that could have been taken, must miss: a killed store that became valid would
-  // make them wait or hit. Resolved and surviving stores must forward, which they cannot with the bit still set. The
-  // stores that next take the killed entries are committed before their writes, so a trace of a killed store would
-  // drain early.
+  // branch_with_allocation: a resolution or kill in the cycle of an allocation, which the top's allocation register takes
+  // unresolved and the branch register meets on its way into the bank, and in the cycle after it, which the bank's
+  // allocation stage meets. The branch's bit is on lane 0 alone (one store), on lane 1 alone, or on both lanes, and the
+  // first store starts in every bank. In the cycle of a kill every offered store must carry the killed bit, so there the
+  // lane-1 case has lane 1 carry a younger branch as well, dispatched between the lanes and killed with the first. The
+  // killed stores then get address and data writes with their own idx, seq and gen, and searches of those lines, younger
+  // than any store that could have been taken, must miss: a killed store that became valid would make them wait or hit,
+  // and so would a store that dispatch offers in the kill's bubble, while alloc_ready is low, if it were taken at the old
+  // tail. Resolved and surviving stores must forward, which they cannot with the bit still set. The stores that next take
+  // the killed entries are committed before their writes, so a trace of a killed store would drain early.
   task automatic branch_with_allocation();
     int rounds;
     int killed_total;
@@ -2398,6 +2427,7 @@ module stq_top_tb;
     p_commit = 100;
     commit_needs_writes = 0;
     ld_mode = LD_OFF;
+    p_offer_low = 100;
     for (int kind = 1; kind <= 2; kind++) begin
       for (int after = 0; after <= 1; after++) begin
         for (int lanes = 0; lanes <= 2; lanes++) begin
@@ -2414,6 +2444,7 @@ module stq_top_tb;
     p_taint = 30;
     ld_mode = LD_RANDOM;
     p_load = 60;
+    p_offer_low = 50;
   endtask
 
   // one round: kind 1 resolves and 2 kills, after 0 in the allocation's cycle and 1 in the next, lanes 0 (lane 0
@@ -2586,6 +2617,7 @@ module stq_top_tb;
 
   task automatic test_kill();
     engine_on = 1;
+    p_offer_low = 50;
     p_commit = 100;
     commit_needs_writes = 1;
     p_taint = 30;
@@ -2602,8 +2634,9 @@ module stq_top_tb;
     kill_resolve_between_lanes();
     kill_branch_after_kill();
     branch_with_allocation();
-    // random kills against allocations in flight
+    // random kills against allocations in flight, with offers while alloc_ready is low
     random_knobs();
+    p_offer_low = 50;
     p_kill = 15;
     p_dispatch = 30;
     step(1500);
@@ -3954,6 +3987,7 @@ module stq_top_tb;
   // no new work from the engine, a fixed short cache latency
   task automatic quiet_knobs();
     p_alloc = 0;
+    p_offer_low = 0;
     p_dispatch = 0;
     p_kill = 0;
     p_resolve = 0;
