@@ -4,7 +4,6 @@ bank_cts_1,stq_bank,cts,-0.093,-7.973,0.006,,,24153,3620.5,49.3
 bank_place_2,stq_bank,place,0.056,0.000,-0.010,0,,20765,3332.2,45.7
 bank_final_1,stq_bank,final,0.095,0.000,0.003,,0,23771,3625.2,49.0
 bank_place_3,stq_bank,place,0.041,0.000,-0.000,0,,22210,3437.6,46.9
-bank_final_2,stq_bank,final,0.077,0.000,0.006,,0,24953,3694.4,49.8
 bank_final_3,stq_bank,final,0.081,0.000,0.006,,0,24944,3692.5,49.8
 bank_ir_0,stq_bank,final,0.068,0.000,0.005,,0,25366,3813.7,49.4
 bank_ir_1,stq_bank,final,0.067,0.000,0.005,,0,25517,3820.8,49.5
@@ -30,3 +29,8 @@ top_final_2,stq_top,final,-0.049,-0.425,0.005,,0,63290,7714.1,39.5
 top_place_8,stq_top,place,-0.055,-0.660,-0.158,0,,49707,5996.6,38.7
 top_route_9,stq_top,route,-0.141,-2.256,0.007,,0,64121,7394.0,39.3
 top_final_3,stq_top,final,-0.049,-0.425,0.008,,0,63892,7766.4,39.5
+top_place_9,stq_top,place,-0.067,-0.476,-0.156,0,,49474,5906.9,38.6
+top_cts_4,stq_top,cts,0.055,0.000,0.006,,,59063,6955.1,39.1
+top_route_10,stq_top,route,-0.085,-1.516,0.007,,0,62799,7279.1,39.3
+top_final_4,stq_top,final,0.015,0.000,0.007,,0,65676,7482.7,39.4
+bank_final_4,stq_bank,final,0.067,0.000,0.005,,0,25963,3862.8,50.0
