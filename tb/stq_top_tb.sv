@@ -410,6 +410,15 @@ module stq_top_tb;
       end
     end
 
+    // A store's seq and idx agree in their low six bits (192 and 1024 are both multiples of 64), so every
+    // search result that a bank gives the hub has the bank's number in the low bits of its seq.
+    if (up[LINK_ALLOC] && !model.kill_within(cycle - 1, 1) && alloc_seq[5:0] !== alloc_idx[5:0]) begin
+      fail("alloc", $sformatf("alloc_seq %0d and alloc_idx %0d differ in their low six bits", alloc_seq, alloc_idx));
+    end
+    if (br_valid && br_ready === 1'b1 && br_kill && br_tail_seq[5:0] != br_tail_idx[5:0]) begin
+      fail("stimulus", $sformatf("kill with br_tail_seq %0d and br_tail_idx %0d apart in their low six bits", br_tail_seq, br_tail_idx));
+    end
+
     c.br = br_valid && br_ready === 1'b1;
     c.br_kill = br_kill;
     c.br_res = br_res;
