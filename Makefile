@@ -61,7 +61,7 @@ final_OUT := 6_final.odb
 
 TOOL_FILES := tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
-.PHONY: FORCE all $(STAGES) model test signoff abstract picture record clean-level
+.PHONY: FORCE all $(STAGES) model proofs test signoff abstract picture record clean-level
 
 all: final
 
@@ -147,17 +147,21 @@ record:
 model:
 	$(PYTHON) scripts/run_models.py
 
+# proofs that the three surviving mutants of the sign-off's draw cannot change an output
+proofs:
+	$(PYTHON) scripts/run_proofs.py --out $(BUILD_ROOT)/formal
+
 # the test command of the README: the checks that continuous integration runs
 test: ci
 
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
 OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
-  flat-timing ir-sum vt-share
+  flat-timing ir-sum vt-share proofs
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
-	signoff run signoff/stq_bank.toml || status=1; \
-	signoff run signoff/stq_top.toml || status=1; \
+	signoff run signoff/stq_bank.toml --record || status=1; \
+	signoff run signoff/stq_top.toml --record || status=1; \
 	$(PYTHON) scripts/mfg_check.py --rules $(BUILD_ROOT)/stq_bank/mfg/rules.json --def $(BUILD_ROOT)/stq_bank/final/final.def \
 	  --report $(BUILD_ROOT)/stq_bank/mfg/check.json || status=1; \
 	$(PYTHON) scripts/mfg_check.py --rules $(BUILD_ROOT)/stq_top/mfg/rules.json --def $(BUILD_ROOT)/stq_top/final/final.def \

@@ -28,6 +28,8 @@ CHECKS = [
      "python3 scripts/test_check_floorplan.py"),
     ("sign-off verdict reading on planted logs",
      "python3 scripts/test_ci.py"),
+    ("proofs that the surviving mutants cannot change an output",
+     "make proofs"),
     ("four-state reset check, bank",
      "make stq_bank-xcheck"),
     ("bank through placement",
