@@ -276,5 +276,8 @@ README's table of targets.
 Not signed off
 ==============
 
-This section is completed at release. Until then the status table of the README gives the current state of both
-levels.
+Both levels pass the whole sign-off in both modes on one build of commit 9f67e3d (runs bank_signoff_4 and
+top_signoff_4, with every project check, runs/top_signoff_4.rst). The run of ``make signoff`` from a clean
+checkout with an empty build folder and the sign-off under the release bars have not been recorded yet, so
+no release of the views exists. Every Liberty view rests on the register file's single typical model, and
+the power and IR-drop figures on that model and on the stated 1.2 mW a macro.

@@ -7,101 +7,106 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: the bank is signed off, the top is not.** The bank partition passes the whole sign-off
-(`SIGNOFF PASS stq_bank`, run bank_signoff_3 at commit aacf9f5). The top routes with no violation and has been
-through a whole sign-off in both modes (top_signoff_2, on the layout top_final_3 of commit 7a19a38's flow): every
-check passes but slack and electrical, which stay open in `signoff/pending`: setup at SS misses by 37 ps on 15 ends,
-hold at FF by 5.3 ps on 21 ends, and one pin is over the slew limit. The RTL is frozen at commit 7ce67cd.
+**Status: both levels pass the sign-off on one build; the clean-checkout run is not yet recorded.** The
+bank partition and the top each pass the whole sign-off in both modes (`SIGNOFF PASS stq_bank`, run bank_signoff_4; `SIGNOFF PASS stq_top`, run
+top_signoff_4), on the tree of commit 9f67e3d (layouts bank_final_4 and top_final_4, RTL of commit 22c26a2),
+and every project check passes on the same build (runs/top_signoff_4.rst). The release run from a clean
+checkout (`make signoff` from an empty build folder, then the release bars), which the requirements take as
+the sign-off, has not been recorded yet; see "Open" below.
 
-![The routed bank partition](runs/bank_signoff_1.png)
-
-The routed top (run top_final_3):
-
-![The top level](runs/top_final_3.png)
+![The routed top with its eight banks (top_final_4)](runs/top_final_4.png)
 
 ## Targets and results
 
+Every figure below is from bank_signoff_4 and top_signoff_4 and the project's checks on the same build
+(commit 9f67e3d), unless the row names another run.
+
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, top_signoff_2 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, top_signoff_2 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, top_signoff_2 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +83.6 ps | bank_signoff_3 (sign-off) |
-| bank: hold at FF and SS | slack at least 0 | +5.4 ps (FF) | bank_signoff_3 (sign-off) |
-| top: setup at SS, 1.111 ns | slack at least 0 | -37 ps on 15 of 14,728 ends (branch inputs into the allocation) | top_signoff_2 (sign-off) |
-| top: hold at FF | slack at least 0 | -5.3 ps on 21 of 14,705 ends (store-data inputs) | top_signoff_2 (sign-off) |
-| top: placed setup at SS | within 5% of the period (-56 ps) | -49 ps | top_place_7 |
-| top: detailed route | no violation | 0 | top_route_8 |
-| timing across the hierarchy, between registers | slack at least 0 | setup +30.5 ps (SS), hold +7.5 ps (FF) | `make flat-timing` on top_final_3 |
-| clock skew through the hierarchy | at most 100 ps | 63.0 ps (SS), 51.5 (TT), 52.3 (FF) over 38,601 clock pins | `make flat-timing` on top_final_3 |
-| static IR drop, both levels added | 3% a rail | 2.52% VDD, 1.97% VSS (estimates: the register files' power is the stated 1.2 mW) | `make ir-sum`: bank_signoff_3 plus top_signoff_2 |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share` on top_final_3 |
-| manufacturability rules | zero violations | bank 0/0/0; top 0 padding, 0 reserved-track, 51 clock-layer | rule checker on bank_signoff_3 and top_final_3 |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker on the placed bank |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker on top_place_7 |
-| cells a bank | about 24,000 | 19,401 synthesised, 25,979 placed with repair and hold buffers | bank_signoff_3 |
-| cells of the top's own logic | about 16,000 | 14,773 synthesised, 63,892 in the layout (most of them repair and hold buffers) | top_signoff_2 |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, top_signoff_4 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, top_signoff_4 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, top_signoff_4 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +81.3 ps | bank_signoff_4 |
+| bank: hold at FF and SS | slack at least 0 | +4.3 ps (FF), +18.1 ps (SS) | bank_signoff_4 |
+| top: setup at SS, 1.111 ns | slack at least 0 | +13.9 ps | top_signoff_4 |
+| top: hold at FF and SS | slack at least 0 | +4.0 ps (FF), +16.3 ps (SS) | top_signoff_4 |
+| detailed route | no violation | 0 at both levels | top_final_4, bank_final_4 |
+| timing across the hierarchy, between registers | slack at least 0 | setup +17.5 ps (SS), hold +11.2 ps (FF) | `make flat-timing` |
+| clock skew through the hierarchy | at most 100 ps | 54.8 ps (SS), 43.2 (TT), 48.5 (FF) over 38,601 clock pins | `make flat-timing` |
+| static IR drop, both levels added | 3% a rail | 2.512% VDD, 1.995% VSS (estimates: the register files' power is the kit's model plus the stated 1.2 mW) | `make ir-sum` |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share` |
+| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13 targets |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um, 213,101 um2 of the 213,200 allowed) | floorplan checker, 13 of 13 targets |
+| cells a bank | about 24,000 | 19,401 synthesised, 25,963 placed | bank_signoff_4 |
+| cells of the top's own logic | about 16,000 | 14,716 synthesised, 65,676 placed | top_signoff_4 |
+| cells of the whole block | about 208,000 | 273,380 placed (1.31 times) | `make cell-breakdown` |
 
-Entries per bank stay at the planned 24 (192 entries): the placed bank, 25,979 cells with 2,100 hold buffers, lies
-within 8% of the planned 24,000. No synthesis at another entry count was run.
+Entries per bank stay at the planned 24 (192 entries). No synthesis at another entry count was run.
+
+The placed cells of the top are mostly what layout adds: 36,587 repair buffers (21,373 for setup, 10,266
+for slew), 10,029 hold buffers, 3,706 clock tree cells (3,139 of them latency padding that evens out the
+gated branches) and 886 ties, beside 11,090 logic cells, 3,014 registers and 364 clock gates. The
+broadcasts from the hub to eight banks across the L (30,216 cells) and the response lanes (21,151) hold
+most of them. Of the 391.3 mW at SS, 297.7 mW are the 48 register files (the kit's model, 240.1 mW, plus
+the 57.6 mW that the sign-off adds at the stated 1.2 mW a macro), 25.4 mW the clock network, and 39.4 mW
+the top's own cells, 25.2 mW of them in repair and hold buffers (runs/top_final_4_cells.rst). Whether the
+stated 1.2 mW a macro should replace the kit model's figure rather than add to it is not settled here.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/specification.rst), the interface document, the reference model and the self-checking testbench
-  (twelve runs, about 7 s of simulation), with directed phases for every counterexample of the protocol models.
-  Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines and branches, in the
-  sign-off's own runs (top_signoff_2).
-- The bank partition: RTL at full size, synthesis, floorplan, scan (three chains of 1,480 flops), power grid,
-  clock tree, routing, GDS, and a whole sign-off that passes in both modes (bank_signoff_3).
-- The top: floorplan, scan (27 chains), power grid, clock tree, a detailed route with no violation, GDS, and a whole
-  sign-off in both modes (top_signoff_2, recorded in `runs/signoff.csv`) in which every check but slack and
-  electrical passes on its items, drc, LVS and routing included. Its verdict line reads drc as failed only because
-  the pending list still held a row for the V7 enclosure markers of top_final_2, which the ECO removed; that row is
-  gone.
-- The project's own checks: manufacturability rules (bank 0 violations), floorplan and scan targets (13 of 13 at
-  each level), scan flush through every chain of both levels (3 and 27 chains), four-state reset check on RTL and
-  synthesised netlist at both levels, equivalence of the placed netlist with the RTL at both levels (the top's
-  with its eight banks as black boxes, on the RTL of commit 22c26a2, in 4 s of its 300 s budget), SLVT share, flat
-  timing across the hierarchy at three corners, and the summed IR drop.
-- Early sign-off (constraints and taps) at both levels in both modes, in CI.
-- The findings of the design review, the second reading of the plan and the layout runs, each with its test or run
-  (doc/design_review.rst): all closed.
-- The protocol models (model/, `make model`, outside CI) follow the 8-edge pipeline and pass at their sizes
-  (doc/protocol_models.rst).
-- The RTL is frozen at commit 7ce67cd. After it, an RTL change needs a reason from a report, a review finding or a
-  failing test, named in its commit message.
+- Both levels through a whole sign-off that passes, on one build, with every project check (above).
+- The specification (doc/specification.rst), the interface document, the reference model and the self-checking
+  testbench (twelve runs), with directed phases for every counterexample of the protocol models, for branch
+  resolutions and kills in and after the cycle of an allocation, and with allocations offered while
+  `alloc_ready` is low. Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines
+  and branches (top_signoff_4). The three surviving mutants are shown by four SymbiYosys proofs (`make proofs`)
+  not to change an output under the link rules (doc/surviving_mutants.rst).
+- The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5,
+  runs/top_final_4.rst).
+- The hold miss on store-data inputs: the flow now reads the port budgets on estimated or extracted wires, as
+  the sign-off does; the remaining difference (5.8 ps on the worst path) sets the ECO's hold margin.
+- The slew pin: the top's layout stages keep slews 20 ps under the cells' limit.
+- The clock-layer rule at the top: trunk nets that leave M6/M7 are routed again without the double-spacing rule
+  in the ECO (51 findings on top_final_3, 0 on top_final_4).
+- The project's own checks, each shown failing on a bad input where the project wrote it: manufacturability
+  rules, floorplan and scan targets, scan flush, four-state reset, equivalence of the placed netlists at both
+  levels (the top's with its banks as black boxes), SLVT share, flat timing and the summed IR drop. CI's reading
+  of the sign-off's verdict fails on a log without a verdict line (scripts/test_ci.py).
+- The hand-off views: `make handoff` builds and reads back GDS, LEF, Liberty at three corners, netlists, SPEF
+  and the SDC of each mode for both levels (doc/integration.rst).
+- The findings of the design review, the second reading of the plan and the layout runs, each with its test or
+  run (doc/design_review.rst).
 
-Open (the first three stand in `signoff/pending` for the top):
+Open:
 
-- Setup at SS: 15 ends miss by up to 37 ps, all branch resolution inputs (`br_res`, 610 ps budget from the south
-  edge) into the allocation's write enables at the hub. A try that moved those registers under the hub routed
-  clean but lost 141 ps elsewhere (top_route_9), so it was taken back. The fix to try first is to take the kill of
-  a same-cycle allocation one register stage later, so that the branch inputs only reach a register beside them.
-- Hold at FF: 21 store-data inputs miss by up to 5.3 ps, where the flow reads +7.5 ps; the port budgets count from
-  a reference pin that the flow and the sign-off choose apart. Delay on those inputs by ECO is the next step.
-- One pin over the slew limit at every corner (rebuffer19086/A, 340 ps against 320 ps).
-- The rule checker's 51 clock-layer findings on the top (top_final_3): short stretches of clock trunk nets on M5.
-  Routing the trunk nets first (the try of top_route_9) was taken back with that run.
-- Weaknesses found and not mended: three mutants survive, within the bars. The one in bank_rdy.sv line 30 clears a
-  drain-ready bit of the granted bank for a cycle, which the hub cannot see before the issue pointer has moved on,
-  since the same bank's next store drains eight grants later; the two in the hub's age compares change only pairs
-  of sequence numbers that cannot meet, since a store's seq and idx keep their low bits together. These are
-  arguments, not proofs. The read of an entry at the very edge its next store's data are written cannot be reached
-  with legal stimulus, so the bench checks the nearest case; the bench fails itself for any allocation offered
-  while `alloc_ready` is low, which the specification allows.
+- The release run: `make signoff` from a clean checkout with an empty build folder, then `signoff run
+  signoff/NAME.toml --release` at both levels, has not been recorded. The figures above come from sign-off
+  runs on the working build of commit 9f67e3d, not from a release run.
+- Weaknesses: the proof for surviving mutant 109 leaves one case (a bank reporting a hit with no youngest
+  candidate) to the bench's data checks; the mutant proofs were not shown failing on a mutated RTL; the top's
+  equivalence check frees its registers rather than pairing them one to one by name (the 364 clock gates find
+  no partner in a paired run); the read of an entry at the very edge its next store's data are written cannot
+  be reached with legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every
+  corner (the kit's extraction rules hold one model) and the top's Liberty has no scan arcs; the route stage's
+  setup repair on global-route estimates was taken back by the router on top_route_10 for a cause not found
+  (runs/top_final_4.rst); the register files' power rests on the kit's fake model.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (15 checks, about 9 minutes on a fresh clone); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (16 checks, about 10 minutes on a fresh clone); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
 | `make stq_top-sources` | the supply feed points for the sign-off's IR check, from the bump map |
 | `make model` | the Murphi models of the protocol (outside CI; needs the `rumur` package) |
+| `make proofs` | the proofs that the surviving mutants cannot change an output (SymbiYosys, Yices) |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, each read back |
+| `make cell-breakdown` | cells, areas and power of both levels by kind and function |
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes.
 
@@ -125,5 +130,5 @@ The version that each tool printed for the recorded runs and the hand-off is lis
 | `signoff/` | the sign-off configuration of each level, its locked limits, and the pending list |
 | `runs/` | the run table `runs/runs.csv`, a record of each run that decided something, and layout pictures |
 | `model/` | Murphi models of the link protocol and the pipeline |
-| `tests/` | the project's own test inputs (`tests/cases/`) and the four-state reset benches |
+| `tests/` | the project's own test inputs (`tests/cases/`), the four-state reset benches and the mutant proofs (`tests/formal/`) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
