@@ -85,6 +85,9 @@ Open:
 - The release run: `make signoff` from a clean checkout with an empty build folder, then `signoff run
   signoff/NAME.toml --release` at both levels, has not been recorded. The figures above come from sign-off
   runs on the working build of commit 9f67e3d, not from a release run.
+- Two mutants of the bank's own draw survive (bank_signoff_4, within its bars) and have neither a test that
+  kills them nor a proof: `rtl/bank_rdy.sv` line 30 with `rd_valid` inverted in the drain-issue term, and
+  `rtl/bank_data.sv` line 155 with the reset of `read_pending` stuck off. They are listed here unexamined.
 - Weaknesses: the proof for surviving mutant 109 leaves one case (a bank reporting a hit with no youngest
   candidate) to the bench's data checks; the mutant proofs were not shown failing on a mutated RTL; the top's
   equivalence check frees its registers rather than pairing them one to one by name (the 364 clock gates find
@@ -98,7 +101,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (16 checks, about 10 minutes on a fresh clone); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (16 checks; 9 min 12 s on a fresh clone of commit 3d5bc76, all passing); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
