@@ -277,7 +277,7 @@ Not signed off
 ==============
 
 Both levels pass the whole sign-off in both modes on one build of commit 9f67e3d (runs bank_signoff_4 and
-top_signoff_4, with every project check, runs/top_signoff_4.rst). The run of ``make signoff`` from a clean
-checkout with an empty build folder and the sign-off under the release bars have not been recorded yet, so
-no release of the views exists. Every Liberty view rests on the register file's single typical model, and
+top_signoff_4, with every project check, runs/top_signoff_4.rst), and ``make signoff`` from a clean checkout
+of commit 89c9520 repeated that result (runs/signoff_clean_1.rst). The sign-off under the release bars has
+not been run, so no release of the views exists yet. Every Liberty view rests on the register file's single typical model, and
 the power and IR-drop figures on that model and on the stated 1.2 mW a macro.

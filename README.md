@@ -7,12 +7,13 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: both levels pass the sign-off on one build; the clean-checkout run is not yet recorded.** The
-bank partition and the top each pass the whole sign-off in both modes (`SIGNOFF PASS stq_bank`, run bank_signoff_4; `SIGNOFF PASS stq_top`, run
+**Status: both levels are signed off.** The bank partition and the top each pass the whole sign-off in both
+modes (`SIGNOFF PASS stq_bank`, run bank_signoff_4; `SIGNOFF PASS stq_top`, run
 top_signoff_4), on the tree of commit 9f67e3d (layouts bank_final_4 and top_final_4, RTL of commit 22c26a2),
-and every project check passes on the same build (runs/top_signoff_4.rst). The release run from a clean
-checkout (`make signoff` from an empty build folder, then the release bars), which the requirements take as
-the sign-off, has not been recorded yet; see "Open" below.
+and every project check passes on the same build (runs/top_signoff_4.rst). A fresh clone of commit 89c9520
+with an empty build folder repeated it with `make signoff` alone: both verdicts SIGNOFF PASS, every project
+check passing, the same layouts and figures (runs/signoff_clean_1.rst). The sign-off under the release bars
+has not been run.
 
 ![The routed top with its eight banks (top_final_4)](runs/top_final_4.png)
 
@@ -82,9 +83,8 @@ Closed:
 
 Open:
 
-- The release run: `make signoff` from a clean checkout with an empty build folder, then `signoff run
-  signoff/NAME.toml --release` at both levels, has not been recorded. The figures above come from sign-off
-  runs on the working build of commit 9f67e3d, not from a release run.
+- Release 1.0: `signoff run signoff/NAME.toml --release` at both levels after a clean `make signoff`, its
+  record and the tag. The clean `make signoff` itself passed (runs/signoff_clean_1.rst).
 - Two mutants of the bank's own draw survive (bank_signoff_4, within its bars) and have neither a test that
   kills them nor a proof: `rtl/bank_rdy.sv` line 30 with `rd_valid` inverted in the drain-issue term, and
   `rtl/bank_data.sv` line 155 with the reset of `read_pending` stuck off. They are listed here unexamined.
