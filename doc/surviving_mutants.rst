@@ -3,12 +3,14 @@ Greisen-STQ: surviving mutants
 ==============================
 
 The sign-off's mutation check draws 50 mutants of the RTL, and the testbench must catch 26 of the 30
-drawn over all modules and 14 of the 20 drawn in control logic. Three of its draw survive every run.
-No stimulus that keeps to the link rules can make any of them change an output, so no test can catch
-them. We show this with four small proofs in ``tests/formal``, which SymbiYosys runs on the RTL as it
-is. The design and the draw stay as they are, and the three stay survivors in the check's report.
+drawn over all modules and 14 of the 20 drawn in control logic. Three of the top level's draw survive
+every run. The bank level's check runs the same testbench with its mutants drawn in bank 0
+(``dut.u_bank0``), and two of its draw survive bank_signoff_4. No stimulus that keeps to the link
+rules can make any of the five change an output, so no test can catch them. We show this with five
+small proofs in ``tests/formal``, which SymbiYosys runs on the RTL as it is. The design and the draws
+stay as they are, and the five stay survivors in the check's reports.
 
-.. list-table:: Survivors
+.. list-table:: Survivors at the top level
    :header-rows: 1
    :widths: 8 34 58
 
@@ -37,6 +39,42 @@ is. The design and the draw stay as they are, and the three stay survivors in th
        4's result is 0, and then bank 4 has no hit, and the select reads the bit of a pair only when
        both banks hit.
 
+.. list-table:: Survivors at the bank level
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Why no output shows it
+   * - 20
+     - ``bank_rdy.sv`` line 30, in ``u_bank0``: ``rd_valid`` inverted in the drain-issue term
+       ``issuing``, so the term is set for the slot that ``rd_slot`` names when the owner is the drain
+       and ``rd_valid`` is low, and clear when ``rd_valid`` is high
+     - Out of the bank's reset, the owner reads as the drain only with ``rd_valid`` high
+       (``bank_reset_grant``), and in the bank's reset the drain-ready register is cleared anyway. So
+       the change only keeps the granted slot's drain-ready bit from being cleared in the value
+       registered at the end of the grant's cycle. That is the bank and the cycle of mutant 14's
+       change: the bit reaches the hub's drain-ready register two cycles after the grant, when the
+       drain request reads no entry of the granted bank (``drain_after_grant``).
+   * - 97
+     - ``bank_data.sv`` line 155, in ``u_bank0``: the reset of ``read_pending`` stuck off, so it
+       loads ``rd_valid`` in every cycle
+     - The hub's reset clears its read grant register, and each bank's reset is the hub's one edge
+       later. So from the second cycle of any state, ``rd_valid`` is low whenever the bank's reset is
+       (``bank_reset_grant``), and both versions load 0 then.
+
+For mutants 14 and 20, ``drain_after_grant`` covers a grant only when the hub is out of reset in the
+grant's cycle and the two after it. The bank's reset follows the hub's one edge later, so a bank can
+still take a grant in the first cycle of the hub's reset. ``bank_reset_grant`` shows that no drain
+request is made two cycles after a grant that the bank took if the hub's reset is low in the cycle
+between. ``rst_n`` must stay low for at least 16 ``clk`` periods ("Greisen-STQ: specification",
+section Reset), so the hub's reset lasts more than one cycle, and this covers a grant in the first
+cycle of the hub's reset and one in the cycle before it. A reset that starts two cycles after the
+grant is not covered by a proof: the request of that cycle may read the changed bit, but the grant
+it makes is lost. At that edge ``rd_valid``, the port rotation, ``drain_valid5`` and the lanes'
+valid are reset, the banks enter reset one cycle later, ``rd_owner`` and ``rd_slot`` are read only
+with ``rd_valid``, and the lanes' status only with their valid. This step is taken from the RTL.
+
 A store's seq and idx move together and agree in their low six bits, since 192 and 1024 are both
 multiples of 64. So the low three bits of a store's seq are its bank. The testbench checks this at the
 ports in every run: ``alloc_seq`` and ``alloc_idx`` agree in those bits whenever they are defined, and
@@ -47,7 +85,8 @@ Proofs
 
 ``python3 scripts/run_proofs.py`` runs every proof (``--out`` sets the work folder, by default
 ``build/formal``). Each is a k-induction with the Yices solver, and each harness holds the modules
-it needs with all other inputs free and a reset in the first cycle.
+it needs with all other inputs free. Four of them assume a reset in the first cycle;
+``bank_reset_grant`` assumes none and starts from any state.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +114,72 @@ it needs with all other inputs free and a reset in the first cycle.
        1 and 4 equals the tree with mutant 99's change, and the bit of banks 0 and 4 the tree with
        mutant 109's change unless bank 4's result is 0.
      - each bank's result as ``bank_candidate_seq`` proves it
+   * - ``bank_reset_grant``
+     - In ``top_rst`` with ``top_sel`` and ``top_drain``, from the second cycle on and for every bank:
+       ``rd_valid`` is low while the bank's reset is low, and out of the bank's reset the owner is the
+       drain only with ``rd_valid`` high. Two cycles after a bank took a drain grant out of its own
+       reset, with the hub's reset low in the cycle between, ``drain_req`` is 0.
+     - nothing, not even a reset
 
 The top connects these the way the claims need: lane 0 and lane 1 of the allocation register go to
 the banks that their enables name, each bank's search results go to the hub's input for that bank,
-and the banks' drain-ready bits go only to the hub's drain-ready register. Each proof passed in
-under 4 s.
+the banks' drain-ready bits go only to the hub's drain-ready register, and each bank takes its reset
+from ``top_rst`` and its read grant from ``top_sel`` with no register between. Each of the five
+proofs passed in under 4 s, 8 s for the whole run.
 
-One step is not proved. Mutant 109 would show if a bank reported a hit with a result of 0, which
-happens only if its age matrix named no youngest among its candidates. The matrix orders the entries
-by their allocation, so a youngest exists. A try of ``bank_candidate_seq`` with that claim and with
+One step of mutant 109 is not proved. It would show if a bank reported a hit with a result of 0,
+which happens only if its age matrix named no youngest among its candidates. The matrix orders the
+entries by their allocation, so a youngest exists. A try of ``bank_candidate_seq`` with that claim and with
 the order's transitivity over every three valid entries as an invariant passed its base case, but its
 induction step had no answer after 15 minutes and was stopped. Such a hit would read slot 0, and the
 testbench checks the data of every hit.
+
+
+Bad inputs
+==========
+
+``python3 scripts/run_proofs.py --bad`` shows that each proof can fail. For each row of its table it
+copies the files that a proof reads, changes one line of the RTL in the copy, and runs the proof on
+the copy, which must end with FAIL. A proof that still passes, a run with no verdict, a time-out, an
+original line not found exactly once in its file or in a file that the proof does not read, and a
+proof with no row are errors of the run. The copy's base case runs to depth 12 rather than the
+proof's own depth of 2 to 4, so that it reaches the failure, and goes on after the first failure, so
+that the run names every assertion that fails and the step of its first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Proof
+     - Change in the copy
+     - Failed assertions (step)
+   * - ``alloc_seq_bank``
+     - ``top_alloc.sv`` line 92: lane 1 takes lane 0's seq
+     - the claim on each lane's seq (3)
+   * - ``bank_candidate_seq``
+     - ``bank_entries.sv`` line 118: the allocation stage takes lane 0's seq for either lane
+     - the claims on the allocation stage (2), the valid entries (3) and the search results (4)
+   * - ``bank_reset_grant``
+     - ``top_rst.sv`` line 36: the banks' reset taken from the synchroniser's first flop, so it is
+       the hub's reset and not one edge later
+     - both claims on ``rd_valid`` (1)
+   * - ``bank_reset_grant``
+     - ``top_sel.sv`` line 179: the owner's drain bit taken from ``drain_req`` rather than the drain's
+       grant
+     - the claim on the drain as owner (1)
+   * - ``bank_reset_grant``
+     - ``top_drain.sv`` line 125: the committed count not reset
+     - the claim on ``drain_req`` (2)
+   * - ``drain_after_grant``
+     - ``top_drain.sv`` line 113: the one-hot bank of the entry at the pointer held at a grant
+     - three of the invariants (4), then the claim (5)
+   * - ``hub_age_pairs``
+     - ``top_sel.sv`` line 51: the equality of bit 3 inverted in the age compare, mutant 99's change
+       one bit higher and in every pair
+     - every age bit as in the source, and the bits of banks 1 and 4 and of banks 0 and 4 (2)
+
+Every run failed as required, 26 s for the seven. Mutant 14's own change is not a row: it lies in
+``bank_rdy.sv``, which ``drain_after_grant`` does not read, since that claim is on the hub's side and
+holds whatever a bank shows in the bit. In a try with a change that keeps the function, the
+sequencer advanced on ``drain_pick`` rather than ``drain_granted``, the proof passed and the run
+reported it as an error.
