@@ -61,7 +61,7 @@ final_OUT := 6_final.odb
 
 TOOL_FILES := tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
-.PHONY: FORCE all $(STAGES) model proofs test signoff abstract picture record clean-level
+.PHONY: FORCE all $(STAGES) model proofs proofs-bad test signoff release abstract picture record clean-level
 
 all: final
 
@@ -147,9 +147,13 @@ record:
 model:
 	$(PYTHON) scripts/run_models.py
 
-# proofs that the three surviving mutants of the sign-off's draw cannot change an output
+# proofs that the surviving mutants of the sign-off's draws cannot change an output, and each proof seen
+# failing on a changed copy of the RTL that it reads
 proofs:
 	$(PYTHON) scripts/run_proofs.py --out $(BUILD_ROOT)/formal
+
+proofs-bad:
+	$(PYTHON) scripts/run_proofs.py --bad --out $(BUILD_ROOT)/formal
 
 # the test command of the README: the checks that continuous integration runs
 test: ci
@@ -157,7 +161,7 @@ test: ci
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
 OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
-  flat-timing ir-sum vt-share proofs
+  flat-timing ir-sum vt-share proofs proofs-bad
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
 	signoff run signoff/stq_bank.toml --record || status=1; \
@@ -170,6 +174,14 @@ signoff: stq_bank-final abstract stq_top-final
 	$(PYTHON) scripts/check_floorplan.py --level stq_top --build $(BUILD_ROOT)/stq_top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# The release: make signoff, then the sign-off of each level under the release bars, each in a folder of its
+# own so that make signoff's reports stay, and the hand-off views of the same build.
+RELEASE_DIR := $(BUILD_ROOT)/release
+release: signoff
+	signoff run signoff/stq_bank.toml --release --out $(RELEASE_DIR)/stq_bank
+	signoff run signoff/stq_top.toml --release --out $(RELEASE_DIR)/stq_top
+	$(MAKE) --no-print-directory handoff
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)

@@ -30,6 +30,8 @@ CHECKS = [
      "python3 scripts/test_ci.py"),
     ("proofs that the surviving mutants cannot change an output",
      "make proofs"),
+    ("each proof failing on a changed copy of the RTL",
+     "make proofs-bad"),
     ("four-state reset check, bank",
      "make stq_bank-xcheck"),
     ("bank through placement",

@@ -63,8 +63,9 @@ Closed:
   testbench (twelve runs), with directed phases for every counterexample of the protocol models, for branch
   resolutions and kills in and after the cycle of an allocation, and with allocations offered while
   `alloc_ready` is low. Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines
-  and branches (top_signoff_4). The three surviving mutants are shown by four SymbiYosys proofs (`make proofs`)
-  not to change an output under the link rules (doc/surviving_mutants.rst).
+  and branches (top_signoff_4). The five surviving mutants (three of the top's draw, two of the bank's) are shown by
+  five SymbiYosys proofs (`make proofs`) not to change an output under the link rules, and each proof fails on
+  a changed copy of the RTL that it reads (`make proofs-bad`, 7 changed copies; doc/surviving_mutants.rst).
 - The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5,
   runs/top_final_4.rst).
 - The hold miss on store-data inputs: the flow now reads the port budgets on estimated or extracted wires, as
@@ -85,11 +86,10 @@ Open:
 
 - Release 1.0: `signoff run signoff/NAME.toml --release` at both levels after a clean `make signoff`, its
   record and the tag. The clean `make signoff` itself passed (runs/signoff_clean_1.rst).
-- Two mutants of the bank's own draw survive (bank_signoff_4, within its bars) and have neither a test that
-  kills them nor a proof: `rtl/bank_rdy.sv` line 30 with `rd_valid` inverted in the drain-issue term, and
-  `rtl/bank_data.sv` line 155 with the reset of `read_pending` stuck off. They are listed here unexamined.
 - Weaknesses: the proof for surviving mutant 109 leaves one case (a bank reporting a hit with no youngest
-  candidate) to the bench's data checks; the mutant proofs were not shown failing on a mutated RTL; the top's
+  candidate) to the bench's data checks; for mutants 14 and 20, a reset that starts exactly two cycles after
+  a drain grant is argued from the RTL, not proved, and the proofs take the minimum reset length as given; the
+  bad-input runs search deeper than the proofs (to 12 steps) to find their failing traces; the top's
   equivalence check frees its registers rather than pairing them one to one by name (the 364 clock gates find
   no partner in a paired run); the read of an entry at the very edge its next store's data are written cannot
   be reached with legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every
@@ -105,6 +105,7 @@ Open:
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
+| `make release` | `make signoff`, then `signoff run signoff/NAME.toml --release` at both levels (reports in `build/release/`), then `make handoff` |
 | `make stq_top-sources` | the supply feed points for the sign-off's IR check, from the bump map |
 | `make model` | the Murphi models of the protocol (outside CI; needs the `rumur` package) |
 | `make proofs` | the proofs that the surviving mutants cannot change an output (SymbiYosys, Yices) |
