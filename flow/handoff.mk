@@ -128,3 +128,9 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_RESULTS)
 	  --results $(HANDOFF_RESULTS) --report $(HANDOFF_DIR)/check.txt
 
 .PHONY: handoff
+
+# the hand-off check's corner order on planted Liberty views
+test-handoff-check:
+	@$(HANDOFF_PYTHON) scripts/test_handoff_check.py
+
+.PHONY: test-handoff-check

@@ -28,6 +28,8 @@ CHECKS = [
      "python3 scripts/test_check_floorplan.py"),
     ("sign-off verdict reading on planted logs",
      "python3 scripts/test_ci.py"),
+    ("hand-off corner order on planted Liberty views",
+     "make test-handoff-check"),
     ("proofs that the surviving mutants cannot change an output",
      "make proofs"),
     ("each proof failing on a changed copy of the RTL",

@@ -145,6 +145,49 @@ def lef_blockage(path):
                                   for name, value in routing)
 
 
+def clock_to_output(path):
+    """Mean of each clock-to-output table (cell_rise, cell_fall) of each rising-edge arc, in file order"""
+    text = path.read_text()
+    arcs = []
+    for arc in re.finditer(r"timing_type : rising_edge;(.*?)(?=timing_type|\Z)", text, re.S):
+        means = []
+        for table in re.finditer(r"cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\((.*?)\);", arc.group(1), re.S):
+            numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.group(1))]
+            if not numbers:
+                return None
+            means.append(sum(numbers) / len(numbers))
+        if not means:
+            return None
+        arcs.append(means)
+    return arcs
+
+
+def corner_order(folder, level, corners):
+    """A view written with another corner's delays loaded shows as arcs out of the corners' order"""
+    tables = {}
+    for corner in corners:
+        path = folder / f"{level}_{corner}.lib"
+        if not path.is_file():
+            return "FAIL", f"no {path.name}"
+        tables[corner] = clock_to_output(path)
+        if not tables[corner]:
+            return "FAIL", f"{path.name}: no clock-to-output table read"
+    counts = {len(arcs) for arcs in tables.values()}
+    if len(counts) != 1:
+        return "FAIL", "clock-to-output arcs per corner differ: " + ", ".join(
+            f"{corner} {len(arcs)}" for corner, arcs in tables.items())
+    disorder = 0
+    for index in range(counts.pop()):
+        for values in zip(*(tables[corner][index] for corner in corners)):
+            if any(later >= earlier for earlier, later in zip(values, values[1:])):
+                disorder += 1
+    means = {corner: sum(sum(arc) / len(arc) for arc in arcs) / len(arcs) for corner, arcs in tables.items()}
+    detail = (f"clock to output, mean of {len(tables[corners[0]])} arcs: "
+              + ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in corners)
+              + f"; {disorder} tables out of the order {' > '.join(corners)}")
+    return ("FAIL" if disorder else "PASS"), detail
+
+
 def check(arguments):
     folder = arguments.dir
     rows = []
@@ -195,6 +238,13 @@ def check(arguments):
         if len(values) != 1:
             rows.append((level, 0, "FAIL", f"pin counts of netlist, LEF and Liberty differ: {sorted(values)}"))
             failed = True
+
+    # each level's Liberty views: slow above typical above fast in every clock-to-output table
+    for level in sorted({match.group(1) for name in arguments.expect
+                         for match in [re.fullmatch(r"(stq_[a-z]+)_slow\.lib", name)] if match}):
+        verdict, detail = corner_order(folder, level, ["slow", "typical", "fast"])
+        rows.append((f"{level} corner order", 0, verdict, detail))
+        failed |= verdict != "PASS"
 
     lines = []
     for name, size, verdict, detail in dict.fromkeys(rows):
