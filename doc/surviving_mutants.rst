@@ -6,7 +6,7 @@ The sign-off's mutation check draws 50 mutants of the RTL, and the testbench mus
 drawn over all modules and 14 of the 20 drawn in control logic. Three of the top level's draw survive
 every run. The bank level's check runs the same testbench with its mutants drawn in bank 0
 (``dut.u_bank0``), and two of its draw survive bank_signoff_4. No stimulus that keeps to the link
-rules can make any of the five change an output, so no test can catch them. We show this with five
+rules can make any of the five change an output, so no test can catch them. We show this with six
 small proofs in ``tests/formal``, which SymbiYosys runs on the RTL as it is. The design and the draws
 stay as they are, and the five stay survivors in the check's reports.
 
@@ -85,7 +85,9 @@ Proofs
 
 ``python3 scripts/run_proofs.py`` runs every proof (``--out`` sets the work folder, by default
 ``build/formal``). Each is a k-induction with the Yices solver, and each harness holds the modules
-it needs with all other inputs free. Four of them assume a reset in the first cycle;
+it needs with all other inputs free. ``bank_age_order`` runs ABC's property-directed reachability
+(``abc pdr``) beside it, which finds its own strengthening and gives that proof's verdict; the
+k-induction alone had no answer on it. Five of the proofs assume a reset in the first cycle;
 ``bank_reset_grant`` assumes none and starts from any state.
 
 .. list-table::
@@ -104,6 +106,11 @@ it needs with all other inputs free. Four of them assume a reset in the first cy
      - In ``top_alloc``, ``alloc_seq`` and ``alloc_idx`` agree in their low three bits, and a store
        leaves the allocation register for bank b with b in the low three bits of its seq.
      - a kill restores a tail whose seq and idx agree in those bits
+   * - ``bank_age_order``
+     - In ``bank_entries`` with ``bank_cam``, the age matrix is transitive over every three valid
+       entries: when the first is younger than the second and the second younger than the third,
+       the first is younger than the third.
+     - as ``bank_candidate_seq``
    * - ``bank_candidate_seq``
      - In ``bank_entries`` with ``bank_cam``, every valid entry and the allocation stage carry the
        bank's number in the low three bits of their seq, and each lane's search result carries it too
@@ -124,14 +131,20 @@ it needs with all other inputs free. Four of them assume a reset in the first cy
 The top connects these the way the claims need: lane 0 and lane 1 of the allocation register go to
 the banks that their enables name, each bank's search results go to the hub's input for that bank,
 the banks' drain-ready bits go only to the hub's drain-ready register, and each bank takes its reset
-from ``top_rst`` and its read grant from ``top_sel`` with no register between. Each of the five
-proofs passed in under 4 s, 8 s for the whole run.
+from ``top_rst`` and its read grant from ``top_sel`` with no register between. In our runs
+``bank_age_order`` passed in 115 to 123 s and each of the other five in under 5 s; the whole run
+took 129 s.
 
-One step of mutant 109 is not proved. It would show if a bank reported a hit with a result of 0,
-which happens only if its age matrix named no youngest among its candidates. The matrix orders the
-entries by their allocation, so a youngest exists. A try of ``bank_candidate_seq`` with that claim and with
-the order's transitivity over every three valid entries as an invariant passed its base case, but its
-induction step had no answer after 15 minutes and was stopped. Such a hit would read slot 0, and the
+One step of mutant 109 is not proved by a tool. It would show if a bank reported a hit with a result
+of 0, which happens only if its age select named no youngest among its candidates. The matrix holds
+one bit a pair, so for two different entries exactly one is younger, and ``bank_age_order`` proves
+the order transitive over the valid entries. The candidates are valid entries, so when there is one,
+the order has a youngest among them, and the select takes the candidate that is younger than every
+other candidate. This last step is taken from the RTL. With the transitivity assumed, the claim that
+a lane with a candidate names a youngest had no answer from the k-induction within 10 minutes, nor
+from ``abc pdr``, which we stopped after 6 minutes. A try with an allocation rank kept in the
+harness proved the claim in 3 minutes 20 s with the ranks' order taken as given, but the ranks'
+order itself had no answer within 10 minutes by either engine. Such a hit would read slot 0, and the
 testbench checks the data of every hit.
 
 
@@ -156,6 +169,11 @@ that the run names every assertion that fails and the step of its first failure.
    * - ``alloc_seq_bank``
      - ``top_alloc.sv`` line 92: lane 1 takes lane 0's seq
      - the claim on each lane's seq (3)
+   * - ``bank_age_order``
+     - ``bank_cam.sv`` line 73: the lower triangle of the full matrix taken without its inversion, so
+       the order is no longer one bit a pair
+     - the transitivity claim (5), in the trace of ``abc pdr``, which names no assertion in the
+       run's summary since the run reads the base case of the k-induction only
    * - ``bank_candidate_seq``
      - ``bank_entries.sv`` line 118: the allocation stage takes lane 0's seq for either lane
      - the claims on the allocation stage (2), the valid entries (3) and the search results (4)
@@ -178,8 +196,12 @@ that the run names every assertion that fails and the step of its first failure.
        one bit higher and in every pair
      - every age bit as in the source, and the bits of banks 1 and 4 and of banks 0 and 4 (2)
 
-Every run failed as required, 26 s for the seven. Mutant 14's own change is not a row: it lies in
-``bank_rdy.sv``, which ``drain_after_grant`` does not read, since that claim is on the hub's side and
-holds whatever a bank shows in the bit. In a try with a change that keeps the function, the
-sequencer advanced on ``drain_pick`` rather than ``drain_granted``, the proof passed and the run
-reported it as an error.
+Every run failed as required, 104 s for the eight, of which ``bank_age_order`` took 62 s. Mutant
+14's own change is not a row: it lies in ``bank_rdy.sv``, which ``drain_after_grant`` does not read,
+since that claim is on the hub's side and holds whatever a bank shows in the bit. In a try with a
+change that keeps the function, the sequencer advanced on ``drain_pick`` rather than
+``drain_granted``, the proof passed and the run reported it as an error. For ``bank_age_order``, a
+first try wrote a pair's age bit only when its lower entry was allocated. The proof passed and the
+run reported it as an error: that matrix orders the valid entries by slot rather than by allocation,
+which is still transitive. The proof claims an order, not the allocation order, and mutant 109 needs
+only the order.
