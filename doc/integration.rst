@@ -273,11 +273,11 @@ same code as at the two levels, but none has been run on a chip database. The bl
 README's table of targets.
 
 
-Not signed off
-==============
+Sign-off status
+===============
 
-Both levels pass the whole sign-off in both modes on one build of commit 9f67e3d (runs bank_signoff_4 and
-top_signoff_4, with every project check, runs/top_signoff_4.rst), and ``make signoff`` from a clean checkout
-of commit 89c9520 repeated that result (runs/signoff_clean_1.rst). The sign-off under the release bars has
-not been run, so no release of the views exists yet. Every Liberty view rests on the register file's single typical model, and
-the power and IR-drop figures on that model and on the stated 1.2 mW a macro.
+Release 1.0 is commit dc9acb3. From a clean checkout of it, ``make release`` passed the whole sign-off at both
+levels, in ``make signoff`` and under the release bars, with every project check, and built the views of this
+chapter from the same build (runs/release_1_0.rst). Nothing is left unsigned. Every Liberty view rests on the
+register file's single typical model, and the power and IR-drop figures on that model and on the stated 1.2 mW
+a macro.

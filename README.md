@@ -7,41 +7,40 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: both levels are signed off.** The bank partition and the top each pass the whole sign-off in both
-modes (`SIGNOFF PASS stq_bank`, run bank_signoff_4; `SIGNOFF PASS stq_top`, run
-top_signoff_4), on the tree of commit 9f67e3d (layouts bank_final_4 and top_final_4, RTL of commit 22c26a2),
-and every project check passes on the same build (runs/top_signoff_4.rst). A fresh clone of commit 89c9520
-with an empty build folder repeated it with `make signoff` alone: both verdicts SIGNOFF PASS, every project
-check passing, the same layouts and figures (runs/signoff_clean_1.rst). The sign-off under the release bars
-has not been run.
+**Status: release 1.0, both levels signed off.** Release 1.0 is commit dc9acb3 (tag v1.0). A fresh clone of
+it with an empty build folder ran `make release` once: both levels from RTL to GDS, `make signoff` with every
+project check, then the sign-off under the release bars at both levels and the hand-off views. Every verdict
+reads SIGNOFF PASS (`stq_bank` and `stq_top`, in `make signoff` and under `--release`), and the three exit
+criteria of the requirements hold on that one run (runs/release_1_0.rst).
 
 ![The routed top with its eight banks (top_final_4)](runs/top_final_4.png)
 
 ## Targets and results
 
-Every figure below is from bank_signoff_4 and top_signoff_4 and the project's checks on the same build
-(commit 9f67e3d), unless the row names another run.
+Every figure below is from the release 1.0 run of commit dc9acb3 (runs/release_1_0.rst): its sign-off reports
+at both levels and the project's checks on the same build. They equal those of the earlier runs bank_signoff_4
+and top_signoff_4, which built the same layouts.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, top_signoff_4 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, top_signoff_4 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, top_signoff_4 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +81.3 ps | bank_signoff_4 |
-| bank: hold at FF and SS | slack at least 0 | +4.3 ps (FF), +18.1 ps (SS) | bank_signoff_4 |
-| top: setup at SS, 1.111 ns | slack at least 0 | +13.9 ps | top_signoff_4 |
-| top: hold at FF and SS | slack at least 0 | +4.0 ps (FF), +16.3 ps (SS) | top_signoff_4 |
-| detailed route | no violation | 0 at both levels | top_final_4, bank_final_4 |
-| timing across the hierarchy, between registers | slack at least 0 | setup +17.5 ps (SS), hold +11.2 ps (FF) | `make flat-timing` |
-| clock skew through the hierarchy | at most 100 ps | 54.8 ps (SS), 43.2 (TT), 48.5 (FF) over 38,601 clock pins | `make flat-timing` |
-| static IR drop, both levels added | 3% a rail | 2.512% VDD, 1.995% VSS (estimates: the register files' power is the kit's model plus the stated 1.2 mW) | `make ir-sum` |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share` |
-| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13 targets |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um, 213,101 um2 of the 213,200 allowed) | floorplan checker, 13 of 13 targets |
-| cells a bank | about 24,000 | 19,401 synthesised, 25,963 placed | bank_signoff_4 |
-| cells of the top's own logic | about 16,000 | 14,716 synthesised, 65,676 placed | top_signoff_4 |
-| cells of the whole block | about 208,000 | 273,380 placed (1.31 times) | `make cell-breakdown` |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_0 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_0 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_0 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +81.3 ps | release_1_0, bank |
+| bank: hold at FF and SS | slack at least 0 | +4.3 ps (FF), +18.1 ps (SS) | release_1_0, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +13.9 ps | release_1_0, top |
+| top: hold at FF and SS | slack at least 0 | +4.0 ps (FF), +16.3 ps (SS) | release_1_0, top |
+| detailed route | no violation | 0 at both levels | release_1_0 (layouts as top_final_4, bank_final_4) |
+| timing across the hierarchy, between registers | slack at least 0 | setup +17.5 ps (SS), hold +11.2 ps (FF) | `make flat-timing`, release_1_0 |
+| clock skew through the hierarchy | at most 100 ps | 54.8 ps (SS), 43.2 (TT), 48.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_0 |
+| static IR drop, both levels added | 3% a rail | 2.512% VDD, 1.995% VSS (estimates: the register files' power is the kit's model plus the stated 1.2 mW) | `make ir-sum`, release_1_0 |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_0 |
+| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_0 |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13 targets, release_1_0 |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um, 213,101 um2 of the 213,200 allowed) | floorplan checker, 13 of 13 targets, release_1_0 |
+| cells a bank | about 24,000 | 19,401 synthesised, 25,963 placed | release_1_0, bank |
+| cells of the top's own logic | about 16,000 | 14,716 synthesised, 65,676 placed | release_1_0, top |
+| cells of the whole block | about 208,000 | 273,380 placed (1.31 times) | `make vt-share`, release_1_0 |
 
 Entries per bank stay at the planned 24 (192 entries). No synthesis at another entry count was run.
 
@@ -58,14 +57,24 @@ stated 1.2 mW a macro should replace the kit model's figure rather than add to i
 
 Closed:
 
-- Both levels through a whole sign-off that passes, on one build, with every project check (above).
+- Release 1.0 (commit dc9acb3): from a clean checkout, `make release` passed the whole sign-off at both levels in
+  `make signoff` and under the release bars, with every project check and the hand-off views, in 108 minutes
+  (runs/release_1_0.rst). The exit criteria of the requirements hold on that one run:
+
+  | exit criterion | result | figures (release_1_0) |
+  |---|---|---|
+  | one `make signoff` run passes at the partition and at the top | met | SIGNOFF PASS stq_bank and stq_top |
+  | the rule script reports zero violations at both levels | met | 0 padding, 0 reserved-track, 0 clock-layer at each level |
+  | the testbench measures one drain per cycle and forwarding within 8 cycles | met | 1000 drains a kcycle, forwarding latency at most 8 cycles |
+
 - The specification (doc/specification.rst), the interface document, the reference model and the self-checking
   testbench (twelve runs), with directed phases for every counterexample of the protocol models, for branch
   resolutions and kills in and after the cycle of an allocation, and with allocations offered while
   `alloc_ready` is low. Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines
-  and branches (top_signoff_4). The five surviving mutants (three of the top's draw, two of the bank's) are shown by
-  five SymbiYosys proofs (`make proofs`) not to change an output under the link rules, and each proof fails on
-  a changed copy of the RTL that it reads (`make proofs-bad`, 7 changed copies; doc/surviving_mutants.rst).
+  and branches (release_1_0). The five surviving mutants (three of the top's draw, two of the bank's) are shown by
+  six SymbiYosys proofs (`make proofs`) not to change an output under the link rules, and each proof fails on
+  a changed copy of the RTL that it reads (`make proofs-bad`, 8 changed copies; doc/surviving_mutants.rst).
+  The sixth proof (`bank_age_order`, commit 925e697) came after the release commit and was run on its build.
 - The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5,
   runs/top_final_4.rst).
 - The hold miss on store-data inputs: the flow now reads the port budgets on estimated or extracted wires, as
@@ -78,16 +87,18 @@ Closed:
   levels (the top's with its banks as black boxes), SLVT share, flat timing and the summed IR drop. CI's reading
   of the sign-off's verdict fails on a log without a verdict line (scripts/test_ci.py).
 - The hand-off views: `make handoff` builds and reads back GDS, LEF, Liberty at three corners, netlists, SPEF
-  and the SDC of each mode for both levels (doc/integration.rst).
+  and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the release run. Each level's
+  Liberty views keep slow above typical above fast in every clock-to-output table (a check added in commit
+  99df2c8 and run on the release build), so no view was written with another corner's delays.
 - The findings of the design review, the second reading of the plan and the layout runs, each with its test or
   run (doc/design_review.rst).
 
 Open:
 
-- Release 1.0: `signoff run signoff/NAME.toml --release` at both levels after a clean `make signoff`, its
-  record and the tag. The clean `make signoff` itself passed (runs/signoff_clean_1.rst).
-- Weaknesses: the proof for surviving mutant 109 leaves one case (a bank reporting a hit with no youngest
-  candidate) to the bench's data checks; for mutants 14 and 20, a reset that starts exactly two cycles after
+- No sign-off item is open. The weaknesses below are known and stay listed.
+- Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
+  bank with candidates names the youngest of an order that `bank_age_order` proves transitive; a hit without one
+  would read slot 0, and the bench checks every hit's data); for mutants 14 and 20, a reset that starts exactly two cycles after
   a drain grant is argued from the RTL, not proved, and the proofs take the minimum reset length as given; the
   bad-input runs search deeper than the proofs (to 12 steps) to find their failing traces; the top's
   equivalence check frees its registers rather than pairing them one to one by name (the 364 clock gates find
