@@ -1,6 +1,6 @@
-=========================
+==========================
 Release 1.0 of Greisen-STQ
-=========================
+==========================
 
 Release 1.0 is commit dc9acb3. A fresh clone of that commit with an empty build folder ran ``make release``
 once (108 minutes, exit 0): both levels from RTL to GDS, ``make signoff`` (the sign-off of each

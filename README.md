@@ -119,7 +119,7 @@ Open:
 | `make release` | `make signoff`, then `signoff run signoff/NAME.toml --release` at both levels (reports in `build/release/`), then `make handoff` |
 | `make stq_top-sources` | the supply feed points for the sign-off's IR check, from the bump map |
 | `make model` | the Murphi models of the protocol (outside CI; needs the `rumur` package) |
-| `make proofs` | the proofs that the surviving mutants cannot change an output (SymbiYosys, Yices) |
+| `make proofs` | the proofs that the surviving mutants cannot change an output (SymbiYosys with Yices and ABC) |
 | `make proofs-bad` | each proof run on changed copies of the RTL that it reads, where it must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back |
 | `make cell-breakdown` | cells, areas and power of both levels by kind and function |
