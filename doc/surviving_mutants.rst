@@ -6,7 +6,7 @@ The sign-off's mutation check draws 50 mutants of the RTL, and the testbench mus
 drawn over all modules and 14 of the 20 drawn in control logic. Three of the top level's draw survive
 every run. The bank level's check runs the same testbench with its mutants drawn in bank 0
 (``dut.u_bank0``), and two of its draw survive bank_signoff_4. No stimulus that keeps to the link
-rules can make any of the five change an output, so no test can catch them. We show this with six
+rules can make any of the five change an output, so no test can catch them. We show this with seven
 small proofs in ``tests/formal``, which SymbiYosys runs on the RTL as it is. The design and the draws
 stay as they are, and the five stay survivors in the check's reports.
 
@@ -55,7 +55,8 @@ stay as they are, and the five stay survivors in the check's reports.
        the change only keeps the granted slot's drain-ready bit from being cleared in the value
        registered at the end of the grant's cycle. That is the bank and the cycle of mutant 14's
        change: the bit reaches the hub's drain-ready register two cycles after the grant, when the
-       drain request reads no entry of the granted bank (``drain_after_grant``).
+       drain request reads no entry of the granted bank (``drain_after_grant``), nor with a reset in
+       any cycle around the grant (``reset_after_grant``).
    * - 97
      - ``bank_data.sv`` line 155, in ``u_bank0``: the reset of ``read_pending`` stuck off, so it
        loads ``rd_valid`` in every cycle
@@ -64,16 +65,26 @@ stay as they are, and the five stay survivors in the check's reports.
        (``bank_reset_grant``), and both versions load 0 then.
 
 For mutants 14 and 20, ``drain_after_grant`` covers a grant only when the hub is out of reset in the
-grant's cycle and the two after it. The bank's reset follows the hub's one edge later, so a bank can
-still take a grant in the first cycle of the hub's reset. ``bank_reset_grant`` shows that no drain
-request is made two cycles after a grant that the bank took if the hub's reset is low in the cycle
-between. ``rst_n`` must stay low for at least 16 ``clk`` periods ("Greisen-STQ: specification",
-section Reset), so the hub's reset lasts more than one cycle, and this covers a grant in the first
-cycle of the hub's reset and one in the cycle before it. A reset that starts two cycles after the
-grant is not covered by a proof: the request of that cycle may read the changed bit, but the grant
-it makes is lost. At that edge ``rd_valid``, the port rotation, ``drain_valid5`` and the lanes'
-valid are reset, the banks enter reset one cycle later, ``rd_owner`` and ``rd_slot`` are read only
-with ``rd_valid``, and the lanes' status only with their valid. This step is taken from the RTL.
+grant's cycle and the two after it. ``reset_after_grant`` covers every case, resets included. It
+holds two copies of the hub select and the drain sequencer with one reset synchroniser, and in the
+cycle after a bank took a drain grant out of its own reset, copy b sees any value in that bank's
+drain-ready bits. That is every change that either mutant can make to what the hub reads: the bank's
+drain-ready register is cleared in the bank's reset and loads ``issuing`` only out of it, and for
+mutant 20 the owner is the drain only with ``rd_valid`` (``bank_reset_grant``). This reading of
+``bank_rdy.sv`` is taken from the RTL. From the end of the first reset, the drain request of the two
+copies is the same in every cycle, and so are the read grants, the lanes' valid and id, the drain
+issue, the release register, the credit and both pointers. A lane's status is claimed equal only
+while its valid is set, since without it the register may still hold a value from before the first
+reset. So the request two cycles after a grant never reads the changed bits, even when a reset starts
+in that cycle: out of reset in the grant's cycle and the one after it, the pointer has left the
+granted bank, and with the hub in reset in either cycle, no committed entry is left.
+
+The proof assumes that the ``rst_n`` pin, once low, stays low for a second cycle. The specification
+asks for at least 16 ``clk`` periods ("Greisen-STQ: specification", section Reset). The assumption is
+needed: without it, a bounded run finds copies whose drain request differs at step 8 and whose read
+grants, drain issue and issue pointer differ at step 9. In its trace, bank 0 takes a grant in the
+cycle that the hub's reset starts, the reset lasts that one cycle, a commit arrives in the next, and
+the request after it reads bank 0's bits, since the reset has put the pointer on bank 0.
 
 A store's seq and idx move together and agree in their low six bits, since 192 and 1024 are both
 multiples of 64. So the low three bits of a store's seq are its bank. The testbench checks this at the
@@ -88,7 +99,8 @@ Proofs
 it needs with all other inputs free. ``bank_age_order`` runs ABC's property-directed reachability
 (``abc pdr``) beside it, which finds its own strengthening and gives that proof's verdict; the
 k-induction alone had no answer on it. Five of the proofs assume a reset in the first cycle;
-``bank_reset_grant`` assumes none and starts from any state.
+``bank_reset_grant`` assumes none and starts from any state, and ``reset_after_grant`` assumes the
+reset pin low in the first two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +139,20 @@ k-induction alone had no answer on it. Five of the proofs assume a reset in the 
        drain only with ``rd_valid`` high. Two cycles after a bank took a drain grant out of its own
        reset, with the hub's reset low in the cycle between, ``drain_req`` is 0.
      - nothing, not even a reset
+   * - ``reset_after_grant``
+     - In ``top_rst`` with two copies of ``top_sel`` and ``top_drain`` that differ only in a bank's
+       drain-ready bits in the cycle after the bank took a drain grant, from the end of the first reset:
+       the drain request, every output and every register agree, except the lanes' status without
+       their valid and the hub's drain-ready register of the bank granted two cycles ago.
+     - both copies start in the same state; the reset pin is low in the first two cycles, and once
+       low stays low for a second cycle
 
 The top connects these the way the claims need: lane 0 and lane 1 of the allocation register go to
 the banks that their enables name, each bank's search results go to the hub's input for that bank,
 the banks' drain-ready bits go only to the hub's drain-ready register, and each bank takes its reset
 from ``top_rst`` and its read grant from ``top_sel`` with no register between. In our runs
-``bank_age_order`` passed in 115 to 123 s and each of the other five in under 5 s; the whole run
-took 129 s.
+``bank_age_order`` passed in 87 to 123 s and each of the other six in under 5 s; the last whole run
+took 101 s, beside a run of the bad inputs.
 
 One step of mutant 109 is not proved by a tool. It would show if a bank reported a hit with a result
 of 0, which happens only if its age select named no youngest among its candidates. The matrix holds
@@ -195,10 +214,18 @@ that the run names every assertion that fails and the step of its first failure.
      - ``top_sel.sv`` line 51: the equality of bit 3 inverted in the age compare, mutant 99's change
        one bit higher and in every pair
      - every age bit as in the source, and the bits of banks 1 and 4 and of banks 0 and 4 (2)
+   * - ``reset_after_grant``
+     - ``top_drain.sv`` line 84: the committed count left out of the request of the entry at the
+       pointer, so that after a reset the request reads bank 0's bits with nothing committed
+     - the drain request and the read grant's owner (4), ``rd_valid``, the drain issue and the issue
+       pointer (5), the sequencer's registers (6), the port rotation, the read grant's slot and a
+       lane's status (7)
 
-Every run failed as required, 104 s for the eight, of which ``bank_age_order`` took 62 s. Mutant
-14's own change is not a row: it lies in ``bank_rdy.sv``, which ``drain_after_grant`` does not read,
-since that claim is on the hub's side and holds whatever a bank shows in the bit. In a try with a
+Every run failed as required. The eight rows before ``reset_after_grant`` took 104 s, of which
+``bank_age_order`` took 62 s; in the last run of all nine, beside a run of the proofs, the nine took
+93 s, of which ``bank_age_order`` took 43 s and ``reset_after_grant`` 23 s. Mutant 14's own change is
+not a row: it lies in ``bank_rdy.sv``, which neither ``drain_after_grant`` nor ``reset_after_grant``
+reads, since their claims are on the hub's side and hold whatever a bank shows in the bits. In a try with a
 change that keeps the function, the sequencer advanced on ``drain_pick`` rather than
 ``drain_granted``, the proof passed and the run reported it as an error. For ``bank_age_order``, a
 first try wrote a pair's age bit only when its lower entry was allocated. The proof passed and the

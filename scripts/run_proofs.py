@@ -49,6 +49,9 @@ MUTATIONS = [
     ("hub_age_pairs", "rtl/top_sel.sv",
      "equal[bit_index] = a[bit_index] == b[bit_index];",
      "equal[bit_index] = (a[bit_index] == b[bit_index]) ^ (bit_index == 3);"),
+    ("reset_after_grant", "rtl/top_drain.sv",
+     "assign current_ready = (committed != '0) && (outstanding < credit_limit);",
+     "assign current_ready = outstanding < credit_limit;"),
 ]
 
 
