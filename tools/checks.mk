@@ -7,8 +7,9 @@ CHECK_THREADS := 4
 # layout database read and written by a check script
 CHECK_PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
-# equivalence of a netlist with the RTL: tools/equivalence.py --help
-EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(CHECK_THREADS)
+# Equivalence of a netlist with the RTL: tools/equivalence.py --help.
+# Registers are paired one to one; --registers free is the weaker claim.
+EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(CHECK_THREADS) --registers paired
 
 # Four-state simulation of RTL or of a netlist with the kit's cell models.
 # It stops with a non-zero exit on $error, $fatal or a failed assertion,

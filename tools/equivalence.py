@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--hints", help="synthesis stages that guide the search")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=300, help="budget in seconds")
+    parser.add_argument("--registers", choices=["paired", "free"], default="paired",
+                        help="paired: one to one, register by register; free: mode replace")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -179,16 +181,47 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
-        "mode: replace",
+    ]
+    # keys marked * in eqcheck's help, named in the pass line
+    let_off = []
+    if args.registers == "paired":
+        lines.append("registers: paired")
+
+        # Synthesis turns the RTL's enables into ICGx1 clock gates, which
+        # the reference does not have: each gate stands for the enable of
+        # the flops it drives.
+        lines.append("clock_gates: as_enables")
+        let_off.append("clock_gates: as_enables")
+
+        # The scan swap puts SDFH flops in, which have only QN, so a flop
+        # may hold the complement of its RTL register. The tool takes this
+        # only with plain controls, a guard on the candidate's clocks and
+        # clears.
+        lines.append("polarity: either")
+        lines.append("controls: plain")
+        let_off.append("polarity: either")
+    else:
+        lines.append("mode: replace")
+        let_off.append("mode: replace")
+    lines += [
         "golden_x: free",
-        "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
+
+    # The reference holds word cells with parameters, which the tool reads
+    # only as coarse cells; their controls are then not judged for form.
+    lines.append("coarse_cells: true")
+    let_off.append("coarse_cells: true")
+
     # several clocks: their crossings are the sign-off's, not this check's
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+        let_off.append("control_rule: off")
+
+    # scan held off: the scan flush checks the chains
     if constants:
         lines.append(f"constants: {{{constants}}}")
+        let_off.append(f"constants: {{{constants}}}")
     if hints:
         lines.append(f"hints: {quoted(hints)}")
     lines += [
@@ -206,6 +239,7 @@ def main():
             if "Verdict:" in line or "Found difference" in line:
                 print("equivalence: " + line.split("] ", 3)[-1].strip()[:1500])
     report_path = os.path.join(work, "report.json")
+    report = {}
     if os.path.isfile(report_path):
         with open(report_path, errors="replace") as source:
             try:
@@ -219,7 +253,14 @@ def main():
             print(f"equivalence: {seconds:.0f} s of a budget of {args.wall} s")
     if code != 0:
         fail(f"eqcheck ended with {code} ({VERDICTS.get(code, 'unknown')}); see {work}")
-    print(f"equivalence: PASS {args.netlist} equals the RTL of {args.top}")
+
+    # a pass that claims less than was asked is no pass
+    if args.registers == "paired":
+        strictness = report.get("mode", {}).get("strictness")
+        if strictness != "strict" or "register by register" not in report.get("claim", ""):
+            fail(f"eqcheck passed but claims no pairing of the registers (mode {strictness}); see {work}")
+    claim = "registers paired one to one" if args.registers == "paired" else "registers free"
+    print(f"equivalence: PASS {args.netlist} equals the RTL of {args.top}, {claim}; let off: {'; '.join(let_off)}")
 
 
 if __name__ == "__main__":
