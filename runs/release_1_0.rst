@@ -132,10 +132,13 @@ Project checks
 Not run or not covered
 ======================
 
-Two checks were added after this commit and run afterwards on the same build, from a checkout of 925e697.
-The hand-off check's corner order (99df2c8) found every clock-to-output table of both levels in the order
-slow, typical, fast (bank 812 arcs, means 416.0, 299.0 and 229.8 ps; top 1916 arcs, 773.5, 557.4 and
-433.8 ps), and HANDOFF PASS again. The proof ``bank_age_order`` (925e697) passed in 81 s, with the other five,
-and its changed copy failed it as required (8 of 8). Neither changes the design, the flow or a layout. The
-register files' timing rests on the kit's single typical model, and their power on that model plus the stated
-1.2 mW a macro, so power and IR drop are estimates, as the sign-off notes.
+Four checks were added or made stricter after this commit and run afterwards on the same build, from
+checkouts of 925e697 (corner order) and ad99e51 (the rest). The hand-off check's corner order (99df2c8) found every clock-to-output table of both
+levels in the order slow, typical, fast (bank 812 arcs, means 416.0, 299.0 and 229.8 ps; top 1916 arcs, 773.5,
+557.4 and 433.8 ps), and HANDOFF PASS again. The proofs ``bank_age_order`` (925e697) and ``reset_after_grant``
+(1f9a717) passed with the other five, and each of the 9 changed copies of the RTL failed its proof as
+required. The equivalence of the placed netlists with the registers paired one to one (ad99e51) passed at the
+bank in 50 s and at the top in 34 s, with the let-offs that its pass line names (clock gates as enables,
+either polarity, coarse cells, scan_en at 0, and at the top the control rule off). None changes the design,
+the flow or a layout. The register files' timing rests on the kit's single typical model, and their power on
+that model plus the stated 1.2 mW a macro, so power and IR drop are estimates, as the sign-off notes.

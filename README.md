@@ -72,9 +72,10 @@ Closed:
   resolutions and kills in and after the cycle of an allocation, and with allocations offered while
   `alloc_ready` is low. Mutants 29 of 30 over all modules and 18 of 20 in control logic, coverage 100% of lines
   and branches (release_1_0). The five surviving mutants (three of the top's draw, two of the bank's) are shown by
-  six SymbiYosys proofs (`make proofs`) not to change an output under the link rules, and each proof fails on
-  a changed copy of the RTL that it reads (`make proofs-bad`, 8 changed copies; doc/surviving_mutants.rst).
-  The sixth proof (`bank_age_order`, commit 925e697) came after the release commit and was run on its build.
+  seven SymbiYosys proofs (`make proofs`) not to change an output under the link rules, and each proof fails on
+  a changed copy of the RTL that it reads (`make proofs-bad`, 9 changed copies; doc/surviving_mutants.rst).
+  Two of the proofs (`bank_age_order`, commit 925e697, and `reset_after_grant`, commit 1f9a717) came after the
+  release commit; the proofs read only the RTL, which they share with it.
 - The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5,
   runs/top_final_4.rst).
 - The hold miss on store-data inputs: the flow now reads the port budgets on estimated or extracted wires, as
@@ -84,7 +85,8 @@ Closed:
   in the ECO (51 findings on top_final_3, 0 on top_final_4).
 - The project's own checks, each shown failing on a bad input where the project wrote it: manufacturability
   rules, floorplan and scan targets, scan flush, four-state reset, equivalence of the placed netlists at both
-  levels (the top's with its banks as black boxes), SLVT share, flat timing and the summed IR drop. CI's reading
+  levels (the top's with its banks as black boxes; since commit ad99e51 with the registers paired one to one,
+  which passed on the release build, bank in 50 s and top in 34 s; runs/release_1_0.rst), SLVT share, flat timing and the summed IR drop. CI's reading
   of the sign-off's verdict fails on a log without a verdict line (scripts/test_ci.py).
 - The hand-off views: `make handoff` builds and reads back GDS, LEF, Liberty at three corners, netlists, SPEF
   and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the release run. Each level's
@@ -98,15 +100,16 @@ Open:
 - No sign-off item is open. The weaknesses below are known and stay listed.
 - Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
   bank with candidates names the youngest of an order that `bank_age_order` proves transitive; a hit without one
-  would read slot 0, and the bench checks every hit's data); for mutants 14 and 20, a reset that starts exactly two cycles after
-  a drain grant is argued from the RTL, not proved, and the proofs take the minimum reset length as given; the
-  bad-input runs search deeper than the proofs (to 12 steps) to find their failing traces; the top's
-  equivalence check frees its registers rather than pairing them one to one by name (the 364 clock gates find
-  no partner in a paired run); the read of an entry at the very edge its next store's data are written cannot
-  be reached with legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every
-  corner (the kit's extraction rules hold one model) and the top's Liberty has no scan arcs; the route stage's
-  setup repair on global-route estimates was taken back by the router on top_route_10 for a cause not found
-  (runs/top_final_4.rst); the register files' power rests on the kit's fake model.
+  would read slot 0, and the bench checks every hit's data); `reset_after_grant` assumes a reset of at least two
+  cycles (the specification asks for 16) and models the bank's side of mutants 14 and 20 from the RTL; the
+  bad-input runs search deeper than the proofs (to 12 steps) to find their failing traces; the paired
+  equivalence lets off clock gates taken as enables, either polarity of a register (the scan flops have only
+  QN) and, at the top, the control rule, each named in its pass line; the read of an entry at the very edge its
+  next store's data are written cannot be reached with legal stimulus, so the bench checks the nearest case; the
+  hand-off SPEF is one file for every corner (the kit's extraction rules hold one model) and the top's Liberty
+  has no scan arcs; the route stage's setup repair on global-route estimates was taken back by the router on
+  top_route_10 for a cause not found (runs/top_final_4.rst); the register files' power rests on the kit's fake
+  model.
 
 ## Using the repository
 
