@@ -115,7 +115,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (16 checks; 9 min 12 s on a fresh clone of commit 3d5bc76, all passing); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (18 checks; 14 min 54 s on a fresh clone of commit 7b6e8ed, all passing); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
