@@ -29,8 +29,14 @@ file                                       contents
                                            GDS where the top's own lacks it)
 ``stq_bank.gds``                           the bank
 ``stq_top.lef``, ``stq_bank.lef``          abstracts (below)
-``stq_top_CORNER.lib``                     the top as one cell, ``slow``, ``typical`` and ``fast``, each written
-                                           in a session of its own from the constraints without port drivers
+``stq_top_CORNER.lib``                     the top as one cell in the functional mode, ``slow``, ``typical`` and
+                                           ``fast``, each written in a session of its own from the constraints
+                                           without port drivers; ``scan_en`` is held at 0, so these views have no
+                                           arc on ``scan_en``
+``stq_top_shift_CORNER.lib``               the top as the same cell in shift mode, the same three corners, each
+                                           written in a session of its own from the shift mode of the same
+                                           constraints without port drivers, with the bank's view of that corner;
+                                           these add the setup and hold checks of ``scan_en``
 ``stq_bank_CORNER.lib``                    the bank, the same three corners, as the top's layout read them
 ``stq_top.v``, ``stq_bank.v``              final netlists; ``stq_top.v`` instantiates ``stq_bank``
 ``stq_top.spef``, ``stq_bank.spef``        parasitics of the final stage
@@ -38,6 +44,35 @@ file                                       contents
                                            the final database with the reference pins of the port budgets
                                            written out, so they need none of the sign-off's procedures
 =========================================  ===================================================================
+
+The check also holds each set of the top's Liberty views, functional and shift, to slow above typical above fast
+in every clock-to-output table, so a view written with another corner's delays loaded fails. In each shift view
+it requires an arc on ``scan_en`` and on every bit of ``scan_in`` and ``scan_out``, counted twice: by the layout
+tool on the view it has read back, and by the check on the file's timing groups. ``check.txt`` gives both counts,
+by arc type and clock.
+
+Timing shift at the chip
+------------------------
+
+The functional views cannot time the shift: the top's functional constraints hold ``scan_en`` at 0 by case
+analysis, so the paths from ``scan_en`` to the scan flops and the clock gates' test enables are cut, and those
+views have no arc on ``scan_en``. They do have the ``scan_in`` and ``scan_out`` arcs. For shift, the chip's
+timing reads ``stq_top_shift_CORNER.lib`` in place of ``stq_top_CORNER.lib``, one corner a session or a scene a
+corner, as for the functional views. The cell, its pins and their names are the same in both; only the library
+name differs (``stq_top_shift_slow`` and so on). In those views:
+
+- ``scan_in[N]`` has setup and hold checks to the clock of its chain, ``clk`` for chains 0 to 25 and ``rp_clk``
+  for chain 26 (section Scan), and ``scan_out[N]`` clock-to-output arcs from that clock.
+- ``scan_en`` has setup and hold checks to both ``clk`` and ``rp_clk``, since it reaches the scan flops and clock
+  gates of both clocks. The chip's shift constraints must not hold it at a constant.
+- Every other arc is that of the functional view of the same corner. On a build of commit f243f52 (both
+  levels), ``make handoff`` wrote shift views that differ from the functional ones only in the four ``scan_en``
+  checks, the last digits of the ``clk`` pin's minimum period and pulse width, and the ``same_signal``
+  attribute, which the functional views give seven of the readies and the shift views do not.
+
+The views were written with both clocks at the shift mode's 10 ns. The chip's own shift constraints set the
+clock periods and the budgets of the scan ports at the chip. ``stq_top_shift.sdc`` holds the top's own shift
+constraints, for timing the top's netlist and SPEF in place of the Liberty views.
 
 The kit's extraction rules hold a single model, so one SPEF a level serves every corner. The sign-off extracts the
 same layout again with its own via resistances, so its parasitics differ a little from the hand-off SPEF.

@@ -74,14 +74,22 @@ $(HANDOFF_WORK)/stq_top/mfg/rules.tcl: scripts/mfg_rules.py $(HANDOFF_SIG)
 $(HANDOFF_DIR)/stq_top.lef: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_WORK)/stq_top/mfg/rules.tcl $(LIB)/handoff.tcl $(HANDOFF_SIG)
 	@$(call handoff_step,stq_top,lef,$(HANDOFF_SOURCE_VIEWS),stq_top_lef)
 
-# the top's Liberty, one corner a session
+# The top's Liberty, one corner a session with the bank's view of the same
+# corner, in each mode of the constraints: $(1) corner, $(2) mode, $(3) view,
+# $(4) log name. The functional views (stq_top_CORNER.lib) have no arc on
+# scan_en, since that mode holds it at 0; the shift views
+# (stq_top_shift_CORNER.lib) add its setup and hold checks.
 define handoff_timing
-$(HANDOFF_DIR)/stq_top_$(1).lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/final/final.spef \
+$(HANDOFF_DIR)/$(3).lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/final/final.spef \
   $(HANDOFF_BANK)/abstract/stq_bank_$(1).lib $(stq_top_SDC) $(LIB)/handoff.tcl $(HANDOFF_SIG)
-	@FLOW_CORNER=$(1) $$(call handoff_step,stq_top,timing,$(HANDOFF_SOURCE_VIEWS),stq_top_timing_$(1))
+	@SIGNOFF_MODE=$(2) FLOW_CORNER=$(1) $$(call handoff_step,stq_top,timing,$(HANDOFF_SOURCE_VIEWS),$(4))
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(corner))))
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),stq_top_$(corner).lib)
+HANDOFF_TOP_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),stq_top_shift_$(corner).lib)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(corner),func,stq_top_$(corner),stq_top_timing_$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(corner),shift,stq_top_shift_$(corner),stq_top_timing_shift_$(corner))))
 
 # each level's constraints of one mode, and what they give on the database
 define handoff_sdc
@@ -97,11 +105,16 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,stq_top,$(mode),$(HAND
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_DIR)/stq_bank,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
 $(HANDOFF_CHECK)/stq_bank_abstract.txt: $(HANDOFF_BANK_FILES) $(LIB)/handoff.tcl
-	@$(call handoff_step,stq_bank,read_abstract,,stq_bank_read_abstract)
+	@SIGNOFF_MODE=func $(call handoff_step,stq_bank,read_abstract,,stq_bank_read_abstract)
 
-$(HANDOFF_CHECK)/stq_top_abstract.txt: $(addprefix $(HANDOFF_DIR)/stq_top,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+$(HANDOFF_CHECK)/stq_top_abstract.txt: $(addprefix $(HANDOFF_DIR)/,stq_top.lef $(HANDOFF_TOP_LIBS)) \
   $(HANDOFF_BANK_FILES) $(LIB)/handoff.tcl
-	@$(call handoff_step,stq_top,read_abstract,$(HANDOFF_BANK_VIEWS),stq_top_read_abstract)
+	@SIGNOFF_MODE=func $(call handoff_step,stq_top,read_abstract,$(HANDOFF_BANK_VIEWS),stq_top_read_abstract)
+
+# the top's shift views, against the same LEF, with the scan arcs the tool reads in each
+$(HANDOFF_CHECK)/stq_top_shift_abstract.txt: $(addprefix $(HANDOFF_DIR)/,stq_top.lef $(HANDOFF_TOP_SHIFT_LIBS)) \
+  $(HANDOFF_BANK_FILES) $(LIB)/handoff.tcl
+	@SIGNOFF_MODE=shift $(call handoff_step,stq_top,read_abstract,$(HANDOFF_BANK_VIEWS),stq_top_read_abstract_shift)
 
 define handoff_read_design
 $(HANDOFF_CHECK)/$(1)_$(2).txt: $(addprefix $(HANDOFF_DIR)/$(1),.v .spef _$(2).sdc) $(HANDOFF_CHECK)/$(1)_$(2)_source.txt \
@@ -112,15 +125,17 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_read_design,stq_bank,$(mode),,)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_read_design,stq_top,$(mode),$(HANDOFF_BANK_VIEWS),$(HANDOFF_BANK_FILES))))
 
-$(HANDOFF_DIR)/stq_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stq_top_$(corner).lib) \
+$(HANDOFF_DIR)/stq_top.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SHIFT_LIBS)) \
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc $(HANDOFF_CHECK)/$(level)_$(mode).txt)) \
-$(HANDOFF_CHECK)/stq_bank_abstract.txt $(HANDOFF_CHECK)/stq_top_abstract.txt: THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_CHECK)/stq_bank_abstract.txt $(HANDOFF_CHECK)/stq_top_abstract.txt \
+$(HANDOFF_CHECK)/stq_top_shift_abstract.txt: THREADS = $(HANDOFF_THREADS)
 
-# every view present, non-empty and read back, with GDS cells and layers listed by KLayout
+# every view present, non-empty and read back, with GDS cells and layers listed by KLayout;
+# the top's shift views also need arcs on scan_en and on every bit of scan_in and scan_out
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(level).gds $(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) \
-  $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+  $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) $(HANDOFF_TOP_SHIFT_LIBS)
 HANDOFF_RESULTS := $(foreach level,$(LEVELS),$(HANDOFF_CHECK)/$(level)_abstract.txt \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(level)_$(mode).txt))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(level)_$(mode).txt)) $(HANDOFF_CHECK)/stq_top_shift_abstract.txt
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_RESULTS)
 	@test -n "$(HANDOFF_PYTHON)" || { echo "handoff: PYTHON_EXE names no Python with KLayout"; exit 1; }
@@ -129,7 +144,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_RESULTS)
 
 .PHONY: handoff
 
-# the hand-off check's corner order on planted Liberty views
+# the hand-off check's corner order and shift views' scan arcs on planted Liberty views
 test-handoff-check:
 	@$(HANDOFF_PYTHON) scripts/test_handoff_check.py
 

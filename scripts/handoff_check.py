@@ -163,7 +163,10 @@ def clock_to_output(path):
 
 
 def corner_order(folder, level, corners):
-    """A view written with another corner's delays loaded shows as arcs out of the corners' order"""
+    """A view written with another corner's delays loaded shows as arcs out of the corners' order.
+
+    level names a set of views, LEVEL_CORNER.lib: stq_top for the functional ones, stq_top_shift for shift.
+    """
     tables = {}
     for corner in corners:
         path = folder / f"{level}_{corner}.lib"
@@ -186,6 +189,88 @@ def corner_order(folder, level, corners):
               + ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in corners)
               + f"; {disorder} tables out of the order {' > '.join(corners)}")
     return ("FAIL" if disorder else "PASS"), detail
+
+
+LIBERTY_TOKEN = re.compile(
+    r'/\*.*?\*/|"(?:[^"\\]|\\.)*"'
+    r'|(?P<group>\w+)\s*\((?P<name>[^(){};]*)\)\s*\{'
+    r'|(?P<open>\{)|(?P<close>\})'
+    r'|\b(?P<attribute>related_pin|timing_type)\s*:\s*"?(?P<value>[^";]*?)"?\s*;', re.S)
+
+SCAN_BIT = re.compile(r"(scan_in|scan_out)\[(\d+)\]")
+
+
+def timing_groups(text):
+    """Each timing() group of a Liberty text as (pin or bus, related_pin, timing_type), and every pin and bus named"""
+    stack = []
+    groups = []
+    pins = []
+    for token in LIBERTY_TOKEN.finditer(text):
+        if token.group("group"):
+            kind = token.group("group")
+            name = token.group("name").strip().strip('"')
+            stack.append([kind, name, {}])
+            if kind in ("pin", "bus"):
+                pins.append(name)
+        elif token.group("open"):
+            stack.append(["", "", {}])
+        elif token.group("close"):
+            if not stack:
+                raise ValueError("unbalanced braces")
+            kind, _, attributes = stack.pop()
+            if kind == "timing":
+                owner = next((name for kind, name, _ in reversed(stack) if kind in ("pin", "bus")), None)
+                groups.append((owner, attributes.get("related_pin", ""), attributes.get("timing_type", "")))
+        elif token.group("attribute") and stack:
+            stack[-1][2][token.group("attribute")] = token.group("value").strip()
+    if stack:
+        raise ValueError("unbalanced braces")
+    return groups, pins
+
+
+def scan_arcs(path):
+    """A shift view must time the shift: arcs on scan_en and on every bit of scan_in and scan_out"""
+    try:
+        groups, pins = timing_groups(path.read_text())
+    except (OSError, ValueError) as error:
+        return "FAIL", f"not parsed: {error}"
+    bits = {"scan_in": set(), "scan_out": set()}
+    for name in pins:
+        match = SCAN_BIT.fullmatch(name)
+        if match:
+            bits[match.group(1)].add(int(match.group(2)))
+    arcs = {"scan_en": [], "scan_in": [], "scan_out": []}
+    covered = {"scan_in": set(), "scan_out": set()}
+    for owner, related, kind in groups:
+        match = SCAN_BIT.fullmatch(owner or "")
+        if owner == "scan_en":
+            arcs["scan_en"].append((related, kind))
+        elif match:
+            arcs[match.group(1)].append((related, kind))
+            covered[match.group(1)].add(int(match.group(2)))
+        elif owner in covered:
+            # a bus-level timing group holds for every bit
+            arcs[owner].append((related, kind))
+            covered[owner] |= bits[owner]
+    problems = []
+    if not arcs["scan_en"]:
+        problems.append("no arc on scan_en")
+    for port in ("scan_in", "scan_out"):
+        if not bits[port]:
+            problems.append(f"no {port} pins")
+        elif bits[port] - covered[port]:
+            missing = sorted(bits[port] - covered[port])
+            problems.append(f"{port} bits without an arc: {len(missing)} ({', '.join(map(str, missing[:5]))})")
+
+    def kinds(port):
+        counts = Counter(f"{kind} {related}" for related, kind in arcs[port])
+        return ", ".join(f"{count} {name}" for name, count in sorted(counts.items()))
+
+    detail = "scan arcs in the file: " + "; ".join(
+        [f"scan_en {len(arcs['scan_en'])} ({kinds('scan_en')})"]
+        + [f"{port} {len(arcs[port])} on {len(covered[port])} of {len(bits[port])} bits ({kinds(port)})"
+           for port in ("scan_in", "scan_out")])
+    return ("FAIL" if problems else "PASS"), detail + ("; " + "; ".join(problems) if problems else "")
 
 
 def check(arguments):
@@ -239,12 +324,22 @@ def check(arguments):
             rows.append((level, 0, "FAIL", f"pin counts of netlist, LEF and Liberty differ: {sorted(values)}"))
             failed = True
 
-    # each level's Liberty views: slow above typical above fast in every clock-to-output table
+    # each level's Liberty views of each mode (LEVEL_CORNER.lib, LEVEL_shift_CORNER.lib): slow above typical
+    # above fast in every clock-to-output table
     for level in sorted({match.group(1) for name in arguments.expect
-                         for match in [re.fullmatch(r"(stq_[a-z]+)_slow\.lib", name)] if match}):
+                         for match in [re.fullmatch(r"(stq_[a-z]+(?:_shift)?)_slow\.lib", name)] if match}):
         verdict, detail = corner_order(folder, level, ["slow", "typical", "fast"])
         rows.append((f"{level} corner order", 0, verdict, detail))
         failed |= verdict != "PASS"
+
+    # each shift view times the shift: arcs on scan_en, which the functional views lack, and on every bit of
+    # scan_in and scan_out
+    for name in arguments.expect:
+        path = folder / name
+        if re.fullmatch(r"stq_[a-z]+_shift_[a-z]+\.lib", name) and path.is_file() and path.stat().st_size:
+            verdict, detail = scan_arcs(path)
+            rows.append((f"{name} scan arcs", 0, verdict, detail))
+            failed |= verdict != "PASS"
 
     lines = []
     for name, size, verdict, detail in dict.fromkeys(rows):

@@ -104,6 +104,53 @@ proc timing_summary {} {
   return [join $summary ", "]
 }
 
+# a level's Liberty view of one mode and corner: LEVEL_CORNER in func, LEVEL_MODE_CORNER otherwise
+proc view_name {level mode corner} {
+  if {$mode ni {func shift}} {
+    error "SIGNOFF_MODE is func or shift, not $mode"
+  }
+  return [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+}
+
+# Arc sets of a Liberty cell on the scan ports, as the tool reads them
+# (report_lib_cell lists the cell's pins, then each arc set as FROM -> TO
+# with its role). The verdict fails without an arc on scan_en, on every
+# scan_in bit and on every scan_out bit.
+proc scan_arcs {cell_name} {
+  with_output_to_variable text {report_lib_cell $cell_name}
+  set bits {scan_in {} scan_out {}}
+  set arcs {scan_en 0 scan_in 0 scan_out 0}
+  set bits_with_arcs {scan_in {} scan_out {}}
+  set roles {}
+  set lines [split $text \n]
+  foreach line $lines next [lrange $lines 1 end] {
+    if {[regexp {^ (scan_in|scan_out)\[(\d+)\] (input|output)} $line -> port bit]} {
+      dict lappend bits $port $bit
+    } elseif {[regexp {^ (\S+) -> (\S+)$} $line -> from to]} {
+      foreach pin [list $from $to] {
+        if {$pin eq "scan_en"} {
+          dict incr arcs scan_en
+          lappend roles [string trim $next]
+        } elseif {[regexp {^(scan_in|scan_out)\[(\d+)\]$} $pin -> port bit]} {
+          dict incr arcs $port
+          dict lappend bits_with_arcs $port $bit
+        }
+      }
+    }
+  }
+  set good [expr {[dict get $arcs scan_en] > 0}]
+  set parts [list "scan_en [dict get $arcs scan_en] ([join [lsort -unique $roles] {, }])"]
+  foreach port {scan_in scan_out} {
+    set all [llength [lsort -unique [dict get $bits $port]]]
+    set covered [llength [lsort -unique [dict get $bits_with_arcs $port]]]
+    if {$all == 0 || $covered < $all} {
+      set good 0
+    }
+    lappend parts "$port [dict get $arcs $port] on $covered of $all bits"
+  }
+  return "[expr {$good ? "PASS" : "FAIL"}]\tscan arcs as the layout tool reads them: [join $parts {, }]"
+}
+
 switch $step {
   lef {
     read_db $source_dir/6_final.odb
@@ -200,17 +247,22 @@ switch $step {
   timing {
     # One corner a session: with several loaded, a view takes the slow
     # corner's clock to output at the others. The constraints leave out the
-    # port drivers, which the model would count into every arc.
+    # port drivers, which the model would count into every arc. The
+    # functional mode holds scan_en at 0, so its views have no arc on
+    # scan_en; the shift mode's views, LEVEL_shift_CORNER.lib, have its
+    # setup and hold checks. Both name the cell after the level.
     set corner $::env(FLOW_CORNER)
+    set mode $::env(SIGNOFF_MODE)
+    set view [view_name $level $mode $corner]
     read_db $source_dir/6_final.odb
     read_libs [list $corner]
     read_spef $source_dir/final/final.spef
     set ::SDC_VIEWS 1
-    set ::SIGNOFF_MODE func
+    set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+    write_timing_model -corner $corner -library_name $view $out_dir/$view.lib
   }
 
   sdc {
@@ -233,8 +285,17 @@ switch $step {
   }
 
   read_abstract {
-    # the level's LEF beside the kit's, and its Liberty of each corner
-    set check [open $check_dir/${level}_abstract.txt w]
+    # The level's LEF beside the kit's, and its Liberty of each corner in one
+    # mode: func reads LEVEL_CORNER.lib and writes LEVEL_abstract.txt with
+    # the LEF's line, shift reads LEVEL_shift_CORNER.lib and writes
+    # LEVEL_shift_abstract.txt, with the scan arcs that the tool finds in
+    # each view.
+    set mode $::env(SIGNOFF_MODE)
+    if {$mode eq "func"} {
+      set check [open $check_dir/${level}_abstract.txt w]
+    } else {
+      set check [open $check_dir/${level}_${mode}_abstract.txt w]
+    }
     read_lefs
     read_lef $out_dir/$level.lef
     set master [find_master $level]
@@ -252,16 +313,19 @@ switch $step {
     }
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set good [expr {[$master isBlock] && [llength $signal_pins] > 0 && $supply_pins == 2}]
-    puts $check [format "%s.lef\t%s\tclass %s, %.3f x %.3f um, %d signal and %d supply pins" $level \
-      [expr {$good ? "PASS" : "FAIL"}] [$master getType] \
-      [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
-      [llength $signal_pins] $supply_pins]
+    if {$mode eq "func"} {
+      puts $check [format "%s.lef\t%s\tclass %s, %.3f x %.3f um, %d signal and %d supply pins" $level \
+        [expr {$good ? "PASS" : "FAIL"}] [$master getType] \
+        [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
+        [llength $signal_pins] $supply_pins]
+    }
 
     set corners {slow typical fast}
     define_corners {*}$corners
     foreach corner $corners {
-      read_liberty -corner $corner $out_dir/${level}_$corner.lib
-      set cell [get_lib_cells ${level}_$corner/$level]
+      set view [view_name $level $mode $corner]
+      read_liberty -corner $corner $out_dir/$view.lib
+      set cell [get_lib_cells $view/$level]
       set lib_pins [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
       set missing {}
       foreach name $signal_pins {
@@ -270,8 +334,11 @@ switch $step {
         }
       }
       set good [expr {[llength $missing] == 0 && [llength $lib_pins] == [llength $signal_pins]}]
-      puts $check [format "%s_%s.lib\t%s\tcell %s, %d pins, %d LEF pins missing %s" $level $corner \
+      puts $check [format "%s.lib\t%s\tcell %s, %d pins, %d LEF pins missing %s" $view \
         [expr {$good ? "PASS" : "FAIL"}] $level [llength $lib_pins] [llength $missing] [lrange $missing 0 4]]
+      if {$mode eq "shift"} {
+        puts $check [format "%s.lib\t%s" $view [scan_arcs $view/$level]]
+      }
     }
     close $check
   }
