@@ -69,15 +69,36 @@ set scan_out [get_ports scan_out]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Earliest arrival that the top guarantees at a broadcast input, from the bank's mean register clock at the
+# fast corner (timing constraints document, "Hold budgets"): a top register's clock to output (25.5 ps for
+# SDFHx1, early derate included) and the three node buffers of its planned tree (8 ps each), less the 20 ps
+# that the top's clock plan allows between its registers and a bank's and the 16.5 ps of early derate on the
+# top register's clock (5% of about 330 ps): 13 ps, taken as 12. A bank's own wires (its enables, read grant,
+# release enable, reset and injection mask) have no tree and keep 0. The top's own sign-off holds these
+# through this view's hold arcs, and flat timing across the hierarchy proves them.
+set hold_broadcast 12
+set own_in [get_ports {rd_valid rd_owner rd_slot rel_we rst_n alloc_we0 alloc_we1 sta_we0 sta_we1 std_sel0 std_sel1
+                       std_perr_inject untaint_we}]
+set broadcast_hold_in [get_ports {br_valid br_kill br_res rel_slot
+                                  alloc0_slot alloc1_slot alloc0_seq alloc1_seq alloc_gen alloc0_shadow alloc1_shadow
+                                  sta0_slot sta1_slot sta0_seq sta1_seq sta0_gen sta1_gen
+                                  sta0_addr sta1_addr sta0_mask sta1_mask sta0_taint sta1_taint
+                                  std0_slot std1_slot std0_seq std1_seq std0_gen std1_gen
+                                  std0_data std1_data std0_taint std1_taint
+                                  untaint_slot untaint_seq untaint_gen untaint_addr untaint_data
+                                  ld0_valid ld1_valid ld0_line ld1_line ld0_mask ld1_mask ld0_seq ld1_seq}]
+
 if {$mode eq "func"} {
     # Branch broadcast, read grant, release and reset act on the entries and the SRAM pins in the cycle they
     # arrive; the top spends about 450 ps reaching the farthest bank from its hub registers
     set_input_delay {*}$core -max 450 $broadcast_in
-    set_input_delay {*}$core -min 0 $broadcast_in
 
     # allocation, store writes, untaint and search keys, registered at the bank's edge
     set_input_delay {*}$core -max 650 $registered_in
-    set_input_delay {*}$core -min 0 $registered_in
+
+    # earliest arrivals: 0 on a bank's own wires, the broadcast budget on the rest
+    set_input_delay {*}$core -min 0 $own_in
+    set_input_delay {*}$core -min $hold_broadcast $broadcast_hold_in
 
     # search results, read response and drain-ready vector, all from bank flops
     set_output_delay {*}$core -max 750 $result_out
@@ -93,11 +114,13 @@ if {$mode eq "func"} {
         set_input_delay {*}$core -min 0 [get_ports scan_en]
     }
 } else {
-    # shift at 100 MHz: every port 4 ns
+    # shift at 100 MHz: every port 4 ns; the top's registers drive the broadcast and registered inputs in
+    # this mode too, on the same tree, so they keep their earliest arrival
     set every_in [concat $broadcast_in $registered_in $scan_in [get_ports scan_en]]
     set every_out [concat $result_out $scan_out]
     set_input_delay {*}$core -max 4000 $every_in
-    set_input_delay {*}$core -min 0 $every_in
+    set_input_delay {*}$core -min 0 [concat $scan_in [get_ports scan_en] $own_in]
+    set_input_delay {*}$core -min $hold_broadcast $broadcast_hold_in
     set_output_delay {*}$core -max 4000 $every_out
     set_output_delay {*}$core -min 0 $every_out
 }

@@ -29,8 +29,8 @@ the mean clock arrival at the registers: they take their ``-clock`` and ``-refer
 once the clock tree is built, and the bare clock before.
 
 In ``shift`` the scan enable is free, so shift and capture paths are both timed at 10 ns and hold is repaired in
-both modes. Holding it at 1 instead would stop every edge at a clock gate whose test enable is set, which leaves
-the gated registers untimed.
+both modes. Holding it at 1 instead would leave the gated registers untimed: the timer (OpenSTA) passes no rising
+edge through an ICG whose enable or test enable is held at 1, although the gate itself then lets the clock through.
 
 Timing views of the bank are written with ``SDC_VIEWS=1``. This leaves out ``set_driving_cell``, which the view
 writer would otherwise add to every arc through the clock port, and leaves ``scan_en`` free in ``func`` so that the
@@ -89,15 +89,15 @@ every port (``shift``)                                             4000 ps
 
 The derivation, by group:
 
-- Branch broadcast, read grant, release and reset act in the cycle they arrive. The hub registers sit where the
-  two trunks meet, and the farthest bank pin is about 200 um away. The plan ("Greisen-STQ: architecture and
+- Branch broadcast, read grant, release and reset act in the cycle they arrive. The hub registers sit where T1
+  meets the spine, and the farthest bank pin is 240 to 450 um away. The plan ("Greisen-STQ: architecture and
   implementation plan", section 6) gives about 450 ps to the top for the register, the trunk and its repeaters,
   so the input delay is 450 ps. The bank keeps 628 ps for the fan-out of ``br_*`` to every entry's shadow and
   valid flops and to its allocation stage, for the SRAM address pins and the 24-way address and mask select
   behind ``rd_slot``, and for the synchronous reset tree.
 - Allocation, store writes, untaint and search keys are registered as they enter the bank, where they need only
   an input buffer, hold buffers and the flop's setup (about 150 ps at the slow corner). They come from top flops
-  about 200 um away, and from up to about 370 um for the load keys, whose registers sit at the west end of the
+  240 to 450 um away, the load keys included, whose registers sit at the west end of the
   spine. We give the top 650 ps, and the 428 ps left in the bank still cover the 100 ps of skew allowed across
   the hierarchy.
 - Search results, read data and drain-ready bits leave bank flops. Clock to output (about 70 ps for a
@@ -107,3 +107,54 @@ The derivation, by group:
 
 These budgets are checked again once the bank is placed. Where a group misses, the split moves towards the side
 with slack, and this table changes with it.
+
+Hold budgets
+------------
+
+The setup budgets above say how late a signal may cross between the levels; the hold budgets say how early it can
+arrive. Both levels count from the mean clock arrival at their own registers, so a bank's minimum input delay is the
+earliest that the top delivers a new value at the bank's pin after the bank's own mean register clock, at the fast
+corner, where paths are shortest.
+
+====================================================== ========= ====================================================
+ports                                                  bank -min what the top guarantees
+====================================================== ========= ====================================================
+broadcasts: ``br_*``, ``rel_slot``, ``alloc0_*``,      12 ps     a top register's clock to output and three node
+``alloc1_*``, ``alloc_gen``, ``sta0_*``, ``sta1_*``,             buffers of its planned tree, less the offset allowed
+``std0_*``, ``std1_*``, ``untaint_*`` but                        between the top's registers and a bank's and the
+``untaint_we``, ``ld*``                                          early derate on the top register's clock
+a bank's own wires: ``rd_*``, ``rel_we``, ``rst_n``,   0         a top register and its wire alone, which by the same
+``alloc_we*``, ``sta_we*``, ``std_sel*``,                        sum can come before the bank's mean clock
+``std_perr_inject``, ``untaint_we``
+``scan_in``                                            0         a top input port, whose own minimum input delay is 0
+                                                                 (the specification's limits), and a wire
+``scan_en``                                            0         a top input port
+``srch*``, ``resp_*``, ``drain_rdy``, ``scan_out``     out 0     the bank's own registers; the top holds its capture
+====================================================== ========= ====================================================
+
+The derivation of the broadcasts' budget, at the fast corner:
+
+- Every broadcast starts at a top register (an ``SDFHx1``): its clock to output is 27 to 30 ps from 0.7 to 2.9 fF
+  (kit Liberty, fast corner), 25.5 ps and more with the 5% early derate.
+- It reaches any bank's pin through at least three node buffers of its tree: the root beside the register, a
+  junction node (T1's or T2's) or the spine repeater, and a pair node (floorplan document, "Broadcast repeaters").
+  A ``BUFx4f`` or larger takes at least 8 ps at the fast corner, so the least repeater delay is 24 ps; the wire is
+  counted as 0.
+- The top's clock plan (floorplan document, "Clock") allows an offset of 20 ps at the fast corner between the mean
+  latency of the top's registers and that of a bank's (40 ps at the slow corner, 30 ps at the typical), and flat
+  timing checks it at every corner. The bank's budget counts from its mean register clock, taken midway between
+  early and late; the top's register is launched on its early clock, 5% of about 330 ps (16.5 ps) before the
+  midway value, and no common path is credited.
+- So the top guarantees 25.5 + 24 - 20 - 16.5 = 13 ps; the bank takes 12 ps. The bank's layout keeps a hold margin
+  of 12 ps (``hold_margin`` of the bank's flow settings) over that.
+- A bank's own wires have no tree: by the same sum, 25.5 + 0 - 20 - 16.5 is below 0, so they keep 0, and the top
+  repairs any of them that comes too early for the bank's hold checks.
+- The top's own sign-off holds the budget: the bank's timing views carry hold checks at its pins, built on this
+  budget, and the top repairs where it delivers less. Flat timing of both levels checks hold across the hierarchy
+  at the slow, typical and fast corners, and the offsets above at each.
+- The shift mode keeps the same budgets: the same top registers drive these inputs on the same tree.
+
+Until this budget was set, every bank input had a minimum input delay of 0, and the bank added hold buffers for an
+arrival that the top does not deliver: on the layout of release 1.0 (a build of commit f243f52) the top delivered 35
+to 137 ps at the nearest bank on the store and allocation groups, and -2 to 30 ps on the load keys, read grant and
+injection mask, measured at the fast corner from the extracted top against the bank's latest register clock.

@@ -236,3 +236,116 @@ A row stays open until its test or run has passed.
      - the kill run's phase of transfers in and after the cycle of an allocation; every run of the
        testbench; the top's sign-off
      - open until the top's sign-off shows no branch input path beyond its first register
+
+Hold budgets, clock padding and broadcast trees
+-----------------------------------------------
+
+Before their layout runs, the plans for the hold budgets between the levels (timing constraints document, "Hold
+budgets"), the top's clock latency padding (floorplan document, "Clock") and the broadcast trees (floorplan
+document, "Broadcast repeaters") were given, with the requirements and nothing else, to a separate reading that
+worked concrete cases through them. Its findings H-1 to H-12 follow, with what was changed for each and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 15 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H-1
+     - A read grant (``rd_*``) to the nearest bank has no tree: by the plan's own sum it arrives 5.5 ps after
+       the bank's mean clock at the fast corner, against a budget of 20 ps for every group.
+     - major
+     - The budget is split: a bank's own wires (its enables, read grant, release enable, reset and injection
+       mask) keep 0; only the broadcasts, which pass the planned trees, get a budget above 0. The column of
+       the table says what the top guarantees for each.
+     - flat timing, hold at SS, TT and FF; the top's sign-off (hold at the bank pins through the views)
+     - HOLD1
+   * - H-2
+     - The derivation counts no on-chip variation on the clock paths: a top register is launched on its early
+       clock, 5% of its latency before the midway value from which the bank's budget counts.
+     - major
+     - The broadcasts' budget subtracts the early derate on the top register's clock (16.5 ps at FF) and
+       credits no common path: 25.5 + 24 - 20 - 16.5 = 13 ps, taken as 12 ps. The setup budgets are those of
+       release 1.0, whose top and flat timing pass with the derates; they were not re-split.
+     - flat timing, setup and hold at SS, TT and FF
+     - HOLD2
+   * - H-3
+     - The 20 ps offset at the fast corner between the top's registers and a bank's had no definition and no
+       check; the balance is struck at the slow corner only.
+     - major
+     - The offset is defined as the difference of the mean latencies of the top's registers and of each bank's
+       registers, and flat timing fails where it exceeds 40 ps at SS, 30 ps at TT or 20 ps at FF.
+     - flat timing (offset lines, per bank and corner)
+     - HOLD3
+   * - H-4
+     - The trees had no root buffer: a store-data register drove T1's junction and T2's head directly, up to
+       about 250 um and 45 fF on an ``SDFHx1``.
+     - major
+     - A ``BUFx12f`` root beside each register drives the rest; ``t1`` is a ``BUFx12f`` too, and stands for
+       every net that reaches T1, so every bank pin is behind at least three nodes.
+     - the top's placed and final timing and slew; the sign-off's electrical check
+     - HOLD4
+   * - H-5
+     - Kept node buffers cannot be upsized, and keeping their nets would block the hold repair that the
+       nearest banks may need.
+     - minor
+     - The nodes are sized for their planned loads (H-4) and kept as instances only; their nets are free, so
+       repair may add buffers on them. Upsizing stays barred, so that repair cannot take a node away.
+     - the top's final counts of repair buffers on tree nets
+     - HOLD5
+   * - H-6
+     - ``scan_in`` and ``scan_en`` keep a minimum input delay of 0 at the bank, which counts no offset; in shift
+       a scan input can reach a bank's first flop before the bank's mean clock.
+     - minor
+     - Unchanged from release 1.0: the bank's layout repairs hold on these inputs against 0 with its margin,
+       and the top's sign-off times them in shift through the bank's views.
+     - the top's sign-off in shift; flat timing
+     - HOLD6
+   * - H-7
+     - ``out 0`` leaves all hold of the bank's outputs to the top's capture registers.
+     - minor
+     - Unchanged: the bank's outputs leave its registers through a ``BUFx6f`` each, and the top repairs its
+       own capture.
+     - the top's sign-off, hold
+     - HOLD7
+   * - H-8
+     - The notch is 25.7% of the bounding box against the requirements' about 30%.
+     - minor
+     - Not changed in this work (the outline stays); recorded as a deviation in the README.
+     - floorplan check
+     - open
+   * - H-9
+     - The reason given for leaving ``scan_en`` free in shift reads as if the gate stopped clock edges.
+     - minor
+     - The text now says it is the timer: OpenSTA passes no rising edge through an ICG whose enable or test
+       enable is held at 1, which would leave the gated registers untimed.
+     - the timing constraints document
+     - closed
+   * - H-10
+     - Hold at the register files' pins rests on a typical-only model, whose 10% derate scales delays but not
+       the hold checks.
+     - minor
+     - Unchanged; listed among the weaknesses (the register files' views are the kit's).
+     - none
+     - open
+   * - H-11
+     - A second clock branch would double the clock wiring on M6 and M7 in T1 and S1, which the wire budget
+       does not count.
+     - minor
+     - The rule checker counts clock-layer findings at both levels on every run; the route's overflow is
+       judged at global route.
+     - the manufacturability rule checker; the top's route
+     - HOLD11
+   * - H-12
+     - Inconsistent figures and words in the plan (the bank's tree delay given as 206, 213 and 217 ps; "where
+       the two trunks meet"; "about 200 um" for 240 to 450 um).
+     - minor
+     - The bank's tree delay is given with its slew (206 to 239 ps over the slew at the pin, 213 ps at 30 ps);
+       the hub is where T1 meets the spine; distances as placed.
+     - the documents
+     - closed

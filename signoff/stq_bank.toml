@@ -26,20 +26,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain wiring are added in the layout; the RTL declares the scan ports and ties the outputs low"
 
-# Port budgets of the partition, split with the top in the constraints document (bank budgets section).
-# Broadcast, read grant, release and reset act in the cycle they arrive: 450 ps spent in the top.
+# Port budgets of the partition, split with the top in the constraints document (bank budgets and hold budgets
+# sections). Broadcast, read grant, release and reset act in the cycle they arrive: 450 ps spent in the top. The
+# broadcasts arrive no earlier than 12 ps after the bank's mean clock; a bank's own wires at 0.
 [[timing.port]]
-name = ["br_*", "rd_*", "rel_*", "rst_n"]
+name = ["rd_*", "rel_we", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Allocation, store writes, untaint and search keys are registered at the bank's edge: 650 ps in the top.
+[[timing.port]]
+name = ["br_*", "rel_slot*"]
+modes = ["func"]
+input_ns = [0.012, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Allocation, store writes, untaint and search keys are registered at the bank's edge: 650 ps in the top. The
+# bank's own enables, selects and injection mask at 0, the broadcasts no earlier than 12 ps.
+[[timing.port]]
+name = ["alloc_we*", "sta_we*", "std_sel*", "std_perr_inject*", "untaint_we"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = ["alloc*", "sta*", "std*", "untaint_*", "ld*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.012, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -60,7 +76,15 @@ output_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Scan shift at 100 MHz: every port 4 ns in and out.
+# Scan shift at 100 MHz: every port 4 ns in and out; the broadcasts keep their earliest arrival of 12 ps.
+[[timing.port]]
+name = ["br_*", "rel_slot*", "alloc0_*", "alloc1_*", "alloc_gen*", "sta0_*", "sta1_*", "std0_*", "std1_*",
+        "untaint_slot*", "untaint_seq*", "untaint_gen*", "untaint_addr", "untaint_data", "ld*"]
+modes = ["shift"]
+input_ns = [0.012, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
