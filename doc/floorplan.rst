@@ -49,7 +49,7 @@ grid has M1 and M2 rails, M5 straps in pairs every 5.12 um that run on over the 
 supply pins, and one VDD and one VSS M6 wire every 5.12 um on the free tracks beside a reserved M6 track. These M6
 wires, across the bank's width, are its supply pins, which the top reaches from above. The bank's clock is one tree
 from its ``clk`` pin, built with at most 30 ps of skew so that the bank keeps well under half of the hierarchy's
-100 ps; its timing views give the tree's delay to the top (217 ps at the slow corner).
+100 ps; its timing views give the tree's delay to the top (206 to 239 ps over the slew at its pin at the slow corner, 213 ps at 30 ps).
 
 The top outline
 ---------------
@@ -155,16 +155,74 @@ the spine's lowest rows between T1 and T2, where the south row's responses and t
 run: their ends lie below the spine, so they keep to its bottom. The spine was then widened by one row step to
 79.9 um.
 
-Two floorplan measures keep the routes in the trunks. Each broadcast that reaches the south arm and another part
-goes through one buffer near T2's head, so its tree follows S1 and T2 instead of the shorter way across the south
-row's banks, which repair would otherwise buffer (1,007 nets). A placement blockage from behind the rows' end caps
+Two floorplan measures keep the routes in the trunks. Each broadcast goes through a planned tree along S1 and the
+trunks (below), so that it follows S1 and T2 instead of the shorter way across the south row's banks, which repair
+would otherwise buffer. A placement blockage from behind the rows' end caps
 to 5 um off every bank's pin edge keeps the buffers from crowding its 1,450 pins (run ``top_place_3``). Buffers
 that the timed placement or repair left more than 20 um outside the box of their nets' pins, where legalisation had
 pushed them out of a bank to its far side, go back to their driver.
 
 Placement times the paths between the banks and the top with the latency that the tree will give: a bank's view
-holds its own tree's delay (206 ps at SS), and the top's tree gives its registers the same delay, so placement
-sets it on every clock and none on the banks' clock pins, and repairs setup before legalising.
+holds its own tree's delay (206 ps at SS at the smallest slew), and the top's tree gives its registers the same
+delay, so placement sets it on every clock, the banks' clock pins included, and repairs setup before legalising.
+With ideal clocks the timer takes a bank's clock pin early by the view's least tree delay (176 ps), so that the
+bank's registers stand at the ideal latency like the top's. Release 1.0's placement set the banks' clock pins to 0
+on top of that, which put the banks' registers 176 ps before the top's and made every path into a bank look that
+much tighter at placement; its repair buffered every broadcast for it (21,373 setup repair buffers on release 1.0's
+top).
+
+Broadcast repeaters
+-------------------
+
+Every net of the top that reaches the pins of three banks or more (the store address and data, the search keys,
+allocation, resolution, untaint and commit: about 1,150 nets) gets a tree planned at the floorplan, along the
+trunks and the spine, instead of the repair's buffers. On release 1.0's layout those nets carried 19,177 repair
+buffers, 17 a store signal: repair built a chain for each path in turn, of ``BUFx3`` every 20 to 40 um, on a path
+of up to 450 um whose budget is about 590 ps at the slow corner.
+
+The tree of a net has at most eight node buffers:
+
+==========  ==================================================  ============  =========================================
+node        place                                               cell          drives
+==========  ==================================================  ============  =========================================
+``root``    beside the net's register, where the placer puts    ``BUFx12f``   ``t1`` or ``spine``, and ``t2`` or
+            it                                                                ``spine``
+``t1``      where T1 meets S1                                   ``BUFx12f``   ``p45`` and ``p01``
+``p45``     T1, at the height of the net's r1 pins              ``BUFx6f``    the pins of u_bank4 and u_bank5, ``p67``
+``p67``     T1, at the height of the net's r2 pins              ``BUFx4f``    the pins of u_bank6 and u_bank7
+``p01``     T1, at the height of the net's r0 pins              ``BUFx4f``    the pins of u_bank0 and u_bank1
+``t2``      T2's head on S1                                     ``BUFx6f``    ``p23``
+``p23``     T2, at the height of the net's pins                 ``BUFx4f``    the pins of u_bank2 and u_bank3
+``spine``   half way along S1 between the trunks                ``BUFx6f``    ``t1`` where the net's register lies
+                                                                              east of that point, else ``t2``
+==========  ==================================================  ============  =========================================
+
+The driver's net keeps ``root`` and any load of the top's own logic. A pair node is left out where the net has no
+pin behind it; ``t1`` stands wherever one of T1's pairs is reached, so that every bank pin lies behind at least
+three node buffers (the hold budgets of the timing constraints document count on that).
+
+Spacing and cells come from the kit's wire values and the cells' delays. On M4 to M7 a wire has 12 to 20 ohm and
+0.15 to 0.19 fF a um (the kit's layer values), so a span of 120 um, the pitch of the bank rows, is about 20 fF and
+1.4 to 2.4 kOhm: 14 to 24 ps of wire delay. A ``BUFx6f`` drives 23 fF in 35 ps at the slow corner and a ``BUFx4f``
+in 45 ps; a ``BUFx12f`` drives 46 fF in 36 ps. A pair node drives two 44 um stubs across its trunk and the banks'
+input buffers (about 17 fF, 38 ps); ``t1`` and the root drive up to two spans of about 140 um (about 45 fF). The
+longest span is the spine's, 248 um from T1 to T2, which the spine repeater halves. A store-data bit from the
+notch's registers reaches u_bank6 through the root, the spine repeater, ``t1``, ``p45`` and ``p67``: five nodes of
+35 to 45 ps and five spans of 14 to 24 ps, about 300 ps at the slow corner against its 590 ps. The layout stages
+hold every slew to 300 ps (20 ps under the cells' own limit). The spans lie on the trunks and the spine, whose M4 to
+M7 tracks outside the reserved M7 tracks carry them; the reserved tracks stay free by the rules of every routing
+run.
+
+The node buffers are inserted at the floorplan. Each but the root is given its planned place, spread over a box so
+that the nodes of one kind do not pile up (the junction nodes in rows over their junction, the pair nodes across
+their trunk at their pins' height), holds it through global placement and is then legalised with the rest; the
+root is placed by the placer beside its register. The nodes are kept: repair may not remove or resize them, and only
+adds buffers where a span still misses a slew or timing limit. Their nets are not kept, so hold repair can still
+add buffers on them.
+
+The responses take the other way: every bank output leaves through a ``BUFx6f`` at the bank's pin, in place of the
+smallest buffer, since each drives tens of um of the top's wire to its lane link. On release 1.0's layout the top
+added 6,242 repair buffers between the banks' output pins and the lanes' logic, 3.2 a signal, mostly for slew.
 
 Pins
 ----
@@ -279,8 +337,58 @@ balances no gate's tree against another's; then each tap gets buffers in front u
 registers, gated ones and the banks' counted with their own trees, equals the latest tap's. ``rp_clk`` has one tree
 from its port.
 
+Latency pads, as planned for the next layout. On release 1.0's layout the padding took 3,139 ``BUFx2`` cells
+(4.1 mW): 2,980 in front of clock gates and 159 in front of taps. Each gate was padded to the latest gate of the
+whole top, so the difference between taps was padded once for every gate of a tap, and one gate with a deep tree set
+the target for all. The plan:
+
+- A gate is padded only up to the latest gate of its own tap (a robust target, so that one gate with a deep tree
+  does not move the whole tap), and the rest of the difference is the tap's.
+- The top's own register taps and gate taps hang on a register branch of their own, beside the bank trunk, fed
+  from the clock port through one shared delay chain, which carries most of the banks' internal tree delay (about
+  213 ps at the slow corner) once for all of the top's registers; the bank taps stay on the earlier trunk. Per-tap
+  pads take only the remainder.
+- The balance is struck at the slow corner. Between a top register and a bank's registers the plan allows 40 ps at
+  the slow corner and 20 ps at the fast corner (the hold budgets of the timing constraints document count on the
+  latter), and the whole hierarchy stays within the requirements' 100 ps.
+
 On the routed and extracted top (``top_final_2``) the flat timing of both levels reads the clock's spread over every
 register and register-file clock pin of ``clk`` in the hierarchy (38,601 pins): 59.1 ps at the slow corner, 56.4 ps
 at the typical and 57.6 ps at the fast one, against the 100 ps that the requirements allow. At the slow corner the
 top's registers lie between 473.6 and 524.2 ps and the banks' between 461.7 and 510.5 ps. Without the gates' padding
 the top's registers spread from 525 to 665 ps before routing (``top_cts_3``).
+
+Scan chains in the order of the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage stitches the scan chains by place, before the tree exists, so neighbours of a chain often hang
+on different leaf clock nets, and the shift-mode hold check of such a link loses the clock's derate on the part of
+the tree that the two flops do not share, which hold repair then buffers. The clock stage therefore orders each chain
+again once the tree is built, before its timing repair (``scan_restitch`` in ``flow/lib/scan.tcl``). The flops of one
+leaf clock net stand together, nearest first; the leaf groups follow the tree depth first, so that a chain leaves the
+subtree of a buffer, a clock gate or a tap only when it has visited all of its flops there; the top's taps
+(``clk_tap_*``) follow one another on the shortest route from the scan-in side to the scan-out side, so a chain
+crosses between taps once for each tap after its first; and a leaf group whose next link is longer than 25 um ends on
+its flop with the most setup slack, since that link's wire loads the functional net on the launching QN pin. A chain
+keeps its flops, its ports and its clock, and each synchroniser's second stage stays right behind its first. The first
+flop's SI keeps the net from the scan-in port's buffer, every later SI takes the QN net of the flop before, the
+scan-out port's buffer takes the last QN net, and link buffers left driving nothing are removed. Run
+``scan_restitch_1`` ran the clock, route and final stages on a copy of the build of commit 9b2e082, with and without
+the re-stitch. At the top the figures are those of its own three chains (24 to 26); the banks' chains pass through it
+unchanged. Hold buffers on scan links are those whose every load is an SI pin:
+
+==============================  =================  =================  =================  =================
+final stage                     bank, without      bank, with         top, without       top, with
+==============================  =================  =================  =================  =================
+links between leaf nets         2,813              703                1,968              471
+links between taps              --                 --                 394                17
+hold buffers                    1,856              1,269              10,513             7,523
+hold buffers on scan links      761                78                 3,289              582
+setup / hold WNS                65.2 / 10.7 ps     72.2 / 10.8 ps     10.5 / 4.4 ps      15.6 / 13.2 ps
+==============================  =================  =================  =================  =================
+
+The scan flush passes on both final netlists of the run. A lock-up latch at each crossing between taps is not used:
+the scan flush follows a chain only through buffers, inverters and scan flops, and failed on a copy of the bank's
+final netlist with one ``DLLx1`` latch in a link, and the equivalence check, with registers paired one to one, gave no
+answer on that copy (a register without a partner). The 17 crossings between taps are left to hold repair, which put
+42 hold buffers on them.

@@ -17,7 +17,8 @@ GENERATOR = "scripts/cell_breakdown.py"
 ESTIMATE_CELLS = {"stq_bank": 24000, "stq_top": 16000}
 ESTIMATE_TOTAL = 208000
 
-KINDS = ["logic", "tie cells", "registers", "clock gates", "clock tree", "repair buffers", "hold buffers",
+KINDS = ["logic", "tie cells", "registers", "clock gates", "clock tree", "broadcast trees", "repair buffers",
+         "hold buffers",
          "macros", "taps", "end caps", "fillers", "decaps"]
 
 # left out of the sign-off's placed cells
@@ -42,6 +43,7 @@ ADDED = [
     ("input", "repair buffers", "port buffers (``input*``, ``output*``)"),
     ("output", "repair buffers", "port buffers (``input*``, ``output*``)"),
     ("arm_south", "repair buffers", "broadcast splits (``arm_south*``)"),
+    ("bcast", "broadcast trees", "planned node buffers (``bcast_*``)"),
     ("hold", "hold buffers", "``hold*``"),
     ("remap", "logic", "rebuilt by timing repair (``remap*``)"),
     ("clone", "logic", "cloned by timing repair (``clone*``)"),
@@ -580,7 +582,7 @@ def summarise(netlist, components, cells, table, power):
 
     # buffers that carry a clock belong to the clock tree, whatever step added them
     for index in range(graph.count):
-        if not graph.transparent[index] or kinds[index] not in ("logic", "repair buffers", "hold buffers"):
+        if not graph.transparent[index] or kinds[index] not in ("logic", "broadcast trees", "repair buffers", "hold buffers"):
             continue
         for net in graph.outputs[index]:
             if any(sink >= 0 and base_name(pin) in cells[netlist.masters[sink]].clock_pins
@@ -605,7 +607,7 @@ def summarise(netlist, components, cells, table, power):
 
     links = defaultdict(lambda: [0, set()])
     for index in range(graph.count):
-        if kinds[index] not in ("repair buffers", "hold buffers") or not graph.inputs[index]:
+        if kinds[index] not in ("broadcast trees", "repair buffers", "hold buffers") or not graph.inputs[index]:
             continue
         root, _, signal = graph.root(graph.inputs[index][0])
         ends = sorted({end(sink) for net in graph.outputs[index] for sink, _ in graph.sinks(net)})
@@ -647,7 +649,7 @@ def summarise(netlist, components, cells, table, power):
         if kind == "macros":
             macro_functions[function] += 1
         if figures:
-            if kind in ("repair buffers", "hold buffers"):
+            if kind in ("broadcast trees", "repair buffers", "hold buffers"):
                 row["buffers"] += figures[3]
             if not named:
                 row["traced"] += figures[3]

@@ -7,6 +7,10 @@ load_stage 3_place
 
 source $block_dir/clock.tcl
 
+# chains in the order of the tree, before hold repair sees their links
+source flow/lib/scan.tcl
+scan_restitch $scan_chains [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
+
 # port budgets count from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -81,12 +81,17 @@ proc pull_back_strays {distance} {
 }
 
 # Until the tree is built the clocks are ideal, but a hardened block's
-# timing view already holds its own tree's delay, which puts the block's
-# registers that much after this level's. The tree will balance them (this
-# level's registers get the delay that the blocks' trees have), so every
-# clock gets that delay now as an ideal latency, the ports' budgets with
-# it, and the blocks' clock pins none, and timing-driven placement and the
-# placed report weigh the paths between blocks and registers as they will be.
+# timing view already holds its own tree's delay. With ideal clocks the
+# timer takes a block's clock pin that much early (the view's
+# min_clock_tree_path), so that the block's registers stand at the ideal
+# latency like this level's; the tree will balance them so. Every clock
+# gets the blocks' tree delay as its ideal latency, the ports' budgets with
+# it, so that timing-driven placement and the placed report weigh the paths
+# between blocks and registers, and to and from the ports, as they will be.
+# (Setting the blocks' clock pins to 0 on top of that, as this stage once
+# did, put the banks' registers 176 ps before this level's and made every
+# path into a bank look that much tighter: repair then buffered every
+# broadcast.)
 proc block_tree_delay {} {
   global block_views
   set delays {}
@@ -119,15 +124,51 @@ if {[dict size $block_views] > 0} {
     error "no clock pins on the hardened blocks"
   }
   set_clock_latency $tree_delay [all_clocks]
-  set_clock_latency 0 $block_clock_pins
-  puts [format "place: clocks at the blocks' tree delay, %.1f ps, and %d block clock pins at 0" $tree_delay [llength $block_clock_pins]]
+  puts [format "place: clocks at the blocks' tree delay, %.1f ps, over %d block clock pins too" $tree_delay [llength $block_clock_pins]]
 }
 
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
+# Cells whose places a level planned (place_held_cells, with the integer
+# properties planned_x and planned_y) stand there through global placement.
+if {[info exists place_held_cells]} {
+  set held 0
+  foreach inst [[db_block] getInsts] {
+    if {![string match $place_held_cells [$inst getName]]} {
+      continue
+    }
+    set x [odb::dbIntProperty_find $inst planned_x]
+    set y [odb::dbIntProperty_find $inst planned_y]
+    if {$x eq "NULL" || $y eq "NULL"} {
+      continue
+    }
+    $inst setLocation [$x getValue] [$y getValue]
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+  puts "place: $held cells at their planned places"
+}
+# Timing-driven placement buffers and sizes the netlist as it goes, and keeps
+# that unless told otherwise (place_keep_resize, a share of density
+# overflow; 0 keeps nothing): a level may leave buffering to the repair
+# after placement, which sees the planned trees and the real placement.
+if {[info exists place_keep_resize]} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
 global_placement -timing_driven -density $place_density {*}$place_options
+# cells that a level placed itself and held (place_held_cells) are legalised with the rest
+if {[info exists place_held_cells]} {
+  set held 0
+  foreach inst [[db_block] getInsts] {
+    if {[string match $place_held_cells [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr held
+    }
+  }
+  puts "place: $held held cells released for legalisation"
+}
 if {[info exists stray_distance]} {
   pull_back_strays $stray_distance
 }
@@ -145,7 +186,14 @@ scan_stitch $scan_chains $scan_column_width $first_chain $chain_clocks
 
 # A buffer at every port that switches, the scan ports included. Later
 # repairs would take some away again, so they are kept as placed here.
-buffer_ports -inputs -outputs
+# A level may name a stronger cell for its output ports (output_port_buffer_cell), where they drive the
+# next level's long wires.
+if {[info exists output_port_buffer_cell]} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $output_port_buffer_cell
+} else {
+  buffer_ports -inputs -outputs
+}
 set port_buffers {}
 foreach bterm [[db_block] getBTerms] {
   set net [$bterm getNet]

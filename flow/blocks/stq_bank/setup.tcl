@@ -41,6 +41,15 @@ set via_cut_space 0.034
 # taps at most 25 um apart, within sign-off's 30
 set tap_distance 25
 
+# The outputs drive the top's wires to the response lanes, tens of um: a BUFx6f at each (35 ps at 23 fF at the
+# slow corner, against 45 ps for a BUFx4f and twice that for a BUFx2), so that the top does not rebuffer them
+# for slew
+set output_port_buffer_cell BUFx6f_ASAP7_75t_L
+
+# Timing-driven placement keeps none of the buffers and sizes it tries; the
+# repair after placement buffers what the placed netlist needs.
+set place_keep_resize 0
+
 # placement and routing
 set place_density 0.62
 set signal_layers M2-M6

@@ -104,46 +104,6 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Broadcasts to the south arm leave the spine through one buffer at T2's
-# head. Without it the tree of a net that also feeds T1's south row takes
-# the shortest way, across the south row's banks, and repair buffers it
-# there; the split makes the tree follow the spine and the trunk. The
-# placer finds each buffer's place, near T2's head.
-set south_banks {}
-foreach {name column row} $bank_slots {
-  if {$column in {c2 c3}} {
-    lappend south_banks $name
-  }
-}
-set split_place [list [microns [expr {($trunk2_x0 + $trunk2_x1) / 2}]] [microns [expr {$spine_y0 + [dbu $arm_buffer_height]}]]]
-set split_count 0
-foreach net [[db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getName] in {clk rp_clk}} {
-    continue
-  }
-  set south_pins {}
-  set others 0
-  set from_bank 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set from_bank [[$inst getMaster] isBlock]
-    } elseif {[$inst getName] in $south_banks} {
-      lappend south_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    } else {
-      incr others
-    }
-  }
-  if {$from_bank || [llength $south_pins] == 0 || $others == 0} {
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell $arm_buffer_cell -load_pins $south_pins -location $split_place \
-    -buffer_name arm_south -net_name arm_south]
-  $buffer setPlacementStatus NONE
-  set_dont_touch $buffer
-  incr split_count
-}
-puts "floorplan: $split_count broadcasts split at T2's head"
 
 # register regions
 set region_boxes [dict create \
@@ -186,6 +146,208 @@ foreach inst [[db_block] getInsts] {
 foreach {region patterns} $register_regions {
   puts [format "floorplan: region %s holds %d registers" $region $region_count($region)]
 }
+
+# Broadcast trees (floorplan document, "Broadcast repeaters"). Every net of
+# the top that reaches the pins of three banks or more gets a planned tree
+# along the trunks and the spine: a node buffer in front of each pair of
+# banks that face each other across a trunk, at the height of the net's
+# pins there; one where T1 meets the spine for the pairs of T1; one at T2's
+# head for the south arm; and a spine repeater half way along the spine on
+# the side of the trunk farther from the net's register; and a root beside
+# the register, which drives the rest. Each node's place but the root's
+# is planned here, spread over a box so that the nodes do not pile up, and
+# given to it at placement (planned_x, planned_y), where it holds through
+# global placement and is then legalised with the rest. The nodes are kept,
+# and timing repair only tops the trees up.
+set bank_pairs {p01 {c0r0 c1r0} p45 {c0r1 c1r1} p67 {c0r2 c1r2} p23 {c2r0 c3r0}}
+set slot_of_bank {}
+foreach {name column row} $bank_slots {
+  dict set slot_of_bank $name $column$row
+}
+set pair_of_slot {}
+dict for {pair slots} $bank_pairs {
+  foreach slot $slots {
+    dict set pair_of_slot $slot $pair
+  }
+}
+set trunk1_centre [expr {($trunk1_x0 + $trunk1_x1) / 2}]
+set trunk2_centre [expr {($trunk2_x0 + $trunk2_x1) / 2}]
+set spine_centre [expr {($spine_y0 + $spine_y1) / 2}]
+set spine_middle [expr {($trunk1_centre + $trunk2_centre) / 2}]
+
+# boxes over which the nodes of a kind are spread: x0 y0 x1 y1, and the
+# number of nodes a row of the spread
+set inset [dbu $broadcast_node_inset]
+set node_boxes [dict create \
+  t1 [list [expr {$trunk1_x0 + $inset}] [expr {$spine_y0 + $inset}] [expr {$trunk1_x1 - $inset}] [expr {$spine_y1 - $inset}]] \
+  t2 [list [expr {$trunk2_x0 + $inset}] [expr {$spine_y0 + $inset}] [expr {$trunk2_x1 - $inset}] [expr {$spine_y1 - $inset}]] \
+  spine [list [expr {$spine_middle - [dbu $broadcast_spine_spread] / 2}] [expr {$spine_y0 + $inset}] \
+    [expr {$spine_middle + [dbu $broadcast_spine_spread] / 2}] [expr {$spine_y1 - $inset}]]]
+set node_index {}
+set site_width [[core_site] getWidth]
+set row_height [[core_site] getHeight]
+
+# place of the next node of a kind: the junction nodes row by row over
+# their box; a pair node at its pins' height, spread across its trunk
+proc node_place {kind pin_y} {
+  global node_boxes node_index site_width row_height trunk1_x0 trunk1_x1 trunk2_x0 trunk2_x1 inset
+  global broadcast_node_row broadcast_node_pitch
+  set index [expr {[dict exists $node_index $kind] ? [dict get $node_index $kind] : 0}]
+  dict set node_index $kind [expr {$index + 1}]
+  if {[dict exists $node_boxes $kind]} {
+    lassign [dict get $node_boxes $kind] x0 y0 x1 y1
+    set x [expr {$x0 + ($index % $broadcast_node_row) * ($x1 - $x0) / $broadcast_node_row}]
+    set y [expr {$y0 + ($index / $broadcast_node_row) * [dbu $broadcast_node_pitch]}]
+    if {$y > $y1} {
+      set y [expr {$y0 + ($y - $y0) % ($y1 - $y0)}]
+    }
+  } else {
+    if {$kind eq "p23"} {
+      set x0 [expr {$trunk2_x0 + $inset}]
+      set x1 [expr {$trunk2_x1 - $inset}]
+    } else {
+      set x0 [expr {$trunk1_x0 + $inset}]
+      set x1 [expr {$trunk1_x1 - $inset}]
+    }
+    set x [expr {$x0 + ($index % $broadcast_node_row) * ($x1 - $x0) / $broadcast_node_row}]
+    set y $pin_y
+  }
+  return [list [expr {($x / $site_width) * $site_width}] [expr {($y / $row_height) * $row_height}]]
+}
+
+# the register region of an instance, by the patterns of register_regions
+proc instance_region {name} {
+  global register_regions
+  foreach {region patterns} $register_regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $region
+      }
+    }
+  }
+  return hub
+}
+
+# the register behind a driver, through up to three cells of one input
+proc driving_register {inst} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set driver [[lindex $inputs 0] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+proc tree_node {kind cell pins {pin_y 0}} {
+  lassign [node_place $kind $pin_y] x y
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name bcast_$kind -net_name bcast_$kind]
+  $inst setPlacementStatus NONE
+  set placed [[db_block] findInst [$inst getName]]
+  odb::dbIntProperty_create $placed planned_x $x
+  odb::dbIntProperty_create $placed planned_y $y
+  lappend ::tree_nodes $inst
+  return "[$inst getName]/A"
+}
+
+set tree_counts {}
+set tree_nodes {}
+set planned 0
+foreach net [[db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in {clk rp_clk}} {
+    continue
+  }
+  set driver ""
+  set pair_pins {}
+  set banks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isBlock] && [dict exists $slot_of_bank [$inst getName]]} {
+      set pair [dict get $pair_of_slot [dict get $slot_of_bank [$inst getName]]]
+      lassign [$iterm getAvgXY] found x y
+      dict lappend pair_pins $pair [list "[$inst getName]/[[$iterm getMTerm] getName]" $y]
+      lappend banks [$inst getName]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [llength [lsort -unique $banks]] < 3} {
+    continue
+  }
+  # a node in front of each pair, at its pins' height
+  set node {}
+  foreach pair {p67 p45 p01 p23} {
+    if {![dict exists $pair_pins $pair]} {
+      continue
+    }
+    set pins {}
+    set sum_y 0
+    foreach entry [dict get $pair_pins $pair] {
+      lappend pins [lindex $entry 0]
+      set sum_y [expr {$sum_y + [lindex $entry 1]}]
+    }
+    set y [expr {int($sum_y / [llength $pins])}]
+    set cell $broadcast_pair_cell
+    if {$pair eq "p45" && [dict exists $node p67]} {
+      lappend pins [dict get $node p67]
+      set cell $broadcast_trunk_cell
+    }
+    dict set node $pair [tree_node $pair $cell $pins $y]
+    dict incr tree_counts $pair
+  }
+  # T1's junction with the spine for T1's pairs, T2's head for the south arm
+  set west {}
+  foreach pair {p45 p01} {
+    if {[dict exists $node $pair]} {
+      lappend west [dict get $node $pair]
+    }
+  }
+  if {[llength $west] > 0} {
+    set west [list [tree_node t1 $broadcast_junction_cell $west]]
+    dict incr tree_counts t1
+  }
+  set east {}
+  if {[dict exists $node p23]} {
+    set east [list [tree_node t2 $broadcast_trunk_cell [list [dict get $node p23]]]]
+    dict incr tree_counts t2
+  }
+  # the spine repeater, on the far side from the net's register
+  if {[llength $west] > 0 && [llength $east] > 0} {
+    set box [dict get $region_boxes [instance_region [driving_register $driver]]]
+    if {([lindex $box 0] + [lindex $box 2]) / 2 < $spine_middle} {
+      set east [list [tree_node spine $broadcast_trunk_cell $east]]
+    } else {
+      set west [list [tree_node spine $broadcast_trunk_cell $west]]
+    }
+    dict incr tree_counts spine
+  }
+  # the root beside the register, which the placer places
+  set root [insert_buffer -buffer_cell $broadcast_root_cell -load_pins [concat $west $east] \
+    -buffer_name bcast_root -net_name bcast_root]
+  $root setPlacementStatus NONE
+  lappend tree_nodes $root
+  dict incr tree_counts root
+  incr planned
+}
+# kept once every tree stands, since a buffer cannot be put in front of a kept one
+foreach inst $tree_nodes {
+  set_dont_touch $inst
+}
+puts "floorplan: $planned broadcast trees planned, node buffers [join [lmap {kind count} $tree_counts {string cat $kind " " $count}] {, }]"
 
 # well taps, also closing the rows at the banks and the die's edges
 set tap_master ""

@@ -27,8 +27,28 @@ set pin_strip_width 5.0
 # half the side of the square kept free of cells round each inner corner
 # where a trunk meets the spine
 set corner_keepout 14.0
-set arm_buffer_cell BUFx12f_ASAP7_75t_L
-set arm_buffer_height 4.0
+# Broadcast trees (floorplan document, "Broadcast repeaters"): a root
+# beside the register, node buffers at T1's junction with the spine, at
+# T2's head, halfway along the spine and in front of each pair of banks.
+# The root drives up to 250 um of M4 to M7 to two nodes and T1's junction
+# two spans of up to 140 um each (about 45 fF): BUFx12f, 36 ps at 46 fF at
+# the slow corner. A trunk node drives up to 140 um (about 25 fF) and the
+# next node or stubs: BUFx6f, 35 ps at 23 fF. A pair node drives two 44 um
+# stubs across its trunk (about 17 fF): BUFx4f, 38 ps.
+set broadcast_root_cell BUFx12f_ASAP7_75t_L
+set broadcast_junction_cell BUFx12f_ASAP7_75t_L
+set broadcast_trunk_cell BUFx6f_ASAP7_75t_L
+set broadcast_pair_cell BUFx4f_ASAP7_75t_L
+# Nodes are spread over their boxes, broadcast_node_row a row every
+# broadcast_node_pitch um, inset from the trunks' and spine's edges; the
+# spine repeaters over a box broadcast_spine_spread um wide
+set broadcast_node_inset 6.0
+set broadcast_node_row 24
+set broadcast_node_pitch 1.08
+set broadcast_spine_spread 30.0
+# cells that hold their places through global placement and are legalised
+# with the rest
+set place_held_cells bcast_*
 
 # Pins by edge, each group in order along its stretch. A bank's scan
 # chains (3b to 3b+2) leave at the die's edge nearest the bank: those of
