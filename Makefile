@@ -37,7 +37,7 @@ view_files = $(foreach view,$($(1)_VIEWS),$(addprefix $(word 2,$(subst :, ,$(vie
 LIB := flow/lib
 floorplan_SCRIPTS := $(LIB)/setup.tcl $(LIB)/floorplan.tcl $(LIB)/power.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
 place_SCRIPTS := $(LIB)/setup.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
-cts_SCRIPTS := $(LIB)/setup.tcl $(LIB)/clock.tcl $(LIB)/reports.tcl
+cts_SCRIPTS := $(LIB)/setup.tcl $(LIB)/clock.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
 route_SCRIPTS := $(LIB)/setup.tcl $(LIB)/route.tcl $(LIB)/reports.tcl
 final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/reports.tcl scripts/mfg_check.py
 
@@ -304,6 +304,9 @@ FLAT_BLOCK_SPEF ?= auto
 
 # Requirements, section 4 (timing and power): skew 100 ps through the hierarchy
 FLAT_SKEW_LIMIT_PS := 100
+# the top's clock plan (floorplan document, "Clock"): offset of the top's mean register latency against each
+# bank's, by corner, on which the hold budgets between the levels count
+FLAT_OFFSET_LIMITS := SS=40 TT=30 FF=20
 
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST)
 	@rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_CORNERS) flat_timing.txt)
@@ -313,7 +316,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST)
 	  FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR)/$$corner FLAT_BUILD=$(BUILD_ROOT) FLAT_THREADS=$(CHECK_THREADS) \
 	  FLAT_TOP=stq_top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(stq_top_SDC) \
 	  FLAT_BLOCK=stq_bank FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_OFFSET_LIMITS="$(FLAT_OFFSET_LIMITS)" \
 	    $(CHECK_PNR) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$$corner/run.log 2>&1 \
 	    || echo "FAIL the $$corner run stopped: $$(grep -m1 -i error $(FLAT_DIR)/$$corner/run.log)" >> $(FLAT_DIR)/$$corner/result.txt; \
 	  test -s $(FLAT_DIR)/$$corner/result.txt || echo "$$corner: no result, see $(FLAT_DIR)/$$corner/run.log" > $(FLAT_DIR)/$$corner/result.txt; \

@@ -143,6 +143,10 @@ def flat_cases(args):
     note = f" ({CLOCK_CHAIN} x {DELAY_CELL} ahead of {register}/CLK)"
     results.append(flat_case(args, "late_clock", r"^FAIL clk skew", latest, note, FLAT_BLOCK_NETLIST=late))
 
+    # the offset between the top's registers and a bank's, held to a bound below what the layout gives
+    results.append(flat_case(args, "offset_bound", r"^FAIL offset of the top's registers against u_bank\d+",
+                             note=" (offset bound 0.1 ps at SS)", FLAT_OFFSET_LIMITS="SS=0.1"))
+
     empty = folder / "empty.spef"
     empty.write_text("")
     results.append(flat_case(args, "empty_block_spef", rf"cannot read {re.escape(str(empty))}",

@@ -288,6 +288,39 @@ dict for {name latency} $latencies {
   dict lappend groups $group $latency
 }
 
+# Offset between the top's registers and each bank's: the difference of their mean latencies, which the hold
+# budgets between the levels count on (timing constraints document, "Hold budgets"); FLAT_OFFSET_LIMITS
+# (CORNER=ps ...) bounds it at each corner.
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set offsets {}
+set offset_limit ""
+if {[info exists ::env(FLAT_OFFSET_LIMITS)]} {
+  foreach entry $::env(FLAT_OFFSET_LIMITS) {
+    lassign [split $entry =] name value
+    if {$name eq $corner} {
+      set offset_limit $value
+    }
+  }
+}
+if {[dict exists $groups $top]} {
+  set top_mean [mean_of [dict get $groups $top]]
+  foreach bank $banks {
+    if {![dict exists $groups $bank]} {
+      fail "no clock pin of $bank among the latencies"
+      continue
+    }
+    set offset [expr {$top_mean - [mean_of [dict get $groups $bank]]}]
+    dict set offsets $bank $offset
+    if {$offset_limit ne "" && abs($offset) > $offset_limit} {
+      fail [format "offset of the top's registers against %s %.1f ps, over %s ps" $bank $offset $offset_limit]
+    }
+  }
+} else {
+  fail "no clock pin of the top's own registers among the latencies"
+}
+
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set report [open $out_dir/result.txt w]
 puts $report [format "%s: setup %.1f ps, hold %.1f ps, clk skew %.1f ps: %s" $corner $setup $hold $skew $verdict]
@@ -308,7 +341,15 @@ if {$pin_count > 0} {
 dict for {group values} $groups {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  puts $report [format "  %-8s %6d pins, latency %.1f to %.1f ps" $group [llength $values] $low $high]
+  set offset ""
+  if {[dict exists $offsets $group]} {
+    set offset [format ", offset of the top's mean %+.1f ps" [dict get $offsets $group]]
+  }
+  puts $report [format "  %-8s %6d pins, latency %.1f to %.1f ps, mean %.1f ps%s" $group [llength $values] $low $high \
+    [mean_of $values] $offset]
+}
+if {$offset_limit ne ""} {
+  puts $report [format "offset limit at this corner %s ps" $offset_limit]
 }
 foreach failure $failures {
   puts $report "FAIL $failure"
