@@ -193,7 +193,7 @@ node        place                                               cell          dr
 ``p01``     T1, at the height of the net's r0 pins              ``BUFx4f``    the pins of u_bank0 and u_bank1
 ``t2``      T2's head on S1                                     ``BUFx6f``    ``p23``
 ``p23``     T2, at the height of the net's pins                 ``BUFx4f``    the pins of u_bank2 and u_bank3
-``spine``   half way along S1 between the trunks                ``BUFx6f``    ``t1`` where the net's register lies
+``spine``   half way along S1 between the trunks                ``BUFx12f``   ``t1`` where the net's register lies
                                                                               east of that point, else ``t2``
 ==========  ==================================================  ============  =========================================
 
@@ -205,7 +205,9 @@ Spacing and cells come from the kit's wire values and the cells' delays. On M4 t
 0.15 to 0.19 fF a um (the kit's layer values), so a span of 120 um, the pitch of the bank rows, is about 20 fF and
 1.4 to 2.4 kOhm: 14 to 24 ps of wire delay. A ``BUFx6f`` drives 23 fF in 35 ps at the slow corner and a ``BUFx4f``
 in 45 ps; a ``BUFx12f`` drives 46 fF in 36 ps. A pair node drives two 44 um stubs across its trunk and the banks'
-input buffers (about 17 fF, 38 ps); ``t1`` and the root drive up to two spans of about 140 um (about 45 fF). The
+input buffers (about 17 fF, 38 ps); ``t1`` and the root drive up to two spans of about 140 um (about 45 fF), and the spine repeater a span of about
+130 um to a ``BUFx12f`` (a ``BUFx6f`` there left 355 ps of slew at ``t1``'s input in the sign-off's timing of a
+trial build, against the cells' 320 ps). The
 longest span is the spine's, 248 um from T1 to T2, which the spine repeater halves. A store-data bit from the
 notch's registers reaches u_bank6 through the root, the spine repeater, ``t1``, ``p45`` and ``p67``: five nodes of
 35 to 45 ps and five spans of 14 to 24 ps, about 300 ps at the slow corner against its 590 ps. The layout stages

@@ -329,9 +329,9 @@ foreach net [[db_block] getNets] {
   if {[llength $west] > 0 && [llength $east] > 0} {
     set box [dict get $region_boxes [instance_region [driving_register $driver]]]
     if {([lindex $box 0] + [lindex $box 2]) / 2 < $spine_middle} {
-      set east [list [tree_node spine $broadcast_trunk_cell $east]]
+      set east [list [tree_node spine $broadcast_junction_cell $east]]
     } else {
-      set west [list [tree_node spine $broadcast_trunk_cell $west]]
+      set west [list [tree_node spine $broadcast_junction_cell $west]]
     }
     dict incr tree_counts spine
   }
