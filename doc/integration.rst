@@ -188,7 +188,10 @@ top                 2.36%       1.82%       ``top_signoff_1``
 both, added         2.52%       1.97%       ``make ir-sum`` on ``bank_signoff_3`` and ``top_signoff_2``
 ==================  ==========  ==========  ==========================================================
 
-All three are estimates, since the register files' power is the stated 1.2 mW each on top of their typical view.
+All three are estimates. The sign-off computes power at the typical corner (its configuration names no other
+corner), and it adds the stated 1.2 mW to each register file's instance on top of the power of the kit's model
+of it ("added to each instance of this macro"): the IR figures therefore count both, about 6.2 mW a register file,
+and are above what the requirements take, which is 1.2 mW a macro.
 
 
 Clock
@@ -270,8 +273,9 @@ and no layout. So:
 - Their timing is the typical view at every corner, with a 10% early and late derate in both levels' SDC.
 - Their cells in both GDS files are empty. The chip must merge the real macro's layout into ``fakeregfile_32x46``
   before DRC and LVS of the chip.
-- Their power is the Liberty view's, about 5.0 mW each in the bank's sign-off, plus the 1.2 mW per macro that
-  the requirements state (``bank_ir_1``).
+- Their power in the sign-off is the Liberty view's, about 5.0 mW each at the typical corner, plus the 1.2 mW per
+  macro that the requirements state, which the sign-off adds to each instance (``bank_ir_1``): both together, so
+  the power and IR figures are above what the requirements' 1.2 mW a macro alone would give.
 - Their function in simulation is ``rtl/models/fakeregfile_32x46.sv``.
 
 Once the real macro's views are in, the bank's timing views, the top's Liberty, and the timing and IR figures above
