@@ -279,7 +279,9 @@ run that covers it.
        check; the balance is struck at the slow corner only.
      - major
      - The offset is defined as the difference of the mean latencies of the top's registers and of each bank's
-       registers, and flat timing fails where it exceeds 40 ps at SS, 30 ps at TT or 20 ps at FF.
+       registers, and flat timing fails where it exceeds 40 ps at SS, 30 ps at TT or 20 ps at FF. The taps
+       are balanced on a blend of the slow corner's late and the fast corner's early arrivals, weighted one
+       to two (floorplan document, "Clock"), since the trunks' wires do not speed up at FF as pads do.
      - flat timing (offset lines, per bank and corner)
      - HOLD3
    * - H-4

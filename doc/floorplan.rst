@@ -327,38 +327,106 @@ bumps of the south arm.
 Clock
 -----
 
-``clk`` enters at T1's south end. A trunk of ``BUFx16f`` buffers runs from there up T1 to the hub and on east
-along S1, and ends in taps of ``BUFx12f``: one beside each pair of banks, which drives their two clock pins, and in
-each group of the top's registers one for the registers and one for the clock gates, each placed at the centre of
-the pins nearest to it. The tree builder builds trees under the taps and under the gates alone, so the trunk stays
-as drawn, and the rules route every net above the last buffer level on M6 and M7. A bank's registers see its pin's
-clock plus the tree inside it, which its slow timing view gives as a table over the slew at the pin (206 to 239 ps;
-213 ps at the 30 ps that the taps give). After the trees are built, each clock gate whose registers come early gets
-buffers in front of its clock pin until their mean latency reaches that of the latest gate, since the tree builder
-balances no gate's tree against another's; then each tap gets buffers in front until the mean latency of its
-registers, gated ones and the banks' counted with their own trees, equals the latest tap's. ``rp_clk`` has one tree
-from its port.
+``clk`` enters at T1's south end, where the foot, a ``BUFx16f``, feeds two trunks of ``BUFx16f`` buffers that run
+side by side up T1 to the hub and on east along S1. The bank trunk carries the four bank taps alone, each a
+``BUFx12f`` beside a pair of banks that drives their two clock pins: its hub drives the tap of T1's south pair, a
+repeater at the height of row r1 for the taps of T1's r1 and r2 pairs, and the buffer in the channel, which drives a
+repeater at T2's head for the tap of T2's pair, so that no wire of the bank trunk runs more than about 150 um from
+its buffer. The register trunk stands 4 um beside it and carries the top's own taps, also ``BUFx12f``: in each group
+of the top's registers one for the registers and one for their clock gates, each placed at the centre of the pins
+nearest to it. Neither trunk's buffers drive the other's long wires. The tree builder builds trees under the taps and
+under the gates alone, so the trunks stay as drawn, and the rules route every net above the last buffer level on M6
+and M7; the routing stage finds these nets by following the clock from its ports through every buffer, inverter and
+clock gate, so the register trunk's nets and the pads' are among them (713 nets in run ``clock_pads_1``, 3,621 on the
+build of commit 9b2e082, where every pad had a net of its own). A bank's registers see its pin's clock plus the tree
+inside it, which its timing views give as tables over the slew at the pin: 206 to 239 ps to its latest register at
+the slow corner, 103 to 118 ps to its earliest at the fast one. ``rp_clk`` has one tree from its port.
 
-Latency pads, as planned for the next layout. On release 1.0's layout the padding took 3,139 ``BUFx2`` cells
-(4.1 mW): 2,980 in front of clock gates and 159 in front of taps. Each gate was padded to the latest gate of the
-whole top, so the difference between taps was padded once for every gate of a tap, and one gate with a deep tree set
-the target for all. The plan:
+The tree builder works in two passes. The first builds the trees under the clock gates, those under the register and
+bank taps and ``rp_clk``'s; the second builds the trees of the gates taps, which then see the tree behind each gate
+and balance the gates' registers themselves. A gate whose registers lie far apart has a deep tree of its own, up to
+120 ps behind the gate at the slow corner against about 30 ps for a tight group, and the second pass gives it an
+earlier branch. Built in one pass, as before, the gates of one tap spread their registers' mean latency by 16 to 107
+ps at the slow corner (trial ``clock_pads_t1``), in two passes by 8 to 25 ps (trial ``clock_pads_t4``). The second
+pass also gives the buffers under the gates the size ``BUFx12f`` (408 of them); the stage gives them back the sizes
+that the first pass chose for their loads, which widens the gates' spread within a tap from 3 to 19 ps to the 8 to 25
+ps above and leaves the skew through the hierarchy, estimated before routing, as it was: 50.4 ps at the slow corner
+(trials ``clock_pads_t3`` and ``clock_pads_t4``).
 
-- A gate is padded only up to the latest gate of its own tap (a robust target, so that one gate with a deep tree
-  does not move the whole tap), and the rest of the difference is the tap's.
-- The top's own register taps and gate taps hang on a register branch of their own, beside the bank trunk, fed
-  from the clock port through one shared delay chain, which carries most of the banks' internal tree delay (about
-  213 ps at the slow corner) once for all of the top's registers; the bank taps stay on the earlier trunk. Per-tap
-  pads take only the remainder.
-- The balance is struck at the slow corner. Between a top register and a bank's registers the plan allows 40 ps at
-  the slow corner and 20 ps at the fast corner (the hold budgets of the timing constraints document count on the
-  latter), and the whole hierarchy stays within the requirements' 100 ps.
+The pads are ``BUFx2`` buffers; the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) would give more delay a cell,
+but the layout's cell rules bar every ``xp`` cell.
 
-On the routed and extracted top (``top_final_2``) the flat timing of both levels reads the clock's spread over every
-register and register-file clock pin of ``clk`` in the hierarchy (38,601 pins): 59.1 ps at the slow corner, 56.4 ps
-at the typical and 57.6 ps at the fast one, against the 100 ps that the requirements allow. At the slow corner the
-top's registers lie between 473.6 and 524.2 ps and the banks' between 461.7 and 510.5 ps. Without the gates' padding
-the top's registers spread from 525 to 665 ps before routing (``top_cts_3``).
+- A gate whose registers come a step or more before the latest gate of its own tap gets buffers in front of its clock
+  pin. Gates above their tap's upper fence (the third quartile plus 1.5 times the interquartile range of the tap's
+  gates) set no target, so that one gate with a deep tree does not move every other gate of its tap. What lies
+  between the taps is the taps' padding, once for a tap instead of once for each of its gates.
+- Each tap then gets the nearest whole number of buffers in front that brings it to the latest tap. A tap's latency
+  is the mean over its registers, the banks' counted with their trees, of the late arrival at the slow corner and of
+  the early arrival at the fast corner, weighted one to two. The trunks' long wires are as slow at the fast corner as
+  at the slow one while the pads and the trees speed up, so taps balanced at the slow corner alone part at the fast
+  one, where the plan allows half as much (below).
+- What every tap of the register trunk lacks goes in once, as a chain in front of the register trunk's foot, and the
+  taps' own buffers make up the rest. On this layout the chain is empty: the register trunk's own stage and wires
+  already bring its latest tap, the gates of the spine's middle, later than every bank tap, so the bank taps and the
+  earlier register taps are padded up to it.
+
+==========================================  ==============  ================
+cells of the clock network                  9b2e082         ``clock_pads_1``
+==========================================  ==============  ================
+pads in front of clock gates                2,980           20
+pads in the chain at the register trunk     --              0
+pads in front of taps                       159             115
+trunk buffers                               3               8
+tree builder's buffers                      545             627
+==========================================  ==============  ================
+
+The taps' latencies in ``clock_pads_1`` before routing, in ps: the late arrival at the slow corner and the early
+arrival at the fast one, a bank tap's with the bank's tree (to its latest register at the slow corner, its earliest
+at the fast one). A gates tap's figures before padding already count the pads in front of its gates.
+
+======================  ======================  ====  ======================
+tap                     before padding          pads  after padding
+======================  ======================  ====  ======================
+T1 south (u_bank0, 1)   424.0 / 218.5           6     542.2 / 275.4
+T1 r1 (u_bank4, 5)      478.9 / 253.7           3     540.4 / 283.3
+T1 r2 (u_bank6, 7)      496.5 / 267.7           2     537.3 / 286.2
+T2 south (u_bank2, 3)   511.0 / 276.8           1     534.4 / 287.2
+t1_foot                 195.1 / 102.1           19    552.0 / 276.2
+t1_foot_gates           246.0 / 126.0           17    565.4 / 281.6
+t1_head                 344.9 / 181.5           11    543.9 / 276.8
+t1_head_gates           443.7 / 228.6           6     548.5 / 277.3
+hub                     351.8 / 179.9           11    555.9 / 278.8
+hub_gates               436.7 / 220.1           6     547.8 / 273.2
+spine_west              329.7 / 171.8           12    550.1 / 277.4
+spine_west_gates        418.8 / 214.6           7     546.4 / 274.6
+spine_middle            470.2 / 240.7           5     559.3 / 283.1
+spine_middle_gates      545.8 / 274.3           1     559.9 / 279.7
+spine_east              447.1 / 231.6           6     551.4 / 280.1
+spine_east_gates        519.6 / 265.7           2     549.8 / 277.9
+======================  ======================  ====  ======================
+
+On the routed and extracted top the flat timing of both levels (``flow/checks/flat_timing.tcl``, run by hand as the
+flat-timing rule runs it) reads the clock's spread over every register and register-file clock pin of ``clk`` in the
+hierarchy (38,601 pins), against the 100 ps that the requirements allow, with the slack between registers:
+
+========  =============  ==================  ====================  ====================  ==================
+corner    skew, 9b2e082  skew, clock_pads_1  top's registers       banks' registers      setup / hold slack
+========  =============  ==================  ====================  ====================  ==================
+slow      50.0 ps        63.7 ps             497.0 to 544.3 ps     480.6 to 511.0 ps     49.3 / 25.5 ps
+typical   34.7 ps        38.4 ps             361.1 to 393.6 ps     355.2 to 388.5 ps     328.7 / 17.6 ps
+fast      33.7 ps        38.0 ps             283.7 to 311.7 ps     281.7 to 319.8 ps     483.2 / 11.1 ps
+========  =============  ==================  ====================  ====================  ==================
+
+On the build of 9b2e082 the slack between registers is 15.3 / 25.8, 314.1 / 17.5 and 477.4 / 11.1 ps. The top's own
+final stage closes with 49.3 ps of setup and 12.1 ps of hold slack (14.9 and 6.5 ps on the build of 9b2e082).
+Between a top register and a bank's registers the plan allows 40 ps at the slow corner and 20 ps at the fast corner
+(the hold budgets of the timing constraints document count on the latter), and the whole hierarchy stays within the
+requirements' 100 ps. In ``clock_pads_1`` the latest top register comes 54 ps after the mean register clock of the
+earliest bank (u_bank7, the mean of its earliest and latest pin) at the slow corner, and the earliest top register
+29.5 ps before that of the latest bank (u_bank2) at the fast corner; on the build of 9b2e082 the same figures are 40
+and 27 ps. Both lie over the plan's figures: routing moves the taps' mean latencies by -10 to +13 ps at the slow
+corner from the balance struck before routing (trial ``clock_pads_t6``), and within a tap the gates' registers still
+spread by up to 19 ps in the blend of corners (``clock_pads_1``).
 
 Scan chains in the order of the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

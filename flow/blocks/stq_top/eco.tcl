@@ -171,6 +171,23 @@ set eco_hold_margin 12
 if {$router_left == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   time_ports
+  # A planned tree node whose load pins come within 30 ps of the slew
+  # limit on extracted wires is given back to repair, which may then size
+  # it or buffer its span: in the release run of ced55b4 one span from a
+  # spine repeater to T1's junction went over M2 and M3 and left 363 ps at
+  # the junction's input (336 ps in the sign-off), against 320.
+  set freed 0
+  foreach inst [get_cells bcast_*] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $flow_max_slew - 30} {
+      unset_dont_touch $inst
+      incr freed
+    }
+  }
+  puts "eco: $freed tree nodes near the slew limit given back to repair"
   repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   set ::clock_layer_pass after_repair_

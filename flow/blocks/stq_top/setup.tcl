@@ -198,9 +198,18 @@ set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_foot_height 3.0
 set clock_pad_cell BUFx2_ASAP7_75t_L
-set clock_pad_step 20.0
+# a BUFx2 pad's delay in the taps' blend of the corners (about 18 ps at
+# the slow corner and 10 ps at the fast one), the first round's guess
+set clock_pad_step 13.0
 set clock_max_skew 40
 set clock_cluster_size 20
+# the register trunk's buffers stand this far (um, in x and y) beside the
+# bank trunk's
+set clock_register_trunk_offset 4.0
+# a tap's gates are padded to their latest below Q3 + fence x IQR
+set clock_gate_fence 1.5
+# weight of the fast corner against the slow one in the taps' balance
+set clock_fast_weight 2.0
 set setup_margin 10
 set hold_margin 5
 
