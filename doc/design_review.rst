@@ -264,7 +264,7 @@ run that covers it.
        mask) keep 0; only the broadcasts, which pass the planned trees, get a budget above 0. The column of
        the table says what the top guarantees for each.
      - flat timing, hold at SS, TT and FF; the top's sign-off (hold at the bank pins through the views)
-     - HOLD1
+     - closed: the top's sign-off passes hold at the bank pins; flat hold +11.1 ps at FF (release 1.1 candidate run, 7dd0aaf)
    * - H-2
      - The derivation counts no on-chip variation on the clock paths: a top register is launched on its early
        clock, 5% of its latency before the midway value from which the bank's budget counts.
@@ -273,7 +273,7 @@ run that covers it.
        credits no common path: 25.5 + 24 - 20 - 16.5 = 13 ps, taken as 12 ps. The setup budgets are those of
        release 1.0, whose top and flat timing pass with the derates; they were not re-split.
      - flat timing, setup and hold at SS, TT and FF
-     - HOLD2
+     - closed: flat setup +74.4 ps at SS, hold +11.1 ps at FF (candidate run)
    * - H-3
      - The 20 ps offset at the fast corner between the top's registers and a bank's had no definition and no
        check; the balance is struck at the slow corner only.
@@ -283,7 +283,7 @@ run that covers it.
        are balanced on a blend of the slow corner's late and the fast corner's early arrivals, weighted one
        to two (floorplan document, "Clock"), since the trunks' wires do not speed up at FF as pads do.
      - flat timing (offset lines, per bank and corner)
-     - HOLD3
+     - closed: offsets -14.6 to +23.2 ps over SS, TT and FF, within their bounds (candidate run)
    * - H-4
      - The trees had no root buffer: a store-data register drove T1's junction and T2's head directly, up to
        about 250 um and 45 fF on an ``SDFHx1``.
@@ -291,7 +291,7 @@ run that covers it.
      - A ``BUFx12f`` root beside each register drives the rest; ``t1`` is a ``BUFx12f`` too, and stands for
        every net that reaches T1, so every bank pin is behind at least three nodes.
      - the top's placed and final timing and slew; the sign-off's electrical check
-     - HOLD4
+     - closed: the top's electrical check passes (candidate run); on ced55b4 a BUFx6f spine repeater had left one pin at 336 ps
    * - H-5
      - Kept node buffers cannot be upsized, and keeping their nets would block the hold repair that the
        nearest banks may need.
@@ -299,7 +299,7 @@ run that covers it.
      - The nodes are sized for their planned loads (H-4) and kept as instances only; their nets are free, so
        repair may add buffers on them. Upsizing stays barred, so that repair cannot take a node away.
      - the top's final counts of repair buffers on tree nets
-     - HOLD5
+     - closed: the top's sign-off passes (candidate run); 25,470 repair buffers remain at the top
    * - H-6
      - ``scan_in`` and ``scan_en`` keep a minimum input delay of 0 at the bank, which counts no offset; in shift
        a scan input can reach a bank's first flop before the bank's mean clock.
@@ -307,14 +307,14 @@ run that covers it.
      - Unchanged from release 1.0: the bank's layout repairs hold on these inputs against 0 with its margin,
        and the top's sign-off times them in shift through the bank's views.
      - the top's sign-off in shift; flat timing
-     - HOLD6
+     - closed: the top's sign-off passes hold in shift (candidate run)
    * - H-7
      - ``out 0`` leaves all hold of the bank's outputs to the top's capture registers.
      - minor
      - Unchanged: the bank's outputs leave its registers through a ``BUFx6f`` each, and the top repairs its
        own capture.
      - the top's sign-off, hold
-     - HOLD7
+     - closed: the top's sign-off passes hold (candidate run)
    * - H-8
      - The notch is 25.7% of the bounding box against the requirements' about 30%.
      - minor
@@ -342,7 +342,7 @@ run that covers it.
      - The rule checker counts clock-layer findings at both levels on every run; the route's overflow is
        judged at global route.
      - the manufacturability rule checker; the top's route
-     - HOLD11
+     - open: the top's rule checker finds 0 clock-layer wires, the bank's 1 (candidate run)
    * - H-12
      - Inconsistent figures and words in the plan (the bank's tree delay given as 206, 213 and 217 ps; "where
        the two trunks meet"; "about 200 um" for 240 to 450 um).

@@ -7,56 +7,78 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.0, both levels signed off.** Release 1.0 is commit dc9acb3 (tag v1.0). A fresh clone of
-it with an empty build folder ran `make release` once: both levels from RTL to GDS, `make signoff` with every
-project check, then the sign-off under the release bars at both levels and the hand-off views. Every verdict
-reads SIGNOFF PASS (`stq_bank` and `stq_top`, in `make signoff` and under `--release`), and the three exit
-criteria of the requirements hold on that one run (runs/release_1_0.rst).
+**Status: release 1.0 is the last release; release 1.1 is not made.** Release 1.0 is commit dc9acb3 (tag v1.0);
+check it out to build it again (`git checkout v1.0`, then `make release`). Commit 7dd0aaf, which cuts the layout's
+buffers, passed the whole sign-off at both levels in `make signoff` on a fresh clone (SIGNOFF PASS `stq_bank`
+and `stq_top`), but one project check failed, a single clock-layer finding of the bank's rule checker, so `make
+release` stopped before the release bars (runs/release_1_1_candidate.rst). The two targets of this work, placed
+cells and power, were missed and stand in signoff/pending with their best figures and causes.
 
-![The routed top with its eight banks (top_final_4)](runs/top_final_4.png)
+![The routed top with its eight banks (release 1.1 candidate, commit 7dd0aaf)](runs/top_final_5.png)
 
 ## Targets and results
 
-Every figure below is from the release 1.0 run of commit dc9acb3 (runs/release_1_0.rst): its sign-off reports
-at both levels and the project's checks on the same build. They equal those of the earlier runs bank_signoff_4
-and top_signoff_4, which built the same layouts.
+Every figure below is from the release 1.1 candidate run of commit 7dd0aaf (runs/release_1_1_candidate.rst):
+its `make signoff` reports at both levels and the project's checks on the same build. Release 1.0's figures are in
+runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_0 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_0 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_0 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +81.3 ps | release_1_0, bank |
-| bank: hold at FF and SS | slack at least 0 | +4.3 ps (FF), +18.1 ps (SS) | release_1_0, bank |
-| top: setup at SS, 1.111 ns | slack at least 0 | +13.9 ps | release_1_0, top |
-| top: hold at FF and SS | slack at least 0 | +4.0 ps (FF), +16.3 ps (SS) | release_1_0, top |
-| detailed route | no violation | 0 at both levels | release_1_0 (layouts as top_final_4, bank_final_4) |
-| timing across the hierarchy, between registers | slack at least 0 | setup +17.5 ps (SS), hold +11.2 ps (FF) | `make flat-timing`, release_1_0 |
-| clock skew through the hierarchy | at most 100 ps | 54.8 ps (SS), 43.2 (TT), 48.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_0 |
-| static IR drop, both levels added | 3% a rail | 2.512% VDD, 1.995% VSS (estimates: the register files' power is the kit's model plus the stated 1.2 mW) | `make ir-sum`, release_1_0 |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_0 |
-| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_0 |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13 targets, release_1_0 |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um, 213,101 um2 of the 213,200 allowed) | floorplan checker, 13 of 13 targets, release_1_0 |
-| cells a bank | about 24,000 | 19,401 synthesised, 25,963 placed | release_1_0, bank |
-| cells of the top's own logic | about 16,000 | 14,716 synthesised, 65,676 placed | release_1_0, top |
-| cells of the whole block | about 208,000 | 273,380 placed (1.31 times) | `make vt-share`, release_1_0 |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, candidate run |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, candidate run |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, candidate run |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +71.8 ps | candidate run, bank |
+| bank: hold at FF and SS | slack at least 0 | +7.2 ps (FF), +10.1 ps (SS) | candidate run, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +44.0 ps | candidate run, top |
+| top: hold at FF and SS | slack at least 0 | +2.6 ps (FF), +26.0 ps (SS) | candidate run, top |
+| detailed route | no violation | 0 at both levels | candidate run |
+| timing across the hierarchy, between registers | slack at least 0 | setup +74.4 ps (SS), hold +11.1 ps (FF) | `make flat-timing`, candidate run |
+| clock skew through the hierarchy | at most 100 ps | 77.9 ps (SS), 57.2 (TT), 48.4 (FF) over 38,601 clock pins | `make flat-timing`, candidate run |
+| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.021% VSS (estimates, see below) | `make ir-sum`, candidate run |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, candidate run |
+| manufacturability rules | zero violations | top 0/0/0; bank 0 padding, 0 reserved-track, **1 clock-layer** | rule checker on both final DEFs, candidate run |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, candidate run |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, candidate run |
+| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | candidate run, bank |
+| cells of the top's own logic | about 16,000 | 14,693 synthesised, 54,891 placed | candidate run, top |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 251,131 placed (1.21 times); missed | `make cell-breakdown`, candidate run |
+| power other than the register files | this work's target: at most 79.6 mW | 89.30 mW at the typical corner; missed | sign-off power, candidate run |
 
-Entries per bank stay at the planned 24 (192 entries). No synthesis at another entry count was run.
+Entries per bank stay at the planned 24 (192 entries).
 
-The placed cells of the top are mostly what layout adds: 36,587 repair buffers (21,373 for setup, 10,266
-for slew), 10,029 hold buffers, 3,706 clock tree cells (3,139 of them latency padding that evens out the
-gated branches) and 886 ties, beside 11,090 logic cells, 3,014 registers and 364 clock gates. The
-broadcasts from the hub to eight banks across the L (30,216 cells) and the response lanes (21,151) hold
-most of them. Of the 391.3 mW at SS, 297.7 mW are the 48 register files (the kit's model, 240.1 mW, plus
-the 57.6 mW that the sign-off adds at the stated 1.2 mW a macro), 25.4 mW the clock network, and 39.4 mW
-the top's own cells, 25.2 mW of them in repair and hold buffers (runs/top_final_4_cells.rst). Whether the
-stated 1.2 mW a macro should replace the kit model's figure rather than add to it is not settled here.
+Release 1.0 against the candidate run (whole block; runs/top_final_4_cells.rst and
+runs/release_1_1_candidate_cells.rst, both by `scripts/cell_breakdown.py`):
+
+| figure | release 1.0 (dc9acb3) | candidate (7dd0aaf) |
+|---|---|---|
+| placed cells | 273,380 | 251,131 |
+| repair buffers / hold buffers | 59,395 / 32,669 | 46,982 / 17,073 |
+| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,225 (95) |
+| planned broadcast tree nodes | 0 | 8,048 |
+| power in all / other than the register files | 391.3 / 93.7 mW | 387.2 / 89.3 mW |
+| setup at SS, bank / top | +81.3 / +13.9 ps | +71.8 / +44.0 ps |
+| hold at FF, bank / top | +4.3 / +4.0 ps | +7.2 / +2.6 ps |
+
+The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
+1.2 mW to each register file's instance on top of the kit model's power of it: of the 387.2 mW, 297.9 mW are the
+48 register files (the model's 240.3 mW plus 57.6 mW), so the power and IR figures count both and lie above what
+the requirements take (1.2 mW a macro). The top's setup margin grew with the planned trees; its hold margin at FF
+shrank to +2.6 ps on a store-data input, whose hold buffers fell from six a signal to four.
 
 ## What is closed and what is open
 
 Closed:
 
+- Since release 1.0 (commits 3e26515 to 7dd0aaf, figures from the candidate run): hold budgets between the levels
+  derived and set in both levels' constraints (12 ps on a bank's broadcast inputs, 0 on its own wires; timing
+  constraints document, "Hold budgets"), reviewed before the layout runs from the requirements and the plan alone
+  (rows H-1 to H-12 of doc/design_review.rst) and proved by flat timing, which now also bounds each bank's offset
+  against the top's registers; broadcast trees planned along the trunks and the spine (8,048 node buffers on 1,006
+  nets); the placement's clock model mended (the banks' clock pins had been taken 176 ps early); bank outputs
+  through ``BUFx6f``; scan chains re-ordered along the clock tree (scan-link hold buffers 761 -> 78 a bank); the
+  top's clock padding per tap with two trunks (3,139 -> 95 pads, clock tree power 6.87 -> 3.54 mW). The top's
+  timing views for shift (`stq_top_shift_*.lib`) are written and read back by `make handoff` (commit 9b2e082;
+  not run on the candidate build, since `make release` stopped before it).
 - Release 1.0 (commit dc9acb3): from a clean checkout, `make release` passed the whole sign-off at both levels in
   `make signoff` and under the release bars, with every project check and the hand-off views, in 108 minutes
   (runs/release_1_0.rst). The exit criteria of the requirements hold on that one run:
@@ -97,25 +119,32 @@ Closed:
 
 Open:
 
-- No sign-off item is open. The weaknesses below are known and stay listed.
+- Release 1.1: not made. On commit 7dd0aaf the bank's rule checker found one clock net (`clknet_1_0_0_clk`) with
+  a short M4 wire away from its pins, so `make signoff` failed and the release bars and hand-off did not run. What
+  to do first: give the bank's ECO stage the top's step that routes trunk nets leaving M5/M6 again, then run
+  `make release` once more from a fresh clone.
+- Cell target (at most 230,000 placed cells): missed at 251,131; power target (other than the register files at
+  most 79.6 mW): missed at 89.30 mW. Both stand in signoff/pending with their causes.
+- The top's hold slack at FF is +2.6 ps (release 1.0: +4.0 ps).
+- The ECO's step that gives tree nodes near the slew limit back to repair found none on the candidate build,
+  while the final extraction read four tree pins between 304 and 324 ps (the sign-off found none over 320 ps);
+  the step's reading on the ECO's extraction is not understood.
 - Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
-  bank with candidates names the youngest of an order that `bank_age_order` proves transitive; a hit without one
-  would read slot 0, and the bench checks every hit's data); `reset_after_grant` assumes a reset of at least two
-  cycles (the specification asks for 16) and models the bank's side of mutants 14 and 20 from the RTL; the
-  bad-input runs search deeper than the proofs (to 12 steps) to find their failing traces; the paired
-  equivalence lets off clock gates taken as enables, either polarity of a register (the scan flops have only
-  QN) and, at the top, the control rule, each named in its pass line; the read of an entry at the very edge its
-  next store's data are written cannot be reached with legal stimulus, so the bench checks the nearest case; the
-  hand-off SPEF is one file for every corner (the kit's extraction rules hold one model) and the top's Liberty
-  has no scan arcs; the route stage's setup repair on global-route estimates was taken back by the router on
-  top_route_10 for a cause not found (runs/top_final_4.rst); the register files' power rests on the kit's fake
-  model.
+  bank with candidates names the youngest of an order that `bank_age_order` proves transitive); `reset_after_grant`
+  assumes a reset of at least two cycles (the specification asks for 16) and models the bank's side of mutants 14
+  and 20 from the RTL; the bad-input runs search deeper than the proofs (to 12 steps); the paired equivalence lets
+  off clock gates taken as enables, either polarity of a register and, at the top, the control rule, each named in
+  its pass line; the read of an entry at the very edge its next store's data are written cannot be reached with
+  legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every corner; no lock-up
+  latch stands where a scan chain crosses between clock taps (the scan flush and the paired equivalence cannot
+  follow one), so those 17 crossings are left to hold repair; the register files' timing and power rest on the
+  kit's fake model (H-10); the notch is 25.7% against about 30% (H-8).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (18 checks; 14 min 54 s on a fresh clone of commit 7b6e8ed, all passing); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (18 checks; 13 min 27 s on a fresh clone of commit b6919c1, all passing); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
