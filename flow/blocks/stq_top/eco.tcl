@@ -95,66 +95,11 @@ while {$router_left > 0 && $round < 3} {
   puts "eco: round $round routed [llength $names] nets again ([join $names {, }]); $router_left violations left"
 }
 
-# Clock trunk nets that the rule checker finds below M6 away from their
-# pins lose the tree's double-spacing rule and are routed again. On
-# top_final_3 the router changed M6 tracks through short M5 and M4 jogs on
-# nine trunk nets, in the crowded stretches between M7 strap pairs; routed
-# again without the rule, eight of them kept to M6 and M7 within three
-# rounds.
-proc clock_layer_nets {round} {
-  global build_dir block_views
-  set def $build_dir/logs/clock_layers_$::clock_layer_pass$round.def
-  set report $build_dir/logs/clock_layers_$::clock_layer_pass$round.json
-  write_def $def
-  set lefs {}
-  dict for {block_name block_folder} $block_views {
-    lappend lefs --lef $block_folder/$block_name.lef
-  }
-  catch {exec python3 scripts/mfg_check.py --rules $build_dir/mfg/rules.json --def $def {*}$lefs --report $report} output
-  if {![file exists $report]} {
-    error "the rule checker wrote no report: $output"
-  }
-  set in [open $report]
-  set text [read $in]
-  close $in
-  file delete $def
-  set names {}
-  foreach {whole name} [regexp -all -inline {"net (\S+?)(?::| has)} $text] {
-    if {$name ni $names} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-proc route_clock_layers {rounds} {
-  global report_dir signal_layers
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set names [clock_layer_nets $round]
-    puts "eco: clock layers, round $round: [llength $names] trunk nets leave M6/M7 away from their pins ([join $names {, }])"
-    if {[llength $names] == 0} {
-      return 0
-    }
-    global_route -start_incremental
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      $net setNonDefaultRule NULL
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/clock_layers_$::clock_layer_pass$round.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-      -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    puts "eco: clock layers, round $round: [finish_route] router violations left"
-  }
-  return [llength [clock_layer_nets [incr rounds]]]
-}
-
+source flow/lib/clock_layers.tcl
 set ::clock_layer_pass before_repair_
 if {$router_left == 0} {
   set clock_layer_left [route_clock_layers 5]
-  puts "eco: $clock_layer_left trunk nets leave M6/M7 before timing repair"
+  puts "eco: $clock_layer_left trunk nets leave their clock layers before timing repair"
 }
 
 # Setup, hold, slew and capacitance on extracted wires, both modes and
@@ -169,7 +114,14 @@ if {$router_left == 0} {
 # is not tried and the stage fails later.
 set eco_hold_margin 12
 if {$router_left == 0} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The timer takes an extraction only by -for_timing (or by write_spef and
+  # read_spef). Up to the release 1.1 candidate run (7dd0aaf) this step
+  # extracted without it, so the port budgets and the slew step below read
+  # the wires' estimates: the step freed no node, and that run's final
+  # layout kept four node inputs over the flow's 300 ps on its own
+  # extraction (bcast_t15821/A 323.6 ps), which the sign-off's extraction
+  # put under the cells' 320.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   time_ports
   # A planned tree node whose load pins come within 30 ps of the slew
   # limit on extracted wires is given back to repair, which may then size
@@ -192,7 +144,7 @@ if {$router_left == 0} {
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   set ::clock_layer_pass after_repair_
   set clock_layer_left [route_clock_layers 2]
-  puts "eco: $clock_layer_left trunk nets leave M6/M7 after timing repair"
+  puts "eco: $clock_layer_left trunk nets leave their clock layers after timing repair"
 } else {
   puts "eco: no repair on extracted wires, since the route is not clean"
 }

@@ -34,7 +34,7 @@ set corner_keepout 14.0
 # two spans of up to 140 um each (about 45 fF), and the spine repeater a
 # span of about 130 um to a BUFx12f: BUFx12f, 36 ps at 46 fF at the slow
 # corner. (A BUFx6f spine repeater left 355 ps of slew at T1's junction in
-# the sign-off of the build exp6, against the cells' 320 ps.) A trunk node drives up to 140 um (about 25 fF) and the
+# the sign-off's timing of a trial build, against the cells' 320 ps.) A trunk node drives up to 140 um (about 25 fF) and the
 # next node or stubs: BUFx6f, 35 ps at 23 fF. A pair node drives two 44 um
 # stubs across its trunk (about 17 fF): BUFx4f, 38 ps.
 set broadcast_root_cell BUFx12f_ASAP7_75t_L
