@@ -158,10 +158,18 @@ proc tap_pins {tap_inputs names} {
 }
 
 # The bank trunk carries the bank taps alone: the hub drives T1's south
-# tap, a repeater at the height of row r1 for T1's r1 and r2 taps, and the
-# channel's buffer, which drives a repeater at T2's head for T2's tap, so
-# that no wire of the bank trunk runs more than about 150 um from its
-# buffer. The top's own taps hang on a register trunk beside it, fed from
+# tap, a repeater half way up T1 to a repeater at the height of row r1 for
+# T1's r1 and r2 taps, and the channel's buffer, which drives a repeater
+# at T2's head for T2's tap. Without the half-way repeater the hub drove
+# about 330 um of wire: on trial build trialA the slew at the r1
+# repeater's input was 124 ps at the fast corner, and the sign-off's
+# extraction put banks 6 and 7 16 ps later than the flow's did (flat
+# timing, fast corner), which broke the 20 ps offset of the top's
+# registers against them (-23.7 ps). With it (trial build trialC) banks 6
+# and 7 came 12 ps earlier on the flow's extraction. A second half-way
+# repeater on the span along the spine (also trialC) made banks 2 and 3
+# 3 ps later and the top's setup from bank 2's outputs 0.7 ps short, so
+# that span keeps its single buffer. The top's own taps hang on a register trunk beside it, fed from
 # the foot's output: what all of them lack against the banks goes in once,
 # as a chain in front of the register trunk's foot, and neither trunk's
 # buffers drive the other's long wires.
@@ -181,10 +189,15 @@ proc beside {place} {
 }
 
 set t2_head [clock_buffer trunk_t2 $clock_trunk_cell [list $trunk2_x $spine_y] [tap_pins $tap_inputs {t2_south}]]
+proc halfway {from to} {
+  return [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+}
 set east [clock_buffer trunk_east $clock_trunk_cell $east_place [list "[$t2_head getName]/A"]]
-set r1 [clock_buffer trunk_r1 $clock_trunk_cell [lrange [dict get $taps t1_middle] 0 1] [tap_pins $tap_inputs {t1_middle t1_north}]]
+set r1_place [lrange [dict get $taps t1_middle] 0 1]
+set r1 [clock_buffer trunk_r1 $clock_trunk_cell $r1_place [tap_pins $tap_inputs {t1_middle t1_north}]]
+set north_half [clock_buffer trunk_north_half $clock_trunk_cell [halfway $hub_place $r1_place] [list "[$r1 getName]/A"]]
 set hub [clock_buffer trunk_hub $clock_trunk_cell $hub_place \
-  [concat [tap_pins $tap_inputs {t1_south}] "[$r1 getName]/A" "[$east getName]/A"]]
+  [concat [tap_pins $tap_inputs {t1_south}] "[$north_half getName]/A" "[$east getName]/A"]]
 set register_east [clock_buffer trunk_reg_east $clock_trunk_cell [beside $east_place] \
   [tap_pins $tap_inputs {spine_middle spine_east}]]
 set register_hub [clock_buffer trunk_reg_hub $clock_trunk_cell [beside $hub_place] \
