@@ -330,9 +330,12 @@ Clock
 ``clk`` enters at T1's south end, where the foot, a ``BUFx16f``, feeds two trunks of ``BUFx16f`` buffers that run
 side by side up T1 to the hub and on east along S1. The bank trunk carries the four bank taps alone, each a
 ``BUFx12f`` beside a pair of banks that drives their two clock pins: its hub drives the tap of T1's south pair, a
-repeater at the height of row r1 for the taps of T1's r1 and r2 pairs, and the buffer in the channel, which drives a
-repeater at T2's head for the tap of T2's pair, so that no wire of the bank trunk runs more than about 150 um from
-its buffer. The register trunk stands 4 um beside it and carries the top's own taps, also ``BUFx12f``: in each group
+repeater half way up T1 to a repeater at the height of row r1 for the taps of T1's r1 and r2 pairs, and the buffer in
+the channel, which drives a repeater at T2's head for the tap of T2's pair, so that no wire of the bank trunk runs
+more than about 150 um from its buffer. The half-way repeater came with commit c1200e7: without it the hub drove
+about 330 um of wire, the r1 repeater's input slew was 124 ps at the fast corner, and on that slow edge the
+sign-off's extraction put banks 6 and 7 16 ps later than the flow's, beyond the 20 ps offset that the hold budgets
+allow at the fast corner (trial builds trialA and trialC, runs/release_1_1_trials.rst). The register trunk stands 4 um beside it and carries the top's own taps, also ``BUFx12f``: in each group
 of the top's registers one for the registers and one for their clock gates, each placed at the centre of the pins
 nearest to it. Neither trunk's buffers drive the other's long wires. The tree builder builds trees under the taps and
 under the gates alone, so the trunks stay as drawn, and the rules route every net above the last buffer level on M6

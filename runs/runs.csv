@@ -34,3 +34,6 @@ top_cts_4,stq_top,cts,0.055,0.000,0.006,,,59063,6955.1,39.1
 top_route_10,stq_top,route,-0.085,-1.516,0.007,,0,62799,7279.1,39.3
 top_final_4,stq_top,final,0.015,0.000,0.007,,0,65676,7482.7,39.4
 bank_final_4,stq_bank,final,0.067,0.000,0.005,,0,25963,3862.8,50.0
+bank_final_6,stq_bank,final,0.067,0.000,0.007,,0,24530,3786.2,49.1
+top_route_11,stq_top,route,0.078,0.000,0.010,,0,50978,6389.9,38.8
+top_final_6,stq_top,final,0.012,0.000,0.012,,0,56409,6945.2,39.1

@@ -7,26 +7,26 @@ stq_bank,core_area_um2,9069.93
 stq_bank,die_area_um2,9494.5
 stq_bank,excepted_endpoints,0
 stq_bank,exceptions,1
-stq_bank,hold_slack_ns,0.007226
+stq_bank,hold_slack_ns,0.007871
 stq_bank,period_ns,1.111
-stq_bank,power_mw,43.8939
-stq_bank,setup_slack_ns,0.071802
+stq_bank,power_mw,43.8947
+stq_bank,setup_slack_ns,0.071334
 stq_bank,synth_cells,19401
 stq_bank,timed_endpoints,25421
-stq_bank,wire_length_um,257812
+stq_bank,wire_length_um,257813
 stq_top,bench_drains_per_kcycle,1000
 stq_top,bench_fwd_latency_max,8
 stq_top,bench_searches_per_kcycle,2000
-stq_top,cell_area_um2,6997.66
+stq_top,cell_area_um2,6945.17
 stq_top,core_area_um2,213101
 stq_top,die_area_um2,213101
 stq_top,excepted_endpoints,228
 stq_top,exceptions,9
-stq_top,hold_slack_ns,0.002644
+stq_top,hold_slack_ns,0.01136
 stq_top,max_delays_ns,1.111
 stq_top,period_ns,1.111
-stq_top,power_mw,387.162
-stq_top,setup_slack_ns,0.044027
-stq_top,synth_cells,14693
+stq_top,power_mw,386.85
+stq_top,setup_slack_ns,0.030847
+stq_top,synth_cells,14679
 stq_top,timed_endpoints,34758
-stq_top,wire_length_um,2.21793e+06
+stq_top,wire_length_um,2.19974e+06

@@ -8,77 +8,88 @@ a time and get the youngest older store's data, or a wait, within eight cycles. 
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
 **Status: release 1.0 is the last release; release 1.1 is not made.** Release 1.0 is commit dc9acb3 (tag v1.0);
-check it out to build it again (`git checkout v1.0`, then `make release`). Commit 7dd0aaf, which cuts the layout's
-buffers, passed the whole sign-off at both levels in `make signoff` on a fresh clone (SIGNOFF PASS `stq_bank`
-and `stq_top`), but one project check failed, a single clock-layer finding of the bank's rule checker, so `make
-release` stopped before the release bars (runs/release_1_1_candidate.rst). The two targets of this work, placed
-cells and power, were missed and stand in signoff/pending with their best figures and causes.
+check it out to build it again (`git checkout v1.0`, then `make release`). Two candidates for release 1.1 ran
+`make release` on a fresh clone and stopped in `make signoff`: commit 7dd0aaf on one clock-layer wire in the bank
+(runs/release_1_1_candidate.rst), and commit c1200e7, which mends that, on two pins' slew in the top's sign-off
+(332.3 and 325.6 ps against 320 ps, at inputs of T1's junction nodes of the broadcast trees) and one clock-layer wire
+in the top (runs/release_1_1_candidate_2.rst). On c1200e7 the bank is signed off (SIGNOFF PASS `stq_bank`) and every
+other project check passes, flat timing included. The two targets of this work, placed cells and power, were missed
+and stand in signoff/pending with their best figures and causes. The commit after c1200e7 adds the ECO steps for
+both findings; it has not been through `make release`.
 
-![The routed top with its eight banks (release 1.1 candidate, commit 7dd0aaf)](runs/top_final_5.png)
+![The routed top with its eight banks (second release 1.1 candidate, commit c1200e7)](runs/top_final_6.png)
 
 ## Targets and results
 
-Every figure below is from the release 1.1 candidate run of commit 7dd0aaf (runs/release_1_1_candidate.rst):
-its `make signoff` reports at both levels and the project's checks on the same build. Release 1.0's figures are in
-runs/release_1_0.rst.
+Every figure below is from the second release 1.1 candidate run, of commit c1200e7
+(runs/release_1_1_candidate_2.rst): its `make signoff` reports at both levels and the project's checks on the same
+build. Release 1.0's figures are in runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, candidate run |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, candidate run |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, candidate run |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +71.8 ps | candidate run, bank |
-| bank: hold at FF and SS | slack at least 0 | +7.2 ps (FF), +10.1 ps (SS) | candidate run, bank |
-| top: setup at SS, 1.111 ns | slack at least 0 | +44.0 ps | candidate run, top |
-| top: hold at FF and SS | slack at least 0 | +2.6 ps (FF), +26.0 ps (SS) | candidate run, top |
-| detailed route | no violation | 0 at both levels | candidate run |
-| timing across the hierarchy, between registers | slack at least 0 | setup +74.4 ps (SS), hold +11.1 ps (FF) | `make flat-timing`, candidate run |
-| clock skew through the hierarchy | at most 100 ps | 77.9 ps (SS), 57.2 (TT), 48.4 (FF) over 38,601 clock pins | `make flat-timing`, candidate run |
-| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.021% VSS (estimates, see below) | `make ir-sum`, candidate run |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, candidate run |
-| manufacturability rules | zero violations | top 0/0/0; bank 0 padding, 0 reserved-track, **1 clock-layer** | rule checker on both final DEFs, candidate run |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, candidate run |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, candidate run |
-| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | candidate run, bank |
-| cells of the top's own logic | about 16,000 | 14,693 synthesised, 54,891 placed | candidate run, top |
-| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 251,131 placed (1.21 times); missed | `make cell-breakdown`, candidate run |
-| power other than the register files | this work's target: at most 79.6 mW | 89.30 mW at the typical corner; missed | sign-off power, candidate run |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, candidate 2 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, candidate 2 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, candidate 2 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | candidate 2, bank |
+| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | candidate 2, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +30.8 ps | candidate 2, top |
+| top: hold at FF and SS | slack at least 0 | +11.4 ps (FF), +32.1 ps (SS) | candidate 2, top |
+| top: slew of every pin | at most 320 ps (cells' limit) | **332.3 ps** at `bcast_t15997/A`, 2 pins over: missed | candidate 2, top |
+| detailed route | no violation | 0 at both levels | candidate 2 |
+| timing across the hierarchy, between registers | slack at least 0 | setup +29.8 ps (SS), hold +11.4 ps (FF) | `make flat-timing`, candidate 2 |
+| clock skew through the hierarchy | at most 100 ps | 51.7 ps (SS), 34.7 (TT), 38.2 (FF) over 38,601 clock pins | `make flat-timing`, candidate 2 |
+| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.194% VSS (estimates, see below) | `make ir-sum`, candidate 2 |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, candidate 2 |
+| manufacturability rules | zero violations | bank 0/0/0; top 0 padding, 0 reserved-track, **1 clock-layer** | rule checker on both final DEFs, candidate 2 |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, candidate 2 |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, candidate 2 |
+| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | candidate 2, bank |
+| cells of the top's own logic | about 16,000 | 14,679 synthesised, 56,409 placed | candidate 2, top |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 252,649 placed (1.21 times); missed | `make cell-breakdown`, candidate 2 |
+| power other than the register files | this work's target: at most 79.6 mW | 88.71 mW at the typical corner; missed | sign-off power, candidate 2 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
-Release 1.0 against the candidate run (whole block; runs/top_final_4_cells.rst and
-runs/release_1_1_candidate_cells.rst, both by `scripts/cell_breakdown.py`):
+Release 1.0 against the two candidates (whole block; runs/top_final_4_cells.rst, runs/release_1_1_candidate_cells.rst
+and runs/release_1_1_candidate_2_cells.rst, all by `scripts/cell_breakdown.py`):
 
-| figure | release 1.0 (dc9acb3) | candidate (7dd0aaf) |
-|---|---|---|
-| placed cells | 273,380 | 251,131 |
-| repair buffers / hold buffers | 59,395 / 32,669 | 46,982 / 17,073 |
-| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,225 (95) |
-| planned broadcast tree nodes | 0 | 8,048 |
-| power in all / other than the register files | 391.3 / 93.7 mW | 387.2 / 89.3 mW |
-| setup at SS, bank / top | +81.3 / +13.9 ps | +71.8 / +44.0 ps |
-| hold at FF, bank / top | +4.3 / +4.0 ps | +7.2 / +2.6 ps |
+| figure | release 1.0 (dc9acb3) | candidate 1 (7dd0aaf) | candidate 2 (c1200e7) |
+|---|---|---|---|
+| sign-off verdicts, bank / top | PASS / PASS | PASS / PASS | PASS / FAIL (slew) |
+| placed cells | 273,380 | 251,131 | 252,649 |
+| repair buffers / hold buffers | 59,395 / 32,669 | 46,982 / 17,073 | 48,241 / 17,399 |
+| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,225 (95) | 6,194 |
+| planned broadcast tree nodes | 0 | 8,048 | 8,048 |
+| power in all / other than the register files | 391.3 / 93.7 mW | 387.2 / 89.3 mW | 386.9 / 88.7 mW |
+| setup at SS, bank / top | +81.3 / +13.9 ps | +71.8 / +44.0 ps | +71.3 / +30.8 ps |
+| hold at FF, bank / top | +4.3 / +4.0 ps | +7.2 / +2.6 ps | +7.9 / +11.4 ps |
+| flat timing offsets, top's registers against the banks | (not bounded) | -14.6 to +23.2 ps | -17.2 to +14.4 ps |
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
-1.2 mW to each register file's instance on top of the kit model's power of it: of the 387.2 mW, 297.9 mW are the
-48 register files (the model's 240.3 mW plus 57.6 mW), so the power and IR figures count both and lie above what
-the requirements take (1.2 mW a macro). The top's setup margin grew with the planned trees; its hold margin at FF
-shrank to +2.6 ps on a store-data input, whose hold buffers fell from six a signal to four.
+1.2 mW to each register file's instance on top of the kit model's power of it: of the 386.9 mW, 298.1 mW are the
+48 register files (the model's 240.5 mW plus 57.6 mW), so the power and IR figures count both and lie above what
+the requirements take (1.2 mW a macro). The bank's setup margin is below release 1.0's since its placement no longer
+keeps the placer's trial buffers; the top's setup margin fell from the first candidate's +44.0 ps to +30.8 ps since
+its ECO now reads the port budgets on extracted wires, as the sign-off does.
 
 ## What is closed and what is open
 
 Closed:
 
-- Since release 1.0 (commits 3e26515 to 7dd0aaf, figures from the candidate run): hold budgets between the levels
-  derived and set in both levels' constraints (12 ps on a bank's broadcast inputs, 0 on its own wires; timing
+- Since release 1.0 (commits 3e26515 to c1200e7, figures from the second candidate run): hold budgets between the
+  levels derived and set in both levels' constraints (12 ps on a bank's broadcast inputs, 0 on its own wires; timing
   constraints document, "Hold budgets"), reviewed before the layout runs from the requirements and the plan alone
-  (rows H-1 to H-12 of doc/design_review.rst) and proved by flat timing, which now also bounds each bank's offset
-  against the top's registers; broadcast trees planned along the trunks and the spine (8,048 node buffers on 1,006
-  nets); the placement's clock model mended (the banks' clock pins had been taken 176 ps early); bank outputs
-  through ``BUFx6f``; scan chains re-ordered along the clock tree (scan-link hold buffers 761 -> 78 a bank); the
-  top's clock padding per tap with two trunks (3,139 -> 95 pads, clock tree power 6.87 -> 3.54 mW). The top's
-  timing views for shift (`stq_top_shift_*.lib`) are written and read back by `make handoff` (commit 9b2e082;
-  not run on the candidate build, since `make release` stopped before it).
+  (rows H-1 to H-12 of doc/design_review.rst) and proved by flat timing, which also bounds each bank's offset
+  against the top's registers (40/30/20 ps at SS/TT/FF); broadcast trees planned along the trunks and the spine
+  (8,048 node buffers on 1,006 nets); the placement's clock model mended (the banks' clock pins had been taken 176 ps
+  early); bank outputs through ``BUFx6f``; scan chains re-ordered along the clock tree (scan-link hold buffers 761 ->
+  78 a bank); the top's clock padding per tap with two trunks (3,139 -> 95 pads on the first candidate, clock tree
+  power 6.87 -> 3.48 mW on the second) and a repeater half way up T1 on the bank trunk, which brought the offset
+  against banks 6 and 7 at FF from -23.9 ps (trial build trialA) to -8.9 ps; the bank's ECO routes clock trunk nets
+  that leave M5/M6 again (the first candidate's failure); the top's ECO reads its extraction in the timer, so its
+  port budgets and the slew step see extracted wires (it freed 53 tree nodes to repair on the second candidate,
+  none before). The top's timing views for shift (`stq_top_shift_*.lib`) are written and read back by `make
+  handoff` (commit 9b2e082; not run on either candidate, since `make release` stopped before it).
 - Release 1.0 (commit dc9acb3): from a clean checkout, `make release` passed the whole sign-off at both levels in
   `make signoff` and under the release bars, with every project check and the hand-off views, in 108 minutes
   (runs/release_1_0.rst). The exit criteria of the requirements hold on that one run:
@@ -119,16 +130,20 @@ Closed:
 
 Open:
 
-- Release 1.1: not made. On commit 7dd0aaf the bank's rule checker found one clock net (`clknet_1_0_0_clk`) with
-  a short M4 wire away from its pins, so `make signoff` failed and the release bars and hand-off did not run. What
-  to do first: give the bank's ECO stage the top's step that routes trunk nets leaving M5/M6 again, then run
-  `make release` once more from a fresh clone.
-- Cell target (at most 230,000 placed cells): missed at 251,131; power target (other than the register files at
-  most 79.6 mW): missed at 89.30 mW. Both stand in signoff/pending with their causes.
-- The top's hold slack at FF is +2.6 ps (release 1.0: +4.0 ps).
-- The ECO's step that gives tree nodes near the slew limit back to repair found none on the candidate build,
-  while the final extraction read four tree pins between 304 and 324 ps (the sign-off found none over 320 ps);
-  the step's reading on the ECO's extraction is not understood.
+- Release 1.1: not made. On the second candidate (c1200e7) the top's sign-off failed on the slew of two inputs of
+  T1's junction nodes (332.3 and 325.6 ps against 320 ps), at the ends of 150 to 200 um spans of the broadcast trees
+  from one ``BUFx12f`` that the ECO's repair left (the flow's own extraction read them over the limit too), and the
+  top's rule checker found one clock-layer wire (`clk_pad42983`, on M2) that the ECO's two rounds after timing repair
+  left. Commit 1882aa8 adds an ECO step that puts a ``BUFx12f`` half way along every tree span still over 280 ps
+  after repair, and five rounds of the clock-layer pass; see runs/release_1_1_trials.rst (trial build trialD) for
+  what it has been run on. What to do first: run `make release` once more from a fresh clone. A lasting fix is to
+  plan a repeater in the middle of the trees' spans longer than about 140 um at the floorplan (trial build trialB
+  showed that holding them to M4-M7 alone makes them worse).
+- Cell target (at most 230,000 placed cells): missed at 252,649 (251,131 on the first candidate); power target (other
+  than the register files at most 79.6 mW): missed at 88.71 mW. Both stand in signoff/pending with their causes.
+- The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
+  6 and 7 16 ps later than the flow's, with the nets' totals alike. The flow's clock balance cannot see that; the
+  trunks' slews are kept low instead.
 - Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
   bank with candidates names the youngest of an order that `bank_age_order` proves transitive); `reset_after_grant`
   assumes a reset of at least two cycles (the specification asks for 16) and models the bank's side of mutants 14
@@ -144,7 +159,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (18 checks; 13 min 27 s on a fresh clone of commit b6919c1, all passing); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (18 checks; 15 min 13 s on a fresh clone of commit c1200e7, all passing, beside a layout run); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
