@@ -37,3 +37,6 @@ bank_final_4,stq_bank,final,0.067,0.000,0.005,,0,25963,3862.8,50.0
 bank_final_6,stq_bank,final,0.067,0.000,0.007,,0,24530,3786.2,49.1
 top_route_11,stq_top,route,0.078,0.000,0.010,,0,50978,6389.9,38.8
 top_final_6,stq_top,final,0.012,0.000,0.012,,0,56409,6945.2,39.1
+bank_final_7,stq_bank,final,0.067,0.000,0.007,,0,24530,3786.2,49.1
+top_route_12,stq_top,route,0.078,0.000,0.010,,0,50978,6389.9,38.8
+top_final_7,stq_top,final,0.013,0.000,0.012,,0,56426,6949.6,39.1

@@ -7,76 +7,72 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.0 is the last release; release 1.1 is not made.** Release 1.0 is commit dc9acb3 (tag v1.0);
-check it out to build it again (`git checkout v1.0`, then `make release`). Two candidates for release 1.1 ran
-`make release` on a fresh clone and stopped in `make signoff`: commit 7dd0aaf on one clock-layer wire in the bank
-(runs/release_1_1_candidate.rst), and commit c1200e7, which mends that, on two pins' slew in the top's sign-off
-(332.3 and 325.6 ps against 320 ps, at inputs of T1's junction nodes of the broadcast trees) and one clock-layer wire
-in the top (runs/release_1_1_candidate_2.rst). On c1200e7 the bank is signed off (SIGNOFF PASS `stq_bank`) and every
-other project check passes, flat timing included. The two targets of this work, placed cells and power, were missed
-and stand in signoff/pending with their best figures and causes. The commit after c1200e7 adds the ECO steps for
-both findings; it has not been through `make release`.
+**Status: release 1.1 is the last release.** Release 1.1 is commit 1882aa8 (tag v1.1): a fresh clone of it, beside
+the locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
+bars, every project check passing and the hand-off views read back (runs/release_1_1.rst). Release 1.0 is commit
+dc9acb3 (tag v1.0); check it out to build it again (`git checkout v1.0`, then `make release`). The two targets of the
+work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
+causes.
 
-![The routed top with its eight banks (second release 1.1 candidate, commit c1200e7)](runs/top_final_6.png)
+![The routed top with its eight banks (release 1.1, commit 1882aa8)](runs/top_final_7.png)
 
 ## Targets and results
 
-Every figure below is from the second release 1.1 candidate run, of commit c1200e7
-(runs/release_1_1_candidate_2.rst): its `make signoff` reports at both levels and the project's checks on the same
-build. Release 1.0's figures are in runs/release_1_0.rst.
+Every figure below is from the release 1.1 run of commit 1882aa8 (runs/release_1_1.rst): its `make signoff` reports
+at both levels and the project's checks on the same build. Release 1.0's figures are in runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, candidate 2 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, candidate 2 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, candidate 2 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | candidate 2, bank |
-| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | candidate 2, bank |
-| top: setup at SS, 1.111 ns | slack at least 0 | +30.8 ps | candidate 2, top |
-| top: hold at FF and SS | slack at least 0 | +11.4 ps (FF), +32.1 ps (SS) | candidate 2, top |
-| top: slew of every pin | at most 320 ps (cells' limit) | **332.3 ps** at `bcast_t15997/A`, 2 pins over: missed | candidate 2, top |
-| detailed route | no violation | 0 at both levels | candidate 2 |
-| timing across the hierarchy, between registers | slack at least 0 | setup +29.8 ps (SS), hold +11.4 ps (FF) | `make flat-timing`, candidate 2 |
-| clock skew through the hierarchy | at most 100 ps | 51.7 ps (SS), 34.7 (TT), 38.2 (FF) over 38,601 clock pins | `make flat-timing`, candidate 2 |
-| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.194% VSS (estimates, see below) | `make ir-sum`, candidate 2 |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, candidate 2 |
-| manufacturability rules | zero violations | bank 0/0/0; top 0 padding, 0 reserved-track, **1 clock-layer** | rule checker on both final DEFs, candidate 2 |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, candidate 2 |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, candidate 2 |
-| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | candidate 2, bank |
-| cells of the top's own logic | about 16,000 | 14,679 synthesised, 56,409 placed | candidate 2, top |
-| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 252,649 placed (1.21 times); missed | `make cell-breakdown`, candidate 2 |
-| power other than the register files | this work's target: at most 79.6 mW | 88.71 mW at the typical corner; missed | sign-off power, candidate 2 |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_1 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_1 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_1 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | release_1_1, bank |
+| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | release_1_1, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +31.4 ps | release_1_1, top |
+| top: hold at FF and SS | slack at least 0 | +11.4 ps (FF), +32.1 ps (SS) | release_1_1, top |
+| slew of every pin | at most 320 ps (cells' limit) | 292.9 ps at the top, 208.3 ps in a bank | release_1_1 |
+| detailed route | no violation | 0 at both levels | release_1_1 |
+| timing across the hierarchy, between registers | slack at least 0 | setup +30.3 ps (SS), hold +11.4 ps (FF) | `make flat-timing`, release_1_1 |
+| clock skew through the hierarchy | at most 100 ps | 52.9 ps (SS), 35.8 (TT), 38.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_1 |
+| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.197% VSS (estimates, see below) | `make ir-sum`, release_1_1 |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_1 |
+| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_1 |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_1 |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, release_1_1 |
+| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | release_1_1, bank |
+| cells of the top's own logic | about 16,000 | 14,679 synthesised, 56,426 placed | release_1_1, top |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 252,666 placed (1.21 times); missed | `make cell-breakdown`, release_1_1 |
+| power other than the register files | this work's target: at most 79.6 mW | 88.73 mW at the typical corner; missed | sign-off power, release_1_1 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
-Release 1.0 against the two candidates (whole block; runs/top_final_4_cells.rst, runs/release_1_1_candidate_cells.rst
-and runs/release_1_1_candidate_2_cells.rst, all by `scripts/cell_breakdown.py`):
+Release 1.0 against release 1.1 (whole block; runs/top_final_4_cells.rst and runs/release_1_1_cells.rst, both by
+`scripts/cell_breakdown.py`):
 
-| figure | release 1.0 (dc9acb3) | candidate 1 (7dd0aaf) | candidate 2 (c1200e7) |
-|---|---|---|---|
-| sign-off verdicts, bank / top | PASS / PASS | PASS / PASS | PASS / FAIL (slew) |
-| placed cells | 273,380 | 251,131 | 252,649 |
-| repair buffers / hold buffers | 59,395 / 32,669 | 46,982 / 17,073 | 48,241 / 17,399 |
-| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,225 (95) | 6,194 |
-| planned broadcast tree nodes | 0 | 8,048 | 8,048 |
-| power in all / other than the register files | 391.3 / 93.7 mW | 387.2 / 89.3 mW | 386.9 / 88.7 mW |
-| setup at SS, bank / top | +81.3 / +13.9 ps | +71.8 / +44.0 ps | +71.3 / +30.8 ps |
-| hold at FF, bank / top | +4.3 / +4.0 ps | +7.2 / +2.6 ps | +7.9 / +11.4 ps |
-| flat timing offsets, top's registers against the banks | (not bounded) | -14.6 to +23.2 ps | -17.2 to +14.4 ps |
+| figure | release 1.0 (dc9acb3) | release 1.1 (1882aa8) |
+|---|---|---|
+| sign-off verdicts, bank / top | PASS / PASS | PASS / PASS |
+| placed cells | 273,380 | 252,666 |
+| repair buffers / hold buffers | 59,395 / 32,669 | 48,258 / 17,399 |
+| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,194 |
+| planned broadcast tree nodes | 0 | 8,048 |
+| power in all / other than the register files | 391.3 / 93.7 mW | 386.9 / 88.7 mW |
+| setup at SS, bank / top | +81.3 / +13.9 ps | +71.3 / +31.4 ps |
+| hold at FF, bank / top | +4.3 / +4.0 ps | +7.9 / +11.4 ps |
+| flat timing: setup SS / hold FF / skew SS | +17.5 / +11.2 / 54.8 ps | +30.3 / +11.4 / 52.9 ps |
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
 1.2 mW to each register file's instance on top of the kit model's power of it: of the 386.9 mW, 298.1 mW are the
 48 register files (the model's 240.5 mW plus 57.6 mW), so the power and IR figures count both and lie above what
 the requirements take (1.2 mW a macro). The bank's setup margin is below release 1.0's since its placement no longer
-keeps the placer's trial buffers; the top's setup margin fell from the first candidate's +44.0 ps to +30.8 ps since
-its ECO now reads the port budgets on extracted wires, as the sign-off does.
+keeps the placer's trial buffers; every other margin grew. The two earlier candidates for release 1.1 are recorded
+in runs/release_1_1_candidate.rst and runs/release_1_1_candidate_2.rst.
 
 ## What is closed and what is open
 
 Closed:
 
-- Since release 1.0 (commits 3e26515 to c1200e7, figures from the second candidate run): hold budgets between the
+- Release 1.1 (commits 3e26515 to 1882aa8; runs/release_1_1.rst): hold budgets between the
   levels derived and set in both levels' constraints (12 ps on a bank's broadcast inputs, 0 on its own wires; timing
   constraints document, "Hold budgets"), reviewed before the layout runs from the requirements and the plan alone
   (rows H-1 to H-12 of doc/design_review.rst) and proved by flat timing, which also bounds each bank's offset
@@ -89,7 +85,8 @@ Closed:
   that leave M5/M6 again (the first candidate's failure); the top's ECO reads its extraction in the timer, so its
   port budgets and the slew step see extracted wires (it freed 53 tree nodes to repair on the second candidate,
   none before). The top's timing views for shift (`stq_top_shift_*.lib`) are written and read back by `make
-  handoff` (commit 9b2e082; not run on either candidate, since `make release` stopped before it).
+  handoff` (HANDOFF PASS, 21 views, in the release 1.1 run). The ECO puts a ``BUFx12f`` half way along every tree span still over 280 ps after
+  repair (17 spans; the top's worst slew 332.3 ps on the second candidate, 292.9 ps in the release).
 - Release 1.0 (commit dc9acb3): from a clean checkout, `make release` passed the whole sign-off at both levels in
   `make signoff` and under the release bars, with every project check and the hand-off views, in 108 minutes
   (runs/release_1_0.rst). The exit criteria of the requirements hold on that one run:
@@ -122,7 +119,7 @@ Closed:
   which passed on the release build, bank in 50 s and top in 34 s; runs/release_1_0.rst), SLVT share, flat timing and the summed IR drop. CI's reading
   of the sign-off's verdict fails on a log without a verdict line (scripts/test_ci.py).
 - The hand-off views: `make handoff` builds and reads back GDS, LEF, Liberty at three corners, netlists, SPEF
-  and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the release run. Each level's
+  and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the runs of release 1.0 and 1.1. Each level's
   Liberty views keep slow above typical above fast in every clock-to-output table (a check added in commit
   99df2c8 and run on the release build), so no view was written with another corner's delays.
 - The findings of the design review, the second reading of the plan and the layout runs, each with its test or
@@ -130,17 +127,11 @@ Closed:
 
 Open:
 
-- Release 1.1: not made. On the second candidate (c1200e7) the top's sign-off failed on the slew of two inputs of
-  T1's junction nodes (332.3 and 325.6 ps against 320 ps), at the ends of 150 to 200 um spans of the broadcast trees
-  from one ``BUFx12f`` that the ECO's repair left (the flow's own extraction read them over the limit too), and the
-  top's rule checker found one clock-layer wire (`clk_pad42983`, on M2) that the ECO's two rounds after timing repair
-  left. Commit 1882aa8 adds an ECO step that puts a ``BUFx12f`` half way along every tree span still over 280 ps
-  after repair, and five rounds of the clock-layer pass; see runs/release_1_1_trials.rst (trial build trialD) for
-  what it has been run on. What to do first: run `make release` once more from a fresh clone. A lasting fix is to
+- Tree spans of 150 to 200 um from one ``BUFx12f`` are mended in the ECO by a buffer half way; a lasting fix is to
   plan a repeater in the middle of the trees' spans longer than about 140 um at the floorplan (trial build trialB
   showed that holding them to M4-M7 alone makes them worse).
-- Cell target (at most 230,000 placed cells): missed at 252,649 (251,131 on the first candidate); power target (other
-  than the register files at most 79.6 mW): missed at 88.71 mW. Both stand in signoff/pending with their causes.
+- Cell target (at most 230,000 placed cells): missed at 252,666 in release 1.1 (251,131 on the first candidate); power
+  target (other than the register files at most 79.6 mW): missed at 88.73 mW. Both stand in signoff/pending with their causes.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
   6 and 7 16 ps later than the flow's, with the nets' totals alike. The flow's clock balance cannot see that; the
   trunks' slews are kept low instead.
