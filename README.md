@@ -10,7 +10,7 @@ a time and get the youngest older store's data, or a wait, within eight cycles. 
 **Status: release 1.1 is the last release.** Release 1.1 is commit 1882aa8 (tag v1.1): a fresh clone of it, beside
 the locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
 bars, every project check passing and the hand-off views read back (runs/release_1_1.rst). Release 1.0 is commit
-dc9acb3 (tag v1.0); check it out to build it again (`git checkout v1.0`, then `make release`). The two targets of the
+dc9acb3 (tag v1.0); check it out to build it again (`git checkout dc9acb3`, then `make release`). The two targets of the
 work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
 causes.
 
