@@ -235,7 +235,10 @@ A row stays open until its test or run has passed.
        then kill); no case failed.
      - the kill run's phase of transfers in and after the cycle of an allocation; every run of the
        testbench; the top's sign-off
-     - open until the top's sign-off shows no branch input path beyond its first register
+     - open until the top's sign-off shows no branch input path beyond its first register: on the release
+       1.1 run (1882aa8) the top's sign-off passes, setup +31.4 ps at SS, so no branch input path misses, but
+       the run's record does not show where the branch inputs end; the flow's port reach on top_final_4
+       ends them at ``u_bcast.br_*_q`` and ``alloc_ready``
 
 Hold budgets, clock padding and broadcast trees
 -----------------------------------------------
@@ -342,7 +345,8 @@ run that covers it.
      - The rule checker counts clock-layer findings at both levels on every run; the route's overflow is
        judged at global route.
      - the manufacturability rule checker; the top's route
-     - open: the top's rule checker finds 0 clock-layer wires, the bank's 1 (candidate run)
+     - closed: the rule checker finds 0 clock-layer findings at both levels, and the router 0 violations at
+       both (release 1.1 run, 1882aa8)
    * - H-12
      - Inconsistent figures and words in the plan (the bank's tree delay given as 206, 213 and 217 ps; "where
        the two trunks meet"; "about 200 um" for 240 to 450 um).
@@ -351,3 +355,106 @@ run that covers it.
        the hub is where T1 meets the spine; distances as placed.
      - the documents
      - closed
+
+Release 1.2 outline
+-------------------
+
+The plan for release 1.2's outline (floorplan document, "The release 1.2 outline", with "The top outline" and
+"Pins") was given, with the requirements and nothing else, to a separate reading, after the placement trials that
+chose the arrangement and before the release's layout run (one full layout of the chosen outline, trial e2, was
+already running). Its findings R2-1 to R2-13 follow; a state names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 15 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R2-1
+     - The share recomputes to 29.85%; the banks' total is 75,956 um2, not 75,958.
+     - note
+     - Figure corrected.
+     - floorplan checker, notch window 29-31%
+     - open: until the release 1.2 run
+   * - R2-2
+     - The requirements give "about 30%"; the 29-31% window, the 213,200 um2 die goal and the fallback row are
+       not requirements.
+     - minor
+     - The plan now names the die goal as the specification's limit and the window and the fallback as the
+       project's reading.
+     - the floorplan document
+     - closed
+   * - R2-3
+     - The pin table's slots were release 1.1's (north 1355, west 1335).
+     - minor
+     - Slots taken from the release 1.2 floorplan's log (north 840, west 1181).
+     - floorplan log; floorplan checker, pin edges
+     - open: until the release 1.2 run
+   * - R2-4
+     - The step between T1's two centre lines is 16 um, not 28; the skew and offset bounds are asserted, not
+       estimated.
+     - minor
+     - Figure corrected; the offsets' bounds are cited from the flat timing.
+     - flat timing: skew at most 100 ps, offsets within 40/30/20 ps
+     - open: until the release 1.2 run
+   * - R2-5
+     - The hub region loses about 30% of its area but keeps its registers, where the global route already uses
+       81%/83% of M2/M3.
+     - major
+     - Not changed; the detailed route of the chosen outline is the test.
+     - the top's detailed route with no violations; the rule checker's padding count
+     - open: until the release 1.2 run
+   * - R2-6
+     - No fallback is named if e2 fails at the hub.
+     - minor
+     - e3 is named as the next choice.
+     - the floorplan document
+     - closed
+   * - R2-7
+     - w and e2 have the same placed count; e3 has 13% more cells without a reason given.
+     - minor
+     - The cells by kind of the three trials are given: different mixes, and e3's extra setup repair.
+     - the trials' placed DEFs
+     - closed
+   * - R2-8
+     - One repeater half way leaves both halves of a span over 280 um above the 140 um limit.
+     - minor
+     - Not changed: the planned places give spans under 280 um (the spine repeater splits the spine); the ECO
+       splits any span whose slew still reads over 280 ps.
+     - the sign-off's slew check at the top
+     - open: until the release 1.2 run
+   * - R2-9
+     - Hold at the fast corner is not planned.
+     - minor
+     - Not changed: the flow repairs hold at both corners with its margins.
+     - flat timing at FF; the top's sign-off hold
+     - open: until the release 1.2 run
+   * - R2-10
+     - The VDD bumps at x 242 um lie in the notch, so u_bank5 and u_bank7 get VDD from x 192 um only.
+     - minor
+     - Not changed; the project's IR sum adds the bank's and the top's drop against 3% a rail.
+     - the sign-off's IR check; the IR sum
+     - open: until the release 1.2 run
+   * - R2-11
+     - The rule checker is not named among the plan's tests.
+     - minor
+     - It runs at both levels in every ``make signoff``.
+     - the manufacturability rule checker, both levels
+     - open: until the release 1.2 run
+   * - R2-12
+     - The scan ports' 500 ps functional budget is not a requirement.
+     - note
+     - The budget is the timing constraints document's port budget for every top port in the functional mode,
+       where scan ports are unconstrained inputs of the timer; no change.
+     - the top's sign-off, functional and shift modes
+     - open: until the release 1.2 run
+   * - R2-13
+     - Edges and channels hold.
+     - note
+     - none
+     - floorplan checker, pin edges and plain channels
+     - open: until the release 1.2 run

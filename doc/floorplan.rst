@@ -64,19 +64,23 @@ top's. Mirrored copies (MY) keep their y. Copies flipped in y (MX or R180) canno
 track offsets (12 nm on a 48 nm pitch, 16 nm on 64 nm) leave no origin on which both layers' pins land on track.
 
 West to east the columns are c0, trunk T1, c1, the channel beside the notch, c2, trunk T2 and c3; south to north
-the rows are r0, spine S1, r1 and r2.
+the rows are r0, spine S1, r1 and r2. From release 1.2 T1 has two widths: in row r0 it keeps 88 um between u_bank0
+and u_bank1, and north of the spine it is 56 um, so column c1 stands at two places, c1 in row r0 and c1n above the
+spine. The notch's west edge follows c1n; the south row keeps its own plain channel between u_bank1 and u_bank2
+(section "The release 1.2 outline" below gives the reasons).
 
 ============  =====  ==================  =================================================
 part          set    drawn               how it follows
 ============  =====  ==================  =================================================
 bank                 79.92 x 118.80 um   the bank's abstract
-T1            88 um  88.128 um           next step of 0.432 um; width from the global route
-channel       10 um  9.936 um            last step of 0.432 um within 10 um
+T1 in r0      88 um  88.128 um           next step of 0.432 um; width from the global route
+T1 north      56 um  56.160 um           next step of 0.432 um; width from the global route
+channels      10 um  9.936 um            last step of 0.432 um within 10 um (both)
 T2            68 um  68.256 um           next step of 0.432 um; width from the global route
-S1            72 um  79.92 um            next step of 8.64 um for row r1
+S1            63 um  71.28 um            next step of 8.64 um for row r1
 r1 to r2 gap  0      2.16 um             next step of 8.64 um for row r2
-die                  486.00 x 438.48 um  sum of the columns and of the rows
-notch                228.10 x 239.76 um  from (257.90, 198.72): 25.7% of the bounding box
+die                  486.00 x 429.84 um  sum of the columns and of the rows
+notch                260.06 x 239.76 um  from (225.94, 190.08): 29.8% of the bounding box
 ============  =====  ==================  =================================================
 
 Banks west of their trunk are mirrored so that every pin edge faces a trunk:
@@ -88,11 +92,14 @@ u_bank0     c0 r0  (0.000, 0.000)         MY
 u_bank1     c1 r0  (168.048, 0.000)       R0
 u_bank2     c2 r0  (257.904, 0.000)       MY
 u_bank3     c3 r0  (406.080, 0.000)       R0
-u_bank4     c0 r1  (0.000, 198.720)       MY
-u_bank5     c1 r1  (168.048, 198.720)     R0
-u_bank6     c0 r2  (0.000, 319.680)       MY
-u_bank7     c1 r2  (168.048, 319.680)     R0
+u_bank4     c0 r1  (0.000, 190.080)       MY
+u_bank5     c1 r1  (136.080, 190.080)     R0
+u_bank6     c0 r2  (0.000, 311.040)       MY
+u_bank7     c1 r2  (136.080, 311.040)     R0
 ==========  =====  =====================  ===========
+
+Releases 1.0 and 1.1 had T1 at 88 um over the whole height, S1 at 79.92 um, a die of 486.00 x 438.48 um and a
+notch of 228.10 x 239.76 um from (257.90, 198.72), 25.7% of the bounding box.
 
 The rows are also cut out of a 28 um square round each of the six inner corners where a trunk meets the spine
 (T1's four, T2's two), so that only wires use them: every route between the spine and a trunk turns there, and the
@@ -104,6 +111,115 @@ The plain channels, the one beside the notch and the gaps between stacked banks,
 14 um gets no tap, and a stack of rows lower than 10 um between two banks would trap cells whose wires can only
 leave over a bank. The channel between u_bank1 and u_bank2 faces no pin and ends at the die's edge, so it is closed
 to routing on M1 to M7; a wire that went down it could only go on across a bank.
+
+The release 1.2 outline
+-----------------------
+
+Item 6 of "Greisen-STQ: requirements" asks for an L whose north-east notch, left to the address-generation block,
+is about 30% of its bounding box; releases 1.0 and 1.1 had 25.7%. This section is the plan for the outline of
+release 1.2, written before its layout runs; the placement trials named below were made to choose between the
+arrangements, on placement and global route only.
+
+**The arithmetic.** The notch's share is n_w * n_h / (W * H). The notch's height is the two bank rows above the
+spine and their gap, 239.76 um, and its width the south arm's part east of the west arm. The die goal of the
+specification's limits (``die_area_um2``) is a bounding box of at most 213,200 um2, so 30% needs a notch of at least 63,960 um2 and an L of at most 149,240 um2;
+29% an L of at most 151,372 um2. The eight banks take 75,956 um2, so the trunks, the spine and the channels may take
+at most 73,284 um2 at 30% (75,416 at 29%), against 82,457 um2 on release 1.1: T1 38,642, S1 31,004, T2 in row r0
+8,109, the channel 4,357 and the gap between rows r1 and r2 345. Narrowing a part of the west arm or the spine alone
+also shrinks the bounding box while the notch stays, which helps less: with T2 and the notch as they are, a
+uniform T1 would have to come down to about 32 um for 29%.
+
+**Where the wires are.** The wire budget of release 1.1's placement (``scripts/wire_budget.py`` on the placed DEF of
+the release 1.1 run) put 2,111 nets across T1 north of the hub in 5,617 free tracks (38%), 2,444 across T1 in row r0
+(46%), 1,881 across T2 (45%) and 2,279 across S1 east (57%, the spine's M2, M4 and M6). T1 north of the spine carries
+only the four northern banks' broadcasts and responses; T1 in row r0 also carries the south pair's wires and the
+register port. So T1 can lose width north of the spine, where it sets the notch's west edge, and keep it in row r0,
+which lies under the spine and does not touch the notch.
+
+**Arrangements.** Each was laid out on release 1.1's bank and synthesis (commit 06a720d's flow with the changes of
+this section) to placement and global route, eight threads, in trial builds named by the arrangement. The longest
+path is the Manhattan distance from the hub, T1's junction with the spine, to the farthest bank pin (u_bank3's
+lowest). The cut figures are nets / free tracks (use) from ``scripts/wire_budget.py`` on each trial's placed DEF;
+"hub GR" is the global route's use of M2 and M3 in the hub.
+
+=====================  ==========  ==========  ==========  ==========  ==========
+arrangement            e1          u           w           e3          e2
+=====================  ==========  ==========  ==========  ==========  ==========
+T1 in r0 / north (um)  88.1/52.3   56.2/56.2   60.0/60.0   88.1/56.2   88.1/56.2
+T2 / S1 (um)           68.3/79.9   68.3/54.0   96.3/71.3   68.3/79.9   68.3/71.3
+bounding box (um)      486.0 x     454.0 x     486.0 x     486.0 x     486.0 x
+                       438.5       412.6       429.8       438.5       429.8
+bounding box (um2)     213,101     187,315     208,902     213,101     208,902
+notch share            29.7%       29.2%       29.4%       29.3%       29.8%
+longest path (um)      --          411         450         456         452
+T1 north               --          2410/3786   2233/4002   2254/3786   2322/3786
+                                   (64%)       (56%)       (60%)       (61%)
+T1 over the hub        --          3170/3798   3021/4021   2861/3798   2948/3798
+                                   (83%)       (75%)       (75%)       (78%)
+T1 under the hub       --          2621/3518   2209/3741   2322/5348   2399/5348
+                                   (75%)       (59%)       (43%)       (45%)
+T2                     --          2374/4211   1882/5817   1881/4211   1881/4211
+                                   (56%)       (32%)       (45%)       (45%)
+S1 east                --          2422/2713   2337/3584   2101/4016   2064/3584
+                                   (89%)       (65%)       (52%)       (58%)
+S1 west                --          1458/3026   1512/3897   2039/4330   1585/3897
+                                   (48%)       (39%)       (47%)       (41%)
+hub GR, M2 / M3        --          123%/108%   85%/91%     80%/78%     81%/83%
+global route overflow  --          9,596 on    none        none        none
+                                   M2
+setup WNS at placement --          -401.6 ps   +83.1 ps    +53.7 ps    +85.6 ps
+placed cells           --          41,884      42,376      47,935      42,376
+=====================  ==========  ==========  ==========  ==========  ==========
+
+- e1 did not place: at 52.3 um the well taps of T1's rows north of the spine fell under the blockages in front of the
+  banks' pin edges (415 taps, DPL-0033). The tap distance of 25 um and the 5 um strips leave no tap-free end at
+  that width; 56.2 um does.
+- u, a uniform T1 of 56 um and the spine at 54 um, gives the smallest die, but the spine east of T1 carries 89% of
+  its tracks, the hub overflows in global route and setup misses by 400 ps: rejected.
+- w narrows T1 to 60 um over its whole height and widens T2 to 96 um so that the notch grows east; it routes
+  globally, but T1 in row r0 rises to 59%, the hub to 85% and 91%, and T2's extra width carries nothing.
+- e3 keeps the spine at 79.92 um and reaches 29.3%, within a third of a point of the window's edge.
+- e2 narrows T1 north of the spine and takes one row step (8.64 um) off the spine: 29.8% in a smaller box
+  (208,902 um2), no overflow, the best setup slack at placement and the fewest cells. **e2 is the outline of
+  release 1.2.** Its weak spot is the hub, whose M2 and M3 the global route uses at 81% and 83% (release 1.1: 65%
+  and 73%); the detailed route of the chosen outline is the test of it.
+
+The window of 29 to 31% is the project's reading of the requirements' "about 30%" (the floorplan checker holds it).
+Three arrangements within the die goal and the window placed and routed globally, so the project's fallback for a
+notch short of 29% (a pending row ``notch_share``) is not needed. Should e2 fail its detailed route at the hub, e3
+is the next choice: the lowest use at the hub and on S1 east, at 29.3%.
+
+The placed cells of the trials differ mainly in setup repair buffers (``rebuffer*``): 11,304 on e2, 11,888 on w and
+15,311 on e3, whose taller spine lengthens the paths from the notch's registers to the west arm; e2 and w reach the
+same total of 42,376 by different mixes (1,960 and 1,883 span repeaters, 2,631 and 2,521 slew repair buffers).
+
+**Edges.** Every port group keeps the edge of requirements item 5 (table "Pins" below): load search and forward on
+the west edge along the spine, store address, store data and allocation on the notch's two inner edges, drain on
+the north edge of the west arm, branch, untaint, commit and the register port on the south edge. The north
+edge's stretch is T1's northern width, 840 pin slots for its 359 pins (the pin table below gives each edge's slots on
+the release 1.2 floorplan). The channels stay at 9.936 um.
+
+**Planned repeaters.** On release 1.1 the ECO split 17 tree spans of 150 to 200 um whose load slew read 280 to 354
+ps. A span's wire delay and slew grow with the square of its length on the trunks' M2 to M7, so the floorplan now
+plans a repeater (``BUFx6f``, ``bcast_span*``) half way along every span between planned nodes that is longer than
+140 um (``broadcast_max_span``), the length up to which release 1.1's spans held the slew target. The root's end
+of a span is taken at the corner of its register's region farthest from the next node, since the placer puts the
+register anywhere in it. On e2 the rule planned 1,614 repeaters on spine spans and 346 on trunk spans, for 1,006
+trees. A trial with the limit at 170 um (e2b, 819 repeaters) placed with setup at -114.4 ps against +85.6 ps, and
+43,107 cells against 42,376: the repair's buffers replaced the planned ones and more.
+
+**Clock.** The trunks keep their plan: the foot, the hub and T1's south tap stand on T1's centre line in row r0,
+the taps of the r1 and r2 pairs and T1's head on its northern centre line; the half-way repeater between the hub
+and the r1 tap now also takes the 16 um step between the two centre lines (123.98 and 108.00 um). The offsets'
+bounds of 40, 30 and 20 ps are those of the flat timing (section "Clock" below and the timing constraints
+document's hold budgets). The skew through the hierarchy stays
+within the requirements' 100 ps and the flat-timing offsets within 40 / 30 / 20 ps; the flat timing of the release
+run shows both.
+
+**Supply feed points.** The bumps keep their 50 um grids from (17, 9) um (VSS) and half a pitch further (VDD);
+the feed points follow the new outline through ``make stq_top-sources``. The register-file column of u_bank5 and
+u_bank7 (x 206 to 216 um) lies 1 to 11 um from the VSS bumps at x 217 um and about 20 um from the VDD bumps at x
+192 um; u_bank4 and u_bank6 keep theirs. The sign-off's IR check of the release run judges it.
 
 Wire budget
 -----------
@@ -132,6 +248,9 @@ and the merge over T1 in the spine's lowest rows, which the hub's registers leav
 
 A bank blocks M1 to M6, and M7 is vertical, so the M7 tracks over a bank can only be reached from S1 or from the
 gap above the bank: the vertical capacity of the west arm is that of T1 and of the channel.
+
+The table of section "The release 1.2 outline" gives the cuts of the release 1.2 outline and of the arrangements
+tried for it; the rest of this section describes releases 1.0 and 1.1.
 
 ``scripts/wire_budget.py`` counts the nets that cross each cut in the placed DEF, traced through buffers, and the
 free tracks of the layers that cross the cut outside the banks, less the reserved M7 tracks and the tracks under
@@ -197,6 +316,10 @@ node        place                                               cell          dr
                                                                               east of that point, else ``t2``
 ==========  ==================================================  ============  =========================================
 
+From release 1.2 a span between two planned nodes, or between a root's register region and its first node, that
+is longer than 140 um gets a repeater half way, a ``BUFx6f`` named ``bcast_span*`` (section "The release 1.2
+outline", planned repeaters); the ECO's split of spans still over 280 ps after repair stays as the last resort.
+
 The driver's net keeps ``root`` and any load of the top's own logic. A pair node is left out where the net has no
 pin behind it; ``t1`` stands wherever one of T1's pairs is reached, so that every bank pin lies behind at least
 three node buffers (the hold budgets of the timing constraints document count on that).
@@ -238,10 +361,10 @@ the groups of an edge share its stretch by pin count, in the order given.
 ==========================  ===================================================================  ======  ====  =====
 edge                        ports, in order                                                      layers  pins  slots
 ==========================  ===================================================================  ======  ====  =====
-west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``              M4, M6  722   1335
-notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                  M4, M6  251   645
-notch south-facing, 120 um  ``std0_data``, the controls of both, ``std1_data``                   M5, M7  562   1868
-north, T1's span            ``drain_*``, the chains of banks 4 to 7                              M5, M7  359   1355
+west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``              M4, M6  722   1181
+notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                  M4, M6  251   648
+notch south-facing, 120 um  ``std0_data``, the controls of both, ``std1_data``                   M5, M7  562   1869
+north, T1's north span      ``drain_*``, the chains of banks 4 to 7                              M5, M7  359   840
 south, T2's span            the chains of banks 2 and 3, ``scan_out[25]``                        M5, M7  13    985
 south, T1's span            ``rp_*``, the other scan ports, ``rst_n`` and ``clk``, ``br_*``,     M5, M7  155   1289
                             ``untaint_*``, ``commit_*``

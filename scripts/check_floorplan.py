@@ -24,7 +24,8 @@ TOP_LAYER = {"stq_bank": "M6", "stq_top": "M7"}
 SCAN_CHAINS = 3
 CHAIN_MAX = 2000
 CHAIN_BALANCE = 0.10
-NOTCH_SHARE = (0.25, 0.35)
+# The notch of the stepped T1 floorplan: 264.0 x 239.8 um of a 486.0 x 438.5 um box, 29.7%
+NOTCH_SHARE = (0.29, 0.31)
 CHANNEL_MAX = 10.0
 BANK_MASTER = "stq_bank"
 BANK_COUNT = 8
@@ -510,6 +511,23 @@ class Outline:
                                   ("south", "y", y0, x0, x1), ("north", "y", y1, x0, notch_x),
                                   ("notch_west", "x", notch_x, notch_y, y1),
                                   ("notch_south", "y", notch_y, notch_x, x1)]
+
+    def notch_rect(self):
+        """The notch as a box (x0, y0, x1, y1), or None for another shape."""
+        if self.notch is None:
+            return None
+        notch_x, notch_y, corner = self.notch
+        return (min(notch_x, corner[0]), min(notch_y, corner[1]), max(notch_x, corner[0]), max(notch_y, corner[1]))
+
+    def outside(self, rect):
+        """How far a box reaches out of the die (0 when inside), for a rectangle or an L."""
+        x0, y0, x1, y1 = self.box
+        beyond = max(x0 - rect[0], y0 - rect[1], rect[2] - x1, rect[3] - y1, 0)
+        notch = self.notch_rect()
+        if notch is not None and overlap(rect, notch):
+            # the least move that clears the notch
+            beyond = max(beyond, min(rect[2] - notch[0], notch[2] - rect[0], rect[3] - notch[1], notch[3] - rect[1]))
+        return beyond
 
     def edge_of(self, rect, tolerance):
         # the nearest edge within the tolerance whose stretch holds the shape
@@ -1059,13 +1077,20 @@ class Checker:
         unplaced = [bank.name for bank in banks if bank.status not in ("PLACED", "FIXED")]
         overlapping = [f"{first.name}/{second.name}" for index, first in enumerate(banks)
                        for second in banks[index + 1:] if overlap(first.box, second.box)]
-        passed = names == expected and not unplaced and not overlapping
+        # inside the die's polygon: a bank of row r0 may reach east of the notch's x (under the notch,
+        # as when T1 is narrower north of the spine), a bank of the rows above it may not
+        outside = [f"{bank.name} {self.um(self.outline.outside(bank.box)):.2f} um"
+                   for bank in banks if self.outline.outside(bank.box) > 0]
+        passed = names == expected and not unplaced and not overlapping and not outside
         text = f"{len(banks)} {BANK_MASTER} instances: {' '.join(names)}"
         if unplaced:
             text += f"; not placed: {' '.join(unplaced)}"
         if overlapping:
             text += f"; overlapping: {' '.join(overlapping)}"
-        self.record(name, passed, text + f"; target {BANK_COUNT}, u_bank0 to u_bank{BANK_COUNT - 1}")
+        if outside:
+            text += f"; out of the die ({self.outline.shape}): {', '.join(outside)}"
+        self.record(name, passed, text + f"; target {BANK_COUNT}, u_bank0 to u_bank{BANK_COUNT - 1}, "
+                    "inside the die, none overlapping")
 
     def neighbour(self, bank, side, banks):
         """Nearest bank beyond one side of a bank, sharing some of its span, and the gap."""
@@ -1116,7 +1141,20 @@ class Checker:
             text += "; " + "; ".join(wrong)
         self.record(name, not wrong, text + "; target every bank's pin edge toward its trunk")
 
+    def bank_rows(self, banks):
+        """Banks in rows by their south edge, south to north, each row west to east."""
+        rows = []
+        for bank in sorted(banks, key=lambda bank: (bank.box[1], bank.box[0])):
+            if rows and abs(bank.box[1] - rows[-1][0].box[1]) <= self.tolerance:
+                rows[-1].append(bank)
+            else:
+                rows.append([bank])
+        return [sorted(row, key=lambda bank: bank.box[0]) for row in rows]
+
     def check_channels(self, name):
+        # Row by row, so that a column need not stand at one x in every row: T1 may be wider in row r0
+        # than north of the spine, and then the notch's west edge follows the north rows' banks while
+        # u_bank1 reaches east of it under the notch.
         banks = self.banks()
         if not banks or self.outline.shape != "L":
             self.record(name, False, "needs the banks and an L-shaped die")
@@ -1126,32 +1164,51 @@ class Checker:
         plain = []
         trunks = []
         spines = []
-        for bank in banks:
-            for side in ("east", "north"):
-                found = self.neighbour(bank, side, banks)
-                if found is None:
-                    continue
-                other, gap = found
-                pair = f"{bank.name}-{other.name} {self.um(gap):.2f}"
-                if side == "east" and sides[bank.name] == "east" and sides[other.name] == "west":
-                    trunks.append(pair)
-                elif side == "north" and abs(other.box[1] - notch_y) <= self.tolerance:
-                    spines.append(pair)
+        crossing = []
+        for index, row in enumerate(self.bank_rows(banks)):
+            row_trunks = []
+            # east-west gaps between neighbours of the row
+            for first, second in zip(row, row[1:]):
+                gap = second.box[0] - first.box[2]
+                pair = f"{first.name}-{second.name} {self.um(gap):.2f}"
+                if sides[first.name] == "east" and sides[second.name] == "west":
+                    row_trunks.append(pair)
                 else:
                     plain.append((gap, pair))
-            # the channel along the notch's west-facing edge
-            if bank.box[2] <= notch_x and bank.box[3] > notch_y:
-                found = self.neighbour(bank, "east", banks)
-                if found is None or found[0].box[0] > notch_x:
-                    gap = notch_x - bank.box[2]
-                    plain.append((gap, f"{bank.name}-notch {self.um(gap):.2f}"))
+            trunks.append(f"r{index} {', '.join(row_trunks) or 'none'}")
+            # the channel along the notch's west-facing edge, for a row that reaches above the notch's south edge
+            if max(bank.box[3] for bank in row) > notch_y + self.tolerance:
+                west = [bank for bank in row if bank.box[0] < notch_x]
+                if west:
+                    last = max(west, key=lambda bank: bank.box[2])
+                    gap = notch_x - last.box[2]
+                    if gap < 0:
+                        crossing.append(f"{last.name} {self.um(-gap):.2f} um over the notch's west edge")
+                    else:
+                        plain.append((gap, f"{last.name}-notch {self.um(gap):.2f}"))
+        # north-south gaps: the spine under the notch's south edge, else the plain gap between stacked banks
+        for bank in banks:
+            found = self.neighbour(bank, "north", banks)
+            if found is None:
+                continue
+            other, gap = found
+            pair = f"{bank.name}-{other.name} {self.um(gap):.2f}"
+            if abs(other.box[1] - notch_y) <= self.tolerance:
+                spines.append(pair)
+            else:
+                plain.append((gap, pair))
         widest = max((gap for gap, _ in plain), default=0)
-        passed = self.um(widest) <= CHANNEL_MAX and float(setting(self.settings, "notch_channel")) <= CHANNEL_MAX
+        passed = (self.um(widest) <= CHANNEL_MAX and not crossing
+                  and float(setting(self.settings, "notch_channel")) <= CHANNEL_MAX)
         wide = [pair for gap, pair in plain if self.um(gap) > CHANNEL_MAX]
         text = (f"{len(plain)} plain channels, widest {self.um(widest):.2f} um"
-                f"{' (' + ', '.join(wide) + ')' if wide else ''}; trunks {', '.join(trunks) or 'none'}; "
-                f"spine {', '.join(spines) or 'none'} (settings notch_channel {setting(self.settings, 'notch_channel')})")
-        self.record(name, passed, text + f"; target plain channels at most {CHANNEL_MAX:g} um")
+                f"{' (' + ', '.join(wide) + ')' if wide else ''}")
+        if crossing:
+            text += f"; no channel beside the notch: {', '.join(crossing)}"
+        text += (f"; trunks by row: {'; '.join(trunks)}; spine {', '.join(spines) or 'none'} "
+                 f"(settings notch_channel {setting(self.settings, 'notch_channel')})")
+        self.record(name, passed, text + f"; target plain channels at most {CHANNEL_MAX:g} um, the notch's "
+                    "west edge beside the banks of the rows it meets")
 
     def check_top_pins(self, name):
         pins = self.signal_pins()

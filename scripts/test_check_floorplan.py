@@ -32,9 +32,16 @@ EXPECTED = [
     ("bank_chain_count", 1, {"scan chains"}),
     ("bank_stray_flop", 1, {"flops on chains"}),
     ("bank_loose_gate", 1, {"scan enable"}),
+    # T1 88.128 um wide in row r0 and 52.272 um north of the spine, notch 29.7%; u_bank1 reaches under the notch
     ("top_clean", 0, set()),
+    # T1 of one width, small banks, notch 29.7%
+    ("top_uniform_clean", 0, set()),
+    # release 1.1's outline: 486.00 x 438.48 um, notch 228.10 x 239.76 um from (257.904, 198.72), 25.7%
+    ("top_release_1_1", 1, {"L outline"}),
     ("top_rectangle", 1, {"L outline", "plain channels", "pin edges"}),
     ("top_notch_small", 1, {"L outline", "plain channels"}),
+    ("top_notch_channel_wide", 1, {"L outline", "plain channels"}),
+    ("top_bank_in_notch", 1, {"bank instances", "plain channels"}),
     ("top_bank_flipped", 1, {"banks face trunks", "plain channels"}),
     ("top_channel_wide", 1, {"plain channels"}),
     ("top_pin_edge", 1, {"pin edges"}),

@@ -111,7 +111,15 @@ def read_def(path):
 
 
 class Floor:
-    """The L's parts, found from the outline and the banks' places."""
+    """The L's parts, found from the outline and the banks' places.
+
+    The banks fall into the south row (below the spine, r0) and the rows above it (r1 and r2, the west arm).
+    T1 may be narrower above the spine than in the south row, so its two parts come from their own banks:
+    T1 north from the c0 and c1 banks above the spine, T1 under the hub from the south row's c0 and c1 banks.
+    T2 lies between the south row's c2 and c3 banks; the south row's own channel (between its c1 and c2 banks)
+    divides the south row between the cuts under the hub and T2, and the west arm's channel lies between the
+    north c1 banks and the notch. With a uniform T1 the two channels stand at the same x.
+    """
 
     def __init__(self, die, components, macros):
         xs = sorted({x for x, _ in die})
@@ -126,21 +134,51 @@ class Floor:
             if master in macros:
                 width, height = macros[master]["size"]
                 self.banks[name] = (x, y, x + width, y + height, orient, master)
-        west = [box for box in self.banks.values() if box[2] <= self.notch_x]
-        south = [box for box in self.banks.values() if box[0] >= self.notch_x]
+        margin = 0.001
+        south = [box for box in self.banks.values() if box[3] <= self.notch_y + margin]
+        north = [box for box in self.banks.values() if box[1] >= self.notch_y - margin]
+        if len(south) + len(north) != len(self.banks):
+            raise SystemExit("a bank straddles the notch's south edge, so it is in neither the south row nor above it")
+        south_columns = sorted({box[0] for box in south})
+        north_columns = sorted({box[0] for box in north})
+        if len(south_columns) != 4 or len(north_columns) != 2:
+            raise SystemExit(f"the south row has {len(south_columns)} bank columns and the rows above the spine "
+                             f"{len(north_columns)}; this reads four and two")
+        if max(box[2] for box in north) > self.notch_x + margin:
+            raise SystemExit("a bank above the spine reaches into the notch")
+
+        def east_edge(boxes, column):
+            return max(box[2] for box in boxes if box[0] == column)
+
+        # the west arm: the south row's c0 and c1 banks and the banks above the spine
+        west = [box for box in south if box[0] <= south_columns[1]] + north
         rows = sorted({box[1] for box in west})
         self.row_tops = {row: max(box[3] for box in west if box[1] == row) for row in rows}
         self.rows = rows
-        columns = sorted({box[0] for box in west})
-        self.trunk1 = (max(box[2] for box in west if box[0] == columns[0]), columns[1])
-        self.channel = (max(box[2] for box in west), self.notch_x)
-        columns = sorted({box[0] for box in south})
-        self.trunk2 = (max(box[2] for box in south if box[0] == columns[0]), columns[1])
+        self.trunk1_south = (east_edge(south, south_columns[0]), south_columns[1])
+        self.trunk1_north = (east_edge(north, north_columns[0]), north_columns[1])
+        # T1 where it meets the spine (the hub): both parts' span
+        self.trunk1 = (min(self.trunk1_south[0], self.trunk1_north[0]), max(self.trunk1_south[1], self.trunk1_north[1]))
+        self.channel = (max(box[2] for box in north), self.notch_x)
+        self.south_channel = (east_edge(south, south_columns[1]), south_columns[2])
+        self.trunk2 = (east_edge(south, south_columns[2]), south_columns[3])
         self.spine = (self.row_tops[rows[0]], self.notch_y)
+
+    def describe(self):
+        text = (f"trunk T1 x {self.trunk1_south[0]:.3f} to {self.trunk1_south[1]:.3f}"
+                + (f" (north of the spine {self.trunk1_north[0]:.3f} to {self.trunk1_north[1]:.3f})"
+                   if self.trunk1_north != self.trunk1_south else "")
+                + f", T2 x {self.trunk2[0]:.3f} to {self.trunk2[1]:.3f}, "
+                f"spine S1 y {self.spine[0]:.3f} to {self.spine[1]:.3f}, "
+                f"channel x {self.channel[0]:.3f} to {self.channel[1]:.3f}")
+        if self.south_channel != self.channel:
+            text += f" (south row {self.south_channel[0]:.3f} to {self.south_channel[1]:.3f})"
+        return text
 
     def cuts(self):
         """Name, description, test for 'beyond', the crossing line (axis, position, low, high)."""
-        middle = (self.channel[0] + self.channel[1]) / 2
+        # the south row's channel divides it between the west arm's cut and T2's
+        middle = (self.south_channel[0] + self.south_channel[1]) / 2
         spine_low, spine_high = self.spine
         top_row = self.rows[-1]
         return [
@@ -152,7 +190,7 @@ class Floor:
              lambda x, y: y <= spine_low and x <= middle, ("h", spine_low, 0.0, middle)),
             ("T2", "across the south arm under the spine",
              lambda x, y: y <= spine_low and x >= middle, ("h", spine_low, middle, self.width)),
-            ("S1 east", "across the spine at the channel, to the south arm",
+            ("S1 east", "across the spine at the south row's channel, to the south arm",
              lambda x, y: x >= middle and y <= spine_high, ("v", middle, spine_low, spine_high)),
             ("S1 west", "across the spine at the hub's west edge",
              lambda x, y: x <= self.trunk1[0] and spine_low <= y <= spine_high,
@@ -261,6 +299,56 @@ def tracks_across(axis, position, low, high, floor, tracks, straps, macros):
     return counts
 
 
+# The part whose width sets each cut's open length; the rest of the open length (the channels) stays
+CUT_PART = {"T1 north": "T1 north", "T1 over the hub": "T1 north", "T1 under the hub": "T1 south", "T2": "T2",
+            "S1 east": "spine", "S1 west": "spine"}
+PARTS = ("T1 south", "T1 north", "T2", "spine")
+
+
+def part_widths(floor):
+    return {"T1 south": floor.trunk1_south[1] - floor.trunk1_south[0],
+            "T1 north": floor.trunk1_north[1] - floor.trunk1_north[0],
+            "T2": floor.trunk2[1] - floor.trunk2[0], "spine": floor.spine[1] - floor.spine[0]}
+
+
+def open_length(axis, position, low, high, floor):
+    """Length of a crossing line outside the banks."""
+    spans = []
+    for x0, y0, x1, y1, orient, master in floor.banks.values():
+        if axis == "h" and y0 <= position <= y1:
+            spans.append((max(x0, low), min(x1, high)))
+        elif axis == "v" and x0 <= position <= x1:
+            spans.append((max(y0, low), min(y1, high)))
+    covered = 0.0
+    reach = low
+    for start, end in sorted(span for span in spans if span[1] > span[0]):
+        if end > reach:
+            covered += end - max(start, reach)
+            reach = end
+    return high - low - covered
+
+
+def width_estimate(floor, rows, widths):
+    """Free tracks of each cut for other part widths, today's nets: each layer's free tracks per um of the
+    cut's open length (tracks at the layer's pitch, less reserved tracks and straps, as this layout has them)
+    times the open length with the part's width changed and the channels kept."""
+    today = part_widths(floor)
+    lines = []
+    for (name, words, beyond, line), (_, _, total, kinds, free) in zip(floor.cuts(), rows):
+        part = CUT_PART[name]
+        length = open_length(*line, floor)
+        given = length - today[part] + widths[part]
+        scale = given / length if length > 0 else 0.0
+        estimate = {layer: int(count * scale) for layer, count in free.items() if "over" not in layer}
+        tracks_total = sum(estimate.values())
+        layers = ", ".join(f"{layer} {count}" for layer, count in estimate.items())
+        lines.append([name, str(total), part, f"{today[part]:.3f} -> {widths[part]:.3f}",
+                      f"{length:.3f} -> {given:.3f}", f"{tracks_total} ({layers})",
+                      f"{100.0 * total / max(tracks_total, 1):.0f}%"])
+    header = ["cut", "nets", "part", "width um", "open um", "free tracks (estimate)", "use"]
+    return header, lines
+
+
 def read_guides(path, units):
     """Global-route guides: per layer, boxes in microns."""
     boxes = collections.defaultdict(list)
@@ -277,9 +365,9 @@ def region_use(floor, guides, tracks, straps, macros, gcell):
     """Share of the free track length that the global route takes, per part of the L and layer."""
     low, high = floor.spine
     parts = [
-        ("T1 north of the hub", (floor.trunk1[0], high, floor.trunk1[1], floor.height)),
+        ("T1 north of the hub", (floor.trunk1_north[0], high, floor.trunk1_north[1], floor.height)),
         ("hub", (floor.trunk1[0], low, floor.trunk1[1], high)),
-        ("T1 south of the hub", (floor.trunk1[0], 0.0, floor.trunk1[1], low)),
+        ("T1 south of the hub", (floor.trunk1_south[0], 0.0, floor.trunk1_south[1], low)),
         ("T2", (floor.trunk2[0], 0.0, floor.trunk2[1], low)),
         ("S1 west", (0.0, low, floor.trunk1[0], high)),
         ("S1 east", (floor.trunk1[1], low, floor.width, high)),
@@ -312,7 +400,19 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF of the hardened blocks")
     parser.add_argument("--guides", help="global-route guides of the same placement, for the use of each part")
     parser.add_argument("--rst", help="write the tables as reStructuredText here")
+    parser.add_argument("--widths", metavar="T1S,T1N,T2,SPINE",
+                        help="also estimate each cut's free tracks, with today's nets, for these widths in um of T1 "
+                             "south of the spine, T1 north of it, T2 and the spine")
     arguments = parser.parse_args()
+    widths = None
+    if arguments.widths:
+        try:
+            values = [float(value) for value in arguments.widths.split(",")]
+        except ValueError:
+            values = []
+        if len(values) != len(PARTS) or any(value <= 0 for value in values):
+            raise SystemExit(f"--widths takes {len(PARTS)} widths in um, such as 88.128,52.272,68.256,79.92")
+        widths = dict(zip(PARTS, values))
 
     macros = {}
     for path in arguments.lef:
@@ -347,8 +447,7 @@ def main():
         over = sum(count for layer, count in free.items() if "over" in layer)
         lines.append([name, str(total)] + [str(kinds.get(kind, 0)) for kind in kinds_all]
                      + [f"{tracks_total} ({layers})", str(over), f"{100.0 * total / max(tracks_total, 1):.0f}%"])
-    print(f"trunk T1 x {floor.trunk1[0]:.3f} to {floor.trunk1[1]:.3f}, T2 x {floor.trunk2[0]:.3f} to {floor.trunk2[1]:.3f}, "
-          f"spine S1 y {floor.spine[0]:.3f} to {floor.spine[1]:.3f}, channel x {floor.channel[0]:.3f} to {floor.channel[1]:.3f}")
+    print(floor.describe())
     print_table(header, lines)
     tables = [(header, lines)]
     if arguments.guides:
@@ -361,6 +460,13 @@ def main():
         tables.append((use_header, use_lines))
         print()
         print_table(use_header, use_lines)
+    if widths:
+        width_header, width_lines = width_estimate(floor, rows, widths)
+        tables.append((width_header, width_lines))
+        print()
+        print("free tracks for the widths " + ", ".join(f"{part} {value:g} um" for part, value in widths.items())
+              + " (estimate: this layout's free tracks per um of each cut's open length, today's nets)")
+        print_table(width_header, width_lines)
     if arguments.rst:
         with open(arguments.rst, "w") as out:
             for table_header, table_lines in tables:

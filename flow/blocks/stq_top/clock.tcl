@@ -26,10 +26,12 @@ proc port_clock_net {port} {
   return [$bterm getNet]
 }
 
-foreach name {die_x die_y notch_x notch_y trunk1_x0 trunk1_x1 trunk2_x0 trunk2_x1 spine_y0 spine_y1 row_y_r0 row_y_r1 row_y_r2} {
+foreach name {die_x die_y notch_x notch_y trunk1_x0 trunk1_x1 trunk1n_x1 trunk2_x0 trunk2_x1 spine_y0 spine_y1 row_y_r0 row_y_r1 row_y_r2} {
   set $name [floorplan_value $name]
 }
+# T1's centre in row r0 and north of the spine, where T1 is narrower
 set trunk1_x [expr {($trunk1_x0 + $trunk1_x1) / 2}]
+set trunk1n_x [expr {($trunk1_x0 + $trunk1n_x1) / 2}]
 set trunk2_x [expr {($trunk2_x0 + $trunk2_x1) / 2}]
 set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
 
@@ -42,11 +44,11 @@ set clock_pin_y [expr {([[$clock_mterm getBBox] yMin] + [[$clock_mterm getBBox] 
 # to their centre.
 set taps [dict create \
   t1_south [list $trunk1_x [expr {$row_y_r0 + $clock_pin_y}] {c0r0 c1r0}] \
-  t1_middle [list $trunk1_x [expr {$row_y_r1 + $clock_pin_y}] {c0r1 c1r1}] \
-  t1_north [list $trunk1_x [expr {$row_y_r2 + $clock_pin_y}] {c0r2 c1r2}] \
+  t1_middle [list $trunk1n_x [expr {$row_y_r1 + $clock_pin_y}] {c0r1 c1r1}] \
+  t1_north [list $trunk1n_x [expr {$row_y_r2 + $clock_pin_y}] {c0r2 c1r2}] \
   t2_south [list $trunk2_x [expr {$row_y_r0 + $clock_pin_y}] {c2r0 c3r0}] \
   t1_foot [list $trunk1_x [expr {$spine_y0 / 4}] {}] \
-  t1_head [list $trunk1_x [expr {$die_y - ($die_y - $spine_y1) / 4}] {}] \
+  t1_head [list $trunk1n_x [expr {$die_y - ($die_y - $spine_y1) / 4}] {}] \
   hub [list $trunk1_x $spine_y {}] \
   spine_west [list [expr {$trunk1_x0 / 2}] $spine_y {}] \
   spine_middle [list [expr {($trunk1_x1 + $trunk2_x0) / 2}] $spine_y {}] \

@@ -72,28 +72,35 @@ proc marker_nets {report} {
   return $names
 }
 
-set round 0
-set markers $report_dir/route.drc.rpt
-while {$router_left > 0 && $round < 3} {
-  incr round
-  set names [marker_nets $markers]
-  if {[llength $names] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $names {
-    set net [[db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Nets that the router's markers name lose their wires and are routed
+# again, up to three rounds; returns the violations left.
+proc mend_markers {router_left markers label} {
+  global report_dir signal_layers
+  set round 0
+  while {$router_left > 0 && $round < 3} {
+    incr round
+    set names [marker_nets $markers]
+    if {[llength $names] == 0} {
+      break
     }
+    global_route -start_incremental
+    foreach name $names {
+      set net [[db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    set markers $report_dir/${label}_$round.drc.rpt
+    detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    set router_left [finish_route]
+    puts "eco: $label round $round routed [llength $names] nets again; $router_left violations left"
   }
-  global_route -end_incremental
-  set markers $report_dir/eco_$round.drc.rpt
-  detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-  set router_left [finish_route]
-  puts "eco: round $round routed [llength $names] nets again ([join $names {, }]); $router_left violations left"
+  return $router_left
 }
+
+set router_left [mend_markers $router_left $report_dir/route.drc.rpt eco]
 
 source flow/lib/clock_layers.tcl
 set ::clock_layer_pass before_repair_
@@ -199,7 +206,13 @@ if {$router_left == 0} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/spans.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
       -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    puts "eco: spans: [finish_route] router violations left"
+    set span_left [finish_route]
+    puts "eco: spans: $span_left router violations left"
+    # On trial build e2 (release 1.2 outline) 128 spans were split and the
+    # router left 4,616 violations in the crowded hub: the nets they name
+    # are routed again, as after the first route.
+    set span_left [mend_markers $span_left $report_dir/spans.drc.rpt spans]
+    puts "eco: spans: $span_left router violations left after mending"
   }
   # Up to five rounds, as before repair: on the build of commit c1200e7 two
   # rounds left clk_pad42983 with an M2 piece, which failed the rule check.

@@ -28,16 +28,37 @@ set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 lassign [bank_steps] x_step y_step
 
-# columns west to east: c0, T1, c1, channel, notch edge = c2, T2, c3
+# Columns west to east: c0, T1, c1, channel, c2, T2, c3. T1 has two
+# widths: trunk1_width in row r0, between u_bank0 and u_bank1, and
+# trunk1_north_width north of the spine, between the banks of rows r1 and
+# r2, so column c1 stands at two places: c1 in row r0 and c1n above the
+# spine. The notch's west edge is the channel beside c1n; the south row
+# has its own plain channel between c1 and c2.
 set column_x(c0) 0
 set column_x(c1) [snap_up [expr {$column_x(c0) + $bank_width + [dbu $trunk1_width]}] $x_step]
-set notch_x [snap_down [expr {$column_x(c1) + $bank_width + [dbu $notch_channel]}] $x_step]
-if {$notch_x < $column_x(c1) + $bank_width} {
+set column_x(c1n) [snap_up [expr {$column_x(c0) + $bank_width + [dbu $trunk1_north_width]}] $x_step]
+if {$column_x(c1n) > $column_x(c1)} {
+  error "T1 is wider north of the spine than in row r0"
+}
+set notch_x [snap_down [expr {$column_x(c1n) + $bank_width + [dbu $notch_channel]}] $x_step]
+if {$notch_x < $column_x(c1n) + $bank_width} {
   error "no channel between column c1 and the notch"
 }
-set column_x(c2) $notch_x
+set column_x(c2) [snap_down [expr {$column_x(c1) + $bank_width + [dbu $notch_channel]}] $x_step]
+if {$column_x(c2) < $column_x(c1) + $bank_width} {
+  error "no channel between columns c1 and c2"
+}
 set column_x(c3) [snap_up [expr {$column_x(c2) + $bank_width + [dbu $trunk2_width]}] $x_step]
 set die_x [expr {$column_x(c3) + $bank_width}]
+
+# the column a bank of a slot stands in
+proc slot_x {column row} {
+  global column_x
+  if {$column eq "c1" && $row ne "r0"} {
+    return $column_x(c1n)
+  }
+  return $column_x($column)
+}
 
 # rows south to north: r0, S1, notch edge = r1, r2
 set row_y(r0) 0
@@ -46,14 +67,17 @@ set notch_y $row_y(r1)
 set row_y(r2) [snap_up [expr {$row_y(r1) + $bank_height}] $y_step]
 set die_y [expr {$row_y(r2) + $bank_height}]
 
-# trunks and spine
+# trunks and spine: trunk1_x1 is T1's east edge in row r0, trunk1n_x1 north
+# of the spine
 set trunk1_x0 [expr {$column_x(c0) + $bank_width}]
 set trunk1_x1 $column_x(c1)
+set trunk1n_x1 $column_x(c1n)
 set trunk2_x0 [expr {$column_x(c2) + $bank_width}]
 set trunk2_x1 $column_x(c3)
 set spine_y0 [expr {$row_y(r0) + $bank_height}]
 set spine_y1 $row_y(r1)
-set channel_x0 [expr {$column_x(c1) + $bank_width}]
+set channel_x0 [expr {$column_x(c1n) + $bank_width}]
+set south_channel_x0 [expr {$column_x(c1) + $bank_width}]
 
 # L-shaped die and core, the notch cut from the north-east corner
 set outline {}
@@ -85,11 +109,12 @@ foreach {name column row} $bank_slots {
   if {$inst eq "NULL"} {
     error "no bank instance $name"
   }
-  place_macro -macro_name $name -location [list [microns $column_x($column)] [microns $row_y($row)]] \
+  set slot_x [slot_x $column $row]
+  place_macro -macro_name $name -location [list [microns $slot_x] [microns $row_y($row)]] \
     -orientation [dict get $bank_orient $column] -exact
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
-  if {$x != $column_x($column) || $y != $row_y($row)} {
+  if {$x != $slot_x || $y != $row_y($row)} {
     error "$name landed at [microns $x] [microns $y]"
   }
 }
@@ -100,7 +125,7 @@ foreach {name column row} $bank_slots {
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer M7] getRoutingLevel]} {
-    odb::dbObstruction_create [db_block] $layer $channel_x0 0 $column_x(c2) $spine_y0
+    odb::dbObstruction_create [db_block] $layer $south_channel_x0 0 $column_x(c2) $spine_y0
   }
 }
 
@@ -108,8 +133,8 @@ foreach layer [$tech getLayers] {
 # register regions
 set region_boxes [dict create \
   spine_west [list 0 $spine_y0 [dbu $spine_west_length] $spine_y1] \
-  trunk1_middle [list [expr {$trunk1_x0 + [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) - [dbu $trunk1_middle_height] / 2}] \
-    [expr {$trunk1_x1 - [dbu $trunk1_middle_inset]}] [expr {$row_y(r2) + [dbu $trunk1_middle_height] / 2}]] \
+  trunk1_middle [list [expr {($trunk1_x0 + $trunk1n_x1 - [dbu $trunk1_middle_width]) / 2}] [expr {$row_y(r2) - [dbu $trunk1_middle_height] / 2}] \
+    [expr {($trunk1_x0 + $trunk1n_x1 + [dbu $trunk1_middle_width]) / 2}] [expr {$row_y(r2) + [dbu $trunk1_middle_height] / 2}]] \
   notch_south [list [expr {$notch_x + [dbu $notch_corner_size] / 2}] [expr {$notch_y - [dbu $notch_south_depth]}] \
     [expr {$notch_x + [dbu $notch_south_pin_reach]}] $notch_y] \
   notch_corner [list [expr {$notch_x - [dbu $notch_corner_size]}] [expr {$notch_y - [dbu $notch_corner_size]}] \
@@ -170,7 +195,9 @@ dict for {pair slots} $bank_pairs {
     dict set pair_of_slot $slot $pair
   }
 }
-set trunk1_centre [expr {($trunk1_x0 + $trunk1_x1) / 2}]
+# T1's junction with the spine lies within T1's narrower, northern width,
+# which both of its parts share
+set trunk1_centre [expr {($trunk1_x0 + $trunk1n_x1) / 2}]
 set trunk2_centre [expr {($trunk2_x0 + $trunk2_x1) / 2}]
 set spine_centre [expr {($spine_y0 + $spine_y1) / 2}]
 set spine_middle [expr {($trunk1_centre + $trunk2_centre) / 2}]
@@ -179,7 +206,7 @@ set spine_middle [expr {($trunk1_centre + $trunk2_centre) / 2}]
 # number of nodes a row of the spread
 set inset [dbu $broadcast_node_inset]
 set node_boxes [dict create \
-  t1 [list [expr {$trunk1_x0 + $inset}] [expr {$spine_y0 + $inset}] [expr {$trunk1_x1 - $inset}] [expr {$spine_y1 - $inset}]] \
+  t1 [list [expr {$trunk1_x0 + $inset}] [expr {$spine_y0 + $inset}] [expr {$trunk1n_x1 - $inset}] [expr {$spine_y1 - $inset}]] \
   t2 [list [expr {$trunk2_x0 + $inset}] [expr {$spine_y0 + $inset}] [expr {$trunk2_x1 - $inset}] [expr {$spine_y1 - $inset}]] \
   spine [list [expr {$spine_middle - [dbu $broadcast_spine_spread] / 2}] [expr {$spine_y0 + $inset}] \
     [expr {$spine_middle + [dbu $broadcast_spine_spread] / 2}] [expr {$spine_y1 - $inset}]]]
@@ -190,7 +217,7 @@ set row_height [[core_site] getHeight]
 # place of the next node of a kind: the junction nodes row by row over
 # their box; a pair node at its pins' height, spread across its trunk
 proc node_place {kind pin_y} {
-  global node_boxes node_index site_width row_height trunk1_x0 trunk1_x1 trunk2_x0 trunk2_x1 inset
+  global node_boxes node_index site_width row_height trunk1_x0 trunk1_x1 trunk1n_x1 trunk2_x0 trunk2_x1 inset
   global broadcast_node_row broadcast_node_pitch
   set index [expr {[dict exists $node_index $kind] ? [dict get $node_index $kind] : 0}]
   dict set node_index $kind [expr {$index + 1}]
@@ -205,9 +232,12 @@ proc node_place {kind pin_y} {
     if {$kind eq "p23"} {
       set x0 [expr {$trunk2_x0 + $inset}]
       set x1 [expr {$trunk2_x1 - $inset}]
-    } else {
+    } elseif {$kind eq "p01"} {
       set x0 [expr {$trunk1_x0 + $inset}]
       set x1 [expr {$trunk1_x1 - $inset}]
+    } else {
+      set x0 [expr {$trunk1_x0 + $inset}]
+      set x1 [expr {$trunk1n_x1 - $inset}]
     }
     set x [expr {$x0 + ($index % $broadcast_node_row) * ($x1 - $x0) / $broadcast_node_row}]
     set y $pin_y
@@ -252,8 +282,80 @@ proc driving_register {inst} {
   return [$inst getName]
 }
 
+# Planned span repeaters. A node's wire to the next node runs on the
+# trunks' and the spine's M2 to M7, whose resistance makes its delay and
+# slew grow with the square of its length: on release 1.1 the ECO had to
+# split 17 spans of 150 to 200 um whose load slew read 280 to 354 ps. A
+# span between planned places longer than broadcast_max_span um gets a
+# repeater half way, planned here with the other nodes. The root's place
+# is taken as the corner of its register's region farthest from the next
+# node, since the placer puts the register anywhere in it.
+proc planned_place {pin} {
+  set inst [[db_block] findInst [lindex [split $pin /] 0]]
+  return [list [[odb::dbIntProperty_find $inst planned_x] getValue] [[odb::dbIntProperty_find $inst planned_y] getValue]]
+}
+
+proc span_length {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# the place of a box farthest from a point
+proc farthest_corner {box to} {
+  lassign $box x0 y0 x1 y1
+  lassign $to x y
+  return [list [expr {abs($x - $x0) > abs($x - $x1) ? $x0 : $x1}] [expr {abs($y - $y0) > abs($y - $y1) ? $y0 : $y1}]]
+}
+
+# The loads of a node at place 'from': a node load more than
+# broadcast_max_span um away is driven through a repeater half way, spread
+# over a box broadcast_spine_spread um across the span so that the
+# repeaters of one span do not pile up.
+proc span_loads {from pins {from_box {}}} {
+  global broadcast_max_span broadcast_spine_spread broadcast_trunk_cell broadcast_node_row broadcast_node_pitch
+  global site_width row_height node_index span_repeaters
+  set loads {}
+  foreach pin $pins {
+    if {![string match bcast_* $pin]} {
+      lappend loads $pin
+      continue
+    }
+    set to [planned_place $pin]
+    set start $from
+    if {[llength $from_box] == 4} {
+      set start [farthest_corner $from_box $to]
+    }
+    if {[span_length $start $to] <= [dbu $broadcast_max_span]} {
+      lappend loads $pin
+      continue
+    }
+    lassign $start x0 y0
+    lassign $to x1 y1
+    set kind [expr {abs($x1 - $x0) >= abs($y1 - $y0) ? "span_h" : "span_v"}]
+    set index [expr {[dict exists $node_index $kind] ? [dict get $node_index $kind] : 0}]
+    dict set node_index $kind [expr {$index + 1}]
+    set spread [dbu $broadcast_spine_spread]
+    set step [expr {($index % $broadcast_node_row) * $spread / $broadcast_node_row - $spread / 2}]
+    set lift [expr {(($index / $broadcast_node_row) % 8) * [dbu $broadcast_node_pitch]}]
+    set x [expr {($x0 + $x1) / 2 + $step}]
+    set y [expr {($y0 + $y1) / 2 + $lift}]
+    set x [expr {($x / $site_width) * $site_width}]
+    set y [expr {($y / $row_height) * $row_height}]
+    set inst [insert_buffer -buffer_cell $broadcast_trunk_cell -load_pins [list $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name bcast_span -net_name bcast_span]
+    $inst setPlacementStatus NONE
+    set placed [[db_block] findInst [$inst getName]]
+    odb::dbIntProperty_create $placed planned_x $x
+    odb::dbIntProperty_create $placed planned_y $y
+    lappend ::tree_nodes $inst
+    dict incr span_repeaters $kind
+    lappend loads "[$inst getName]/A"
+  }
+  return $loads
+}
+
 proc tree_node {kind cell pins {pin_y 0}} {
   lassign [node_place $kind $pin_y] x y
+  set pins [span_loads [list $x $y] $pins]
   set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
     -buffer_name bcast_$kind -net_name bcast_$kind]
   $inst setPlacementStatus NONE
@@ -265,6 +367,7 @@ proc tree_node {kind cell pins {pin_y 0}} {
 }
 
 set tree_counts {}
+set span_repeaters {}
 set tree_nodes {}
 set planned 0
 foreach net [[db_block] getNets] {
@@ -336,7 +439,10 @@ foreach net [[db_block] getNets] {
     dict incr tree_counts spine
   }
   # the root beside the register, which the placer places
-  set root [insert_buffer -buffer_cell $broadcast_root_cell -load_pins [concat $west $east] \
+  set register_box [dict get $region_boxes [instance_region [driving_register $driver]]]
+  set heads [span_loads [list [expr {([lindex $register_box 0] + [lindex $register_box 2]) / 2}] \
+    [expr {([lindex $register_box 1] + [lindex $register_box 3]) / 2}]] [concat $west $east] $register_box]
+  set root [insert_buffer -buffer_cell $broadcast_root_cell -load_pins $heads \
     -buffer_name bcast_root -net_name bcast_root]
   $root setPlacementStatus NONE
   lappend tree_nodes $root
@@ -348,6 +454,7 @@ foreach inst $tree_nodes {
   set_dont_touch $inst
 }
 puts "floorplan: $planned broadcast trees planned, node buffers [join [lmap {kind count} $tree_counts {string cat $kind " " $count}] {, }]"
+puts "floorplan: span repeaters on spans over $broadcast_max_span um: [join [lmap {kind count} $span_repeaters {string cat $kind " " $count}] {, }]"
 
 # well taps, also closing the rows at the banks and the die's edges
 set tap_master ""
@@ -393,7 +500,7 @@ proc cut_rows {x0 y0 x1 y1} {
   return $cut
 }
 set keepout [dbu $corner_keepout]
-set corners [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y0 $trunk1_x0 $spine_y1 $trunk1_x1 $spine_y1 \
+set corners [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y0 $trunk1_x0 $spine_y1 $trunk1n_x1 $spine_y1 \
   $trunk2_x0 $spine_y0 $trunk2_x1 $spine_y0]
 foreach {corner_x corner_y} $corners {
   set cut [cut_rows [expr {$corner_x - $keepout}] [expr {$corner_y - $keepout}] [expr {$corner_x + $keepout}] [expr {$corner_y + $keepout}]]
@@ -507,7 +614,7 @@ set pin_stretches [dict create \
   west [list west 0 $spine_y0 $spine_y1 0] \
   notch_west [list east $notch_x $notch_y [expr {$notch_y + [dbu $notch_west_pin_reach]}] [dbu $pin_inset]] \
   notch_south [list north $notch_y $notch_x [expr {$notch_x + [dbu $notch_south_pin_reach]}] [dbu $pin_inset]] \
-  north [list north $die_y $trunk1_x0 $trunk1_x1 0] \
+  north [list north $die_y $trunk1_x0 $trunk1n_x1 0] \
   south [list south 0 $trunk1_x0 $trunk1_x1 0] \
   south_t2 [list south 0 $trunk2_x0 $trunk2_x1 0]]
 
@@ -663,7 +770,7 @@ if {[llength $unplaced] > 0} {
 }
 
 # Numbers that later stages build on stay with the block.
-foreach name {die_x die_y notch_x notch_y trunk1_x0 trunk1_x1 trunk2_x0 trunk2_x1 spine_y0 spine_y1 channel_x0} {
+foreach name {die_x die_y notch_x notch_y trunk1_x0 trunk1_x1 trunk1n_x1 trunk2_x0 trunk2_x1 spine_y0 spine_y1 channel_x0 south_channel_x0} {
   odb::dbIntProperty_create [db_block] $name [set $name]
 }
 foreach row {r0 r1 r2} {
@@ -676,11 +783,14 @@ puts $record [format "die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f)
   [microns $die_x] [microns $die_y] [microns [expr {$die_x - $notch_x}]] [microns [expr {$die_y - $notch_y}]] \
   [microns $notch_x] [microns $notch_y] [expr {100.0 * ($die_x - $notch_x) * ($die_y - $notch_y) / (double($die_x) * $die_y)}]]
 puts $record [format "bank %.3f x %.3f um" [microns $bank_width] [microns $bank_height]]
-puts $record [format "T1 x %.3f to %.3f (%.3f um), full height" [microns $trunk1_x0] [microns $trunk1_x1] [microns [expr {$trunk1_x1 - $trunk1_x0}]]]
+puts $record [format "T1 x %.3f to %.3f (%.3f um) in row r0, x %.3f to %.3f (%.3f um) north of S1" [microns $trunk1_x0] [microns $trunk1_x1] \
+  [microns [expr {$trunk1_x1 - $trunk1_x0}]] [microns $trunk1_x0] [microns $trunk1n_x1] [microns [expr {$trunk1n_x1 - $trunk1_x0}]]]
 puts $record [format "T2 x %.3f to %.3f (%.3f um), y 0 to %.3f" [microns $trunk2_x0] [microns $trunk2_x1] \
   [microns [expr {$trunk2_x1 - $trunk2_x0}]] [microns $spine_y0]]
 puts $record [format "S1 y %.3f to %.3f (%.3f um), full width" [microns $spine_y0] [microns $spine_y1] [microns [expr {$spine_y1 - $spine_y0}]]]
 puts $record [format "notch channel x %.3f to %.3f (%.3f um)" [microns $channel_x0] [microns $notch_x] [microns [expr {$notch_x - $channel_x0}]]]
+puts $record [format "south row channel x %.3f to %.3f (%.3f um)" [microns $south_channel_x0] [microns $column_x(c2)] \
+  [microns [expr {$column_x(c2) - $south_channel_x0}]]]
 foreach {name column row} $bank_slots {
   set inst [[db_block] findInst $name]
   set box [$inst getBBox]

@@ -3,10 +3,15 @@
 # Floorplan: the bank outline sets the grid. Trunk T1 runs the full height
 # between bank columns c0 and c1, trunk T2 runs up the south arm between c2
 # and c3, and spine S1 runs west to east between row r0 and the notch.
-# Widths come from the wire budget in the floorplan document.
+# Widths come from the wire budget in the floorplan document. T1 is
+# trunk1_width wide in row r0 and trunk1_north_width north of the spine,
+# where it carries fewer wires; the notch's west edge follows the latter.
 set trunk1_width 88.0
+# (At 52 um the well taps of T1's northern rows fell under the blockages in
+# front of the banks' pin edges, trial e1; 56 um leaves them room.)
+set trunk1_north_width 56.0
 set trunk2_width 68.0
-set spine_height 72.0
+set spine_height 63.0
 set notch_channel 10.0
 
 # Banks by column and row. Copies west of their trunk are mirrored (MY) so
@@ -48,6 +53,9 @@ set broadcast_node_inset 6.0
 set broadcast_node_row 24
 set broadcast_node_pitch 1.08
 set broadcast_spine_spread 30.0
+# A span between planned nodes longer than this (um) gets a repeater half
+# way (floorplan document, "Broadcast repeaters")
+set broadcast_max_span 140.0
 # cells that hold their places through global placement and are legalised
 # with the rest
 set place_held_cells bcast_*
@@ -130,7 +138,7 @@ set hub_floor_height 24.0
 set spine_west_length 40.0
 # the drain registers where the drain lane's chains meet, between the
 # lane links of rows r1 and r2
-set trunk1_middle_inset 26.0
+set trunk1_middle_width 36.0
 set trunk1_middle_height 30.0
 # The store-data registers fill a band of the spine under the notch, not
 # its top rows alone, so that their 568 broadcasts to the west arm spread

@@ -240,15 +240,27 @@ def bank_case(sites=1333, rows=400, chains=(100, 100, 100), reference=(1333, 400
     return case
 
 
-# Top: L-shaped die, eight small banks facing two trunks, pins by edge, three chains of its own
+# Top: L-shaped die, eight banks facing two trunks, pins by edge, three chains of its own
 
-BANK_WIDTH = 20000
-BANK_HEIGHT = 30000
+# Geometries of the top in nanometres. Columns c0 to c3 and rows r0 to r2; trunk1 is T1's width in row r0
+# (south of the spine) and trunk1_north its width in rows r1 and r2 (None: the same, a uniform T1); channel is
+# the south row's plain channel between u_bank1 and u_bank2, notch_channel the one between u_bank5/u_bank7 and
+# the notch's west edge.
+# - NEXT: the stepped T1 of the next floorplan, release 1.1's banks, T1 south, T2 and spine with T1 52.272 um
+#   wide north of the spine; notch 263.952 x 239.76 um from (222.048, 198.72), 29.7% of a 486.0 x 438.48 um box,
+#   and u_bank1 (168.048 to 247.968) reaches east of the notch's x under the notch.
+# - RELEASE_1_1: release 1.1's uniform T1 of 88.128 um; notch 228.096 x 239.76 um from (257.904, 198.72), 25.7%.
+# - SMALL: a uniform T1 with small banks, T2 and spine sized for a notch of 58 x 64 um in 118 x 106 um, 29.7%.
+NEXT = {"bank": (79920, 118800), "trunk1": 88128, "trunk1_north": 52272, "channel": 9936, "notch_channel": 9936,
+        "trunk2": 68256, "spine": 79920, "stack_gap": 2160}
+RELEASE_1_1 = dict(NEXT, trunk1_north=None)
+SMALL = {"bank": (20000, 30000), "trunk1": 14000, "trunk1_north": None, "channel": 6000, "notch_channel": 6000,
+         "trunk2": 18000, "spine": 12000, "stack_gap": 4000}
 
 
-def bank_lef():
+def bank_lef(width, height):
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "DIVIDERCHAR \"/\" ;", "", "MACRO stq_bank",
-             "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  SIZE {BANK_WIDTH / UNITS:.3f} BY {BANK_HEIGHT / UNITS:.3f} ;"]
+             "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  SIZE {width / UNITS:.3f} BY {height / UNITS:.3f} ;"]
     pins = [("clk", "INPUT"), ("scan_en", "INPUT")] + [(f"scan_in[{index}]", "INPUT") for index in range(3)] + \
         [(f"scan_out[{index}]", "OUTPUT") for index in range(3)] + [("d_in", "INPUT"), ("d_out", "OUTPUT")]
     for index, (name, direction) in enumerate(pins):
@@ -263,45 +275,52 @@ def bank_lef():
     return "\n".join(lines)
 
 
-def top_case(orient=None, channel=6000, notch_y=None, pin_edges=None, pin_layers=None, extra_pin=None,
-             settings=None, sync_apart=False, sync_last=False, mixed_chain=False, swapped_bank_chain=False,
-             rectangle=False):
+def top_case(geometry=NEXT, orient=None, channel=None, notch_x=None, notch_y=None, bank_x=None, pin_edges=None,
+             pin_layers=None, extra_pin=None, settings=None, sync_apart=False, sync_last=False, mixed_chain=False,
+             swapped_bank_chain=False, rectangle=False):
     case = Case()
     case.design = "stq_top"
-    case.lef = bank_lef()
-    trunk1 = 14000
-    trunk2 = 12000
-    spine = 14000
-    stack_gap = 4000
-    columns = {"c0": 0, "c1": BANK_WIDTH + trunk1}
-    columns["c2"] = columns["c1"] + BANK_WIDTH + channel
-    columns["c3"] = columns["c2"] + BANK_WIDTH + trunk2
-    rows = {"r0": 0, "r1": BANK_HEIGHT + spine}
-    rows["r2"] = rows["r1"] + BANK_HEIGHT + stack_gap
-    die_x = columns["c3"] + BANK_WIDTH
-    die_y = rows["r2"] + BANK_HEIGHT
-    notch_x = columns["c2"]
+    bank_width, bank_height = geometry["bank"]
+    case.lef = bank_lef(bank_width, bank_height)
+    trunk1 = geometry["trunk1"]
+    trunk1_north = geometry["trunk1_north"] or trunk1
+    trunk2 = geometry["trunk2"]
+    spine = geometry["spine"]
+    stack_gap = geometry["stack_gap"]
+    channel = geometry["channel"] if channel is None else channel
+    columns = {"c0": 0, "c1": bank_width + trunk1}
+    columns["c2"] = columns["c1"] + bank_width + channel
+    columns["c3"] = columns["c2"] + bank_width + trunk2
+    # column c1 north of the spine, which the notch's west edge follows
+    columns["c1 north"] = bank_width + trunk1_north
+    rows = {"r0": 0, "r1": bank_height + spine}
+    rows["r2"] = rows["r1"] + bank_height + stack_gap
+    die_x = columns["c3"] + bank_width
+    die_y = rows["r2"] + bank_height
+    notch_x = columns["c1 north"] + bank_width + geometry["notch_channel"] if notch_x is None else notch_x
     notch_y = rows["r1"] if notch_y is None else notch_y
     if rectangle:
         case.die = [(0, 0), (die_x, die_y)]
     else:
         case.die = [(0, 0), (0, die_y), (notch_x, die_y), (notch_x, notch_y), (die_x, notch_y), (die_x, 0)]
     for row in range(0, rows["r1"] // ROW):
-        case.rows.append((f"ROW_{row}", BANK_WIDTH, row * ROW, "N" if row % 2 == 0 else "FS", trunk1 // SITE))
+        case.rows.append((f"ROW_{row}", bank_width, row * ROW, "N" if row % 2 == 0 else "FS", trunk1 // SITE))
 
     slots = [("u_bank0", "c0", "r0"), ("u_bank1", "c1", "r0"), ("u_bank2", "c2", "r0"), ("u_bank3", "c3", "r0"),
-             ("u_bank4", "c0", "r1"), ("u_bank5", "c1", "r1"), ("u_bank6", "c0", "r2"), ("u_bank7", "c1", "r2")]
-    facing = {"c0": "FN", "c1": "N", "c2": "FN", "c3": "N"}
+             ("u_bank4", "c0", "r1"), ("u_bank5", "c1 north", "r1"), ("u_bank6", "c0", "r2"),
+             ("u_bank7", "c1 north", "r2")]
+    facing = {"c0": "FN", "c1": "N", "c1 north": "N", "c2": "FN", "c3": "N"}
     for name, column, row in slots:
-        case.place(name, "stq_bank", columns[column], rows[row], (orient or {}).get(name, facing[column]), "FIXED")
+        x = (bank_x or {}).get(name, columns[column])
+        case.place(name, "stq_bank", x, rows[row], (orient or {}).get(name, facing[column]), "FIXED")
 
     # logic cells in trunk T1, in rows from the south
-    cursor = {"x": BANK_WIDTH, "row": 0}
+    cursor = {"x": bank_width, "row": 0}
 
     def put(name, master):
         width = SIZES[master][0] + 2 * SITE
-        if cursor["x"] + width > BANK_WIDTH + trunk1:
-            cursor["x"] = BANK_WIDTH
+        if cursor["x"] + width > bank_width + trunk1:
+            cursor["x"] = bank_width
             cursor["row"] += 1
         case.place(name, master, cursor["x"] + SITE, cursor["row"] * ROW, "N" if cursor["row"] % 2 == 0 else "FS")
         cursor["x"] += width
@@ -328,7 +347,7 @@ def top_case(orient=None, channel=6000, notch_y=None, pin_edges=None, pin_layers
             direction = "OUTPUT" if name.startswith(outputs) else "INPUT"
             if where == "west":
                 layer = "M4" if index % 2 == 0 else "M6"
-                case.pin(name, direction, layer, 200, BANK_HEIGHT + 1000 + index * 500, True)
+                case.pin(name, direction, layer, 200, bank_height + 1000 + index * 500, True)
             elif where == "notch_west":
                 layer = "M4" if index % 2 == 0 else "M6"
                 case.pin(name, direction, layer, notch_x - 400, notch_y + 1000 + index * 500, True)
@@ -337,10 +356,10 @@ def top_case(orient=None, channel=6000, notch_y=None, pin_edges=None, pin_layers
                 case.pin(name, direction, layer, notch_x + 1000 + index * 500, notch_y - 400, False)
             elif where == "north":
                 layer = "M5" if index % 2 == 0 else "M7"
-                case.pin(name, direction, layer, BANK_WIDTH + 1000 + index * 500, die_y - 200, False)
+                case.pin(name, direction, layer, bank_width + 1000 + index * 500, die_y - 200, False)
             else:
                 layer = "M5" if index % 2 == 0 else "M7"
-                case.pin(name, direction, layer, BANK_WIDTH + 500 + index * 200, 200, False)
+                case.pin(name, direction, layer, bank_width + 500 + index * 200, 200, False)
             if name in (pin_layers or {}):
                 case.pins[-1][4] = pin_layers[name]
     case.pin("VDD", "INOUT", "M9", 5000, 5000, True, use="POWER")
@@ -499,8 +518,14 @@ CASES = {
     "bank_stray_flop": lambda: bank_case(stray_flop=True),
     "bank_loose_gate": lambda: bank_case(loose_gate=True),
     "top_clean": lambda: top_case(),
+    "top_uniform_clean": lambda: top_case(geometry=SMALL),
+    "top_release_1_1": lambda: top_case(geometry=RELEASE_1_1),
     "top_rectangle": lambda: top_case(rectangle=True),
-    "top_notch_small": lambda: top_case(notch_y=90000),
+    "top_notch_small": lambda: top_case(notch_y=300000),
+    # T1 stepped, but the notch's west edge left where release 1.1's uniform T1 put it
+    "top_notch_channel_wide": lambda: top_case(notch_x=257904),
+    # u_bank5 2.064 um east of where it would stand against the notch's west edge, so inside the notch
+    "top_bank_in_notch": lambda: top_case(bank_x={"u_bank5": 144192}),
     "top_bank_flipped": lambda: top_case(orient={"u_bank1": "FN"}),
     "top_channel_wide": lambda: top_case(channel=12000),
     "top_pin_edge": lambda: top_case(pin_edges={"drain_valid": "west"}),

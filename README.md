@@ -7,10 +7,11 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.1 is the last release.** Release 1.1 is commit 1882aa8 (tag v1.1): a fresh clone of it, beside
+**Status: release 1.1 is the last release.** Release 1.1 is commit 1882aa8: a fresh clone of it, beside
 the locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
 bars, every project check passing and the hand-off views read back (runs/release_1_1.rst). Release 1.0 is commit
-dc9acb3 (tag v1.0); check it out to build it again (`git checkout dc9acb3`, then `make release`). The two targets of the
+dc9acb3. Each release is built again from its commit hash: `git checkout 1882aa8` (1.1) or `git checkout dc9acb3`
+(1.0), then `make release`. The two targets of the
 work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
 causes.
 
