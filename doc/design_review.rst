@@ -97,7 +97,7 @@ A row stays open until its test or run has passed.
      - The bank is sized from synthesis with padding (first estimate 69 x 103 um), with one SRAM
        column on the far edge, pins toward the logic, a strip of at least 5 um, and the hold buffers
        counted.
-     - global route of the bank with no overflow (not yet run)
+     - global route of the bank with no overflow
      - closed: bank placed at 48% with no global-route overflow (bank_place_2), routed clean (bank_signoff_1)
    * - DR-9
      - The SRAMs draw about 1 W/mm2 in a bank. Fed at points on a 50 um pitch, a comparable grid
@@ -267,7 +267,7 @@ run that covers it.
        mask) keep 0; only the broadcasts, which pass the planned trees, get a budget above 0. The column of
        the table says what the top guarantees for each.
      - flat timing, hold at SS, TT and FF; the top's sign-off (hold at the bank pins through the views)
-     - closed: the top's sign-off passes hold at the bank pins; flat hold +11.1 ps at FF (release 1.1 candidate run, 7dd0aaf)
+     - closed: the top's sign-off passes hold at the bank pins; flat hold +11.4 ps at FF (release 1.1 run, 1882aa8)
    * - H-2
      - The derivation counts no on-chip variation on the clock paths: a top register is launched on its early
        clock, 5% of its latency before the midway value from which the bank's budget counts.
@@ -276,7 +276,7 @@ run that covers it.
        credits no common path: 25.5 + 24 - 20 - 16.5 = 13 ps, taken as 12 ps. The setup budgets are those of
        release 1.0, whose top and flat timing pass with the derates; they were not re-split.
      - flat timing, setup and hold at SS, TT and FF
-     - closed: flat setup +74.4 ps at SS, hold +11.1 ps at FF (candidate run)
+     - closed: flat setup +30.3 ps at SS, hold +11.4 ps at FF (release 1.1 run, 1882aa8)
    * - H-3
      - The 20 ps offset at the fast corner between the top's registers and a bank's had no definition and no
        check; the balance is struck at the slow corner only.
@@ -286,7 +286,7 @@ run that covers it.
        are balanced on a blend of the slow corner's late and the fast corner's early arrivals, weighted one
        to two (floorplan document, "Clock"), since the trunks' wires do not speed up at FF as pads do.
      - flat timing (offset lines, per bank and corner)
-     - closed: offsets -14.6 to +23.2 ps over SS, TT and FF, within their bounds (candidate run)
+     - closed: offsets -17.3 to +14.1 ps over SS, TT and FF, within their bounds (release 1.1 run, 1882aa8)
    * - H-4
      - The trees had no root buffer: a store-data register drove T1's junction and T2's head directly, up to
        about 250 um and 45 fF on an ``SDFHx1``.
@@ -294,7 +294,8 @@ run that covers it.
      - A ``BUFx12f`` root beside each register drives the rest; ``t1`` is a ``BUFx12f`` too, and stands for
        every net that reaches T1, so every bank pin is behind at least three nodes.
      - the top's placed and final timing and slew; the sign-off's electrical check
-     - closed: the top's electrical check passes (candidate run); on ced55b4 a BUFx6f spine repeater had left one pin at 336 ps
+     - closed: the top's electrical check passes, worst slew 292.9 ps (release 1.1 run, 1882aa8); on ced55b4 a BUFx6f
+       spine repeater had left one pin at 336 ps
    * - H-5
      - Kept node buffers cannot be upsized, and keeping their nets would block the hold repair that the
        nearest banks may need.
@@ -302,7 +303,7 @@ run that covers it.
      - The nodes are sized for their planned loads (H-4) and kept as instances only; their nets are free, so
        repair may add buffers on them. Upsizing stays barred, so that repair cannot take a node away.
      - the top's final counts of repair buffers on tree nets
-     - closed: the top's sign-off passes (candidate run); 25,470 repair buffers remain at the top
+     - closed: the top's sign-off passes; 26,746 repair buffers remain at the top (release 1.1 run, 1882aa8)
    * - H-6
      - ``scan_in`` and ``scan_en`` keep a minimum input delay of 0 at the bank, which counts no offset; in shift
        a scan input can reach a bank's first flop before the bank's mean clock.
@@ -310,14 +311,14 @@ run that covers it.
      - Unchanged from release 1.0: the bank's layout repairs hold on these inputs against 0 with its margin,
        and the top's sign-off times them in shift through the bank's views.
      - the top's sign-off in shift; flat timing
-     - closed: the top's sign-off passes hold in shift (candidate run)
+     - closed: the top's sign-off passes hold in shift (release 1.1 run, 1882aa8)
    * - H-7
      - ``out 0`` leaves all hold of the bank's outputs to the top's capture registers.
      - minor
      - Unchanged: the bank's outputs leave its registers through a ``BUFx6f`` each, and the top repairs its
        own capture.
      - the top's sign-off, hold
-     - closed: the top's sign-off passes hold (candidate run)
+     - closed: the top's sign-off passes hold, +11.4 ps at FF (release 1.1 run, 1882aa8)
    * - H-8
      - The notch is 25.7% of the bounding box against the requirements' about 30%.
      - minor

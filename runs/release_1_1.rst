@@ -130,6 +130,105 @@ the placer's trial buffers; its hold slack at FF rose from +4.3 to +7.9 ps
 with the derived budget at its broadcast inputs. The top's setup slack rose from +13.9 to +31.4 ps with the planned
 trees, and its hold slack at FF from +4.0 to +11.4 ps. No margin of the top shrank against release 1.0.
 
+Worst paths
+===========
+
+These excerpts were added after the release run, whose build folder no longer exists. They come from a
+rebuild of commit 1882aa8 on a fresh clone (eight threads, the same placed cells, 24,530 and 56,426, and the same
+final slacks as the release run) and ``signoff run signoff/NAME.toml --only slack`` on it, whose figures equal the
+release run's (bank setup +71.3 ps, hold +7.9 ps; top setup +31.4 ps, hold +11.4 ps). Each is the report's path
+with the least slack, cut by ``scripts/path_excerpt.py --lines 8`` (launch side up to the data arrival; the
+columns are fanout, capacitance in fF, slew and delay in ns, and time in ns).
+
+Bank, worst setup path at SS (func)
+-----------------------------------
+
+::
+
+    Startpoint: alloc_we0 (input port clocked by clk)
+    Endpoint: u_entries.alloc_pending$_SDFF_PP0_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+         1    0.9919    0.0112    0.0031    0.0031 ^ clk (in)
+         1   10.5498    0.0499    0.0340    0.0372 ^ clkbuf_0_clk/Y (BUFx3_ASAP7_75t_L)
+         7   36.5551    0.0416    0.0472    0.0844 ^ clkbuf_1_0_0_clk/Y (BUFx16f_ASAP7_75t_L)
+         9   28.9308    0.0396    0.0498    0.1342 ^ clkbuf_3_1__f_clk/Y (BUFx12f_ASAP7_75t_L)
+        ... 10 lines left out ...
+         1    0.6463    0.0173    0.0445    1.1256 v _28728_/Y (OR4x1_ASAP7_75t_L)
+         1    0.6601    0.0137    0.0115    1.1371 ^ _28729_/Y (INVx1_ASAP7_75t_L)
+         1    0.8624    0.0177    0.0298    1.1669 ^ _28730_/Y (OA211x2_ASAP7_75t_L)
+                        0.0177    0.0001    1.1670 ^ u_entries.alloc_pending$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                                            1.1670   data arrival time
+                                            0.0713   slack (MET)
+
+Bank, worst hold path at FF (func)
+----------------------------------
+
+::
+
+    Startpoint: rd_valid (input port clocked by clk)
+    Endpoint: u_data.g_sram[0].u_sram.u_macro
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+         1    0.9687    0.0055    0.0014    0.0014 ^ clk (in)
+         1   10.3850    0.0238    0.0142    0.0156 ^ clkbuf_0_clk/Y (BUFx3_ASAP7_75t_L)
+         7   36.4168    0.0222    0.0240    0.0396 ^ clkbuf_1_0_0_clk/Y (BUFx16f_ASAP7_75t_L)
+         9   28.7823    0.0211    0.0280    0.0676 ^ clkbuf_3_1__f_clk/Y (BUFx12f_ASAP7_75t_L)
+        ... 5 lines left out ...
+         1    0.7084    0.0049    0.0010    0.1111 ^ rd_valid (in)
+         4   21.8683    0.0680    0.0252    0.1363 ^ input6769/Y (BUFx2_ASAP7_75t_L)
+         3   18.8312    0.0273    0.0392    0.1755 ^ load_slew8266/Y (BUFx5_ASAP7_75t_L)
+                        0.0508    0.0190    0.1945 ^ u_data.g_sram[0].u_sram.u_macro/ren_in (fakeregfile_32x46)
+                                            0.1945   data arrival time
+                                            0.0079   slack (MET)
+
+Top, worst setup path at SS (func)
+----------------------------------
+
+::
+
+    Startpoint: u_bank2 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_sel.hub_older[44]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+         1   11.7539    0.0776    0.0371    0.0371 ^ clk (in)
+         2   27.0541    0.0325    0.0411    0.0782 ^ clk_trunk_foot43450/Y (BUFx16f_ASAP7_75t_L)
+         3   57.3295    0.0570    0.0540    0.1323 ^ clk_trunk_hub43446/Y (BUFx16f_ASAP7_75t_L)
+         1   25.6578    0.0318    0.0789    0.2112 ^ clk_trunk_east43443/Y (BUFx16f_ASAP7_75t_L)
+        ... 20 lines left out ...
+         1    1.7300    0.0213    0.0332    1.4165 v _20199_/Y (AO21x1_ASAP7_75t_L)
+         1    0.5669    0.0475    0.0412    1.4577 ^ _20200_/SN (FAx1_ASAP7_75t_L)
+         1    3.6362    0.0279    0.0366    1.4942 ^ rebuffer40959/Y (BUFx2_ASAP7_75t_L)
+                        0.0281    0.0013    1.4955 ^ u_sel.hub_older[44]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            1.4955   data arrival time
+                                            0.0314   slack (MET)
+
+Top, worst hold path at FF (func)
+---------------------------------
+
+::
+
+    Startpoint: u_merge.fwd_data[215]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_merge.fwd_data[201]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+         1   11.5891    0.0362    0.0172    0.0172 ^ clk (in)
+         2   26.8500    0.0149    0.0182    0.0354 ^ clk_trunk_foot43450/Y (BUFx16f_ASAP7_75t_L)
+         1    2.0987    0.0090    0.0197    0.0550 ^ clk_pad_root43462/Y (BUFx2_ASAP7_75t_L)
+         3   15.3504    0.0096    0.0124    0.0674 ^ clk_trunk_reg_foot43449/Y (BUFx16f_ASAP7_75t_L)
+        ... 12 lines left out ...
+         7    4.7567    0.0098    0.0146    0.2725 ^ clkbuf_0__06360_/Y (BUFx5_ASAP7_75t_L)
+                        0.0098    0.0004    0.2729 ^ u_merge.fwd_data[215]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.7250    0.0166    0.0300    0.3029 v u_merge.fwd_data[215]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0166    0.0002    0.3031 v u_merge.fwd_data[201]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                            0.3031   data arrival time
+                                            0.0114   slack (MET)
+
 Cells and power
 ===============
 

@@ -43,6 +43,8 @@ ADDED = [
     ("input", "repair buffers", "port buffers (``input*``, ``output*``)"),
     ("output", "repair buffers", "port buffers (``input*``, ``output*``)"),
     ("arm_south", "repair buffers", "broadcast splits (``arm_south*``)"),
+    ("route_span", "broadcast trees", "span buffers (``route_span*``, ``eco_span*``)"),
+    ("eco_span", "broadcast trees", "span buffers (``route_span*``, ``eco_span*``)"),
     ("bcast", "broadcast trees", "planned node buffers (``bcast_*``)"),
     ("hold", "hold buffers", "``hold*``"),
     ("remap", "logic", "rebuilt by timing repair (``remap*``)"),

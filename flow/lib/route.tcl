@@ -39,6 +39,23 @@ estimate_parasitics -global_routing
 time_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# A level with planned broadcast trees splits, on the global route's
+# wires, every tree span whose load slew reads over route_span_slew ps,
+# so that the detailed router routes the new buffers with the rest.
+if {[info exists route_span_slew]} {
+  source flow/lib/spans.tcl
+  estimate_parasitics -global_routing
+  set slews {}
+  foreach pin [get_pins -quiet bcast_*/A] {
+    lappend slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  set bins [dict create]
+  foreach slew $slews {
+    dict incr bins [expr {int($slew / 40) * 40}]
+  }
+  puts "route: tree node input slews on the global route (ps, 40 ps bins): [lsort -integer -stride 2 -index 0 $bins]"
+  split_tree_spans $route_span_slew $broadcast_root_cell route
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

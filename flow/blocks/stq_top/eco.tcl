@@ -53,6 +53,8 @@ foreach net_name {VDD VSS} {
   puts "eco: $net_name loses [llength $vias] V7 vias at the ends of M7 straps"
 }
 
+source flow/lib/spans.tcl
+
 # markers the detailed router left
 set router_left [finish_route]
 puts "eco: $router_left router violations left after mending"
@@ -159,45 +161,11 @@ if {$router_left == 0} {
   # so every load pin of a tree node over span_slew_limit ps is split.
   set span_slew_limit [expr {$flow_max_slew - 20}]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  set span_loads {}
-  foreach inst [get_cells bcast_*] {
-    set driver [[db_block] findInst [get_full_name $inst]]
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"] {
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $span_slew_limit} {
-        lappend span_loads [list [get_full_name $pin] $driver $slew]
-      }
-    }
-  }
-  set span_nets {}
-  foreach entry $span_loads {
-    lassign $entry pin_name driver slew
-    set load [[db_block] findInst [lindex [split $pin_name /] 0]]
-    lassign [$driver getLocation] x0 y0
-    lassign [$load getLocation] x1 y1
-    # the tree's nodes are kept (dont_touch); the span's two ends are freed
-    # for the insertion alone
-    set kept {}
-    foreach node [list $load $driver] {
-      if {[$node isDoNotTouch]} {
-        lappend kept [get_cells [$node getName]]
-        unset_dont_touch [get_cells [$node getName]]
-      }
-    }
-    set buffer [insert_buffer -buffer_cell $broadcast_root_cell -load_pins [list $pin_name] \
-      -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
-      -buffer_name load_slew_span -net_name load_slew_span]
-    foreach cell $kept {
-      set_dont_touch $cell
-    }
-    lappend span_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
-    puts [format "eco: span to %s read %.1f ps; %s half way" $pin_name $slew [$buffer getName]]
-  }
-  puts "eco: [llength $span_loads] tree spans over $span_slew_limit ps split"
-  if {[llength $span_loads] > 0} {
+  set span_nets [split_tree_spans $span_slew_limit $broadcast_root_cell eco]
+  if {[llength $span_nets] > 0} {
     detailed_placement
     global_route -start_incremental
-    foreach name [lsort -unique $span_nets] {
+    foreach name $span_nets {
       set net [[db_block] findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -206,13 +174,7 @@ if {$router_left == 0} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/spans.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
       -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    set span_left [finish_route]
-    puts "eco: spans: $span_left router violations left"
-    # On trial build e2 (release 1.2 outline) 128 spans were split and the
-    # router left 4,616 violations in the crowded hub: the nets they name
-    # are routed again, as after the first route.
-    set span_left [mend_markers $span_left $report_dir/spans.drc.rpt spans]
-    puts "eco: spans: $span_left router violations left after mending"
+    puts "eco: spans: [finish_route] router violations left"
   }
   # Up to five rounds, as before repair: on the build of commit c1200e7 two
   # rounds left clk_pad42983 with an M2 piece, which failed the rule check.

@@ -225,3 +225,13 @@ set hold_margin 5
 # one pin that the flow left within the limit read 340 ps at sign-off
 # (top_final_3, behind a long detour from a BUFx12f).
 set flow_max_slew 300
+
+# Tree spans whose load slew reads over this (ps) on the global route's
+# wires are split at the route stage, before detailed routing. On the first
+# release 1.2 run (1400f9d) the final stage split 128 spans on the routed
+# wires, 62 of them from the planned half-way BUFx6f repeaters and 65 from
+# spine nodes to T1's junction nodes, 117 to 145 um apart and routed 135
+# to 199 um through the hub (load slews 280 to 488 ps); the incremental
+# route of the split left 4,616 violations, and routing the nets they named
+# again made it worse (121,316 after three rounds).
+set route_span_slew 240
