@@ -61,7 +61,7 @@ final_OUT := 6_final.odb
 
 TOOL_FILES := tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
-.PHONY: FORCE all $(STAGES) model proofs proofs-bad test signoff release abstract picture record clean-level
+.PHONY: FORCE all $(STAGES) model proofs proofs-bad test signoff release abstract picture record clean-level branch-fanout
 
 all: final
 
@@ -347,3 +347,10 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 .PHONY: ci
+
+# where the branch inputs end on the final top (design review row P-5): a report, read by hand
+branch-fanout: $(BUILD_ROOT)/stq_top/6_final.odb
+	@CHECK_DB=$< FLOW_LEVEL=stq_top FLOW_BUILD=$(BUILD_ROOT)/stq_top FLOW_SDC=$(stq_top_SDC) FLOW_THREADS=$(CHECK_THREADS) \
+	  FLOW_BLOCKS="$(stq_top_VIEWS)" $(CHECK_PNR) flow/checks/branch_fanout.tcl > $(BUILD_ROOT)/stq_top/branch_fanout.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/stq_top/branch_fanout.log; exit 1; }
+	@grep -A100 '^branch fanout:' $(BUILD_ROOT)/stq_top/branch_fanout.log

@@ -208,6 +208,16 @@ register anywhere in it. On e2 the rule planned 1,614 repeaters on spine spans a
 trees. A trial with the limit at 170 um (e2b, 819 repeaters) placed with setup at -114.4 ps against +85.6 ps, and
 43,107 cells against 42,376: the repair's buffers replaced the planned ones and more.
 
+The planned repeaters do not reach the spans from the spine's nodes to T1's junction nodes, which run 117 to 145
+um from the spine's east part to T1's northern centre line and, through the hub, were routed 135 to 199 um. On the
+first release 1.2 run (commit 1400f9d) their load slews read 280 to 488 ps on the routed wires, and the final
+stage's ECO split 128 spans; routing that split in the crowded hub left 4,616 violations, which the router did
+not clear. The route stage therefore splits, on the global route's wires and before detailed routing, every tree
+span whose load slew reads over 240 ps (``route_span_slew``) with a ``BUFx12f`` half way (``route_span*``). On
+the same placement the global route read the tree nodes' input slews as 240 to 280 ps on 240 pins, 280 to 320 on
+182, 320 to 360 on 113 and 360 to 450 on 41; the split took 576 spans, 488 of them into T1's junction nodes. The
+final stage's split on the routed wires stays, for what remains over 280 ps.
+
 **Clock.** The trunks keep their plan: the foot, the hub and T1's south tap stand on T1's centre line in row r0,
 the taps of the r1 and r2 pairs and T1's head on its northern centre line; the half-way repeater between the hub
 and the r1 tap now also takes the 16 um step between the two centre lines (123.98 and 108.00 um). The offsets'
