@@ -235,10 +235,11 @@ A row stays open until its test or run has passed.
        then kill); no case failed.
      - the kill run's phase of transfers in and after the cycle of an allocation; every run of the
        testbench; the top's sign-off
-     - open until the top's sign-off shows no branch input path beyond its first register: on the release
-       1.1 run (1882aa8) the top's sign-off passes, setup +31.4 ps at SS, so no branch input path misses, but
-       the run's record does not show where the branch inputs end; the flow's port reach on top_final_4
-       ends them at ``u_bcast.br_*_q`` and ``alloc_ready``
+     - closed: on a rebuild of release 1.1 (1882aa8; the same placed cells and slack-only sign-off figures as
+       its run, runs/release_1_1.rst, "Worst paths"), ``make branch-fanout`` found that the 32 branch input
+       ports reach 38 endpoints: their own 32 registers in ``u_bcast`` (``br_res_q``, ``br_tail_idx_q``,
+       ``br_tail_seq_q``, ``br_kill_q``, ``br_valid_q``), the five clock gates of those registers and the
+       register of ``alloc_ready``, and nothing beyond; the release's top sign-off passed setup, +31.4 ps at SS
 
 Hold budgets, clock padding and broadcast trees
 -----------------------------------------------

@@ -77,10 +77,10 @@ T1 in r0      88 um  88.128 um           next step of 0.432 um; width from the g
 T1 north      56 um  56.160 um           next step of 0.432 um; width from the global route
 channels      10 um  9.936 um            last step of 0.432 um within 10 um (both)
 T2            68 um  68.256 um           next step of 0.432 um; width from the global route
-S1            63 um  71.28 um            next step of 8.64 um for row r1
+S1            72 um  79.92 um            next step of 8.64 um for row r1
 r1 to r2 gap  0      2.16 um             next step of 8.64 um for row r2
-die                  486.00 x 429.84 um  sum of the columns and of the rows
-notch                260.06 x 239.76 um  from (225.94, 190.08): 29.8% of the bounding box
+die                  486.00 x 438.48 um  sum of the columns and of the rows
+notch                260.06 x 239.76 um  from (225.94, 198.72): 29.3% of the bounding box
 ============  =====  ==================  =================================================
 
 Banks west of their trunk are mirrored so that every pin edge faces a trunk:
@@ -92,10 +92,10 @@ u_bank0     c0 r0  (0.000, 0.000)         MY
 u_bank1     c1 r0  (168.048, 0.000)       R0
 u_bank2     c2 r0  (257.904, 0.000)       MY
 u_bank3     c3 r0  (406.080, 0.000)       R0
-u_bank4     c0 r1  (0.000, 190.080)       MY
-u_bank5     c1 r1  (136.080, 190.080)     R0
-u_bank6     c0 r2  (0.000, 311.040)       MY
-u_bank7     c1 r2  (136.080, 311.040)     R0
+u_bank4     c0 r1  (0.000, 198.720)       MY
+u_bank5     c1 r1  (136.080, 198.720)     R0
+u_bank6     c0 r2  (0.000, 319.680)       MY
+u_bank7     c1 r2  (136.080, 319.680)     R0
 ==========  =====  =====================  ===========
 
 Releases 1.0 and 1.1 had T1 at 88 um over the whole height, S1 at 79.92 um, a die of 486.00 x 438.48 um and a
@@ -180,14 +180,20 @@ placed cells           --          41,884      42,376      47,935      42,376
   globally, but T1 in row r0 rises to 59%, the hub to 85% and 91%, and T2's extra width carries nothing.
 - e3 keeps the spine at 79.92 um and reaches 29.3%, within a third of a point of the window's edge.
 - e2 narrows T1 north of the spine and takes one row step (8.64 um) off the spine: 29.8% in a smaller box
-  (208,902 um2), no overflow, the best setup slack at placement and the fewest cells. **e2 is the outline of
-  release 1.2.** Its weak spot is the hub, whose M2 and M3 the global route uses at 81% and 83% (release 1.1: 65%
+  (208,902 um2), no overflow, the best setup slack at placement and the fewest cells. e2 was chosen first. Its weak spot is the hub, whose M2 and M3 the global route uses at 81% and 83% (release 1.1: 65%
   and 73%); the detailed route of the chosen outline is the test of it.
 
 The window of 29 to 31% is the project's reading of the requirements' "about 30%" (the floorplan checker holds it).
 Three arrangements within the die goal and the window placed and routed globally, so the project's fallback for a
 notch short of 29% (a pending row ``notch_share``) is not needed. Should e2 fail its detailed route at the hub, e3
 is the next choice: the lowest use at the hub and on S1 east, at 29.3%.
+
+e2 failed there. In both of its release runs (runs/release_1_2_candidate.rst) the spans from the spine's middle
+node to T1's junction nodes, about 135 um across the hub, routed with detours and read up to 488 ps of slew after
+repair. Splitting them on the routed layout broke the route. On e3's placement the global route read 208 tree
+spans over 240 ps, against 576 on e2's, and 101 over 280 ps against 336 (trial build tB). **e3 is therefore the
+outline of release 1.2** from the commit that follows those runs. The tables above give e3's parts; e2's differ in
+S1 (63 um set, 71.28 um drawn), the die (486.00 x 429.84 um, 29.85%) and rows r1 and r2 (8.64 um lower).
 
 The placed cells of the trials differ mainly in setup repair buffers (``rebuffer*``): 11,304 on e2, 11,888 on w and
 15,311 on e3, whose taller spine lengthens the paths from the notch's registers to the west arm; e2 and w reach the

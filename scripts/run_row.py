@@ -58,7 +58,14 @@ def main():
     log = args.build / "logs" / LOGS.get(args.stage, "")
     if args.stage in LOGS and log.is_file():
         overflow = last_overflow(log)
-    drc = drc_count(args.build / "reports" / "route.drc.rpt") if args.stage in ("route", "final") else None
+    drc = None
+    if args.stage == "route":
+        drc = drc_count(args.build / "reports" / "route.drc.rpt")
+    elif args.stage == "final":
+        # the last router report of the final stage's ECO steps (marker rounds, tree spans, clock layers),
+        # else the route stage's
+        reports = sorted(args.build.glob("reports/*.drc.rpt"), key=lambda path: path.stat().st_mtime)
+        drc = drc_count(reports[-1]) if reports else None
 
     row = {
         "run": args.run,

@@ -11,7 +11,12 @@ set trunk1_width 88.0
 # front of the banks' pin edges, trial e1; 56 um leaves them room.)
 set trunk1_north_width 56.0
 set trunk2_width 68.0
-set spine_height 63.0
+# The spine keeps release 1.1's 72 um (79.92 um drawn; notch 29.3%, arrangement
+# e3). At 63 um (e2) the spans from the spine's middle node to T1's junction
+# routed with detours through the hub and read up to 488 ps after repair in
+# both release runs of that outline; on e3's placement the global route read
+# 208 tree spans over 240 ps against 576.
+set spine_height 72.0
 set notch_channel 10.0
 
 # Banks by column and row. Copies west of their trunk are mirrored (MY) so

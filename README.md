@@ -15,6 +15,12 @@ dc9acb3. Each release is built again from its commit hash: `git checkout 1882aa8
 work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
 causes.
 
+**Release 1.2 is not released.** Its outline, with the notch at 29.85% of the bounding box as requirements item 6
+asks, is in the flow since commit 1400f9d. Two release runs of it, of commits 1400f9d and 7e48b36, failed in the
+top's final stage, so no sign-off ran on them (runs/release_1_2_candidate.rst). The spans of the broadcast trees
+from the spine to T1's junction cross the narrower hub with detours, and splitting them after detailed routing
+breaks the route. The figures below are release 1.1's.
+
 ![The routed top with its eight banks (release 1.1, commit 1882aa8)](runs/top_final_7.png)
 
 ## Targets and results
@@ -107,8 +113,9 @@ Closed:
   a changed copy of the RTL that it reads (`make proofs-bad`, 9 changed copies; doc/surviving_mutants.rst).
   Two of the proofs (`bank_age_order`, commit 925e697, and `reset_after_grant`, commit 1f9a717) came after the
   release commit; the proofs read only the RTL, which they share with it.
-- The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5,
-  runs/top_final_4.rst).
+- The top's setup miss of top_signoff_2: the branch inputs now end at their first register (review row P-5):
+  on a rebuild of release 1.1, `make branch-fanout` finds the 32 branch inputs reaching only their own registers,
+  those registers' clock gates and the register of `alloc_ready`.
 - The hold miss on store-data inputs: the flow now reads the port budgets on estimated or extracted wires, as
   the sign-off does; the remaining difference (5.8 ps on the worst path) sets the ECO's hold margin.
 - The slew pin: the top's layout stages keep slews 20 ps under the cells' limit.
@@ -128,9 +135,18 @@ Closed:
 
 Open:
 
-- Tree spans of 150 to 200 um from one ``BUFx12f`` are mended in the ECO by a buffer half way; a lasting fix is to
-  plan a repeater in the middle of the trees' spans longer than about 140 um at the floorplan (trial build trialB
-  showed that holding them to M4-M7 alone makes them worse).
+- Release 1.2 (the notch at 29 to 31% of the bounding box): the outline, its plan with five arrangements, the
+  review of the plan (design review rows R2-1 to R2-13), the floorplan checker's 29-31% window with release 1.1's
+  outline as a planted case, planned repeaters on tree spans over 140 um, and a route-stage split of tree spans
+  on the global route's wires have landed. Both release runs failed in the top's final stage
+  (runs/release_1_2_candidate.rst): after repair, 128 and then 120 spans from the spine's middle node into T1's
+  junction nodes, about 135 um apart and routed up to 199 um through the hub, read 280 to 488 ps of slew. Their
+  split on the routed layout left 4,616 and then 17,334 router violations. The next step is judged at placement
+  and global route. Trial tA, a planned repeater on every span over 100 um, was stopped after placement (5,408
+  repeaters, setup +25.6 ps against +85.6 ps). Trial tB, the plan's fallback e3 (spine 72 um, notch 29.3%), is
+  reported below. Release 1.1's setup and hold slack, slews and IR therefore stand as the figures, and the 1.1
+  against 1.2 table is not written yet.
+- Tree spans of 150 to 200 um from one ``BUFx12f`` are mended in release 1.1's ECO by a buffer half way.
 - Cell target (at most 230,000 placed cells): missed at 252,666 in release 1.1 (251,131 on the first candidate); power
   target (other than the register files at most 79.6 mW): missed at 88.73 mW. Both stand in signoff/pending with their causes.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
