@@ -381,7 +381,8 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - note
      - Figure corrected.
      - floorplan checker, notch window 29-31%
-     - open: until the release 1.2 run
+     - closed: the floorplan checker passes the outline at 29.3% (e3, the fallback that was run; e2 computes to
+       29.85%) on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
    * - R2-2
      - The requirements give "about 30%"; the 29-31% window, the 213,200 um2 die goal and the fallback row are
        not requirements.
@@ -393,23 +394,26 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
    * - R2-3
      - The pin table's slots were release 1.1's (north 1355, west 1335).
      - minor
-     - Slots taken from the release 1.2 floorplan's log (north 840, west 1181).
+     - Slots taken from the release 1.2 floorplan's log (e2: north 840, west 1181; e3, the released outline:
+       north 840, west 1335).
      - floorplan log; floorplan checker, pin edges
-     - open: until the release 1.2 run
+     - closed: pin edges pass with these slots on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
    * - R2-4
      - The step between T1's two centre lines is 16 um, not 28; the skew and offset bounds are asserted, not
        estimated.
      - minor
      - Figure corrected; the offsets' bounds are cited from the flat timing.
      - flat timing: skew at most 100 ps, offsets within 40/30/20 ps
-     - open: until the release 1.2 run
+     - open: on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst the skew through the hierarchy is 79.0 ps at SS (at most 100), but
+       flat timing fails the offsets of u_bank0 and u_bank1 at FF, +21.0 and +21.5 ps against 20
    * - R2-5
      - The hub region loses about 30% of its area but keeps its registers, where the global route already uses
        81%/83% of M2/M3.
      - major
      - Not changed; the detailed route of the chosen outline is the test.
      - the top's detailed route with no violations; the rule checker's padding count
-     - open: until the release 1.2 run
+     - closed for e3: the detailed route and every ECO round end with no violation on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst;
+       on e2 (the first and second candidates) the hub broke the final stage's route
    * - R2-6
      - No fallback is named if e2 fails at the hub.
      - minor
@@ -428,35 +432,38 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - Not changed: the planned places give spans under 280 um (the spine repeater splits the spine); the ECO
        splits any span whose slew still reads over 280 ps.
      - the sign-off's slew check at the top
-     - open: until the release 1.2 run
+     - closed: the top's electrical check passes, worst slew 302.4 ps against 320, on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
    * - R2-9
      - Hold at the fast corner is not planned.
      - minor
      - Not changed: the flow repairs hold at both corners with its margins.
      - flat timing at FF; the top's sign-off hold
-     - open: until the release 1.2 run
+     - closed: flat hold +11.5 ps at FF and the top's sign-off hold +10.3 ps at FF on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
    * - R2-10
      - The VDD bumps at x 242 um lie in the notch, so u_bank5 and u_bank7 get VDD from x 192 um only.
      - minor
      - Not changed; the project's IR sum adds the bank's and the top's drop against 3% a rail.
      - the sign-off's IR check; the IR sum
-     - open: until the release 1.2 run
+     - open: the top's IR check stopped on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst, since 32 feed points in the sign-off
+       configuration were release 1.1's and lay in the new notch; they are generated again from the release 1.2
+       floorplan in the commit after that run
    * - R2-11
      - The rule checker is not named among the plan's tests.
      - minor
      - It runs at both levels in every ``make signoff``.
      - the manufacturability rule checker, both levels
-     - open: until the release 1.2 run
+     - closed: 0 padding, 0 reserved-track and 0 clock-layer findings at both levels on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
    * - R2-12
      - The scan ports' 500 ps functional budget is not a requirement.
      - note
      - The budget is the timing constraints document's port budget for every top port in the functional mode,
        where scan ports are unconstrained inputs of the timer; no change.
      - the top's sign-off, functional and shift modes
-     - open: until the release 1.2 run
+     - open: the top's sign-off fails on its IR check alone on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst; slack passes in the
+       functional and shift modes
    * - R2-13
      - Edges and channels hold.
      - note
      - none
      - floorplan checker, pin edges and plain channels
-     - open: until the release 1.2 run
+     - closed: pin edges and plain channels pass on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst

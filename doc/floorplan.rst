@@ -377,8 +377,8 @@ the groups of an edge share its stretch by pin count, in the order given.
 ==========================  ===================================================================  ======  ====  =====
 edge                        ports, in order                                                      layers  pins  slots
 ==========================  ===================================================================  ======  ====  =====
-west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``              M4, M6  722   1181
-notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                  M4, M6  251   648
+west, S1's span             ``ld0_*`` and ``fwd0_*``, then ``ld1_*`` and ``fwd1_*``              M4, M6  722   1335
+notch west-facing, 40 um    ``alloc_*``, ``sta0_*``, ``sta1_*``                                  M4, M6  251   647
 notch south-facing, 120 um  ``std0_data``, the controls of both, ``std1_data``                   M5, M7  562   1869
 north, T1's north span      ``drain_*``, the chains of banks 4 to 7                              M5, M7  359   840
 south, T2's span            the chains of banks 2 and 3, ``scan_out[25]``                        M5, M7  13    985

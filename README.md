@@ -15,11 +15,15 @@ dc9acb3. Each release is built again from its commit hash: `git checkout 1882aa8
 work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
 causes.
 
-**Release 1.2 is not released.** Its outline, with the notch at 29.85% of the bounding box as requirements item 6
-asks, is in the flow since commit 1400f9d. Two release runs of it, of commits 1400f9d and 7e48b36, failed in the
-top's final stage, so no sign-off ran on them (runs/release_1_2_candidate.rst). The spans of the broadcast trees
-from the spine to T1's junction cross the narrower hub with detours, and splitting them after detailed routing
-breaks the route. The figures below are release 1.1's.
+**Release 1.2 is not released.** Its outline puts the notch within the 29 to 31% window, for requirements item 6.
+Three release runs were made (runs/release_1_2_candidate.rst). The first two, of commits 1400f9d and 7e48b36, used
+outline e2 (29.85%) and failed in the top's final stage: the spans of the broadcast trees from the spine to T1's
+junction crossed the narrower hub with detours, and splitting them after detailed routing broke the route. The
+third, of commit 09ea849, used the plan's fallback e3 (29.3%). It gave SIGNOFF PASS at the bank, but SIGNOFF FAIL
+at the top on its IR check alone, because 32 feed points in the sign-off configuration were release 1.1's and lay in
+the new notch. In its project checks flat timing failed too: the top's registers sit 21.0 and 21.5 ps later than
+banks 0 and 1 at FF, against 20 ps. Every other check passed. The feed points are generated again from the new
+floorplan in the commit after that run. The figures below are release 1.1's.
 
 ![The routed top with its eight banks (release 1.1, commit 1882aa8)](runs/top_final_7.png)
 
@@ -45,7 +49,7 @@ at both levels and the project's checks on the same build. Release 1.0's figures
 | SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_1 |
 | manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_1 |
 | bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_1 |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um) | floorplan checker, 13 of 13, release_1_1 |
+| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um); 29.3% on the release 1.2 outline, not released | floorplan checker, 13 of 13, release_1_1; release 1.2 candidate run 09ea849 |
 | cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | release_1_1, bank |
 | cells of the top's own logic | about 16,000 | 14,679 synthesised, 56,426 placed | release_1_1, top |
 | cells of the whole block | about 208,000 (this work's target: at most 230,000) | 252,666 placed (1.21 times); missed | `make cell-breakdown`, release_1_1 |
@@ -135,17 +139,17 @@ Closed:
 
 Open:
 
-- Release 1.2 (the notch at 29 to 31% of the bounding box): the outline, its plan with five arrangements, the
-  review of the plan (design review rows R2-1 to R2-13), the floorplan checker's 29-31% window with release 1.1's
-  outline as a planted case, planned repeaters on tree spans over 140 um, and a route-stage split of tree spans
-  on the global route's wires have landed. Both release runs failed in the top's final stage
-  (runs/release_1_2_candidate.rst): after repair, 128 and then 120 spans from the spine's middle node into T1's
-  junction nodes, about 135 um apart and routed up to 199 um through the hub, read 280 to 488 ps of slew. Their
-  split on the routed layout left 4,616 and then 17,334 router violations. The next step is judged at placement
-  and global route. Trial tA, a planned repeater on every span over 100 um, was stopped after placement (5,408
-  repeaters, setup +25.6 ps against +85.6 ps). Trial tB, the plan's fallback e3 (spine 72 um, notch 29.3%), is
-  reported below. Release 1.1's setup and hold slack, slews and IR therefore stand as the figures, and the 1.1
-  against 1.2 table is not written yet.
+- Release 1.2 (the notch at 29 to 31% of the bounding box). These have landed: the outline, its plan with five
+  arrangements, the review of the plan (design review rows R2-1 to R2-13), the floorplan checker's 29-31% window
+  with release 1.1's outline as a planted case, planned repeaters on tree spans over 140 um, and a route-stage
+  split of tree spans on the global route's wires. Outline e2 failed twice in the top's final stage. Outline e3
+  (commit 09ea849) passed every check but two: the top's IR check, which stopped on stale feed points (they are
+  generated again in the next commit, not yet judged by a whole sign-off), and the flat timing's clock offsets of
+  banks 0 and 1 at FF (+21.0 and +21.5 ps against 20). Fixing the offsets takes a change to the top's clock taps.
+  On that run the top's setup margin fell from +31.4 to +17.6 ps, with one more planned repeater on the worst path;
+  hold at FF fell from +11.4 to +10.3 ps, and the worst slew rose from 292.9 to 302.4 ps. Placed cells rose to
+  253,038 and power other than the register files to 91.52 mW, so both targets are missed by more than in
+  release 1.1. The 1.1 against 1.2 table waits for a release run of 1.2.
 - Tree spans of 150 to 200 um from one ``BUFx12f`` are mended in release 1.1's ECO by a buffer half way.
 - Cell target (at most 230,000 placed cells): missed at 252,666 in release 1.1 (251,131 on the first candidate); power
   target (other than the register files at most 79.6 mW): missed at 88.73 mW. Both stand in signoff/pending with their causes.
@@ -161,7 +165,7 @@ Open:
   legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every corner; no lock-up
   latch stands where a scan chain crosses between clock taps (the scan flush and the paired equivalence cannot
   follow one), so those 17 crossings are left to hold repair; the register files' timing and power rest on the
-  kit's fake model (H-10); the notch is 25.7% against about 30% (H-8).
+  kit's fake model (H-10); release 1.1's notch is 25.7% against about 30%; the release 1.2 outline's 29.3% is not yet released (H-8).
 
 ## Using the repository
 
