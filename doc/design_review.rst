@@ -446,7 +446,8 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - the sign-off's IR check; the IR sum
      - open: the top's IR check stopped on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst, since 32 feed points in the sign-off
        configuration were release 1.1's and lay in the new notch; they are generated again from the release 1.2
-       floorplan in the commit after that run
+       floorplan in commit f3344a7, and ``--only ir`` on the same layout with them passed (2.608% VDD, 2.143%
+       VSS at the top; IR sum 2.758% / 2.288%), which is not a whole sign-off
    * - R2-11
      - The rule checker is not named among the plan's tests.
      - minor

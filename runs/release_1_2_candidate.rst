@@ -108,6 +108,12 @@ were given back to repair, 29 spans were split after repair, and the router then
      - 7 of 7 pass; 9 of 9 changed copies fail as required
      - the same
 
+After the run, the feed points were generated again from this build's floorplan (``make stq_top-sources``, commit
+f3344a7), and ``signoff run signoff/stq_top.toml --only ir`` ran on the same layout with them, in a folder of its own.
+It gave ``PASS  ir  2 of 2 items passed`` with a top drop of 2.608% on VDD (464 feed points) and 2.143% on VSS, but
+its verdict is ``SIGNOFF PARTIAL``, not a sign-off. ``make ir-sum`` on that report and the bank's gave 2.758% VDD
+and 2.288% VSS against 3%: PASS.
+
 Main figures, top (the bank's are release 1.1's: setup +71.3 ps at SS, hold +7.9 ps at FF, worst slew 208.3 ps):
 
 .. list-table::
@@ -129,8 +135,8 @@ Main figures, top (the bank's are release 1.1's: setup +71.3 ps at SS, hold +7.9
    * - Clock skew in the level / worst clock slew
      - 62.2 ps / 47.6 ps
      - 52.8 ps / 46.9 ps
-   * - Static IR drop
-     - not measured (check stopped)
+   * - Static IR drop, VDD / VSS
+     - 2.608% / 2.143% (``--only ir`` with the regenerated feed points)
      - 2.354% / 2.051%
    * - Placed cells, top / whole block
      - 56,798 / 253,038

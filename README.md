@@ -22,8 +22,10 @@ junction crossed the narrower hub with detours, and splitting them after detaile
 third, of commit 09ea849, used the plan's fallback e3 (29.3%). It gave SIGNOFF PASS at the bank, but SIGNOFF FAIL
 at the top on its IR check alone, because 32 feed points in the sign-off configuration were release 1.1's and lay in
 the new notch. In its project checks flat timing failed too: the top's registers sit 21.0 and 21.5 ps later than
-banks 0 and 1 at FF, against 20 ps. Every other check passed. The feed points are generated again from the new
-floorplan in the commit after that run. The figures below are release 1.1's.
+banks 0 and 1 at FF, against 20 ps. Every other check of `make signoff` passed; the release bars and the
+hand-off did not run. The feed points are generated again from the new
+floorplan in commit f3344a7; with them, `signoff run --only ir` on the same layout passed (top 2.608% VDD; IR sum
+2.758% VDD, 2.288% VSS against 3%), which is a partial run, not a sign-off. The figures below are release 1.1's.
 
 ![The routed top with its eight banks (release 1.1, commit 1882aa8)](runs/top_final_7.png)
 
@@ -143,8 +145,8 @@ Open:
   arrangements, the review of the plan (design review rows R2-1 to R2-13), the floorplan checker's 29-31% window
   with release 1.1's outline as a planted case, planned repeaters on tree spans over 140 um, and a route-stage
   split of tree spans on the global route's wires. Outline e2 failed twice in the top's final stage. Outline e3
-  (commit 09ea849) passed every check but two: the top's IR check, which stopped on stale feed points (they are
-  generated again in the next commit, not yet judged by a whole sign-off), and the flat timing's clock offsets of
+  (commit 09ea849) passed every check but two: the top's IR check, which stopped on stale feed points (generated again in commit f3344a7;
+  `--only ir` then passed on the same layout, not yet a whole sign-off), and the flat timing's clock offsets of
   banks 0 and 1 at FF (+21.0 and +21.5 ps against 20). Fixing the offsets takes a change to the top's clock taps.
   On that run the top's setup margin fell from +31.4 to +17.6 ps, with one more planned repeater on the worst path;
   hold at FF fell from +11.4 to +10.3 ps, and the worst slew rose from 292.9 to 302.4 ps. Placed cells rose to
