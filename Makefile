@@ -39,7 +39,7 @@ floorplan_SCRIPTS := $(LIB)/setup.tcl $(LIB)/floorplan.tcl $(LIB)/power.tcl $(LI
 place_SCRIPTS := $(LIB)/setup.tcl $(LIB)/place.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
 cts_SCRIPTS := $(LIB)/setup.tcl $(LIB)/clock.tcl $(LIB)/scan.tcl $(LIB)/reports.tcl
 route_SCRIPTS := $(LIB)/setup.tcl $(LIB)/route.tcl $(LIB)/spans.tcl $(LIB)/reports.tcl
-final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/spans.tcl $(LIB)/clock_layers.tcl $(LIB)/reports.tcl scripts/mfg_check.py
+final_SCRIPTS := $(LIB)/setup.tcl $(LIB)/eco.tcl $(LIB)/clock_offsets.tcl $(LIB)/spans.tcl $(LIB)/clock_layers.tcl $(LIB)/reports.tcl scripts/mfg_check.py
 
 floorplan_BLOCK := setup.tcl floorplan.tcl
 place_BLOCK := setup.tcl

@@ -224,6 +224,16 @@ the same placement the global route read the tree nodes' input slews as 240 to 2
 182, 320 to 360 on 113 and 360 to 450 on 41; the split took 576 spans, 488 of them into T1's junction nodes. The
 final stage's split on the routed wires stays, for what remains over 280 ps.
 
+The routes that follow that split can still take a net round a detour. On the trial build ``t_off`` (the clock
+offsets step below, on the route of commit 09ea849) the span from ``bcast_spine6067`` to ``bcast_t16065`` was routed
+123.6 um at the route stage and 194.4 um at the end of the final stage, 101.6 um apart: 565 ps at its load on the
+flow's extraction, 523 ps in the sign-off, against the cells' 320. Timing repair had also left one bank output
+(``u_bank5/resp_data[238]``) running 184 um to three loads at 381 ps. The flow's extraction found nine load pins
+over its 300 ps, six over 320, and the sign-off's electrical check failed. The final stage therefore ends, after the
+clock layers' rounds, with up to three rounds that give every load pin over 300 ps on the final wires a buffer half
+way from its driver (``split_slow_loads`` in ``flow/lib/spans.tcl``: ``eco_span*`` with a ``BUFx12f`` on a tree
+span, ``load_slew_eco*`` with a ``BUFx6f`` elsewhere), route the changed nets and run the clock layers' rounds again.
+
 **Clock.** The trunks keep their plan: the foot, the hub and T1's south tap stand on T1's centre line in row r0,
 the taps of the r1 and r2 pairs and T1's head on its northern centre line; the half-way repeater between the hub
 and the r1 tap now also takes the 16 um step between the two centre lines (123.98 and 108.00 um). The offsets'
@@ -569,6 +579,33 @@ earliest bank (u_bank7, the mean of its earliest and latest pin) at the slow cor
 and 27 ps. Both lie over the plan's figures: routing moves the taps' mean latencies by -10 to +13 ps at the slow
 corner from the balance struck before routing (trial ``clock_pads_t6``), and within a tap the gates' registers still
 spread by up to 19 ps in the blend of corners (``clock_pads_1``).
+
+**The bank taps on extracted wires.** On the third release 1.2 candidate (commit 09ea849) routing moved the taps
+apart again: the clock pins of u_bank0 and u_bank1, on T1's south tap beside the hub, read 306.7 ps at the slow
+corner at the clock stage and 302.8 ps in the sign-off, while those of u_bank6 and u_bank7, at the end of the r1
+repeater's trunk, went from 296.9 to 321.8 ps, and the inputs of the top's register taps came 6 to 42 ps later than
+estimated. The south tap reaches its latency through six pads, whose cell delay the estimate models well; the other
+taps through long trunk wires, which come out later routed and extracted. Neither the extraction rules in the
+placement's estimate (about half of the difference on the register taps, none on the bank taps) nor the global
+route's wires (banks 6 and 7 at 302.5 ps, the sign-off 321.8) foretold it. Flat timing then put the top's
+registers 21.0 and 21.5 ps after u_bank0 and u_bank1 at FF, against 20 ps.
+
+The final stage therefore measures, on its own extraction and before timing repair, each bank tap's offset as flat
+timing defines it: at each of the flow's corners, the mean over the top's registers on ``clk`` of the middle of the
+early and late arrival, less the same mean over the tap's banks with the middle of the earliest and latest clock
+tree path that the bank's timing view gives for the slew at its pin (``flow/lib/clock_offsets.tcl``). A pad's delay
+is the mean step between the pad buffers of the clock stage's chains on the same wires (85 steps: 20.0 ps at the slow
+corner, 11.0 ps at the fast one on 09ea849's final layout). A tap gets ``BUFx2`` pads in front of it one at a time
+while each pad lowers the largest share of a bound over the two corners (40 ps slow, 20 ps fast) by at least 0.25,
+since the flow's extraction and the sign-off's differ by up to 8 ps at the slow corner and 6 ps at the fast one on
+these trunks; the new nets are routed incrementally and extracted again before repair. On 09ea849's final layout the
+step reads, in ps at slow / fast: T1 south +33.8 / +15.2 (the sign-off's flat timing: +36.0 / +21.0), T1 r1 +25.3 /
+-0.2, T1 r2 +25.9 / -6.9, T2 south +39.4 / -4.5 (the sign-off: +31.7 / -7.0); it gives T1 south one pad, which
+takes its largest share from 0.84 to 0.35, and the others none. On the trial build ``t_off`` (this step on the
+route of 09ea849) it read +31.7 / +14.1 ps for T1 south before and +12.0 / +3.3 ps after its one pad, and flat timing
+on the sign-off's extraction of that layout (``signoff run --only slack,clocks,electrical``) put the offsets of
+u_bank0 at +17.9, +12.8 and +11.0 ps at SS, TT and FF (09ea849: +36.0, +25.8, +21.0) and every bank within its
+bounds, with a skew of 76.2, 52.1 and 49.1 ps.
 
 Scan chains in the order of the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -132,6 +132,38 @@ if {$router_left == 0} {
   # put under the cells' 320.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   time_ports
+  # The banks' clocks against the top's registers on the extracted wires
+  # (flow/lib/clock_offsets.tcl): pad buffers in front of a bank tap that
+  # the routed trunks left early, before repair sees the clocks.
+  source flow/lib/clock_offsets.tcl
+  set_mode func
+  lassign [offset_table $clock_offset_corners] count top offsets
+  offset_report before $clock_offset_corners $count $top $offsets
+  lassign [offset_pad_delays [dict keys $clock_offset_corners]] pairs delays
+  dict for {scene delay} $delays {
+    puts [format "clock offsets: a pad buffer %.1f ps at %s (%d steps of the pad chains)" $delay $scene $pairs]
+  }
+  set offset_nets [offset_insert [offset_pads $clock_offset_corners $offsets $delays $clock_offset_max_pads $clock_offset_gain] \
+    $clock_pad_cell]
+  if {[llength $offset_nets] > 0} {
+    detailed_placement
+    global_route -start_incremental
+    foreach name $offset_nets {
+      set net [[db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/offsets.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    puts "eco: clock offsets: [finish_route] router violations left"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    time_ports
+    set_mode func
+    lassign [offset_table $clock_offset_corners] count top offsets
+    offset_report after $clock_offset_corners $count $top $offsets
+  }
   # A planned tree node whose load pins come within 30 ps of the slew
   # limit on extracted wires is given back to repair, which may then size
   # it or buffer its span: in the release run of ced55b4 one span from a
@@ -181,6 +213,37 @@ if {$router_left == 0} {
   set ::clock_layer_pass after_repair_
   set clock_layer_left [route_clock_layers 5]
   puts "eco: $clock_layer_left trunk nets leave their clock layers after timing repair"
+  # Last rounds on the final wires: every load pin over the flow's slew
+  # limit gets a buffer half way from its driver (split_slow_loads in
+  # flow/lib/spans.tcl), then the clock layers again, up to three rounds.
+  # On the trial build t_off (the clock offsets step on 09ea849's route)
+  # the routes after the span split took the span from bcast_spine6067
+  # round a detour (123.6 um after the route stage, 194.4 um at the end:
+  # 565 ps at bcast_t16065/A, 523 ps in the sign-off), and repair left a
+  # bank output that runs 184 um to three loads (remap52251/A1, 381 ps):
+  # nine pins over 300 ps, six over the cells' 320.
+  for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set slow_nets [split_slow_loads $flow_max_slew $broadcast_root_cell $final_slew_cell eco]
+    if {[llength $slow_nets] == 0} {
+      break
+    }
+    detailed_placement
+    global_route -start_incremental
+    foreach name $slow_nets {
+      set net [[db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/slews_$round.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    puts "eco: slews, round $round: [finish_route] router violations left"
+    set ::clock_layer_pass slews_${round}_
+    set clock_layer_left [route_clock_layers 5]
+    puts "eco: slews, round $round: $clock_layer_left trunk nets leave their clock layers"
+  }
 } else {
   puts "eco: no repair on extracted wires, since the route is not clean"
 }

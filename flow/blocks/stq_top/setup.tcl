@@ -223,6 +223,14 @@ set clock_register_trunk_offset 4.0
 set clock_gate_fence 1.5
 # weight of the fast corner against the slow one in the taps' balance
 set clock_fast_weight 2.0
+# The final stage's balance of the bank taps on extracted wires
+# (flow/lib/clock_offsets.tcl): the flow's corners with the timing views'
+# tags and the bounds of flat timing's offsets (SS 40 ps, FF 20 ps), the
+# most pads a tap may get, and the least share of a bound that a pad must
+# win.
+set clock_offset_corners {slow {tag slow bound 40} fast {tag fast bound 20}}
+set clock_offset_max_pads 3
+set clock_offset_gain 0.25
 set setup_margin 10
 set hold_margin 5
 
@@ -240,3 +248,6 @@ set flow_max_slew 300
 # route of the split left 4,616 violations, and routing the nets they named
 # again made it worse (121,316 after three rounds).
 set route_span_slew 240
+# buffer of the final stage's last slew rounds on nets other than the
+# broadcast trees' spans
+set final_slew_cell BUFx6f_ASAP7_75t_L
