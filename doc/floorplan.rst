@@ -233,6 +233,9 @@ over its 300 ps, six over 320, and the sign-off's electrical check failed. The f
 clock layers' rounds, with up to three rounds that give every load pin over 300 ps on the final wires a buffer half
 way from its driver (``split_slow_loads`` in ``flow/lib/spans.tcl``: ``eco_span*`` with a ``BUFx12f`` on a tree
 span, ``load_slew_eco*`` with a ``BUFx6f`` elsewhere), route the changed nets and run the clock layers' rounds again.
+On a second trial of the final stage on the same route (the same trial build) the rounds split 7 nets, then 1, then
+none; ``signoff run --only slack,clocks,electrical`` on that layout passed, with the worst slew 283.6 ps
+(``bcast_p455402/A``, SS), setup +11.4 ps (SS) and hold +10.9 ps (FF).
 
 **Clock.** The trunks keep their plan: the foot, the hub and T1's south tap stand on T1's centre line in row r0,
 the taps of the r1 and r2 pairs and T1's head on its northern centre line; the half-way repeater between the hub
