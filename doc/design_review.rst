@@ -323,9 +323,9 @@ run that covers it.
    * - H-8
      - The notch is 25.7% of the bounding box against the requirements' about 30%.
      - minor
-     - Not changed in this work (the outline stays); recorded as a deviation in the README.
+     - Not changed in releases 1.0 and 1.1 (recorded as a deviation in their README); release 1.2 draws outline e3.
      - floorplan check
-     - open
+     - closed: 29.3% (window 29 to 31%) in the release 1.2 run, b4c4576, runs/release_1_2.rst
    * - H-9
      - The reason given for leaving ``scan_en`` free in shift reads as if the gate stopped clock edges.
      - minor
@@ -404,8 +404,10 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - minor
      - Figure corrected; the offsets' bounds are cited from the flat timing.
      - flat timing: skew at most 100 ps, offsets within 40/30/20 ps
-     - open: on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst the skew through the hierarchy is 79.0 ps at SS (at most 100), but
-       flat timing fails the offsets of u_bank0 and u_bank1 at FF, +21.0 and +21.5 ps against 20
+     - closed: flat timing passes in the release 1.2 run, b4c4576, runs/release_1_2.rst: skew 76.7 ps at SS (at most
+       100), offsets +18.0 to +32.7 ps at SS, +1.1 to +13.4 at TT and -8.1 to +11.6 at FF (bounds 40/30/20), after
+       the final stage's pad in front of T1's south tap (floorplan document, "Clock"); on the third candidate,
+       09ea849, u_bank0 and u_bank1 had failed at FF with +21.0 and +21.5 ps
    * - R2-5
      - The hub region loses about 30% of its area but keeps its registers, where the global route already uses
        81%/83% of M2/M3.
@@ -432,22 +434,25 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - Not changed: the planned places give spans under 280 um (the spine repeater splits the spine); the ECO
        splits any span whose slew still reads over 280 ps.
      - the sign-off's slew check at the top
-     - closed: the top's electrical check passes, worst slew 302.4 ps against 320, on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
+     - closed: the top's electrical check passes, worst slew 283.6 ps against 320, in the release 1.2 run, b4c4576,
+       runs/release_1_2.rst (302.4 ps on the third candidate, 09ea849), after the final stage's last rounds split 8
+       more load pins over 300 ps
    * - R2-9
      - Hold at the fast corner is not planned.
      - minor
      - Not changed: the flow repairs hold at both corners with its margins.
      - flat timing at FF; the top's sign-off hold
-     - closed: flat hold +11.5 ps at FF and the top's sign-off hold +10.3 ps at FF on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
+     - closed: flat hold +11.5 ps at FF and the top's sign-off hold +10.9 ps at FF in the release 1.2 run, b4c4576,
+       runs/release_1_2.rst
    * - R2-10
      - The VDD bumps at x 242 um lie in the notch, so u_bank5 and u_bank7 get VDD from x 192 um only.
      - minor
      - Not changed; the project's IR sum adds the bank's and the top's drop against 3% a rail.
      - the sign-off's IR check; the IR sum
-     - open: the top's IR check stopped on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst, since 32 feed points in the sign-off
-       configuration were release 1.1's and lay in the new notch; they are generated again from the release 1.2
-       floorplan in commit f3344a7, and ``--only ir`` on the same layout with them passed (2.608% VDD, 2.143%
-       VSS at the top; IR sum 2.758% / 2.288%), which is not a whole sign-off
+     - closed: the top's IR check passes in the release 1.2 run, b4c4576, runs/release_1_2.rst (2.756% VDD, 2.091%
+       VSS), and the IR sum gives 2.905% / 2.237% against 3%; on the third candidate, 09ea849, it had stopped on 32
+       feed points of release 1.1 that lay in the new notch, generated again from the floorplan since commit
+       f3344a7. The margin on VDD is 0.095 points
    * - R2-11
      - The rule checker is not named among the plan's tests.
      - minor
@@ -460,8 +465,8 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - The budget is the timing constraints document's port budget for every top port in the functional mode,
        where scan ports are unconstrained inputs of the timer; no change.
      - the top's sign-off, functional and shift modes
-     - open: the top's sign-off fails on its IR check alone on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst; slack passes in the
-       functional and shift modes
+     - closed: SIGNOFF PASS at the top in the release 1.2 run, b4c4576, runs/release_1_2.rst, with slack passing in
+       the functional and shift modes
    * - R2-13
      - Edges and channels hold.
      - note

@@ -6,7 +6,8 @@ Three release runs of the release 1.2 outline were made (floorplan document, "Th
 used arrangement e2 (notch 29.85% of a 486.00 x 429.84 um bounding box; T1 88 um in row r0 and 56 um north of the
 spine; spine 63 um), and the third used the plan's fallback e3 (spine 72 um, notch 29.3%). The first two failed in
 the top's final stage, on the ECO that splits broadcast tree spans. The third reached sign-off: SIGNOFF PASS at the
-bank, and SIGNOFF FAIL at the top on its IR check alone. Flat timing also failed, on two banks' clock offsets at FF. Release 1.1 (commit 1882aa8) stays the last release. The bank is release 1.1's, unchanged; its stages gave
+bank, and SIGNOFF FAIL at the top on its IR check alone. Flat timing also failed, on two banks' clock offsets at FF. None of
+the three became a release; release 1.2 is the later run of commit b4c4576 (runs/release_1_2.rst). The bank is release 1.1's, unchanged; its stages gave
 the same figures as there (24,530 cells, flow setup +67.1 ps, hold +7.5 ps).
 
 First candidate: commit 1400f9d, stopped

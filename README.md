@@ -7,84 +7,93 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.1 is the last release.** Release 1.1 is commit 1882aa8: a fresh clone of it, beside
-the locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
-bars, every project check passing and the hand-off views read back (runs/release_1_1.rst). Release 1.0 is commit
-dc9acb3. Each release is built again from its commit hash: `git checkout 1882aa8` (1.1) or `git checkout dc9acb3`
-(1.0), then `make release`. The two targets of the
-work since release 1.0, placed cells and power, were missed and stand in signoff/pending with their best figures and
-causes.
+**Status: release 1.2 is the last release.** Release 1.2 is commit b4c4576: a fresh clone of it, beside the
+locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
+bars, every project check passing and the hand-off views read back (runs/release_1_2.rst). Its top has the outline
+that requirements item 6 asks for: the north-east notch is 29.3% of a 486.00 x 438.48 um bounding box (release 1.1:
+25.7%). Release 1.1 is commit 1882aa8 and release 1.0 commit dc9acb3. Each release is built again from its commit
+hash, on a fresh clone beside the locked limits: `git checkout b4c4576` (1.2), `git checkout 1882aa8` (1.1) or `git
+checkout dc9acb3` (1.0), then `make release`. No tag names a release. The two targets of the work since release 1.0,
+placed cells and power, are missed, in release 1.2 by more than in 1.1, and stand in signoff/pending with their
+best figures and causes.
 
-**Release 1.2 is not released.** Its outline puts the notch within the 29 to 31% window, for requirements item 6.
-Three release runs were made (runs/release_1_2_candidate.rst). The first two, of commits 1400f9d and 7e48b36, used
-outline e2 (29.85%) and failed in the top's final stage: the spans of the broadcast trees from the spine to T1's
-junction crossed the narrower hub with detours, and splitting them after detailed routing broke the route. The
-third, of commit 09ea849, used the plan's fallback e3 (29.3%). It gave SIGNOFF PASS at the bank, but SIGNOFF FAIL
-at the top on its IR check alone, because 32 feed points in the sign-off configuration were release 1.1's and lay in
-the new notch. In its project checks flat timing failed too: the top's registers sit 21.0 and 21.5 ps later than
-banks 0 and 1 at FF, against 20 ps. Every other check of `make signoff` passed; the release bars and the
-hand-off did not run. The feed points are generated again from the new
-floorplan in commit f3344a7; with them, `signoff run --only ir` on the same layout passed (top 2.608% VDD; IR sum
-2.758% VDD, 2.288% VSS against 3%), which is a partial run, not a sign-off. The figures below are release 1.1's.
-
-![The routed top with its eight banks (release 1.1, commit 1882aa8)](runs/top_final_7.png)
+![The routed top with its eight banks (release 1.2, commit b4c4576)](runs/top_final_10.png)
 
 ## Targets and results
 
-Every figure below is from the release 1.1 run of commit 1882aa8 (runs/release_1_1.rst): its `make signoff` reports
-at both levels and the project's checks on the same build. Release 1.0's figures are in runs/release_1_0.rst.
+Every figure below is from the release 1.2 run of commit b4c4576 (runs/release_1_2.rst): its `make signoff` reports
+at both levels and the project's checks on the same build. Release 1.1's figures are in runs/release_1_1.rst and
+release 1.0's in runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_1 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_1 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_1 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | release_1_1, bank |
-| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | release_1_1, bank |
-| top: setup at SS, 1.111 ns | slack at least 0 | +31.4 ps | release_1_1, top |
-| top: hold at FF and SS | slack at least 0 | +11.4 ps (FF), +32.1 ps (SS) | release_1_1, top |
-| slew of every pin | at most 320 ps (cells' limit) | 292.9 ps at the top, 208.3 ps in a bank | release_1_1 |
-| detailed route | no violation | 0 at both levels | release_1_1 |
-| timing across the hierarchy, between registers | slack at least 0 | setup +30.3 ps (SS), hold +11.4 ps (FF) | `make flat-timing`, release_1_1 |
-| clock skew through the hierarchy | at most 100 ps | 52.9 ps (SS), 35.8 (TT), 38.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_1 |
-| static IR drop, both levels added | 3% a rail | 2.504% VDD, 2.197% VSS (estimates, see below) | `make ir-sum`, release_1_1 |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_1 |
-| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_1 |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_1 |
-| top: L outline, notch | about 30% | 25.7% (die 486.0 x 438.5 um); 29.3% on the release 1.2 outline, not released | floorplan checker, 13 of 13, release_1_1; release 1.2 candidate run 09ea849 |
-| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | release_1_1, bank |
-| cells of the top's own logic | about 16,000 | 14,679 synthesised, 56,426 placed | release_1_1, top |
-| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 252,666 placed (1.21 times); missed | `make cell-breakdown`, release_1_1 |
-| power other than the register files | this work's target: at most 79.6 mW | 88.73 mW at the typical corner; missed | sign-off power, release_1_1 |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_2 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_2 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_2 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | release_1_2, bank |
+| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | release_1_2, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +11.4 ps | release_1_2, top |
+| top: hold at FF and SS | slack at least 0 | +10.9 ps (FF), +28.9 ps (SS) | release_1_2, top |
+| slew of every pin | at most 320 ps (cells' limit) | 283.6 ps at the top, 208.3 ps in a bank | release_1_2 |
+| detailed route | no violation | 0 at both levels | release_1_2 |
+| timing across the hierarchy, between registers | slack at least 0 | setup +16.0 ps (SS), hold +11.5 ps (FF) | `make flat-timing`, release_1_2 |
+| clock skew through the hierarchy | at most 100 ps | 76.7 ps (SS), 52.6 (TT), 49.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_2 |
+| static IR drop, both levels added | 3% a rail | 2.905% VDD, 2.237% VSS (estimates, see below) | `make ir-sum`, release_1_2 |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_2 |
+| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_2 |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_2 |
+| top: L outline, notch | about 30% (this work: 29 to 31%) | 29.3%: notch 260.1 x 239.8 um in 486.0 x 438.5 um (213,101 um2); plain channels at most 9.94 um | floorplan checker, 13 of 13, release_1_2 |
+| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | release_1_2, bank |
+| cells of the top's own logic | about 16,000 | 14,679 synthesised, 57,361 placed | release_1_2, top |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,601 placed (1.22 times); missed | `make cell-breakdown`, release_1_2 |
+| power other than the register files | this work's target: at most 79.6 mW | 91.55 mW at the typical corner; missed | sign-off power, release_1_2 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
-Release 1.0 against release 1.1 (whole block; runs/top_final_4_cells.rst and runs/release_1_1_cells.rst, both by
+Release 1.1 against release 1.2 (whole block; runs/release_1_1_cells.rst and runs/release_1_2_cells.rst, both by
 `scripts/cell_breakdown.py`):
 
-| figure | release 1.0 (dc9acb3) | release 1.1 (1882aa8) |
+| figure | release 1.1 (1882aa8) | release 1.2 (b4c4576) |
 |---|---|---|
 | sign-off verdicts, bank / top | PASS / PASS | PASS / PASS |
-| placed cells | 273,380 | 252,666 |
-| repair buffers / hold buffers | 59,395 / 32,669 | 48,258 / 17,399 |
-| clock tree cells (the top's latency pads) | 9,122 (3,139) | 6,194 |
-| planned broadcast tree nodes | 0 | 8,048 |
-| power in all / other than the register files | 391.3 / 93.7 mW | 386.9 / 88.7 mW |
-| setup at SS, bank / top | +81.3 / +13.9 ps | +71.3 / +31.4 ps |
-| hold at FF, bank / top | +4.3 / +4.0 ps | +7.9 / +11.4 ps |
-| flat timing: setup SS / hold FF / skew SS | +17.5 / +11.2 / 54.8 ps | +30.3 / +11.4 / 52.9 ps |
+| notch of the L outline | 25.7% | 29.3% |
+| placed cells | 252,666 | 253,601 |
+| repair buffers / hold buffers | 48,258 / 17,399 | 46,349 / 17,840 |
+| planned broadcast tree cells (with span buffers) | 8,048 | 10,413 |
+| power in all / other than the register files | 386.9 / 88.7 mW | 389.7 / 91.6 mW |
+| setup at SS, bank / top | +71.3 / +31.4 ps | +71.3 / +11.4 ps |
+| hold at FF, bank / top | +7.9 / +11.4 ps | +7.9 / +10.9 ps |
+| worst slew, top | 292.9 ps | 283.6 ps |
+| static IR drop at the top, VDD / VSS | 2.354% / 2.051% | 2.756% / 2.091% |
+| flat timing: setup SS / hold FF / skew SS | +30.3 / +11.4 / 52.9 ps | +16.0 / +11.5 / 76.7 ps |
+
+The bank is release 1.1's, with the same figures. At the top the setup margin shrank from +31.4 to +11.4 ps: the worst
+path now runs from u_bank3, at the east end of T2, across the spine into the drain lane's merge: 1,256 ps of data
+path against 1,118 ps for the worst path through the same bank output in release 1.1, most of it in the repair's
+buffering of the owner decode and in slew buffers of the final stage's repair; why repair built it so on the new
+outline was not analysed further. The skew through the hierarchy at SS and the top's IR drop on VDD rose
+too; runs/release_1_2.rst gives the paths and says what was and was not analysed.
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
-1.2 mW to each register file's instance on top of the kit model's power of it: of the 386.9 mW, 298.1 mW are the
+1.2 mW to each register file's instance on top of the kit model's power of it: of the 389.7 mW, 298.1 mW are the
 48 register files (the model's 240.5 mW plus 57.6 mW), so the power and IR figures count both and lie above what
-the requirements take (1.2 mW a macro). The bank's setup margin is below release 1.0's since its placement no longer
-keeps the placer's trial buffers; every other margin grew. The two earlier candidates for release 1.1 are recorded
-in runs/release_1_1_candidate.rst and runs/release_1_1_candidate_2.rst.
+the requirements take (1.2 mW a macro).
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2 (commits 1400f9d to b4c4576; runs/release_1_2.rst): the top's outline e3 with the notch at 29.3% of
+  the bounding box (window 29 to 31% in the floorplan checker, with release 1.1's 25.7% outline as a planted case
+  that fails it), planned from five arrangements and one review of the plan (design review rows R2-1 to R2-13,
+  floorplan document, "The release 1.2 outline"); 2,119 planned repeaters on tree spans over 140 um; a route-stage
+  split of tree spans whose global-route slew reads over 240 ps (208 spans in the release); supply feed points
+  generated from the floorplan (`make stq_top-sources`); and two final-stage steps on extracted wires: the bank taps
+  padded against the top's registers (`flow/lib/clock_offsets.tcl`; one pad on T1's south tap took the offset of
+  u_bank0 and u_bank1 at FF from +21.0 ps on the third candidate to +11.1 ps), and up to three rounds that buffer
+  every load pin over 300 ps (7 nets, then 1, then none). The first two candidates, on outline e2, failed in the
+  top's final stage; the third (09ea849, e3) failed on stale feed points and on that offset
+  (runs/release_1_2_candidate.rst).
 - Release 1.1 (commits 3e26515 to 1882aa8; runs/release_1_1.rst): hold budgets between the
   levels derived and set in both levels' constraints (12 ps on a bank's broadcast inputs, 0 on its own wires; timing
   constraints document, "Hold budgets"), reviewed before the layout runs from the requirements and the plan alone
@@ -133,7 +142,7 @@ Closed:
   which passed on the release build, bank in 50 s and top in 34 s; runs/release_1_0.rst), SLVT share, flat timing and the summed IR drop. CI's reading
   of the sign-off's verdict fails on a log without a verdict line (scripts/test_ci.py).
 - The hand-off views: `make handoff` builds and reads back GDS, LEF, Liberty at three corners, netlists, SPEF
-  and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the runs of release 1.0 and 1.1. Each level's
+  and the SDC of each mode for both levels (doc/integration.rst); HANDOFF PASS in the runs of releases 1.0, 1.1 and 1.2. Each level's
   Liberty views keep slow above typical above fast in every clock-to-output table (a check added in commit
   99df2c8 and run on the release build), so no view was written with another corner's delays.
 - The findings of the design review, the second reading of the plan and the layout runs, each with its test or
@@ -141,23 +150,18 @@ Closed:
 
 Open:
 
-- Release 1.2 (the notch at 29 to 31% of the bounding box). These have landed: the outline, its plan with five
-  arrangements, the review of the plan (design review rows R2-1 to R2-13), the floorplan checker's 29-31% window
-  with release 1.1's outline as a planted case, planned repeaters on tree spans over 140 um, and a route-stage
-  split of tree spans on the global route's wires. Outline e2 failed twice in the top's final stage. Outline e3
-  (commit 09ea849) passed every check but two: the top's IR check, which stopped on stale feed points (generated again in commit f3344a7;
-  `--only ir` then passed on the same layout, not yet a whole sign-off), and the flat timing's clock offsets of
-  banks 0 and 1 at FF (+21.0 and +21.5 ps against 20). Fixing the offsets takes a change to the top's clock taps.
-  On that run the top's setup margin fell from +31.4 to +17.6 ps, with one more planned repeater on the worst path;
-  hold at FF fell from +11.4 to +10.3 ps, and the worst slew rose from 292.9 to 302.4 ps. Placed cells rose to
-  253,038 and power other than the register files to 91.52 mW, so both targets are missed by more than in
-  release 1.1. The 1.1 against 1.2 table waits for a release run of 1.2.
-- Tree spans of 150 to 200 um from one ``BUFx12f`` are mended in release 1.1's ECO by a buffer half way.
-- Cell target (at most 230,000 placed cells): missed at 252,666 in release 1.1 (251,131 on the first candidate); power
-  target (other than the register files at most 79.6 mW): missed at 88.73 mW. Both stand in signoff/pending with their causes.
+- Tree spans that routing takes round detours are still mended after the fact: in release 1.2 the final stage split
+  33 spans over 280 ps after repair and 8 load pins over 300 ps in its last rounds.
+- Cell target (at most 230,000 placed cells): missed at 253,601 in release 1.2 (best 251,131, on the first release
+  1.1 candidate; 252,666 in release 1.1); power target (other than the register files at most 79.6 mW): missed at
+  91.55 mW (best 88.71 mW, release 1.1: 88.73 mW). Both stand in signoff/pending with their causes. The top's setup
+  margin fell to +11.4 ps in release 1.2 (+31.4 in 1.1) on a path from u_bank3 into the drain lane, through the
+  repair's buffering of the owner decode; why repair built it so on the new outline was not analysed further.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
-  6 and 7 16 ps later than the flow's, with the nets' totals alike. The flow's clock balance cannot see that; the
-  trunks' slews are kept low instead.
+  6 and 7 16 ps later than the flow's, with the nets' totals alike, and on the third release 1.2 candidate up to 8 ps
+  at SS. The clock stage's estimates also put the routed trunks' long wires too early. The trunks' slews are kept
+  low, and since release 1.2 the final stage corrects the bank taps' offsets on its own extraction, by whole pads
+  (about 20 ps at SS and 11 at FF), so up to half a pad and the extraction difference stay in the offsets.
 - Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
   bank with candidates names the youngest of an order that `bank_age_order` proves transitive); `reset_after_grant`
   assumes a reset of at least two cycles (the specification asks for 16) and models the bank's side of mutants 14
@@ -167,7 +171,7 @@ Open:
   legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every corner; no lock-up
   latch stands where a scan chain crosses between clock taps (the scan flush and the paired equivalence cannot
   follow one), so those 17 crossings are left to hold repair; the register files' timing and power rest on the
-  kit's fake model (H-10); release 1.1's notch is 25.7% against about 30%; the release 1.2 outline's 29.3% is not yet released (H-8).
+  kit's fake model (H-10).
 
 ## Using the repository
 
