@@ -161,7 +161,7 @@ test: ci
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
 OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
-  flat-timing ir-sum vt-share proofs proofs-bad
+  flat-timing ir-sum vt-share proofs proofs-bad spare-report
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
 	signoff run signoff/stq_bank.toml --record || status=1; \
@@ -354,3 +354,22 @@ branch-fanout: $(BUILD_ROOT)/stq_top/6_final.odb
 	  FLOW_BLOCKS="$(stq_top_VIEWS)" $(CHECK_PNR) flow/checks/branch_fanout.tcl > $(BUILD_ROOT)/stq_top/branch_fanout.log 2>&1 \
 	  || { tail -n 20 $(BUILD_ROOT)/stq_top/branch_fanout.log; exit 1; }
 	@grep -A100 '^branch fanout:' $(BUILD_ROOT)/stq_top/branch_fanout.log
+
+# Two builds of one commit (OTHER_BUILD, the other build's root): the sign-off's frozen check on this build's
+# final DEF with the other's as its start, then the byte comparison of both builds' final databases that stands
+# in for it while the check refuses a start equal to the final layout (README, "Open items")
+OTHER_BUILD ?=
+FROZEN_DIR := $(BUILD_ROOT)/frozen
+
+build-compare:
+	@test -n "$(OTHER_BUILD)" || { echo "FAIL give OTHER_BUILD, the other build's root"; exit 1; }
+	@mkdir -p $(FROZEN_DIR)
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/frozen_config.py --config signoff/$$level.toml --start $(OTHER_BUILD)/$$level/final/final.def \
+	    --out $(FROZEN_DIR)/$$level.toml || exit 1; \
+	  signoff run $(FROZEN_DIR)/$$level.toml --only frozen --out $(FROZEN_DIR)/$$level > $(FROZEN_DIR)/$$level.log 2>&1; \
+	  grep -A2 '^[A-Z]* *frozen' $(FROZEN_DIR)/$$level.log; tail -n 1 $(FROZEN_DIR)/$$level.log; \
+	done
+	@$(PYTHON) scripts/build_compare.py --build $(BUILD_ROOT) --other $(OTHER_BUILD) $(addprefix --level ,$(LEVELS))
+
+.PHONY: build-compare

@@ -364,7 +364,7 @@ Release 1.2 outline
 The plan for release 1.2's outline (floorplan document, "The release 1.2 outline", with "The top outline" and
 "Pins") was given, with the requirements and nothing else, to a separate reading, after the placement trials that
 chose the arrangement and before the release's layout run (one full layout of the chosen outline, trial e2, was
-already running). Its findings R2-1 to R2-13 follow; a state names the run that closes it.
+already running). Its findings O-1 to O-13 follow; a state names the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -376,14 +376,14 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - Fix
      - Covered by
      - State
-   * - R2-1
+   * - O-1
      - The share recomputes to 29.85%; the banks' total is 75,956 um2, not 75,958.
      - note
      - Figure corrected.
      - floorplan checker, notch window 29-31%
      - closed: the floorplan checker passes the outline at 29.3% (e3, the fallback that was run; e2 computes to
        29.85%) on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
-   * - R2-2
+   * - O-2
      - The requirements give "about 30%"; the 29-31% window, the 213,200 um2 die goal and the fallback row are
        not requirements.
      - minor
@@ -391,14 +391,14 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
        project's reading.
      - the floorplan document
      - closed
-   * - R2-3
+   * - O-3
      - The pin table's slots were release 1.1's (north 1355, west 1335).
      - minor
      - Slots taken from the release 1.2 floorplan's log (e2: north 840, west 1181; e3, the released outline:
        north 840, west 1335).
      - floorplan log; floorplan checker, pin edges
      - closed: pin edges pass with these slots on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
-   * - R2-4
+   * - O-4
      - The step between T1's two centre lines is 16 um, not 28; the skew and offset bounds are asserted, not
        estimated.
      - minor
@@ -408,7 +408,7 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
        100), offsets +18.0 to +32.7 ps at SS, +1.1 to +13.4 at TT and -8.1 to +11.6 at FF (bounds 40/30/20), after
        the final stage's pad in front of T1's south tap (floorplan document, "Clock"); on the third candidate,
        09ea849, u_bank0 and u_bank1 had failed at FF with +21.0 and +21.5 ps
-   * - R2-5
+   * - O-5
      - The hub region loses about 30% of its area but keeps its registers, where the global route already uses
        81%/83% of M2/M3.
      - major
@@ -416,19 +416,19 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - the top's detailed route with no violations; the rule checker's padding count
      - closed for e3: the detailed route and every ECO round end with no violation on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst;
        on e2 (the first and second candidates) the hub broke the final stage's route
-   * - R2-6
+   * - O-6
      - No fallback is named if e2 fails at the hub.
      - minor
      - e3 is named as the next choice.
      - the floorplan document
      - closed
-   * - R2-7
+   * - O-7
      - w and e2 have the same placed count; e3 has 13% more cells without a reason given.
      - minor
      - The cells by kind of the three trials are given: different mixes, and e3's extra setup repair.
      - the trials' placed DEFs
      - closed
-   * - R2-8
+   * - O-8
      - One repeater half way leaves both halves of a span over 280 um above the 140 um limit.
      - minor
      - Not changed: the planned places give spans under 280 um (the spine repeater splits the spine); the ECO
@@ -437,14 +437,14 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - closed: the top's electrical check passes, worst slew 283.6 ps against 320, in the release 1.2 run, b4c4576,
        runs/release_1_2.rst (302.4 ps on the third candidate, 09ea849), after the final stage's last rounds split 8
        more load pins over 300 ps
-   * - R2-9
+   * - O-9
      - Hold at the fast corner is not planned.
      - minor
      - Not changed: the flow repairs hold at both corners with its margins.
      - flat timing at FF; the top's sign-off hold
      - closed: flat hold +11.5 ps at FF and the top's sign-off hold +10.9 ps at FF in the release 1.2 run, b4c4576,
        runs/release_1_2.rst
-   * - R2-10
+   * - O-10
      - The VDD bumps at x 242 um lie in the notch, so u_bank5 and u_bank7 get VDD from x 192 um only.
      - minor
      - Not changed; the project's IR sum adds the bank's and the top's drop against 3% a rail.
@@ -453,13 +453,13 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
        VSS), and the IR sum gives 2.905% / 2.237% against 3%; on the third candidate, 09ea849, it had stopped on 32
        feed points of release 1.1 that lay in the new notch, generated again from the floorplan since commit
        f3344a7. The margin on VDD is 0.095 points
-   * - R2-11
+   * - O-11
      - The rule checker is not named among the plan's tests.
      - minor
      - It runs at both levels in every ``make signoff``.
      - the manufacturability rule checker, both levels
      - closed: 0 padding, 0 reserved-track and 0 clock-layer findings at both levels on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
-   * - R2-12
+   * - O-12
      - The scan ports' 500 ps functional budget is not a requirement.
      - note
      - The budget is the timing constraints document's port budget for every top port in the functional mode,
@@ -467,9 +467,96 @@ already running). Its findings R2-1 to R2-13 follow; a state names the run that 
      - the top's sign-off, functional and shift modes
      - closed: SIGNOFF PASS at the top in the release 1.2 run, b4c4576, runs/release_1_2.rst, with slack passing in
        the functional and shift modes
-   * - R2-13
+   * - O-13
      - Edges and channels hold.
      - note
      - none
      - floorplan checker, pin edges and plain channels
      - closed: pin edges and plain channels pass on the third release 1.2 candidate run, 09ea849, runs/release_1_2_candidate.rst
+
+Spare cells
+-----------
+
+The plan for the spare cells (floorplan document, "Spare cells") was read against the requirements after the first
+trial builds of both levels with spares (the bank's, and two of the top's) and before the release 1.3 run. Its
+findings SC-1 to SC-9 follow; a state names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 15 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SC-1
+     - The requirements ask for full scan, and the spare flops are in no chain.
+     - minor
+     - Not changed. A spare flop holds no state of the function (inputs tied, output open), so no fault of the
+       function hides behind it. A later change that uses one must stitch it into a chain; the floorplan checker
+       then counts it with the others.
+     - floorplan checker, flops on chains (fails if a spare is on a chain); scan flush
+     - open until the release 1.3 run
+   * - SC-2
+     - "Every cell serves the function", and logic added to reach a size is out of scope.
+     - minor
+     - The spares serve later metal-only changes, not the function or a count. They stand in a row of their own in
+       the cell breakdown and apart in the cell target's pending row.
+     - cell breakdown, spare row
+     - open until the release 1.3 run
+   * - SC-3
+     - The partitions start at 48% utilisation; the spares add about 1.3% of the bank's placed area after that.
+     - note
+     - The starting utilisation counts the synthesised cells, as before; the spares come after it and are left out
+       of it.
+     - floorplan checker, starting utilisation (48.0% on the bank's trial build)
+     - open until the release 1.3 run
+   * - SC-4
+     - Scan flops, clock gates and cells with five or more signal pins need a free site on each side, spares too.
+     - major
+     - The spares are legalised with the other cells under the rules' padding (``SDFHx1``, ``ICGx1`` and
+       ``AO22x1`` are among its masters), and only then fixed.
+     - the manufacturability rule checker, padding, both levels
+     - open until the release 1.3 run
+   * - SC-5
+     - The flow's placement check fails on a register without a clock, and the spare flops' clocks are tied.
+     - minor
+     - The flow's check leaves out clock pins of instances named ``spare_*`` and fails on any other; the spare
+       report checks that every ``spare_*`` cell is of a spare kind in a complete group with its inputs tied, so
+       a real register cannot pass under that name. The sign-off's constrained and clocks checks passed the bank's
+       trial build with the spares and no setting added.
+     - the flow's placement check; the spare report; the sign-off's constrained check
+     - open until the release 1.3 run
+   * - SC-6
+     - The legaliser keeps every cell that is not in a region's group out of the region. On the first trial of the
+       top the groups planned in the hub, the notch corner and T1's south end were pushed to the regions' edges
+       (groups 035 and 036 ended 0.7 um apart), and no spare lay within 50 um of T1's south 60 um (60.8 to 62.4 um).
+     - major
+     - A group planned wholly inside a region joins the region's group (29 of 61 groups on the second trial).
+     - the spare report's distances and the picture
+     - open until the release 1.3 run (second trial, at placement: at most 37.1 um at the top)
+   * - SC-7
+     - The spare clock gates' SE is tied low, not on ``scan_en``; a later change that gates registers with one would
+       leave them unclocked in shift.
+     - minor
+     - A change that uses a spare clock gate must move its SE to ``scan_en``; the floorplan checker's scan-enable
+       target then counts it.
+     - floorplan checker, scan enable (spares left out by name, counted apart)
+     - open until the release 1.3 run
+   * - SC-8
+     - The share of the placed area is a plan figure of 1 to 2%; at placement the top reads more, since repair adds
+       cells later.
+     - note
+     - The share is given from the final layout; the report warns outside 1 to 2% and does not fail.
+     - the spare report's share
+     - open until the release 1.3 run
+   * - SC-9
+     - A later metal-only change is judged by the sign-off's frozen check against the release database, which must
+       be rebuilt from committed files; two builds must therefore be equal.
+     - major
+     - The flow runs at a pinned thread count; ``make build-compare`` runs the frozen check on two builds and the
+       byte comparison of their final databases.
+     - ``make build-compare`` on the release build and a second build of the release commit
+     - open until the release 1.3 run

@@ -644,3 +644,98 @@ the scan flush follows a chain only through buffers, inverters and scan flops, a
 final netlist with one ``DLLx1`` latch in a link, and the equivalence check, with registers paired one to one, gave no
 answer on that copy (a register without a partner). The 17 crossings between taps are left to hold repair, which put
 42 hold buffers on them.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of logic can be made in the metal and via layers alone once
+the base layers are fixed. They are placed in groups by ``flow/lib/spares.tcl`` and stand apart from the logic in
+every count: the cell breakdown gives them a row of their own.
+
+A group holds 17 cells, all of kinds that the design's logic already uses, in the layout's threshold voltage (L).
+A late change to control logic needs a register bit, a decode, a two-way select and a fix to a slow or weak net, and
+the mix is chosen for that:
+
+===========  ===================  =====  ==========================================================  ==========
+kind         cell                 count  use                                                         inputs on
+===========  ===================  =====  ==========================================================  ==========
+scan flop    ``SDFHx1``           2      a register bit, of the design's own scan kind               ``lo_f``
+clock gate   ``ICGx1``            1      an enable for a few new register bits                       ``lo_f``
+NAND2        ``NAND2x1``          2      decodes                                                     ``hi``
+AOI          ``AOI21x1``          1      a decode with a term less                                   ``hi``
+two-way      ``AO22x1``           1      a select (with one of the inverters for the select's
+select                                   complement)                                                 ``hi``
+inverter     ``INVx1``            2      polarity, the select's complement                           ``lo_g``
+NOR2         ``NOR2x1``           2      decodes                                                     ``lo_g``
+OAI          ``OAI21x1``          1      a decode with a term less                                   ``lo_g``
+XOR          ``XOR2x2``           1      a compare or a parity bit                                   ``lo_g``
+buffer       ``BUFx6f``           1      a slow or weak net (the final stage's own slew cell)       ``lo_g``
+tie cells    ``TIEHIx1``,         3      the group's own ties (``hi``, ``lo_g``, ``lo_f``)           --
+             ``TIELOx1`` (2)
+===========  ===================  =====  ==========================================================  ==========
+
+The x1 sizes are the smallest that the layout's own cell list allows (it bars the weaker ``xp`` cells). A group
+takes 8.26 um of row, 2.23 um2.
+
+Each group has its own ties, and every spare input is on one of them: the flops' and the clock gate's pins
+(``CLK``, ``D``, ``SI``, ``SE``, ``ENA``) on ``spare_kkk_lo_f``, the gates' on ``spare_kkk_hi`` or
+``spare_kkk_lo_g``. No spare output is connected. The spare flops are therefore clocked by nothing and are in no
+scan chain; the flow's own placement check counts them apart, by name, when it demands a clock on every register.
+
+Spread
+~~~~~~
+
+The floorplan stage lays a grid over each level's core and puts a group at each grid point that a free row piece
+reaches within half a pitch; a second, denser grid covers the regions of the control logic, where late changes
+land, and leaves out any point within a minimum gap of one already taken.
+
+==========================  =========================================  =========================================
+setting                     bank                                       top
+==========================  =========================================  =========================================
+grid over the core          4 x 4, 17.6 x 29.16 um                     50 x 50 um, on the rows it meets
+denser grid                 20 x 26.7 um over x 17 to 57, y 15 to      22 x 22 um over the regions ``hub``
+                            95 um, where the entry control             (the select and the drain sequencer),
+                            (``u_entries``) and the search (``u_cam``)  ``notch_corner`` (allocation and commit
+                            placed most of their cells in release 1.2  pointers) and ``trunk1_south`` (the
+                                                                       register port)
+minimum gap                 8 um                                       12 um
+==========================  =========================================  =========================================
+
+The register-file column and the data lanes' strip of the bank (``u_data``, x 3 to 15 um) and the top's lanes get
+the base grid only. The groups, their share of the level's placed standard-cell area and the largest distance from
+any placeable point to the nearest spare of each kind are figures of each build's spare report
+(``scripts/spare_report.py``, ``make spare-report``); the release record gives them. The aim is at most 30 um in a
+bank and 50 um at the top, and about 1 to 2% of the placed standard-cell area. The bank's 48% starting utilisation
+does not count the spares: the core is sized from the synthesised cells, and the spares are added after.
+
+Protection
+~~~~~~~~~~
+
+No stage may remove, resize, move or connect a spare:
+
+- global placement holds the groups at their planned places (placement status FIRM, as the top's planned
+  broadcast nodes); the placement stage legalises them with the other cells and then fixes them (FIRM), so that no
+  later legalisation, clock-tree, hold, ECO or fill step moves them, and the fill places round them;
+- every spare instance and its group's tie nets are dont-touch from the floorplan on, so that timing and slew
+  repair, resizing and hold buffering neither size them nor buffer or use their nets;
+- the scan stitch and the clock gates' test-enable step pass over ``spare_*`` by name, and the re-stitch after the
+  tree follows the chains, which hold no spare;
+- the clock tree sees no spare, since their clock pins are tied.
+
+The manufacturability padding applies to the spares like any other cell: the placement stage legalises them under
+the rules' padding, which names ``SDFHx1``, ``ICGx1`` and ``AO22x1`` (five signal pins) among its masters.
+
+The sign-off's structure and equivalence checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are in the final netlist and not in the synthesised one. Their outputs reach nothing, so equivalence,
+which compares outputs and the registers that reach them, has nothing to pair them with and nothing to prove of
+them; the structure check's constant outputs, undriven nets and unread inputs do not arise, since the open outputs
+carry no net and every input is on a tie. No allowance is listed. On the first trial build with spares (bank, 22
+groups) ``signoff run --only structure,equiv,constrained,clocks,slack,placement,electrical,sdc`` passed every one of
+them with no setting added; ``constrained`` takes the spare flops' tied clock pins as constant.
+
+The project's own checks handle them so: the paired equivalence takes the spares out of its copy of the placed
+netlist after checking that no spare output reaches another cell, the scan flush leaves the spare flops out of its
+count of chained flops by name, the cell breakdown gives them a row of their own, and the layout picture marks
+their groups.

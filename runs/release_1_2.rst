@@ -148,7 +148,7 @@ Where margins shrank against release 1.1, all at the top:
   through hold buffers to its register (excerpt below), against a scan link in release 1.1.
 - IR drop on VDD rose from 2.354% to 2.756% at the top (the sum of both levels from 2.504% to 2.905% against 3%).
   The worst point lies at ``rebuffer23760`` (121.4, 201.7 um), on T1 north of the spine. The feed points follow the
-  new outline (design review row R2-10); the cause of the rise was not analysed.
+  new outline (design review row O-10); the cause of the rise was not analysed.
 - Flat timing's setup between registers fell from +30.3 to +16.0 ps, on a path from a bank into the drain lane's
   merge (``u_merge.drain_data[64]``), and its skew at SS rose from 52.9 to 76.7 ps. The skew was already 79.0 ps on
   the third candidate (09ea849), before the pad in front of T1's south tap: on the new outline the top's registers

@@ -254,7 +254,7 @@ What they show
 
 On the release 1.2 outline, the spans from the spine's middle node to T1's junction, about 135 um across the
 hub, route with detours. The spine is 63 um here, against 72 um in release 1.1, and the hub region keeps its
-registers on about 30% less area (review row R2-5, major). Splitting those spans after detailed routing breaks
+registers on about 30% less area (review row O-5, major). Splitting those spans after detailed routing breaks
 the route. Splitting them at global route works only where the global route's estimate sees the slew, and it
 misses about a hundred of them. The fault lies in the plan's tree geometry in the narrower hub, not in the ECO.
 The next attempts judge at placement and global route:

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Cells, areas and power of one level by kind and by function, from its netlists, DEF and sign-off power."""
+"""Cells, areas and power of one level by kind and by function, from its netlists, DEF and sign-off power.
+
+Spare cells (instances named ``spare_*``, placed for later metal-only changes) are a kind and a function of
+their own, "spare cells (``spare_*``)", with their area and power: they are placed cells, but never counted
+as logic, registers, clock gates or tie cells, and their function is not traced through their (tied) nets.
+"""
 import argparse
 import glob
 import gzip
@@ -17,8 +22,12 @@ GENERATOR = "scripts/cell_breakdown.py"
 ESTIMATE_CELLS = {"stq_bank": 24000, "stq_top": 16000}
 ESTIMATE_TOTAL = 208000
 
+# spare cells: a kind, a part and a function of their own, named by their instance names
+SPARE = "spare cells (``spare_*``)"
+SPARE_PREFIX = "spare_"
+
 KINDS = ["logic", "tie cells", "registers", "clock gates", "clock tree", "broadcast trees", "repair buffers",
-         "hold buffers",
+         "hold buffers", SPARE,
          "macros", "taps", "end caps", "fillers", "decaps"]
 
 # left out of the sign-off's placed cells
@@ -382,6 +391,9 @@ def classify(name, master, cell):
         return "end caps", "end caps"
     if "WELLTAP" in lef_class:
         return "taps", "taps"
+    # before registers, clock gates and tie cells: a spare flop, clock gate or tie cell is a spare
+    if leaf.startswith(SPARE_PREFIX):
+        return SPARE, SPARE
     if cell.sequential:
         return "registers", "registers"
     if cell.clock_gate:
@@ -484,6 +496,8 @@ def attribute(netlist, kinds, graph, table):
         kind = kinds[index]
         if kind in PHYSICAL:
             label[index] = PHYSICAL_FUNCTION
+        elif kind == SPARE:
+            label[index] = SPARE
         elif kind in ("clock tree", "clock gates"):
             label[index] = CLOCK_NETWORK
         else:
@@ -494,7 +508,8 @@ def attribute(netlist, kinds, graph, table):
 
     # A macro's nets serve what the other end does: its own function is its
     # name's alone. A clock gate's enable logic serves the registers it clocks.
-    owner = [None if kind == "macros" else item for kind, item in zip(kinds, label)]
+    # Spares' nets are tied or open: nothing is traced to or from them.
+    owner = [None if kind in ("macros", SPARE) else item for kind, item in zip(kinds, label)]
     for index in range(count):
         if kinds[index] == "clock gates":
             gated = []
@@ -633,7 +648,7 @@ def summarise(netlist, components, cells, table, power):
         if index is None:
             not_in_netlist += 1
             kind, part = classify(name, master, cell)
-            function = PHYSICAL_FUNCTION if kind in PHYSICAL else UNATTRIBUTED
+            function = PHYSICAL_FUNCTION if kind in PHYSICAL else SPARE if kind == SPARE else UNATTRIBUTED
             named = False
         else:
             seen.add(name)
@@ -798,7 +813,9 @@ def function_table(result, has_power):
 
 def mix_table(result):
     final = result["final"]
-    shown = [kind for kind in KINDS if kind not in UNCOUNTED]
+    # the spares' column only where there are spares
+    spares = any(counts.get(SPARE) for counts in final["function_kinds"].values())
+    shown = [kind for kind in KINDS if kind not in UNCOUNTED and (kind != SPARE or spares)]
     header = ["function"] + shown + ["placed"]
     order = sorted(final["functions"], key=lambda name: -final["functions"][name]["cells"])
     rows = []

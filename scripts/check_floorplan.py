@@ -47,6 +47,7 @@ TOP_PIN_EDGES = [
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+SPARE_PREFIX = "spare_"
 
 # Registers of the two-flop synchroniser wrapper, flattened by synthesis
 SYNC_STAGE = re.compile(r"^(?P<sync>.+)\.stage(?P<stage>[12])(\$.*)?$")
@@ -816,7 +817,7 @@ class Checker:
         self.record(name, passed,
                     f"{utilisation:.1%} = ({cells:.0f} um2 of cells + {padding:.0f} of padding + {macros:.0f} of SRAMs)"
                     f" / {core:.0f} um2 of core, from the synthesised netlist's instances as placed "
-                    f"({others} taps and placement buffers left out, {missing} netlist cells gone; settings {target:g}); "
+                    f"({others} taps, spares and placement buffers left out, {missing} netlist cells gone; settings {target:g}); "
                     f"target {START_UTILISATION:.0%} within {UTILISATION_TOLERANCE:.0%}")
 
     def bank_pin_edge(self):
@@ -1377,10 +1378,16 @@ class Checker:
 
     def check_chain_cover(self, name):
         self.scan_setup()
-        flops = [component for component in self.design.components if self.scan_flop(component)]
+        # spare flops (spare_*) are tied and stay out of every chain
+        scan = [component for component in self.design.components if self.scan_flop(component)]
+        spares = [flop for flop in scan if flop.startswith(SPARE_PREFIX)]
+        flops = [flop for flop in scan if not flop.startswith(SPARE_PREFIX)]
         on_chain = self._seen
         off = [flop for flop in flops if flop not in on_chain]
-        text = f"{len(flops)} scan flops, {len(flops) - len(off)} on exactly one chain, {len(off)} on none"
+        text = (f"{len(flops)} scan flops, {len(flops) - len(off)} on exactly one chain, {len(off)} on none; "
+                f"{len(spares)} spare flops left out, {len([flop for flop in spares if flop in on_chain])} of them "
+                "on a chain")
+        off += [flop for flop in spares if flop in on_chain]
         if off:
             text += f" (e.g. {', '.join(off[:3])})"
         again = [f"[{chain['index']}] {chain['end'][1]}" for chain in self._chains if chain["end"][0] == "again"]
@@ -1433,9 +1440,14 @@ class Checker:
         gates = flops = 0
         loose_gates = []
         loose_flops = []
+        spares = 0
         for component, instance in self.design.components.items():
             master = self.library.master(instance.master)
             if "SE" not in master.pins:
+                continue
+            # spare flops and clock gates (spare_*) have SE tied low in their group
+            if component.startswith(SPARE_PREFIX):
+                spares += 1
                 continue
             if CLOCK_GATE.match(master.name):
                 gates += 1
@@ -1446,7 +1458,7 @@ class Checker:
                 if (component, "SE") not in tied:
                     loose_flops.append(component)
         text = (f"SE on scan_en: {gates - len(loose_gates)} of {gates} clock gates, "
-                f"{flops - len(loose_flops)} of {flops} scan flops")
+                f"{flops - len(loose_flops)} of {flops} scan flops ({spares} spare cells with SE left out)")
         if loose_gates:
             text += f"; gates elsewhere: {', '.join(loose_gates[:3])}"
         if loose_flops:

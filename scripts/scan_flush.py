@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Testbench that shifts a pattern through every scan chain of a netlist."""
+"""Testbench that shifts a pattern through every scan chain of a netlist.
+
+Every scan flop must be on a chain, except spare cells: flops named ``spare_*`` are placed for later
+metal-only changes with their scan pins tied, so they are left out of that demand (by name), and the
+number left out is printed for each module. The spare-cell report checks that they are on no scan path.
+"""
 import argparse
 import os
 import random
@@ -17,6 +22,9 @@ HALF_PERIOD_NS = 5
 
 # bits checked at scan_out beyond the longest chain
 EXTRA_CYCLES = 100
+
+# spare cells, which are on no chain
+SPARE_PREFIX = "spare_"
 
 
 class ChainError(Exception):
@@ -104,6 +112,7 @@ class Tracer:
     def __init__(self, modules):
         self.modules = modules
         self.chains = {}
+        self.spare_flops = {}
 
     def trace(self, name):
         if name in self.chains:
@@ -115,9 +124,13 @@ class Tracer:
         pins_of = {}
         scan_flops = set()
         block_chains = set()
+        spare_flops = 0
         for master, instance, pins in module.instances:
             if SCAN_FLOP.match(master):
-                scan_flops.add(instance)
+                if instance.lstrip("\\").startswith(SPARE_PREFIX):
+                    spare_flops += 1
+                else:
+                    scan_flops.add(instance)
             if master in self.modules:
                 block_chains |= {(instance, index) for index in range(self.modules[master].width("scan_in"))}
             for pin, bits in pins.items():
@@ -197,6 +210,7 @@ class Tracer:
         if missing:
             raise ChainError(f"{name}: {len(missing)} flops or block chains are on no chain, {missing[:3]}")
         self.chains[name] = chains
+        self.spare_flops[name] = spare_flops
         return chains
 
 
@@ -310,12 +324,15 @@ def main():
         print(f"scan flush: FAIL no module {args.top} in {args.netlist[0]}")
         return 1
     try:
-        chains = Tracer(modules).trace(args.top)
+        tracer = Tracer(modules)
+        chains = tracer.trace(args.top)
     except ChainError as error:
         print(f"scan flush: FAIL {error}")
         return 1
     for index, (length, parity) in enumerate(chains):
         print(f"scan flush: chain {index}: {length} flops, {'inverting' if parity else 'not inverting'}")
+    for name, count in tracer.spare_flops.items():
+        print(f"scan flush: {name}: {count} spare flops (spare_*) left out of the chain check")
 
     os.makedirs(args.out, exist_ok=True)
     holds = dict(item.split("=") for item in args.hold)

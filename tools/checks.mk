@@ -17,3 +17,33 @@ EQUIVALENCE = $(PYTHON) tools/equivalence.py --threads $(CHECK_THREADS) --regist
 SIM_TOOL := poppy
 SIM = timeout 900 $(SIM_TOOL) sim --threads 1 --seed 1
 SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps
+
+# Spare cells of both levels (scripts/spare_report.py): groups and kinds, their share of the placed area, the
+# largest distance from a placeable point to the nearest spare of each kind, inputs on their group's tie nets,
+# outputs open, no spare on a scan path, and none moved, resized or removed after placement. The report of each
+# level goes to BUILD_ROOT/LEVEL/reports/spares.rst (its output to spares.log); the target fails if either fails.
+SPARE_LEF_DIR = $(PLATFORM_DIR)/lef
+SPARE_CELL_LEFS = $(SPARE_LEF_DIR)/asap7_tech_1x_201209.lef $(SPARE_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+stq_bank_SPARE_LEFS = $(SPARE_CELL_LEFS) $(SPARE_LEF_DIR)/fakeregfile_32x46.lef
+stq_top_SPARE_LEFS = $(SPARE_CELL_LEFS) $(BUILD_ROOT)/stq_bank/abstract/stq_bank.lef
+# the farthest a placeable point may lie from a spare of each kind, um
+stq_bank_SPARE_MAX_UM := 30
+stq_top_SPARE_MAX_UM := 50
+
+# $(1) level
+spare_report_run = mkdir -p $(BUILD_ROOT)/$(1)/reports && \
+  { $(PYTHON) scripts/spare_report.py --level $(1) --def $(BUILD_ROOT)/$(1)/final/final.def \
+    --place-def $(BUILD_ROOT)/$(1)/3_place.def $(addprefix --lef ,$($(1)_SPARE_LEFS)) \
+    --max-distance $($(1)_SPARE_MAX_UM) --rst $(BUILD_ROOT)/$(1)/reports/spares.rst \
+    > $(BUILD_ROOT)/$(1)/reports/spares.log 2>&1; code=$$?; \
+  grep -E '^   (FAIL|WARN) |^SPARE REPORT ' $(BUILD_ROOT)/$(1)/reports/spares.log \
+    || tail -n 20 $(BUILD_ROOT)/$(1)/reports/spares.log; test $$code -eq 0; }
+
+spare-report:
+	@echo "[spare report] $(BUILD_ROOT)"
+	@status=0; \
+	($(call spare_report_run,stq_bank)) || status=1; \
+	($(call spare_report_run,stq_top)) || status=1; \
+	exit $$status
+
+.PHONY: spare-report

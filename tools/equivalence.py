@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Equivalence of a netlist with the RTL: gatesyn's reference, then eqcheck."""
+"""Equivalence of a netlist with the RTL: gatesyn's reference, then eqcheck.
+
+Spare cells (instances named ``spare_*``, with their tie cells) are in a placed netlist but not in the RTL or
+the synthesised netlist. They are taken out of the netlist copy given to eqcheck, with the nets that only
+they use, after a check that no output pin of a spare (by the Liberty's pin directions) is on a net that a
+port or another cell's pin is on; the count removed is printed. A netlist without spares is copied unchanged.
+"""
 import argparse
 import gzip
 import json
@@ -21,6 +27,12 @@ VERDICTS = {
 
 # findings of the reference that only name what is in it
 PLAIN_FINDINGS = {"wire", "memory", "module", "file", "box"}
+
+# spare cells, left out of the netlist copy
+SPARE_PREFIX = "spare_"
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "endmodule"}
+INSTANCE = re.compile(r"^\s*(\\\S+|[\w$]+)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*)\)\s*$", flags=re.S)
+IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 
 
 def fail(message):
@@ -57,6 +69,98 @@ def strip_outputs(text, ports):
         if count != 1:
             fail(f"the netlist declares no output {port}")
     return header + body
+
+
+def output_pins(libs, masters):
+    """Output pins of each named cell, from the first Liberty file that has it."""
+    found = {}
+    for path in libs:
+        wanted = [master for master in masters if master not in found]
+        if not wanted:
+            break
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", errors="replace") as source:
+            text = source.read()
+        for master in wanted:
+            match = re.search(r"\bcell\s*\(\s*\"?" + re.escape(master) + r"\"?\s*\)\s*\{", text)
+            if not match:
+                continue
+            depth = 0
+            end = None
+            for brace in re.finditer(r"[{}]", text[match.end() - 1:]):
+                depth += 1 if brace.group(0) == "{" else -1
+                if depth == 0:
+                    end = match.end() - 1 + brace.end()
+                    break
+            if end is None:
+                fail(f"{path}: cell {master} does not close")
+            body = text[match.end():end]
+            pins = set()
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{", body):
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", body[pin.end():])
+                if direction and direction.group(1).lower() == "output":
+                    pins.add(pin.group(1))
+            found[master] = pins
+    missing = sorted(set(masters) - set(found))
+    if missing:
+        fail(f"no Liberty file given has the spare cells' masters {', '.join(missing)}")
+    return found
+
+
+def strip_spares(text, libs):
+    """The netlist without its spare cells and the nets only they use.
+
+    Fails if an output pin of a spare is on a net that a port or a pin of another cell is on.
+    """
+    spans = []
+    spares = []
+    used = set()
+    for statement in re.finditer(r"[^;]*;", text):
+        body = statement.group(0)[:-1]
+        words = body.split(None, 1)
+        if not words:
+            continue
+        if words[0] in KEYWORDS:
+            if words[0] in ("input", "output", "inout", "assign"):
+                used.update(name.lstrip("\\") for name in IDENTIFIER.findall(body))
+            continue
+        instance = INSTANCE.match(body)
+        if not instance:
+            if SPARE_PREFIX in body:
+                fail(f"a statement of the netlist that names a spare does not parse: {body.strip()[:80]}")
+            continue
+        master, name, connections = instance.groups()
+        pins = {pin: {net.lstrip("\\") for net in IDENTIFIER.findall(expression)}
+                for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)}
+        if name.lstrip("\\").startswith(SPARE_PREFIX):
+            spares.append((name.strip(), master, pins))
+            spans.append(statement.span())
+        else:
+            for nets in pins.values():
+                used |= nets
+    if not spares:
+        return text, 0, 0
+    outputs = output_pins(libs, sorted({master for _, master, _ in spares}))
+    spare_nets = set()
+    for name, master, pins in spares:
+        for pin, nets in pins.items():
+            spare_nets |= nets
+            if pin in outputs[master]:
+                reached = sorted(nets & used)
+                if reached:
+                    fail(f"spare {name} drives {reached[0]} from its pin {pin}, which a port or another cell "
+                         f"is on: the spares cannot be taken out of the netlist")
+    removable = spare_nets - used
+    for statement in re.finditer(r"^\s*wire\s+(\\\S+|[\w$]+)\s*;", text, flags=re.M):
+        if statement.group(1).lstrip("\\") in removable:
+            spans.append(statement.span())
+    kept = []
+    last = 0
+    for start, end in sorted(spans):
+        kept.append(text[last:start])
+        last = end
+    kept.append(text[last:])
+    return "".join(kept), len(spares), len(removable)
 
 
 def box_modules(boxes_path, names):
@@ -158,9 +262,12 @@ def main():
         more = f" and {len(lines) - 1} more" if len(lines) > 1 else ""
         print(f"equivalence: reference: {lines[0]}{more}")
 
-    # netlist copy without the scan outputs
+    # netlist copy without the spare cells and the scan outputs
     with open(args.netlist) as source:
         text = source.read()
+    text, spares, nets = strip_spares(text, args.lib)
+    print(f"equivalence: {spares} spare cells (spare_*) and {nets} nets that only they use taken out of the "
+          f"netlist copy" + ("; no spare output reaches a port or another cell" if spares else ""))
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(strip_outputs(text, args.remove_port))
 

@@ -298,5 +298,12 @@ if {![info exists own_power_grid] || !$own_power_grid} {
   source flow/lib/power.tcl
 }
 
+# spare groups on the rows that the taps and the grid leave
+if {[info exists spare_pitch]} {
+  source flow/lib/spares.tcl
+  spare_insert
+  global_connect
+}
+
 report_stage floorplan
 save_stage 2_floorplan

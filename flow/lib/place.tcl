@@ -57,7 +57,7 @@ proc pull_back_strays {distance} {
     set moved 0
     foreach inst [[db_block] getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || [$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]]} {
+      if {[$master getType] ne "CORE" || [$inst isFixed] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [$master getName]]} {
         continue
       }
       lassign [net_pins_box $inst] box driver
@@ -133,23 +133,34 @@ if {[info exists place_routability] && $place_routability} {
 }
 # Cells whose places a level planned (place_held_cells, with the integer
 # properties planned_x and planned_y) stand there through global placement.
+# Spare groups (spare_*) are held so too.
+set held_patterns {spare_*}
 if {[info exists place_held_cells]} {
-  set held 0
-  foreach inst [[db_block] getInsts] {
-    if {![string match $place_held_cells [$inst getName]]} {
-      continue
-    }
-    set x [odb::dbIntProperty_find $inst planned_x]
-    set y [odb::dbIntProperty_find $inst planned_y]
-    if {$x eq "NULL" || $y eq "NULL"} {
-      continue
-    }
-    $inst setLocation [$x getValue] [$y getValue]
-    $inst setPlacementStatus FIRM
-    incr held
-  }
-  puts "place: $held cells at their planned places"
+  lappend held_patterns {*}$place_held_cells
 }
+proc held_cell {name} {
+  foreach pattern $::held_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set held 0
+foreach inst [[db_block] getInsts] {
+  if {![held_cell [$inst getName]]} {
+    continue
+  }
+  set x [odb::dbIntProperty_find $inst planned_x]
+  set y [odb::dbIntProperty_find $inst planned_y]
+  if {$x eq "NULL" || $y eq "NULL"} {
+    continue
+  }
+  $inst setLocation [$x getValue] [$y getValue]
+  $inst setPlacementStatus FIRM
+  incr held
+}
+puts "place: $held cells at their planned places"
 # Timing-driven placement buffers and sizes the netlist as it goes, and keeps
 # that unless told otherwise (place_keep_resize, a share of density
 # overflow; 0 keeps nothing): a level may leave buffering to the repair
@@ -158,17 +169,15 @@ if {[info exists place_keep_resize]} {
   lappend place_options -keep_resize_below_overflow $place_keep_resize
 }
 global_placement -timing_driven -density $place_density {*}$place_options
-# cells that a level placed itself and held (place_held_cells) are legalised with the rest
-if {[info exists place_held_cells]} {
-  set held 0
-  foreach inst [[db_block] getInsts] {
-    if {[string match $place_held_cells [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      incr held
-    }
+# cells that a level placed itself and held (place_held_cells) and the spares are legalised with the rest
+set held 0
+foreach inst [[db_block] getInsts] {
+  if {[held_cell [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr held
   }
-  puts "place: $held held cells released for legalisation"
 }
+puts "place: $held held cells released for legalisation"
 if {[info exists stray_distance]} {
   pull_back_strays $stray_distance
 }
@@ -221,6 +230,9 @@ if {[info exists stray_distance]} {
 detailed_placement
 check_placement
 check_design
+# the spares stay where legalisation put them (flow/lib/spares.tcl)
+source flow/lib/spares.tcl
+spare_fix
 
 estimate_parasitics -placement
 report_stage place

@@ -112,9 +112,27 @@ proc report_congestion {stage} {
 proc check_design {} {
   foreach mode {func shift} {
     set_mode $mode
-    if {![check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops]} {
+    if {![check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -loops]} {
       error "constraints of mode $mode leave ports or endpoints untimed"
     }
+    # Every register's clock pin has a clock, but the spare flops' (spare_*),
+    # which are tied (flow/lib/spares.tcl).
+    set unclocked {}
+    set spares 0
+    foreach pin [all_registers -clock_pins] {
+      if {[llength [get_property $pin clocks]] > 0} {
+        continue
+      }
+      if {[string match spare_* [get_full_name $pin]]} {
+        incr spares
+      } else {
+        lappend unclocked [get_full_name $pin]
+      }
+    }
+    if {[llength $unclocked] > 0} {
+      error "mode $mode leaves [llength $unclocked] register clock pins without a clock, such as [lindex $unclocked 0]"
+    }
+    puts "check: mode $mode, every register clock pin clocked but $spares tied ones of spare flops"
   }
   set_scene slow
 

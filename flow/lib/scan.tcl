@@ -72,7 +72,7 @@ proc scan_tie_gate_enables {} {
   set count 0
   set ties {}
   foreach inst [[db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set iterm [$inst findITerm SE]
@@ -195,7 +195,8 @@ proc scan_stitch {chains column_width {first_chain 0} {clocks {}}} {
     dict set domains $clock {}
   }
   foreach inst [[db_block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    # spare flops (spare_*) stay out of every chain
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock ""

@@ -251,3 +251,14 @@ set route_span_slew 240
 # buffer of the final stage's last slew rounds on nets other than the
 # broadcast trees' spans
 set final_slew_cell BUFx6f_ASAP7_75t_L
+
+# Spare groups (flow/lib/spares.tcl; floorplan document, "Spare cells"): a
+# 50 um grid over the die, on the rows it meets, and a 28 um grid over the
+# regions of the control logic where late changes land: the hub (the
+# select u_sel and the drain sequencer u_drain), the notch corner (the
+# allocation and commit pointers of u_alloc) and T1's south end (the
+# register port u_regs). The data lanes get the base grid only.
+set spare_pitch {50.0 50.0}
+set spare_dense {hub notch_corner trunk1_south}
+set spare_dense_pitch {28.0 28.0}
+set spare_min_gap 12.0

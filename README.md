@@ -85,7 +85,7 @@ Closed:
 
 - Release 1.2 (commits 1400f9d to b4c4576; runs/release_1_2.rst): the top's outline e3 with the notch at 29.3% of
   the bounding box (window 29 to 31% in the floorplan checker, with release 1.1's 25.7% outline as a planted case
-  that fails it), planned from five arrangements and one review of the plan (design review rows R2-1 to R2-13,
+  that fails it), planned from five arrangements and one review of the plan (design review rows O-1 to O-13,
   floorplan document, "The release 1.2 outline"); 2,119 planned repeaters on tree spans over 140 um; a route-stage
   split of tree spans whose global-route slew reads over 240 ps (208 spans in the release); supply feed points
   generated from the floorplan (`make stq_top-sources`); and two final-stage steps on extracted wires: the bank taps
