@@ -460,6 +460,24 @@ sign-off's grid analysis run alone on its own database with only the feed points
 writes the points from ``flow/blocks/stq_top/bumps.tcl`` and the floorplan's M9 straps (496 points under 56 VDD
 bumps and 572 under 65 VSS bumps on the current floorplan); ``signoff/stq_top.toml`` lists them under ``[power]``.
 
+Where a corner's square cuts a row, the row piece ends just past the M5 strap nearest to the square's edge, of
+either net (``m5_strap_end`` in ``flow/blocks/stq_top/floorplan.tcl``), so the cut moves by at most about a quarter of the
+strap pitch (2.64 um) and no rail runs on beyond its last strap. On release 1.2 the pieces between T1's two northern
+corners (x 93.96 to 122.04 um, y 184.72 to 212.72 um) ended 0.06 um short of the VDD strap at x 122.16 um, so their
+VDD rails hung 10.4 um past the strap at 111.60 um and 7.1 um before the one at 101.04 um (VSS: three straps, at
+most 5.2 um); north of the spine these rows, 28 x 14 um, held 1,881 of the hub's cells (924 of them ``rebuffer*``,
+1.72 mW in the sign-off's power, about five times the density of T1 just north of them), and the east end of their
+rails was the top's worst VDD point, 19.3 mV (2.756%, ``rebuffer23760``). The second worst, 16.5 mV (2.354%), is
+u_bank3's register-file column at the die's south-east corner, farthest from the VDD bumps, which has not moved
+since release 1.1; release 1.1's top VDD figure was the same 2.354%. On release 1.1 the same rows ran 60 um between
+the two corners, across five VDD straps. The narrower T1 north of the spine (56 um) put the north-east corner's
+square 32 um further west, the supply of u_bank5 and u_bank7 from one side (R2-10) leaves those banks at 11.1 and
+13.6 mV, and the feed points are those of release 1.1 less the notch's. With those rows' VDD rails carried on to the
+strap at x 122.16 um in the sign-off's own database of b4c4576 (its VDD grid analysis run again with the same cell
+powers and feed points, trial build ``h_ir``), the pocket's worst point fell to 12.4 mV and the top's worst VDD point
+became u_bank3's, 16.5 mV (2.355%); with the bank's 0.150% that sums to 2.505% against 3%. The floorplan's rule has
+not yet been through a whole layout run and sign-off.
+
 The requirements (item 4) allow 3% static drop per rail across the hierarchy; the plan splits it 0.5% to the bank
 and 2.5% to the top ("Greisen-STQ: design review", DR-9). The top's grid was solved with the open tools' grid
 analysis on the placed top, with the sign-off's sheet and via resistances, the feed points above, each bank as
@@ -609,6 +627,37 @@ route of 09ea849) it read +31.7 / +14.1 ps for T1 south before and +12.0 / +3.3 
 on the sign-off's extraction of that layout (``signoff run --only slack,clocks,electrical``) put the offsets of
 u_bank0 at +17.9, +12.8 and +11.0 ps at SS, TT and FF (09ea849: +36.0, +25.8, +21.0) and every bank within its
 bounds, with a skew of 76.2, 52.1 and 49.1 ps.
+
+**The register taps on extracted wires.** The release 1.2 build (b4c4576) moved the register taps as well: at the
+clock stage, on the placement's estimates, the taps along the spine (spine_middle, spine_east) got six and seven pads
+against three and five on release 1.1, and routed, the register trunk to them came out 25 ps later than estimated at
+the slow corner, against 40 ps earlier on release 1.1 (each a tap's mean in flat timing on the sign-off's extraction
+against the clock stage's figure). Flat timing then put the spine's, the hub's gated and T1 head's taps 30 to 47 ps
+after the banks' mean at SS and 4 to 12 ps after it at FF, and the top's registers as a whole 18 to 33 ps after the
+banks at SS: the banks, balanced in the middle of the top's registers on release 1.1 (skew 52.9 ps, from a spine
+register to a hub register), stood at their early edge, and the skew at SS rose to 76.7 ps, from u_bank3 (487.4 ps)
+to a register under the hub's gates (564.1 ps). A pad in front of the banks cannot help there: a pad is 20 ps at the
+slow corner and 11 ps at the fast one, and banks 2 and 3, +32.6 ps at SS, were -6.4 ps at FF, against 20. So the
+final stage first lets each register tap give back pads of its own chain by the bank taps' rule (its offset is the
+mean of its registers less the mean of all banks, and a pad out lowers it by a pad's delay), and pads the bank taps
+against the top's mean as it will be. On the route of b4c4576 (trial build ``h_ir``, the final stage alone) it took
+one pad each from spine_middle, spine_middle_gates, hub_gates, spine_east, spine_east_gates and t1_head, which moved
+the top's mean by -8.7 ps at the slow corner and -4.8 ps at the fast one, and gave T1 south its one pad as before.
+Flat timing on the flow's own extraction of both layouts (the sign-off's extraction of the trial was not run) read:
+
+========  =========================  =========================
+corner    b4c4576                    trial h_ir
+========  =========================  =========================
+SS        skew 87.4 ps, offsets      skew 64.1 ps, offsets
+          +15.2 to +41.0 ps (over    +5.2 to +30.0 ps; setup /
+          40), setup / hold          hold 38.6 / 28.7 ps
+          8.7 / 28.4 ps
+FF        skew 43.7 ps, offsets      skew 34.8 ps, offsets
+          -4.2 to +7.4 ps; setup /   -9.3 to +2.3 ps; setup /
+          hold 447.4 / 11.5 ps       hold 459.6 / 11.5 ps
+========  =========================  =========================
+
+Banks 2 and 3 remain the earliest registers at SS (+30.0 ps) and still take no pad (-7.6 ps at FF, -18.6 with one).
 
 Scan chains in the order of the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

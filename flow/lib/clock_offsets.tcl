@@ -249,3 +249,202 @@ proc offset_insert {counts cell} {
   }
   return [lsort -unique $nets]
 }
+
+# The register taps on extracted wires. The clock stage pads every tap to
+# the latest one on the placement's estimates; routing then moves the
+# register taps as well as the bank taps. On release 1.2 (b4c4576) the
+# register trunk along the spine came out later than estimated, so that
+# at the slow corner the top's registers sat 18 to 33 ps after the banks
+# (-8 to +12 ps at the fast corner), the taps spine_middle, spine_east,
+# hub_gates, spine_middle_gates and spine_east_gates 30 to 47 ps after the
+# banks' mean, and flat timing's skew rose from 52.9 to 76.7 ps. The pads
+# in front of the bank taps can only make the banks later, which the fast
+# corner's bound of 20 ps does not allow, so a register tap that came out
+# late gives back pads of its own chain instead, by the same rule as the
+# bank taps' pads: its offset here is the mean of its registers less the
+# mean of all banks, and a removed pad lowers it by a pad's delay.
+
+# the tap instance whose tree a clock pin of the top hangs on, through
+# buffers, inverters and clock gates
+proc offset_tap_of {iterm cache_name} {
+  upvar #0 $cache_name cache
+  set chain {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [$driver getName]
+    if {[info exists cache($name)]} {
+      set tap $cache($name)
+      break
+    }
+    lappend chain $name
+    if {[string match clk_tap_* $name]} {
+      set tap $name
+      break
+    }
+    set next ""
+    foreach other [$driver getITerms] {
+      if {![$other isInputSignal] || [$other getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$other getMTerm] getSigType] eq "CLOCK" || [string match {*CLK} [[$other getMTerm] getName]]} {
+        set next $other
+        break
+      }
+      if {$next eq ""} {
+        set next $other
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  if {![info exists tap]} {
+    return ""
+  }
+  foreach name $chain {
+    set cache($name) $tap
+  }
+  return $tap
+}
+
+# pads in front of a tap that can go: the chain of clk_pad* buffers right
+# before its input, each driving the next alone
+proc offset_removable_pads {tap} {
+  set count 0
+  set iterm [[[db_block] findInst $tap] findITerm A]
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_pad* [$driver getName]]} {
+      break
+    }
+    incr count
+    set iterm [$driver findITerm A]
+  }
+  return $count
+}
+
+# per register tap: {scene offset ...} against the mean of all banks, and
+# the number of the top's registers on it; returns {taps top_count}
+proc offset_register_table {corners} {
+  set scenes [dict keys $corners]
+  set bank_taps [offset_bank_taps]
+  set banks [concat {*}[dict values $bank_taps]]
+  array unset ::offset_tap_cache
+  set pins {}
+  foreach {edge option} {rise -rise_clock fall -fall_clock} {
+    foreach pin [all_registers $option [get_clocks clk] -clock_pins] {
+      set name [get_full_name $pin]
+      set inst [[db_block] findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set iterm [[db_block] findITerm $name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set tap [offset_tap_of $iterm ::offset_tap_cache]
+      if {$tap eq "" || [dict exists $bank_taps $tap]} {
+        continue
+      }
+      dict lappend pins $tap [list $name $edge]
+    }
+  }
+  set table {}
+  dict for {tap entries} $pins {
+    dict set table $tap count [llength $entries]
+    foreach scene $scenes {
+      set tag [dict get $corners $scene tag]
+      set mean [offset_mean [lmap entry $entries {offset_pin_latency $scene {*}$entry}]]
+      dict set table $tap offsets $scene [expr {$mean - [offset_bank_mean $scene $tag $banks]}]
+    }
+  }
+  return $table
+}
+
+# pads to take out in front of each register tap: tap -> count
+proc offset_register_pads {corners table delays max_pads gain} {
+  set counts {}
+  dict for {tap entry} $table {
+    set values [dict get $entry offsets]
+    set limit [expr {min($max_pads, [offset_removable_pads $tap])}]
+    set count 0
+    while {$count < $limit && [offset_ratio $corners $values $delays [expr {$count + 1}]] \
+        <= [offset_ratio $corners $values $delays $count] - $gain} {
+      incr count
+    }
+    dict set counts $tap $count
+    set line [format "clock offsets: register tap %s, %d registers" $tap [dict get $entry count]]
+    dict for {scene value} $values {
+      append line [format ", %+.1f ps at %s" $value $scene]
+    }
+    puts [format "%s against the banks' mean; largest share of a bound %.2f, %.2f with %d of %d pads out" $line \
+      [offset_ratio $corners $values $delays 0] [offset_ratio $corners $values $delays $count] $count $limit]
+  }
+  return $counts
+}
+
+# the change of the top's mean latency, per scene, when the pads go
+proc offset_register_shift {table counts delays count} {
+  set shift {}
+  dict for {scene delay} $delays {
+    set moved 0.0
+    dict for {tap pads} $counts {
+      set moved [expr {$moved + $pads * [dict get $table $tap count] * $delay}]
+    }
+    dict set shift $scene [expr {-$moved / double($count)}]
+  }
+  return $shift
+}
+
+# Takes the pads out; returns the nets whose pins changed.
+proc offset_remove {counts} {
+  set nets {}
+  dict for {tap count} $counts {
+    set load [[[db_block] findInst $tap] findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+      set out [$load getNet]
+      set pad ""
+      foreach other [$out getITerms] {
+        if {[$other isOutputSignal]} {
+          set pad [$other getInst]
+        }
+      }
+      set in [[$pad findITerm A] getNet]
+      $load disconnect
+      odb::dbInst_destroy $pad
+      if {[$out getWire] ne "NULL"} {
+        odb::dbWire_destroy [$out getWire]
+      }
+      odb::dbNet_destroy $out
+      $load connect $in
+    }
+    if {$count > 0} {
+      lappend nets [[$load getNet] getName]
+      puts "clock offsets: $count pad buffers taken out in front of $tap"
+    }
+  }
+  return [lsort -unique $nets]
+}

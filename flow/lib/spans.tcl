@@ -120,3 +120,25 @@ proc split_slow_loads {limit tree_cell other_cell label} {
   puts "$label: $split nets with load pins over $limit ps split"
   return [lsort -unique $changed]
 }
+
+# Cells that an ECO step inserts on routed wires are legalised alone: every
+# other placed cell is LOCKED around detailed_placement, since a routed cell
+# that legalisation moves leaves its wires behind. (On the second release 1.3
+# trial the final stage's split of 160 spans moved existing cells by 1,164 um
+# in all, and the incremental route left 9,648 violations.)
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_placed {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

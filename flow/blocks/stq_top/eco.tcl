@@ -143,10 +143,29 @@ if {$router_left == 0} {
   dict for {scene delay} $delays {
     puts [format "clock offsets: a pad buffer %.1f ps at %s (%d steps of the pad chains)" $delay $scene $pairs]
   }
-  set offset_nets [offset_insert [offset_pads $clock_offset_corners $offsets $delays $clock_offset_max_pads $clock_offset_gain] \
-    $clock_pad_cell]
+  # Register taps that the routed trunks left late give back pads of their
+  # own first; the bank taps are then padded against the top's mean as it
+  # will be without them.
+  set register_table [offset_register_table $clock_offset_corners]
+  set register_counts [offset_register_pads $clock_offset_corners $register_table $delays $clock_offset_max_pads \
+    $clock_offset_gain]
+  set shift [offset_register_shift $register_table $register_counts $delays $count]
+  dict for {tap values} $offsets {
+    dict for {scene value} $values {
+      dict set offsets $tap $scene [expr {$value + [dict get $shift $scene]}]
+    }
+  }
+  dict for {scene value} $shift {
+    puts [format "clock offsets: the top's mean moves by %+.1f ps at %s" $value $scene]
+  }
+  set locked [lock_placed]
+  set offset_nets [offset_remove $register_counts]
+  lappend offset_nets {*}[offset_insert [offset_pads $clock_offset_corners $offsets $delays $clock_offset_max_pads \
+    $clock_offset_gain] $clock_pad_cell]
+  set offset_nets [lsort -unique $offset_nets]
+  detailed_placement
+  unlock_placed $locked
   if {[llength $offset_nets] > 0} {
-    detailed_placement
     global_route -start_incremental
     foreach name $offset_nets {
       set net [[db_block] findNet $name]
@@ -163,6 +182,8 @@ if {$router_left == 0} {
     set_mode func
     lassign [offset_table $clock_offset_corners] count top offsets
     offset_report after $clock_offset_corners $count $top $offsets
+    offset_register_pads $clock_offset_corners [offset_register_table $clock_offset_corners] $delays 0 \
+      $clock_offset_gain
   }
   # A planned tree node whose load pins come within 30 ps of the slew
   # limit on extracted wires is given back to repair, which may then size
@@ -193,9 +214,11 @@ if {$router_left == 0} {
   # so every load pin of a tree node over span_slew_limit ps is split.
   set span_slew_limit [expr {$flow_max_slew - 20}]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set locked [lock_placed]
   set span_nets [split_tree_spans $span_slew_limit $broadcast_root_cell eco]
+  detailed_placement
+  unlock_placed $locked
   if {[llength $span_nets] > 0} {
-    detailed_placement
     global_route -start_incremental
     foreach name $span_nets {
       set net [[db_block] findNet $name]
@@ -224,11 +247,13 @@ if {$router_left == 0} {
   # nine pins over 300 ps, six over the cells' 320.
   for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set locked [lock_placed]
     set slow_nets [split_slow_loads $flow_max_slew $broadcast_root_cell $final_slew_cell eco]
+    detailed_placement
+    unlock_placed $locked
     if {[llength $slow_nets] == 0} {
       break
     }
-    detailed_placement
     global_route -start_incremental
     foreach name $slow_nets {
       set net [[db_block] findNet $name]

@@ -465,6 +465,25 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+set tech [[ord::get_db] getTech]
+foreach layer_name {M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  set grid [[db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridX]] 0]]
+  } else {
+    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridY]] 0]]
+  }
+  set track_pitch($layer_name) [microns [$layer getPitch]]
+}
+set m5_offset [expr {$first_track(M5) + 16 * $track_pitch(M5) - $m5_strap_width / 2}]
+set m6_offset [expr {$first_track(M6) + 32 * $track_pitch(M6) - $m6_strap_width / 2}]
+# centres of the M5 straps, VSS and VDD in turn, from the core's west edge:
+# the grid generator centres the first strap on the offset
+set m5_strap_centres [expr {[[[db_block] getCoreArea] xMin] + [dbu $m5_offset]}]
+set m5_strap_step [expr {[dbu $m5_strap_pitch] / 2}]
+set m5_strap_half [expr {[dbu $m5_strap_width] / 2}]
+
 # The inner corners where a trunk meets S1: routes between the spine and
 # a trunk turn there, and the repair buffers on those routes crowded round
 # the corners beside u_bank1 and u_bank5, whose 20 um squares held most of
@@ -472,8 +491,37 @@ foreach lib [[ord::get_db] getLibs] {
 # the last shorts stood at the corner of u_bank2 (top_route_7). The rows
 # are cut out of a square round each corner, so that only wires use it;
 # the row pieces get their end caps and taps below.
+#
+# A row piece's cut end stands just past an M5 strap (the nearest one of
+# either net, so the end moves by about a quarter of the strap pitch at most):
+# the rails of a piece that ended short of a strap hung on from the last
+# one. On release 1.2 the pieces between T1's two northern corners ended
+# 0.06 um short of the VDD strap at x 122.16 um, so their VDD rails ran
+# 10.4 um past the strap at 111.60 um; that pocket of 28 x 14 um held 1,881
+# of the hub's buffers (1.7 mW), and its east end was the top's worst VDD
+# point, 19.3 mV (2.756%) against 16.5 mV at u_bank3.
+proc m5_strap_end {x side} {
+  global m5_strap_centres m5_strap_step m5_strap_half
+  set margin [[core_site] getWidth]
+  set k [expr {int(round(double($x - $m5_strap_centres) / $m5_strap_step))}]
+  set best ""
+  foreach index [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+    set centre [expr {$m5_strap_centres + $index * $m5_strap_step}]
+    if {$side eq "east"} {
+      set end [expr {$centre + $m5_strap_half + $margin}]
+    } else {
+      set end [expr {$centre - $m5_strap_half - $margin}]
+    }
+    if {$best eq "" || abs($end - $x) < abs($best - $x)} {
+      set best $end
+    }
+  }
+  return $best
+}
 proc cut_rows {x0 y0 x1 y1} {
   set cut 0
+  set end_x0 [m5_strap_end $x0 east]
+  set start_x1 [m5_strap_end $x1 west]
   foreach row [[db_block] getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
@@ -486,11 +534,11 @@ proc cut_rows {x0 y0 x1 y1} {
     lassign [$row getOrigin] origin_x origin_y
     set row_x1 [$box xMax]
     odb::dbRow_destroy $row
-    set left_sites [expr {($x0 - $origin_x) / $site_width}]
+    set left_sites [expr {($end_x0 - $origin_x + $site_width - 1) / $site_width}]
     if {$left_sites > 0} {
       odb::dbRow_create [db_block] ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
     }
-    set right_x [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_x [expr {$origin_x + (($start_x1 - $origin_x) / $site_width) * $site_width}]
     set right_sites [expr {($row_x1 - $right_x) / $site_width}]
     if {$right_sites > 0} {
       odb::dbRow_create [db_block] ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
@@ -504,7 +552,9 @@ set corners [list $trunk1_x0 $spine_y0 $trunk1_x1 $spine_y0 $trunk1_x0 $spine_y1
   $trunk2_x0 $spine_y0 $trunk2_x1 $spine_y0]
 foreach {corner_x corner_y} $corners {
   set cut [cut_rows [expr {$corner_x - $keepout}] [expr {$corner_y - $keepout}] [expr {$corner_x + $keepout}] [expr {$corner_y + $keepout}]]
-  puts [format "floorplan: %d rows cut round the corner at (%.2f, %.2f) um" $cut [microns $corner_x] [microns $corner_y]]
+  puts [format "floorplan: %d rows cut round the corner at (%.2f, %.2f) um, pieces ending at %.3f and %.3f um" $cut \
+    [microns $corner_x] [microns $corner_y] [microns [m5_strap_end [expr {$corner_x - $keepout}] east]] \
+    [microns [m5_strap_end [expr {$corner_x + $keepout}] west]]]
 }
 
 # Rows in the plain channels go: beside the notch they are too short to
@@ -544,19 +594,6 @@ set rail_width [microns [[$rail_pin getBBox] dy]]
 # reserved track and two before the next, where neither the strap nor the
 # enclosures of its vias come within spacing of a reserved track: VDD in
 # every m7_strap_period-th gap and VSS half way between.
-set tech [[ord::get_db] getTech]
-foreach layer_name {M5 M6} {
-  set layer [$tech findLayer $layer_name]
-  set grid [[db_block] findTrackGrid $layer]
-  if {[$layer getDirection] eq "VERTICAL"} {
-    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridX]] 0]]
-  } else {
-    set first_track($layer_name) [microns [lindex [lsort -integer [$grid getGridY]] 0]]
-  }
-  set track_pitch($layer_name) [microns [$layer getPitch]]
-}
-set m5_offset [expr {$first_track(M5) + 16 * $track_pitch(M5) - $m5_strap_width / 2}]
-set m6_offset [expr {$first_track(M6) + 32 * $track_pitch(M6) - $m6_strap_width / 2}]
 set m7_width $mfg_reserved_width
 set m7_strap_pitch [expr {$m7_strap_period * $mfg_reserved_period * $mfg_reserved_pitch}]
 set m7_offset [expr {$mfg_reserved_offset + ($mfg_reserved_phase + 3) * $mfg_reserved_pitch - $m7_width / 2}]
