@@ -131,14 +131,19 @@ proc lock_placed {} {
   foreach inst [[db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   return $locked
 }
 
+# by name, since a step may have removed some of them (the pads that the
+# register taps give back)
 proc unlock_placed {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach name $locked {
+    set inst [[db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }

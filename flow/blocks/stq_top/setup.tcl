@@ -231,7 +231,17 @@ set clock_fast_weight 2.0
 set clock_offset_corners {slow {tag slow bound 40} fast {tag fast bound 20}}
 set clock_offset_max_pads 3
 set clock_offset_gain 0.25
-set setup_margin 10
+# Setup slack that the repairs keep, in ps. The repairs size and rebuffer
+# for area where a path has slack beyond this margin, so the top's setup
+# ends near it: on release 1.2 (margin 10) the final stage's design repair
+# took every one of its eight worst paths from 100 to 308 ps on the
+# route's extracted wires to 7 to 13 ps (u_bank3/resp_owner[1] to
+# u_merge.drain_data[91] from +180.8 to +11.8 ps, its BUFx16f and BUFx12f
+# repeaters made BUFx2 with slew buffers behind them); sign-off +11.4 ps.
+# The target is +25 ps at SS, and the splits after the final repair cost
+# about 4 ps. At 30, trial build h_setup (release 1.2's placement, clock
+# to final stage at 4 threads) ended at +33.6 ps with 3,288 fewer cells.
+set setup_margin 30
 set hold_margin 5
 
 # Slew limit of the layout stages in ps, 20 ps under the cells' own 320:
