@@ -57,7 +57,7 @@ proc pull_back_strays {distance} {
     set moved 0
     foreach inst [[db_block] getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || [$inst isFixed] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [$master getName]]} {
+      if {[$master getType] ne "CORE" || [$inst isFixed] || [string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)} [$master getName]]} {
         continue
       }
       lassign [net_pins_box $inst] box driver
