@@ -56,3 +56,26 @@ Margins of release 1.2, found on its own build
   extraction). A bank pad cannot help, since banks 2 and 3 are +32.6 ps at SS and -6.4 at FF. Letting late register
   taps give back pads by the bank taps' rule took one pad each from six taps: skew at SS 64.1 ps, at FF 34.8 ps, on
   the flow's extraction. Fix (4c2d0ec).
+
+Third trial (dd5d8e4, build ``t3build``)
+=======================================
+
+With the corner rows' new ends, the register taps' pad step, the locked legalisation and the setup margin of 30 ps,
+the route stage split 205 spans and left 242 router violations, most at x 110 to 190 um, y 110 to 145 um, where T1
+meets the spine; setup +45.8 ps at route. The global route had read 38,284 tracks over 115% there (second trial:
+34,717; release 1.2 20,127; the setup trial without spares 20,173; the IR trial without spares 26,735). The spare
+work had made the placement's pull-back of stray buffers skip every dont-touch buffer, which kept the planned
+broadcast nodes and port buffers where global placement left them: 33 and 18 buffers were pulled back against 129
+and 34 in release 1.2. Fix (5c6b300): only ``spare_*`` is left out by name. The run was stopped in its final stage.
+
+The final stage alone on the second trial's route, with 4c2d0ec's and dd5d8e4's changes (six threads), repaired
+clean, then split the same 160 spans; with every other cell locked the new buffers moved 280.6 um in all and the
+incremental route still read 26,094, 14,830, 9,080 and 16,205 violations in its first rounds. Locking was therefore
+not the whole cause: routing 320 new span nets through the crowded junction is. The run was stopped.
+
+Fourth trial (5c6b300, build ``t3build``)
+========================================
+
+133 and 18 stray buffers pulled back at placement; the global route read 28,298 tracks over 115% (largest 144% near
+(135.7, 136.8) um); 125 spans split at route; the detailed route converged to 0 violations. Setup +32.9 ps, hold +8.8
+ps at route, 54,650 cells (top_route_18).

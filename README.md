@@ -188,6 +188,8 @@ Open:
 | `make proofs-bad` | each proof run on changed copies of the RTL that it reads, where it must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back |
 | `make cell-breakdown` | cells, areas and power of both levels by kind and function |
+| `make spare-report` | the spare cells of both levels: groups, kinds, share of the placed area, largest distance to a spare of each kind, ties, open outputs, no spare on a scan path or moved since placement |
+| `make build-compare OTHER_BUILD=DIR` | the sign-off's frozen check of this build's final layouts against another build's, then the byte comparison of both builds' final databases that stands in for it (see "Open") |
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes.
 
