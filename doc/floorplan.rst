@@ -763,8 +763,12 @@ Protection
 No stage may remove, resize, move or connect a spare:
 
 - global placement holds the groups at their planned places (placement status FIRM, as the top's planned
-  broadcast nodes); the placement stage legalises them with the other cells and then fixes them (FIRM), so that no
-  later legalisation, clock-tree, hold, ECO or fill step moves them, and the fill places round them;
+  broadcast nodes); a group planned wholly inside a placement region joins the region's group, since the legaliser
+  keeps every other cell out of a region; the placement stage legalises them with the other cells and then fixes
+  them (FIRM), so that no later legalisation, clock-tree, hold, ECO or fill step moves them, and the fill places
+  round them;
+- the placement's pull-back of stray buffers passes over ``spare_*`` by name (a spare buffer's pins are all in its
+  group, so it is never a stray, but the name makes it certain);
 - every spare instance and its group's tie nets are dont-touch from the floorplan on, so that timing and slew
   repair, resizing and hold buffering neither size them nor buffer or use their nets;
 - the scan stitch and the clock gates' test-enable step pass over ``spare_*`` by name, and the re-stitch after the

@@ -185,6 +185,14 @@ if {$router_left == 0} {
     offset_register_pads $clock_offset_corners [offset_register_table $clock_offset_corners] $delays 0 \
       $clock_offset_gain
   }
+  # Repair holds every slew to the span split's limit below, so that the
+  # split after it finds few spans: in the fourth release 1.3 trial (5c6b300)
+  # repair to 300 ps left 49 spans over 280 ps, and routing their 49 new
+  # buffers through the crowded T1/spine junction left 1,771 violations
+  # (release 1.2: 38 spans, closed). Repair routes its own changes.
+  set route_slew $flow_max_slew
+  set flow_max_slew [expr {$route_slew - 20}]
+  time_ports
   # A planned tree node whose load pins come within 30 ps of the slew
   # limit on extracted wires is given back to repair, which may then size
   # it or buffer its span: in the release run of ced55b4 one span from a
@@ -204,6 +212,8 @@ if {$router_left == 0} {
   puts "eco: $freed tree nodes near the slew limit given back to repair"
   repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  set flow_max_slew $route_slew
+  time_ports
   # Tree spans that repair leaves near the slew limit get a buffer half way
   # between their driver and the load pin. Repair did not mend them: on
   # the build of commit c1200e7 two node inputs stayed over the cells'
