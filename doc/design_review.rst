@@ -478,7 +478,7 @@ Spare cells
 -----------
 
 The plan for the spare cells (floorplan document, "Spare cells") was read against the requirements after the first
-trial builds of both levels with spares (the bank's, and two of the top's) and before the release 1.3 run. Its
+trial builds of both levels with spares (the bank's, and two of the top's) and before the release 1.3 candidate run. Its
 findings SC-1 to SC-9 follow; a state names the run that closes it.
 
 .. list-table::
@@ -498,28 +498,31 @@ findings SC-1 to SC-9 follow; a state names the run that closes it.
        function hides behind it. A later change that uses one must stitch it into a chain; the floorplan checker
        then counts it with the others.
      - floorplan checker, flops on chains (fails if a spare is on a chain); scan flush
-     - open until the release 1.3 run
+     - closed for the bank: the floorplan checker passes with 4,441 scan flops on the chains and the 44 spare flops
+       on none, and the scan flush passes, on the release 1.3 candidate c67738d (runs/release_1_3_candidate.rst); the
+       top's checker passes on that candidate's unsigned final layout
    * - SC-2
      - "Every cell serves the function", and logic added to reach a size is out of scope.
      - minor
      - The spares serve later metal-only changes, not the function or a count. They stand in a row of their own in
        the cell breakdown and apart in the cell target's pending row.
      - cell breakdown, spare row
-     - open until the release 1.3 run
+     - open: the cell breakdown with the spare row was not run on a signed-off release 1.3 layout
    * - SC-3
      - The partitions start at 48% utilisation; the spares add about 1.3% of the bank's placed area after that.
      - note
      - The starting utilisation counts the synthesised cells, as before; the spares come after it and are left out
        of it.
      - floorplan checker, starting utilisation (48.0% on the bank's trial build)
-     - open until the release 1.3 run
+     - closed: 48.0% on the release 1.3 candidate's bank, c67738d
    * - SC-4
      - Scan flops, clock gates and cells with five or more signal pins need a free site on each side, spares too.
      - major
      - The spares are legalised with the other cells under the rules' padding (``SDFHx1``, ``ICGx1`` and
        ``AO22x1`` are among its masters), and only then fixed.
      - the manufacturability rule checker, padding, both levels
-     - open until the release 1.3 run
+     - closed for the bank (0 padding on the candidate c67738d, which signs off); the top reads 0 on its unsigned
+       final layout
    * - SC-5
      - The flow's placement check fails on a register without a clock, and the spare flops' clocks are tied.
      - minor
@@ -528,7 +531,8 @@ findings SC-1 to SC-9 follow; a state names the run that closes it.
        a real register cannot pass under that name. The sign-off's constrained and clocks checks passed the bank's
        trial build with the spares and no setting added.
      - the flow's placement check; the spare report; the sign-off's constrained check
-     - open until the release 1.3 run
+     - closed for the bank: SIGNOFF PASS stq_bank on the candidate c67738d, constrained and clocks among the 29
+       checks passed; open at the top, which did not sign off
    * - SC-6
      - The legaliser keeps every cell that is not in a region's group out of the region. On the first trial of the
        top the groups planned in the hub, the notch corner and T1's south end were pushed to the regions' edges
@@ -536,7 +540,7 @@ findings SC-1 to SC-9 follow; a state names the run that closes it.
      - major
      - A group planned wholly inside a region joins the region's group (29 of 61 groups on the second trial).
      - the spare report's distances and the picture
-     - open until the release 1.3 run (second trial, at placement: at most 37.1 um at the top)
+     - closed: on the candidate c67738d's final top (unsigned) the spare report reads at most 37.1 um, 61 groups
    * - SC-7
      - The spare clock gates' SE is tied low, not on ``scan_en``; a later change that gates registers with one would
        leave them unclocked in shift.
@@ -544,14 +548,15 @@ findings SC-1 to SC-9 follow; a state names the run that closes it.
      - A change that uses a spare clock gate must move its SE to ``scan_en``; the floorplan checker's scan-enable
        target then counts it.
      - floorplan checker, scan enable (spares left out by name, counted apart)
-     - open until the release 1.3 run
+     - closed: the floorplan checker's scan-enable target passes at both levels on the candidate c67738d, spares
+       counted apart
    * - SC-8
      - The share of the placed area is a plan figure of 1 to 2%; at placement the top reads more, since repair adds
        cells later.
      - note
      - The share is given from the final layout; the report warns outside 1 to 2% and does not fail.
      - the spare report's share
-     - open until the release 1.3 run
+     - closed: 1.28% at the bank and 1.79% at the top on the candidate c67738d
    * - SC-9
      - A later metal-only change is judged by the sign-off's frozen check against the release database, which must
        be rebuilt from committed files; two builds must therefore be equal.
@@ -559,4 +564,5 @@ findings SC-1 to SC-9 follow; a state names the run that closes it.
      - The flow runs at a pinned thread count; ``make build-compare`` runs the frozen check on two builds and the
        byte comparison of their final databases.
      - ``make build-compare`` on the release build and a second build of the release commit
-     - open until the release 1.3 run
+     - open: the frozen check refuses two equal builds (signoff/pending, 'tool:' row build_compare); the byte
+       comparison found both builds of c67738d the same, but for the top's SPEF, which extraction refused in both

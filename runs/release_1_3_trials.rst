@@ -79,3 +79,9 @@ Fourth trial (5c6b300, build ``t3build``)
 133 and 18 stray buffers pulled back at placement; the global route read 28,298 tracks over 115% (largest 144% near
 (135.7, 136.8) um); 125 spans split at route; the detailed route converged to 0 violations. Setup +32.9 ps, hold +8.8
 ps at route, 54,650 cells (top_route_18).
+
+The candidate
+=============
+
+Commit c67738d held the final stage's repair to 280 ps so that fewer spans would be left for the split; the same 51
+spans stayed over 280 ps and the top's final stage failed as in the fourth trial (runs/release_1_3_candidate.rst).

@@ -52,3 +52,4 @@ top_final_10,stq_top,final,0.007,0.000,0.012,,0,57361,7382.9,39.3
 bank_final_10,stq_bank,final,0.053,0.000,0.006,,0,25042,3839.7,49.7
 top_route_17,stq_top,route,0.036,0.000,0.007,,0,54203,7145.3,39.2
 top_route_18,stq_top,route,0.033,0.000,0.009,,0,54650,7203.0,39.2
+top_final_11,stq_top,final,0.029,0.000,0.012,,45,58513,7602.0,39.4

@@ -17,6 +17,11 @@ checkout dc9acb3` (1.0), then `make release`. No tag names a release. The two ta
 placed cells and power, are missed, in release 1.2 by more than in 1.1, and stand in signoff/pending with their
 best figures and causes.
 
+Release 1.3 (spare cells at both levels, and the top's margins of release 1.2 mended) is not yet reached: its
+candidate, commit c67738d, passed the whole sign-off at the bank (SIGNOFF PASS stq_bank, 29 passed, with 22 spare
+groups) but its top's final stage ended with router violations, so the top was not signed off
+(runs/release_1_3_candidate.rst, with the trials in runs/release_1_3_trials.rst). The figures below stay release 1.2's.
+
 ![The routed top with its eight banks (release 1.2, commit b4c4576)](runs/top_final_10.png)
 
 ## Targets and results
@@ -150,6 +155,23 @@ Closed:
 
 Open:
 
+- Release 1.3. Spare cells are placed at both levels by `flow/lib/spares.tcl` (floorplan document, "Spare cells";
+  design review rows SC-1 to SC-9) and checked by `make spare-report`; in the candidate c67738d the bank passes the
+  whole sign-off and every bank check with them (22 groups, 1.28% of its placed area, at most 21.4 um to a spare of
+  each kind), and the top's placement holds 61 groups (at most 37.1 um at placement, second trial). The top's final
+  stage does not close: after repair, 49 to 160 broadcast tree spans read over 280 ps on the trials with spares
+  (release 1.2: 38), and routing the buffers that split them through the junction of T1 and the spine, whose global
+  route reads 28,298 to 38,284 tracks over 115% (release 1.2: 20,127), left 36 to 9,648 violations. The causes of
+  release 1.2's three shrunk margins are found on its own build (runs/release_1_3_trials.rst): setup, the final
+  repair spending slack down to its 10 ps margin (with 30 ps: +33.6 ps in the flow on a trial without spares); IR,
+  VDD rails in a row pocket north of the spine running 10.4 um past their last strap (the sign-off's solver read
+  2.355% with them carried to the strap, the sum with the bank 2.505%); skew, the spine's register taps coming out
+  about 25 ps late once routed (64.1 ps at SS on the flow's extraction with pads given back). Each fix is in c67738d,
+  none has a sign-off on a release 1.3 layout.
+- Two builds of one commit cannot be compared by the sign-off's frozen check, which refuses a start that equals the
+  final layout and cannot read the flow's database: `make build-compare` records that check's verdict and compares
+  both builds' placed DEF, final database, DEF, GDS, netlist and SPEF byte for byte in its stead (signoff/pending,
+  row `build_compare`, a 'tool:' row). On c67738d the two bank builds are the same file for file.
 - Tree spans that routing takes round detours are still mended after the fact: in release 1.2 the final stage split
   33 spans over 280 ps after repair and 8 load pins over 300 ps in its last rounds.
 - Cell target (at most 230,000 placed cells): missed at 253,601 in release 1.2 (best 251,131, on the first release
