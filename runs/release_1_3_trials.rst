@@ -85,3 +85,14 @@ The candidate
 
 Commit c67738d held the final stage's repair to 280 ps so that fewer spans would be left for the split; the same 51
 spans stayed over 280 ps and the top's final stage failed as in the fourth trial (runs/release_1_3_candidate.rst).
+
+After the candidate: the span split at 300 ps
+=============================================
+
+The final stage alone on the candidate's route (``t6``, eight threads), with the span split's limit raised from 280 to
+300 ps (a change in a scratch copy, not committed): 24 spans split instead of 51, and the step still ended with 1,159
+router violations; the first slew round (10 nets) left 1,097, and the run was stopped in the second round at 74. So the
+number of spans is not the cause: any net that the final stage adds is routed on global routes that already
+overflow the junction's gcell edges (GRT-1276, 1,402 tracks on the candidate), and the detailed router cannot fit
+it there. The next step is room at the junction before detailed routing, or an ECO route that starts from fresh
+guides there, not fewer splits.

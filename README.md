@@ -167,7 +167,8 @@ Open:
   VDD rails in a row pocket north of the spine running 10.4 um past their last strap (the sign-off's solver read
   2.355% with them carried to the strap, the sum with the bank 2.505%); skew, the spine's register taps coming out
   about 25 ps late once routed (64.1 ps at SS on the flow's extraction with pads given back). Each fix is in c67738d,
-  none has a sign-off on a release 1.3 layout.
+  none has a sign-off on a release 1.3 layout. With only 24 spans split (limit 300 ps, a scratch run) the
+  route still failed, so the cause is the overflowing global routes at the junction, not the number of splits.
 - Two builds of one commit cannot be compared by the sign-off's frozen check, which refuses a start that equals the
   final layout and cannot read the flow's database: `make build-compare` records that check's verdict and compares
   both builds' placed DEF, final database, DEF, GDS, netlist and SPEF byte for byte in its stead (signoff/pending,
@@ -199,7 +200,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (18 checks; 15 min 13 s on a fresh clone of commit c1200e7, all passing, beside a layout run); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (20 checks; about 13 minutes on a fresh clone of commit e604f10 with an empty HOME, all passing, beside a layout run); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
