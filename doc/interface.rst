@@ -114,7 +114,8 @@ them.
 A store without an address blocks loads to every line, since it might write any of them. A load to
 another line M gets WAIT in the first row, and in the last row S is no candidate and the load's
 response comes from the stores older than S (MISS if there are none). A load older than S never
-counts S, so the write does not change its response.
+counts S, so the write does not change its response. A tainted address write makes S block every
+younger load until its untaint lands (see `Untaint and its store's writes`_).
 
 A store-data write and a search
 -------------------------------
@@ -165,6 +166,9 @@ So an untaint sent two or more cycles before its write (u <= w-2) hides the tain
 and the store never waits for it. The drain treats the taint in the same way, so S is drained only
 after the untaint has landed. An untaint must transfer in or after the second cycle after S's
 allocation, like every write. A second untaint has no further effect.
+
+A search that sees S's address taint counts S as a blocking candidate whatever the load's line, so
+every younger load gets WAIT unless a store between S and the load decides.
 
 Allocation with a resolution or a kill
 --------------------------------------

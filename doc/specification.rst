@@ -531,9 +531,11 @@ Status
 A search compares the load with every entry as the entry stands at the compare (edge 3 of
 `Forwarding pipeline`_). A **candidate** is a valid entry, older than the load, that either
 
-- has addr_valid, addr[43:5] equal to the load's addr[43:5], and a mask that shares at least one byte
-  with the load's mask, or
-- has addr_valid = 0.
+- has addr_valid = 0 or an effective address taint, or
+- has addr[43:5] equal to the load's addr[43:5], and a mask that shares at least one byte with the
+  load's mask.
+
+A tainted address is not compared, so the response does not depend on it.
 
 The status follows from the candidates:
 

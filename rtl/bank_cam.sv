@@ -2,7 +2,9 @@
 //
 // Each lane registers its key at edge 2 and compares it with every entry in the
 // next cycle. An entry is a candidate when it is valid, older than the load and
-// either has no address yet or shares the load's line and at least one byte.
+// has no address yet, has a tainted address, or shares the load's line and at
+// least one byte. A tainted address is not compared, so the response does not
+// depend on it.
 // The age matrix picks the youngest candidate, whose slot, seq and block flag
 // are registered at edge 3 together with a hit flag for any candidate.
 module bank_cam import stq_pkg::*; (
@@ -126,7 +128,9 @@ module bank_cam import stq_pkg::*; (
       assign uncovered = |(key_mask[COPY] & ~entry_mask[k]);
       // bit 9 of entry_seq - key_seq, with the borrow as a compare of the low bits
       assign older = entry_seq[k][SEQ_W-1] ^ key_seq[COPY][SEQ_W-1] ^ (entry_seq[k][SEQ_W-2:0] < key_seq[COPY][SEQ_W-2:0]);
-      assign candidate[k] = key_valid[COPY] & entry_valid[k] & older & (~entry_addr_valid[k] | (line_equal & overlap));
+      // a tainted address is not compared: such an entry is a candidate, and blocks, like one with no address
+      assign candidate[k] = key_valid[COPY] & entry_valid[k] & older
+                          & (~entry_addr_valid[k] | entry_addr_taint[k] | (line_equal & overlap));
       assign block[k] = state_block[k] | uncovered;
     end
 

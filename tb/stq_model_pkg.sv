@@ -264,6 +264,9 @@ package stq_model_pkg;
           result |= 1 << ROLE_NONE;
         end else if (!s[3]) begin
           result |= 1 << ROLE_BLOCK;
+        end else if (addr_taint && !s[5]) begin
+          // a tainted address is never compared, so the store blocks every younger load
+          result |= 1 << ROLE_BLOCK;
         end else if (addr[ADDR_W-1:LINE_LSB] != line || (mask & load_mask) == '0) begin
           result |= 1 << ROLE_NONE;
         end else begin
@@ -991,6 +994,7 @@ package stq_model_pkg;
           if (!seq_older(s.seq, seq)) continue;
           if (seen(s.addr_cycle, cycle) == 2 &&
               (s.addr[ADDR_W-1:LINE_LSB] != line || (s.mask & mask) == '0) &&
+              !(s.addr_taint && seen(s.ua_cycle, cycle) != 2) &&
               seen(s.alloc_cycle, cycle) == 2) continue;
           r = s.roles(line, mask, cycle);
           if (r == (1 << ROLE_NONE)) continue;

@@ -3370,6 +3370,7 @@ module stq_top_tb;
     end
     ld_mode = LD_OFF;
     taint_unknown_address();
+    taint_address_hidden();
     taint_search_at_two_cycles();
     p_commit = 100;
     random_knobs();
@@ -3410,6 +3411,42 @@ module stq_top_tb;
       expect_answers(misses, STATUS_MISS, 2, "load once the unknown address lands elsewhere");
     end
     $display("taint: 4 stores without an address made 32 loads to an unwritten line wait, and 8 miss once the address landed");
+  endtask
+
+  // S has its data and a tainted address. While the taint stands, a younger load to S's line and one to a line that no
+  // store writes both wait, so the response does not show whether the tainted address equals the load's. Once the
+  // untaint has landed, the load to the other line misses.
+  task automatic taint_address_hidden();
+    for (int round = 0; round < 4; round++) begin
+      stq_store made [$];
+      stq_search waits [$];
+      stq_search misses [$];
+      logic [ADDR_W-1:0] other;
+      stq_store s;
+      alloc_plain(1, -1, made);
+      s = made[0];
+      s.plan_addr_taint = 1;
+      s.ua_due = NEVER;
+      s.ud_due = NEVER;
+      other = line_addr(unique_line());
+      step(6);
+      for (int k = 0; k < 4; k++) begin
+        ask(0, s.plan_addr, rnd_mask(30), seq_add(s.seq, 1));
+        ask(1, other, rnd_mask(30), seq_add(s.seq, 1));
+        step();
+        asked_now(waits);
+      end
+      expect_answers(waits, STATUS_WAIT, 8, "load past a store with a tainted address");
+      s.ua_due = cycle + 1;
+      step(3);
+      for (int k = 0; k < 2; k++) begin
+        ask(1, other, rnd_mask(30), seq_add(s.seq, 1));
+        step();
+        asked_now(misses);
+      end
+      expect_answers(misses, STATUS_MISS, 2, "load to another line once the address is untainted");
+    end
+    $display("taint: 4 stores with a tainted address made 32 loads wait, on their own line and on another, and 8 miss once untainted");
   endtask
 
   // search_two_cycles_after_allocation: S is allocated in cycle a with its writes held, and a younger load searches
