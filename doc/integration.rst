@@ -253,8 +253,8 @@ addr   name                access                  reset       fields
 =====  ==================  ======================  ==========  =================================================
 0      ID                  read-only               0x00081801  [7:0] version 0x01, [15:8] entries a bank (24),
                                                                [23:16] banks (8)
-1      DRAIN_CREDIT_LIMIT  read, write             16          [5:0] credit limit, 1 to 63; a write of 0 is
-                                                               ignored
+1      DRAIN_CREDIT_LIMIT  read, write             16          [5:0] credit limit, 1 to 63; a write whose
+                                                               bits [5:0] are 0 is ignored and the value kept
 2      PERR_LOG            read; a write clears    0           [0] valid, [1] overflow, [3:2] source, [11:4] idx,
                                                                [15:12] lowest failing group, [23:16] count
 3      PERR_INJECT         read, write             0           [15:0] armed parity groups

@@ -33,7 +33,7 @@ or accepts every response that one of the allowed combinations gives.
 The following are left free, and a testbench accepts any value or order within the stated bounds:
 
 - the payload outputs when their valid is 0,
-- ``alloc_idx``, ``alloc_seq`` and ``alloc_gen`` in the cycle after a kill,
+- ``alloc_idx``, ``alloc_seq``, ``alloc_gen`` and the STATUS occupancy in the cycle after a kill,
 - which requester wins a contended read port, within the two rules of the specification (section Read
   port),
 - the cycle in which a register access takes effect, between the rise of ``rp_req`` and the rise of
@@ -318,7 +318,8 @@ in one ``clk`` cycle between the rise of ``rp_req`` and the rise of ``rp_ack``.
 Reset in the middle of traffic
 ------------------------------
 
-``rst_n`` resets both domains. From its fall, every transfer in flight is lost. Searches not yet
+``rst_n`` resets both domains. From the edge that resets the ``clk`` domain, every transfer in flight is
+lost. Responses and drains due before that edge still appear, and are correct. Searches not yet
 answered get no response, stores not yet on ``drain_valid`` are not sent, and writes, allocations,
 resolutions and commits on their way have no effect. The readies fall with the reset of the ``clk``
 domain and rise together after it, and the first cycle with ready at 1 accepts a transfer like any

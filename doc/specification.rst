@@ -36,7 +36,8 @@ is slot 23 of bank 7, and its successor is idx 0. An idx of 192 or more names no
 Each store gets an allocation sequence number ``seq[9:0]``, one more (mod 1024) than the store before
 it. Store A is older than store B when bit 9 of the 10-bit difference seq_A - seq_B is 1. A load
 carries the seq of the first store younger than it, which is the value of ``alloc_seq`` when the load
-was dispatched. A store is older than a load when bit 9 of seq_store - seq_load is 1. The queue applies
+was dispatched. A load dispatched in the cycle after a kill takes that kill's ``br_tail_seq``. A
+store is older than a load when bit 9 of seq_store - seq_load is 1. The queue applies
 these rules as written. They give program order while the load and the stores in the queue lie within
 512 numbers of each other, which the load pipeline keeps.
 
@@ -429,7 +430,8 @@ A kill (``br_kill`` = 1) does four things:
 - It cancels store-address, store-data and untaint writes on their way to the killed entries.
 
 ``br_tail_idx`` and ``br_tail_seq`` are the ``alloc_idx`` and ``alloc_seq`` that dispatch saw when it
-dispatched the branch, which is the place of the first store after the branch. Only uncommitted stores
+dispatched the branch, which is the place of the first store after the branch. A branch between the two
+stores of one allocation takes ``alloc_idx`` + 1 and ``alloc_seq`` + 1. Only uncommitted stores
 may be killed, so ``br_tail_idx`` lies between the commit pointer (after the commits of the same and
 earlier cycles) and the tail (after the kills of earlier cycles), in ring order. Kills may come in
 consecutive cycles. Each restores the tail and increments gen, and each is followed by its own bubble.
@@ -763,7 +765,8 @@ rises ``rp_rdata`` is loaded from the held register and ``rp_ack`` rises with it
 the same way after ``rp_req`` falls. ``rp_rdata`` is valid while ``rp_ack`` is high after a read.
 
 ``rp_ack`` rises within 8 rising edges of ``rp_clk`` after the edge that raised ``rp_req``, and falls
-within 8 after the edge that lowered it. A write is done in the ``clk`` domain before ``rp_ack``
+within 8 after the edge that lowered it. This holds while ``clk`` is at least as fast as ``rp_clk``. A
+write is done in the ``clk`` domain before ``rp_ack``
 rises. A read returns the register as it stood in one ``clk`` cycle between the rise of ``rp_req``
 and the rise of ``rp_ack``. Accesses do not stall any link.
 
@@ -791,7 +794,7 @@ ignore writes, and writes to read-only registers are ignored.
      - DRAIN_CREDIT_LIMIT
      - read, write
      - 16
-     - [5:0] the credit limit, 1 to 63. A write of 0 is ignored and the value kept.
+     - [5:0] the credit limit, 1 to 63. A write whose bits [5:0] are 0 is ignored and the value kept.
    * - 2
      - PERR_LOG
      - read, a write of any value clears it
@@ -828,7 +831,8 @@ PERR_LOG with its source, the entry's idx and its lowest failing group. The firs
 is not valid sets valid and fills the fields, which then hold until the log is cleared. A failure while
 valid is set only sets overflow. If several reads fail in one cycle while the log is not valid, the one
 with the lowest source code fills the fields and overflow is set as well. Each failure raises the count,
-which stops at 255.
+which stops at 255. A failure is in PERR_LOG from the second cycle after its response or
+``drain_valid``.
 
 PERR_INJECT lets a testbench plant an error through the ports. While its mask is not 0, the next
 store-data write that transfers takes the mask: if it lands, it stores the parity of the armed groups
@@ -843,10 +847,11 @@ Reset
 
 ``rst_n`` is asynchronous to both clocks. Each domain takes it through a two-flop synchroniser, and
 every other flop has a synchronous reset. The bank's reset is the top's synchronised ``clk`` reset.
-Both clocks must run while ``rst_n`` is low.
+Both clocks must run while ``rst_n`` is low. Outside reset either clock may stop and restart. The
+acknowledge bound counts only while ``clk`` runs.
 
 **Minimum length.** ``rst_n`` must stay low for at least 4 ``rp_clk`` periods and at least 16 ``clk``
-periods. A domain's synchroniser passes the low level after two edges, or three when its first flop
+periods. ``rst_n`` may be high for any time between two resets. A domain's synchroniser passes the low level after two edges, or three when its first flop
 goes metastable, and the next edge resets the domain's flops, so four edges of each clock reset it.
 Sixteen ``clk`` periods give the core domain margin. With the nominal clocks the ``rp_clk`` figure sets
 the length at 40 ns, which is also long enough for the register requester's lowered ``rp_req`` to
@@ -854,7 +859,7 @@ reach the ``clk`` domain before its reset ends.
 
 **Entry into reset.** The ``clk`` domain's flops are reset at the third or fourth rising edge of
 ``clk`` after ``rst_n`` falls. From that edge until the reset ends every ready is 0, ``fwd0_valid``,
-``fwd1_valid`` and ``drain_valid`` are 0, and ``drain_credit`` is ignored. A transfer taken between the
+``fwd1_valid`` and ``drain_valid`` are 0, and ``drain_credit`` is ignored while ``rst_n`` is low. A transfer taken between the
 fall of ``rst_n`` and that edge is lost with the rest of the state. A search not yet answered gets no
 response, a store not yet on ``drain_valid`` is not sent, and writes on their way do not land. The
 ``rp_clk`` domain likewise resets at the third or fourth ``rp_clk`` edge and holds ``rp_ack`` at 0.
@@ -890,7 +895,8 @@ The top has 27 scan chains. Chains [3b+2:3b] belong to bank b, which has ports `
 ``scan_out`` to its own port. Chains 24 and 25 are the top's own ``clk`` chains, and chain 26 is its
 ``rp_clk`` chain. In the RTL, ``scan_out`` is 0 at both levels, and the layout stitches the chains.
 In functional operation ``scan_en`` is 0 and ``scan_in`` is ignored. In shift mode every clock runs at
-10 ns, and ``scan_en`` = 1 shifts each chain by one flop a clock edge.
+10 ns, and ``scan_en`` = 1 shifts each chain by one flop a clock edge. Shift mode leaves the state
+undefined, so a reset of full length must follow it.
 
 
 Protocol errors
@@ -953,9 +959,9 @@ Examples
 Forwarding past a store with an unknown address
 -----------------------------------------------
 
-Store A (idx 12, seq 100) is complete. Its address is 0x2400 (line 0x120), its mask 0x000000FF, its
-shadow 0, and it carries no taint. Store B (idx 13, seq 101) has been allocated, but its address write
-has not come. A load to address 0x2400 with mask 0x0000000F and seq 102 searches on lane 0 in cycle 0.
+Store A (idx 12, seq 76) is complete. Its address is 0x2400 (line 0x120), its mask 0x000000FF, its
+shadow 0, and it carries no taint. Store B (idx 13, seq 77) has been allocated, but its address write
+has not come. A load to address 0x2400 with mask 0x0000000F and seq 78 searches on lane 0 in cycle 0.
 
 - A and B are both candidates, A by its address and B because its address is unknown. The youngest is
   B, which blocks, so ``fwd0_status`` is WAIT in cycle 8.
@@ -972,8 +978,8 @@ has not come. A load to address 0x2400 with mask 0x0000000F and seq 102 searches
 A kill at idx 40 with a late write
 ----------------------------------
 
-Branch 5 was dispatched when the tail was idx 40, seq 300, and the ten stores after it (idx 40 to 49,
-seq 300 to 309) carry shadow bit 5 and gen 3. Store X at idx 40 still waits for its address.
+Branch 5 was dispatched when the tail was idx 40, seq 296, and the ten stores after it (idx 40 to 49,
+seq 296 to 305) carry shadow bit 5 and gen 3. Store X at idx 40 still waits for its address.
 
 .. list-table::
    :header-rows: 1
@@ -982,17 +988,17 @@ seq 300 to 309) carry shadow bit 5 and gen 3. Store X at idx 40 still waits for 
    * - Cycle
      - Event
    * - 100
-     - Kill of branch 5 (``br_res`` = 0x020, ``br_tail_idx`` = 40, ``br_tail_seq`` = 300). Any store
+     - Kill of branch 5 (``br_res`` = 0x020, ``br_tail_idx`` = 40, ``br_tail_seq`` = 296). Any store
        offered in this cycle carries bit 5. The top allocation register takes it, and it is dropped at the
        end of cycle 101 on its way into its bank.
    * - 101
      - ``alloc_ready`` = 0. At the end of the cycle entries 40 to 49 become invalid, the tail becomes
-       idx 40, seq 300, and gen becomes 4.
+       idx 40, seq 296, and gen becomes 4.
    * - 102
-     - ``alloc_idx`` = 40, ``alloc_seq`` = 300, ``alloc_gen`` = 4, ``alloc_ready`` = 1. Store Y is
-       allocated at idx 40 with seq 300 and gen 4.
+     - ``alloc_idx`` = 40, ``alloc_seq`` = 296, ``alloc_gen`` = 4, ``alloc_ready`` = 1. Store Y is
+       allocated at idx 40 with seq 296 and gen 4.
    * - 110
-     - X's late address write (idx 40, seq 300, gen 3) transfers. Entry 40 holds Y with gen 4, so the
+     - X's late address write (idx 40, seq 296, gen 3) transfers. Entry 40 holds Y with gen 4, so the
        write is dropped. A younger load to X's address still sees Y as a candidate with an unknown
        address and gets WAIT.
    * - 112
