@@ -418,7 +418,9 @@ hub             S1 over T1 up to the notch corner, above its lowest 24 um   sear
                                                                             credit limit and injection mask,
                                                                             the allocation's write enables
                                                                             and shadows
-trunk1_south    T1's south end, 60 um                                       register port, reset synchronisers
+trunk1_south    T1's south end, 60 um                                       register port, reset synchronisers,
+                                                                            one reset register for each bank,
+                                                                            which splits the reset's fanout
 ==============  ==========================================================  ==================================
 
 The store-data registers fill a band of the spine rather than its top rows, so that their 568 broadcasts to the

@@ -29,9 +29,10 @@ module top_rst
     .q    (rp_rst_n)
   );
 
-  // One copy for each bank, placed by its bank, so that no bank's reset rides on the top's whole
-  // reset tree. The banks leave reset one edge after the top's registers, before any transfer that
-  // the top accepts can reach them.
+  // One register for each bank, which splits the reset's fanout: each drives one bank's reset input
+  // alone. The eight sit with the synchronisers at T1's south end (floorplan region trunk1_south). The
+  // banks leave reset one edge after the top's registers, before any transfer that the top accepts
+  // can reach them.
   always_ff @(posedge clk) begin
     bank_rst_n <= {NUM_BANKS{core_rst_n}};
   end
