@@ -161,7 +161,7 @@ test: ci
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
 OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
-  flat-timing ir-sum vt-share proofs proofs-bad spare-report
+  flat-timing ir-sum ir-phase vt-share proofs proofs-bad
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
 	signoff run signoff/stq_bank.toml --record || status=1; \
@@ -336,11 +336,18 @@ IR_REPORTS ?= $(BUILD_ROOT)/signoff/stq_bank/report.json $(BUILD_ROOT)/signoff/s
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --limits signoff/stq_top.limits.toml $(IR_REPORTS)
 
+# The same sum at every phase of the chip's bump grid over the top, 5 x 5 phases over one pitch, each by the
+# sign-off's own ir check on the final top with that phase's feed points (scripts/ir_phase.py)
+IR_PHASE_DIR := $(BUILD_ROOT)/ir_phase
+ir-phase: $(BUILD_ROOT)/stq_top/6_final.odb
+	@$(PYTHON) scripts/ir_phase.py --build $(BUILD_ROOT) --bank-report $(BUILD_ROOT)/signoff/stq_bank/report.json \
+	  --steps 5 --jobs 4 --out $(IR_PHASE_DIR) --table $(IR_PHASE_DIR)/table.txt
+
 # the two scripts above on inputs made wrong on purpose, under build/flat/tests
 test-own-signoff:
 	$(PYTHON) scripts/test_own_signoff.py --build $(BUILD_ROOT)
 
-.PHONY: flat-timing ir-sum test-own-signoff
+.PHONY: flat-timing ir-sum ir-phase test-own-signoff
 
 # continuous integration: the checks of scripts/ci.py, closing with a count of passed and failed checks
 ci:

@@ -208,21 +208,26 @@ the release 1.2 floorplan). The channels stay at 9.936 um.
 **Planned repeaters.** On release 1.1 the ECO split 17 tree spans of 150 to 200 um whose load slew read 280 to 354
 ps. A span's wire delay and slew grow with the square of its length on the trunks' M2 to M7, so the floorplan now
 plans a repeater (``BUFx6f``, ``bcast_span*``) half way along every span between planned nodes that is longer than
-140 um (``broadcast_max_span``), the length up to which release 1.1's spans held the slew target. The root's end
+110 um (``broadcast_max_span``; 140 um up to release 1.2, the length up to which release 1.1's spans held the slew
+target). The root's end
 of a span is taken at the corner of its register's region farthest from the next node, since the placer puts the
 register anywhere in it. On e2 the rule planned 1,614 repeaters on spine spans and 346 on trunk spans, for 1,006
 trees. A trial with the limit at 170 um (e2b, 819 repeaters) placed with setup at -114.4 ps against +85.6 ps, and
 43,107 cells against 42,376: the repair's buffers replaced the planned ones and more.
 
-The planned repeaters do not reach the spans from the spine's nodes to T1's junction nodes, which run 117 to 145
-um from the spine's east part to T1's northern centre line and, through the hub, were routed 135 to 199 um. On the
+At 140 um the planned repeaters did not reach the spans from the spine's nodes to T1's junction nodes, which run 117
+to 145 um from the spine's east part to T1's northern centre line and, through the hub, were routed 135 to 199 um. On the
 first release 1.2 run (commit 1400f9d) their load slews read 280 to 488 ps on the routed wires, and the final
 stage's ECO split 128 spans; routing that split in the crowded hub left 4,616 violations, which the router did
 not clear. The route stage therefore splits, on the global route's wires and before detailed routing, every tree
 span whose load slew reads over 240 ps (``route_span_slew``) with a ``BUFx12f`` half way (``route_span*``). On
 the same placement the global route read the tree nodes' input slews as 240 to 280 ps on 240 pins, 280 to 320 on
 182, 320 to 360 on 113 and 360 to 450 on 41; the split took 576 spans, 488 of them into T1's junction nodes. The
-final stage's split on the routed wires stays, for what remains over 280 ps.
+final stage's split on the routed wires stays, for what remains over 280 ps. With the spine's spans to the
+junctions split at the route stage, the detailed router still took some of them round the junctions of T1 and T2
+with the spine, and the final stage then found 44 to 132 spans over 280 ps, whose buffers could not be routed
+through the junctions' full gcells; planned repeaters from 110 um halve those spans before placement
+(runs/release_1_2_1.rst).
 
 The routes that follow that split can still take a net round a detour. On the trial build ``t_off`` (the clock
 offsets step below, on the route of commit 09ea849) the span from ``bcast_spine6067`` to ``bcast_t16065`` was routed
@@ -345,8 +350,8 @@ node        place                                               cell          dr
                                                                               east of that point, else ``t2``
 ==========  ==================================================  ============  =========================================
 
-From release 1.2 a span between two planned nodes, or between a root's register region and its first node, that
-is longer than 140 um gets a repeater half way, a ``BUFx6f`` named ``bcast_span*`` (section "The release 1.2
+A span between two planned nodes, or between a root's register region and its first node, that
+is longer than 110 um gets a repeater half way, a ``BUFx6f`` named ``bcast_span*`` (section "The release 1.2
 outline", planned repeaters); the ECO's split of spans still over 280 ps after repair stays as the last resort.
 
 The driver's net keeps ``root`` and any load of the top's own logic. A pair node is left out where the net has no
@@ -699,9 +704,11 @@ answer on that copy (a register without a partner). The 17 crossings between tap
 Spare cells
 -----------
 
-Both levels carry spare cells, so that a late change of logic can be made in the metal and via layers alone once
-the base layers are fixed. They are placed in groups by ``flow/lib/spares.tcl`` and stand apart from the logic in
-every count: the cell breakdown gives them a row of their own.
+Spare cells let a late change of logic be made in the metal and via layers alone once the base layers are fixed.
+``flow/lib/spares.tcl`` places them in groups at a level whose setup sets ``spare_pitch``; the present layout sets it
+at neither level, so it has no spares, and the settings below stand commented out in each level's setup (they ran
+at commit c67738d). Where placed, spares stand apart from the logic in every count: the cell breakdown gives them a
+row of their own.
 
 A group holds 17 cells, all of kinds that the design's logic already uses, in the layout's threshold voltage (L).
 A late change to control logic needs a register bit, a decode, a two-way select and a fix to a slow or weak net, and

@@ -30,6 +30,8 @@ CHECKS = [
      "python3 scripts/test_spare_report.py"),
     ("build comparison on planted builds",
      "python3 scripts/test_build_compare.py"),
+    ("bump-phase IR table on planted reports",
+     "python3 scripts/test_ir_phase.py"),
     ("sign-off verdict reading on planted logs",
      "python3 scripts/test_ci.py"),
     ("hand-off corner order on planted Liberty views",

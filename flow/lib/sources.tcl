@@ -5,6 +5,10 @@ set build_dir $::env(FLOW_BUILD)
 set level $::env(FLOW_LEVEL)
 read_db $build_dir/2_floorplan.odb
 source flow/blocks/$level/bumps.tcl
+# another phase of the same bump grid (scripts/ir_phase.py): "X Y", the VSS origin in um
+if {[info exists ::env(BUMP_ORIGIN)]} {
+  set bump_origin $::env(BUMP_ORIGIN)
+}
 
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]

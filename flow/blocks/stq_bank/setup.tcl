@@ -65,13 +65,15 @@ set clock_cluster_size 20
 set setup_margin 10
 set hold_margin 12
 
-# Spare groups (flow/lib/spares.tcl; floorplan document, "Spare cells"): a
+# Spare groups (flow/lib/spares.tcl; floorplan document, "Spare cells") are
+# placed only where spare_pitch is set. This layout has none: the settings
+# below are kept, commented out, for the release that takes spares up again.
 # grid of 4 x 4 over the core, about 17.6 x 29.2 um, and a denser one over
 # the middle of the bank, where the entry control (u_entries) and the
 # search (u_cam) placed most of their cells in release 1.2 (x 17 to 57 um,
 # y 15 to 95 um); the register-file column on the east edge and the data
 # lanes' strip on the west (u_data, x 3 to 15 um) get the base grid only.
-set spare_pitch {17.6 29.16}
-set spare_dense {{17.0 15.0 57.0 95.0}}
-set spare_dense_pitch {20.0 26.7}
-set spare_min_gap 8.0
+# set spare_pitch {17.6 29.16}
+# set spare_dense {{17.0 15.0 57.0 95.0}}
+# set spare_dense_pitch {20.0 26.7}
+# set spare_min_gap 8.0

@@ -60,7 +60,7 @@ set broadcast_node_pitch 1.08
 set broadcast_spine_spread 30.0
 # A span between planned nodes longer than this (um) gets a repeater half
 # way (floorplan document, "Broadcast repeaters")
-set broadcast_max_span 140.0
+set broadcast_max_span 110.0
 # cells that hold their places through global placement and are legalised
 # with the rest
 set place_held_cells bcast_*
@@ -250,25 +250,22 @@ set hold_margin 5
 set flow_max_slew 300
 
 # Tree spans whose load slew reads over this (ps) on the global route's
-# wires are split at the route stage, before detailed routing. On the first
-# release 1.2 run (1400f9d) the final stage split 128 spans on the routed
-# wires, 62 of them from the planned half-way BUFx6f repeaters and 65 from
-# spine nodes to T1's junction nodes, 117 to 145 um apart and routed 135
-# to 199 um through the hub (load slews 280 to 488 ps); the incremental
-# route of the split left 4,616 violations, and routing the nets they named
-# again made it worse (121,316 after three rounds).
+# wires are split at the route stage, where the new buffers are routed with
+# the rest.
 set route_span_slew 240
 # buffer of the final stage's last slew rounds on nets other than the
 # broadcast trees' spans
 set final_slew_cell BUFx6f_ASAP7_75t_L
 
-# Spare groups (flow/lib/spares.tcl; floorplan document, "Spare cells"): a
+# Spare groups (flow/lib/spares.tcl; floorplan document, "Spare cells") are
+# placed only where spare_pitch is set. This layout has none: the settings
+# below are kept, commented out, for the release that takes spares up again.
 # 50 um grid over the die, on the rows it meets, and a 28 um grid over the
 # regions of the control logic where late changes land: the hub (the
 # select u_sel and the drain sequencer u_drain), the notch corner (the
 # allocation and commit pointers of u_alloc) and T1's south end (the
 # register port u_regs). The data lanes get the base grid only.
-set spare_pitch {50.0 50.0}
-set spare_dense {hub notch_corner trunk1_south}
-set spare_dense_pitch {28.0 28.0}
-set spare_min_gap 12.0
+# set spare_pitch {50.0 50.0}
+# set spare_dense {hub notch_corner trunk1_south}
+# set spare_dense_pitch {28.0 28.0}
+# set spare_min_gap 12.0
