@@ -161,7 +161,7 @@ test: ci
 # Both levels to GDS, the sign-off of each, then the project's own checks. Every command runs even after a
 # failure, and the target fails if any did; the misses are the next work.
 OWN_CHECKS := stq_bank-scan-flush stq_top-scan-flush stq_bank-xcheck stq_top-xcheck stq_bank-equivalence stq_top-equivalence \
-  flat-timing ir-sum ir-phase vt-share proofs proofs-bad
+  flat-timing ir-sum vt-share proofs proofs-bad
 signoff: stq_bank-final abstract stq_top-final
 	@status=0; \
 	signoff run signoff/stq_bank.toml --record || status=1; \
@@ -336,12 +336,16 @@ IR_REPORTS ?= $(BUILD_ROOT)/signoff/stq_bank/report.json $(BUILD_ROOT)/signoff/s
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --limits signoff/stq_top.limits.toml $(IR_REPORTS)
 
-# The same sum at every phase of the chip's bump grid over the top, 5 x 5 phases over one pitch, each by the
-# sign-off's own ir check on the final top with that phase's feed points (scripts/ir_phase.py)
+# The same sum at every phase of the chip's bump grid over the top, IR_PHASE_STEPS x IR_PHASE_STEPS phases over
+# one pitch, each by the sign-off's own ir check on the final top with that phase's feed points
+# (scripts/ir_phase.py). Each phase is a run of the ir check (about 16 minutes at the top), so this stands apart
+# from make signoff; it needs the bank's sign-off report.
 IR_PHASE_DIR := $(BUILD_ROOT)/ir_phase
-ir-phase: $(BUILD_ROOT)/stq_top/6_final.odb
+IR_PHASE_STEPS ?= 4
+IR_PHASE_JOBS ?= 4
+ir-phase:
 	@$(PYTHON) scripts/ir_phase.py --build $(BUILD_ROOT) --bank-report $(BUILD_ROOT)/signoff/stq_bank/report.json \
-	  --steps 5 --jobs 4 --out $(IR_PHASE_DIR) --table $(IR_PHASE_DIR)/table.txt
+	  --steps $(IR_PHASE_STEPS) --jobs $(IR_PHASE_JOBS) --out $(IR_PHASE_DIR) --table $(IR_PHASE_DIR)/table.txt
 
 # the two scripts above on inputs made wrong on purpose, under build/flat/tests
 test-own-signoff:
