@@ -62,6 +62,21 @@ proc size_core {area utilisation aspect margin} {
   return [list $width $height]
 }
 
+# die and core from a core of sites x rows and a margin
+proc fixed_core {sites rows margin} {
+  set site [core_site]
+  set site_width [microns [$site getWidth]]
+  set row_height [microns [$site getHeight]]
+  set width [expr {$sites * $site_width}]
+  set height [expr {$rows * $row_height}]
+  set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+  set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+  initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+  return [list $width $height]
+}
+
 # side of a master's outline that holds all its signal pins
 proc pin_side_of {master} {
   set lx 1e12

@@ -1,9 +1,14 @@
 # Bank floorplan
 
-# core at the starting utilisation, counting padding and SRAMs
+# core at the starting utilisation, counting padding and SRAMs, or the
+# outline frozen in the setup (core_sites x core_rows)
 set area [placed_area [rules_padding]]
 set needed [expr {[dict get $area cells] + [dict get $area padding] + [dict get $area macros]}]
-lassign [size_core $needed $start_utilisation $core_aspect $core_margin] core_width core_height
+if {[info exists core_sites]} {
+  lassign [fixed_core $core_sites $core_rows $core_margin] core_width core_height
+} else {
+  lassign [size_core $needed $start_utilisation $core_aspect $core_margin] core_width core_height
+}
 puts [format "core %.2f x %.2f um for %.0f um2 of cells, %.0f of padding and %.0f of SRAMs" \
   $core_width $core_height [dict get $area cells] [dict get $area padding] [dict get $area macros]]
 

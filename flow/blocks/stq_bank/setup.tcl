@@ -1,9 +1,15 @@
 # Bank partition settings
 
-# floorplan: portrait core sized from synthesis, SRAM column on the east edge
+# floorplan: portrait core, SRAM column on the east edge
 set start_utilisation 0.48
 set core_aspect 1.5
 set core_margin 1.08
+# The outline is frozen at the RTL freeze's (sign-off goal die_area_um2, at
+# most 9,500 um2): a core of 1,440 sites by 432 rows, 77.76 x 116.64 um
+# (1.500), in a 79.92 x 118.80 um die. The netlist takes 48.0% of it; sized
+# from the netlist at 48% it would grow by a site and a row.
+set core_sites 1440
+set core_rows 432
 set macro_side east
 set macro_strip 5.4
 set macro_halo 0.54
