@@ -55,7 +55,8 @@
       "+test=full",
       "+test=parity",
       "+test=regs",
-      "+test=reset"
+      "+test=reset",
+      "+test=bank"
     ]
   },
   "spec": "doc/specification.rst",
