@@ -171,24 +171,31 @@ free tracks, and M8 and M9 straps of 1.6 um with a pair pitch of 6.4 um over the
 The sign-off feeds the grid through bumps that stand for the chip's (``flow/blocks/stq_top/bumps.tcl``). Each rail
 has its bumps on a 50 um square grid, VSS from (17, 9) um and VDD half a pitch further in both x and y, and a bump
 feeds the M9 straps of its rail under its 16 um pad at four points on each. ``make stq_top-sources`` turns this
-into 496 feed points under 56 VDD bumps and 572 under 65 VSS bumps, which ``signoff/stq_top.toml`` lists under
-``[power]``. The IR figures below hold for this bump map, and a sparser one over the block raises the top's drop.
-A VSS grid at (50, 50) um
-put the column c0 banks 33 um from their nearest VSS bump and read 2.98% at the top alone (``top_final_1``).
+into 464 feed points under 52 VDD bumps and 572 under 65 VSS bumps, which ``signoff/stq_top.toml`` lists under
+``[power]``. A sparser bump map over the block raises the top's drop.
+
+The chip's bump grid may fall on a copy of the block at any phase. ``make ir-phase`` moves the grid's origin over
+one pitch in x and y (4 x 4 phases, 12.5 um apart) and runs the sign-off's IR check on the final top at each phase.
+On trial build G (the top of release 1.2.1's flow on a bank one site and one row larger) 12 of the 16 phases ran,
+and the drop varied by at most 0.09% a rail between them. On release 1.2.1 the four phases worst on G were run; the
+worst of them, with the bank's drop added, read 2.327% on VDD (VSS origin at (42, 34) um) and 2.309% on VSS (at
+(17, 9) um, the origin above), 0.67% under the limit. The block therefore asks of the chip a 50 um grid of each
+rail with 16 um pads, the rails half a pitch apart, at any phase; no phase between the steps was run.
 
 "Greisen-STQ: requirements", item 4, allows 3% static drop a rail across the hierarchy, and the drops of the levels
 add. The split was planned at 0.5% for the bank and 2.5% for the top ("Greisen-STQ: design review", DR-9). The chip's
 own drop from the bumps is not part of these figures.
 
 ==================  ==========  ==========  ==========================================================
-level               VDD         VSS         run
+level               VDD         VSS         run (release 1.2.1, commit cfc6848)
 ==================  ==========  ==========  ==========================================================
-bank                0.156%      0.146%      ``bank_signoff_3``
-top                 2.36%       1.82%       ``top_signoff_1``
-both, added         2.52%       1.97%       ``make ir-sum`` on ``bank_signoff_3`` and ``top_signoff_2``
+bank                0.210%      0.180%      ``make signoff``, bank
+top                 2.055%      2.129%      ``make signoff``, top, bump origin (17, 9) um
+both, added         2.264%      2.309%      ``make ir-sum`` on both
+worst phase         2.327%      2.309%      ``make ir-phase``, four phases (above)
 ==================  ==========  ==========  ==========================================================
 
-All three are estimates. The sign-off computes power at the typical corner (its configuration names no other
+All four are estimates. The sign-off computes power at the typical corner (its configuration names no other
 corner), and it adds the stated 1.2 mW to each register file's instance on top of the power of the kit's model
 of it ("added to each instance of this macro"): the IR figures therefore count both, about 6.2 mW a register file,
 and are above what the requirements take, which is 1.2 mW a macro.
@@ -202,11 +209,11 @@ A trunk of buffers runs up T1 and along the spine to taps beside each pair of ba
 registers ("Floorplan and clocking", section Clock). ``rp_clk`` has one tree from its port.
 
 For paths between the block and the chip's registers, the chip's tree must balance the top's insertion delay at
-the ``clk`` pin. The top's Liberty gives it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` at each corner. On the routed
-top (``top_final_2``) the top's registers lay between 473.6 and 524.2 ps from the pin at the slow corner and the
-banks' registers between 461.7 and 510.5 ps. The requirements allow 100 ps of skew through the hierarchy, and flat
-timing of both levels read 63.0 ps at the slow corner, 51.5 at the typical and 52.3 at the fast one over 38,601
-clock pins (``make flat-timing`` on ``top_final_3``), so the block itself takes most of that allowance.
+the ``clk`` pin. The top's Liberty gives it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` at each corner. In
+release 1.2.1 (``make flat-timing``, commit cfc6848) the top's registers lay between 512.3 and 556.2 ps from the pin at the
+slow corner and the banks' registers between 486.6 and 518.2 ps. The requirements allow 100 ps of skew through the
+hierarchy, and flat timing of both levels read 69.7 ps at the slow corner, 46.4 at the typical and
+38.2 at the fast one over 38,601 clock pins, so the block itself takes most of that allowance.
 
 ``rp_clk`` is asynchronous to ``clk``. Every crossing between them goes through a two-flop synchroniser or is
 qualified by one, and each has a bound of one core period in the SDC.

@@ -5,7 +5,7 @@ Greisen-STQ: surviving mutants
 The sign-off's mutation check draws 50 mutants of the RTL, and the testbench must catch 26 of the 30
 drawn over all modules and 14 of the 20 drawn in control logic. Three of the top level's draw survive
 every run. The bank level's check runs the same testbench with its mutants drawn in bank 0
-(``dut.u_bank0``), and two of its draw survive bank_signoff_4. No stimulus that keeps to the link
+(``dut.u_bank0``), and two of its draw survive (numbered 21 and 97 in the draw on the present RTL). No stimulus that keeps to the link
 rules can make any of the five change an output, so no test can catch them. We show this with seven
 small proofs in ``tests/formal``, which SymbiYosys runs on the RTL as it is. The design and the draws
 stay as they are, and the five stay survivors in the check's reports.
@@ -46,7 +46,7 @@ stay as they are, and the five stay survivors in the check's reports.
    * - Mutant
      - Change
      - Why no output shows it
-   * - 20
+   * - 21
      - ``bank_rdy.sv`` line 30, in ``u_bank0``: ``rd_valid`` inverted in the drain-issue term
        ``issuing``, so the term is set for the slot that ``rd_slot`` names when the owner is the drain
        and ``rd_valid`` is low, and clear when ``rd_valid`` is high
@@ -64,13 +64,13 @@ stay as they are, and the five stay survivors in the check's reports.
        later. So from the second cycle of any state, ``rd_valid`` is low whenever the bank's reset is
        (``bank_reset_grant``), and both versions load 0 then.
 
-For mutants 14 and 20, ``drain_after_grant`` covers a grant only when the hub is out of reset in the
+For mutants 14 and 21, ``drain_after_grant`` covers a grant only when the hub is out of reset in the
 grant's cycle and the two after it. ``reset_after_grant`` covers every case, resets included. It
 holds two copies of the hub select and the drain sequencer with one reset synchroniser, and in the
 cycle after a bank took a drain grant out of its own reset, copy b sees any value in that bank's
 drain-ready bits. That is every change that either mutant can make to what the hub reads: the bank's
 drain-ready register is cleared in the bank's reset and loads ``issuing`` only out of it, and for
-mutant 20 the owner is the drain only with ``rd_valid`` (``bank_reset_grant``). This reading of
+mutant 21 the owner is the drain only with ``rd_valid`` (``bank_reset_grant``). This reading of
 ``bank_rdy.sv`` is taken from the RTL. From the end of the first reset, the drain request of the two
 copies is the same in every cycle, and so are the read grants, the lanes' valid and id, the drain
 issue, the release register, the credit and both pointers. A lane's status is claimed equal only

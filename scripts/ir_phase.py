@@ -157,6 +157,8 @@ def main():
     parser.add_argument("--steps", type=int, default=5, help="phases a pitch in x and in y")
     parser.add_argument("--jobs", type=int, default=4, help="sign-off runs side by side")
     parser.add_argument("--out", default=None, help="folder of the runs (default BUILD/ir_phase)")
+    parser.add_argument("--origins", nargs="+", metavar="X,Y",
+                        help="only these VSS origins (um), in place of the grid of --steps")
     parser.add_argument("--summarise", metavar="DIR", help="only the table, from the runs already in DIR")
     parser.add_argument("--table", help="write the table to this file as well")
     args = parser.parse_args()
@@ -188,6 +190,8 @@ def main():
         step = pitch / args.steps
         origins = [(round((x0 + i * step) % pitch, 3), round((y0 + j * step) % pitch, 3))
                    for i in range(args.steps) for j in range(args.steps)]
+        if args.origins:
+            origins = [tuple(round(float(v), 3) for v in text.split(",")) for text in args.origins]
         config_text = Path(args.config).read_text()
         Path(out_dir).mkdir(parents=True, exist_ok=True)
         args.out = out_dir

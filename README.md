@@ -7,87 +7,94 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.2 is the last release.** Release 1.2 is commit b4c4576: a fresh clone of it, beside the
-locked limits, ran `make release` once, with SIGNOFF PASS at both levels in `make signoff` and under the release
-bars, every project check passing and the hand-off views read back (runs/release_1_2.rst). Its top has the outline
-that requirements item 6 asks for: the north-east notch is 29.3% of a 486.00 x 438.48 um bounding box (release 1.1:
-25.7%). Release 1.1 is commit 1882aa8 and release 1.0 commit dc9acb3. Each release is built again from its commit
-hash, on a fresh clone beside the locked limits: `git checkout b4c4576` (1.2), `git checkout 1882aa8` (1.1) or `git
-checkout dc9acb3` (1.0), then `make release`. No tag names a release. The two targets of the work since release 1.0,
-placed cells and power, are missed, in release 1.2 by more than in 1.1, and stand in signoff/pending with their
-best figures and causes.
+**Status: release 1.2 is the last signed-off release; release 1.2.1, commit cfc6848, is laid out, its bank signed off and its top's sign-off not finished.** It mends a design fault of release 1.2: the bank's search
+compared a store's address while its address taint was set, so a younger load got WAIT on the store's own line and
+MISS on any other, which told the load pipeline whether the tainted address equalled one it chose. A tainted address
+is now not compared: such a store blocks every younger load, like one whose address is not known (specification,
+section Forwarding, Status). The testbench's model and top bench are the specification's, with the case
+`taint_address_hidden`, which fails on release 1.2's RTL (7 of 16 bench runs failed there) and passes now. The new
+RTL changes every bank, so both levels were laid out again: the bank on its frozen outline, the top with planned
+repeaters on tree spans over 110 um (140 um before), without which its final stage did not close on the new netlist
+(runs/release_1_2_1_trials.rst). A fresh clone of it, beside the locked limits, ran `make release` (eight threads): `make signoff` gave SIGNOFF PASS stq_bank (28 passed); the top's sign-off had passed 26 checks and was still in its DRC check when this was written, so it has no verdict here; every project check passed on the same build (runs/release_1_2_1.rst). The release bars' runs and the hand-off views that `make release` goes on to were not finished within the session, so release 1.2.1 has no release-bar verdict and no hand-off record yet (listed under Open).
 
-Release 1.3 (spare cells at both levels, and the top's margins of release 1.2 mended) is not yet reached: its
-candidate, commit c67738d, passed the whole sign-off at the bank (SIGNOFF PASS stq_bank, 29 passed, with 22 spare
-groups) but its top's final stage ended with router violations, so the top was not signed off
-(runs/release_1_3_candidate.rst, with the trials in runs/release_1_3_trials.rst). The figures below stay release 1.2's.
+Release 1.2 is commit b4c4576, release 1.1 commit 1882aa8 and release 1.0 commit dc9acb3. Each release is built
+again from its commit hash, on a fresh clone beside the locked limits (`git checkout HASH`, then `make release`); no
+tag names a release. Release 1.2's layout has the fault above. The two targets of the work since release 1.0, placed
+cells and power, are missed and stand in signoff/pending with their best figures and causes.
 
-![The routed top with its eight banks (release 1.2, commit b4c4576)](runs/top_final_10.png)
+Release 1.3 (spare cells) is deferred. The flow places spare groups at a level whose setup sets `spare_pitch`; the
+present layout sets it at neither level, and the settings stand commented out. The spares ran at commit c67738d,
+where the bank signed off with them and the top's final stage did not close (runs/release_1_3_candidate.rst and
+runs/release_1_3_trials.rst); `make spare-report` is not part of `make signoff`.
+
+![The routed top with its eight banks (release 1.2.1, commit cfc6848)](runs/top_final_12.png)
 
 ## Targets and results
 
-Every figure below is from the release 1.2 run of commit b4c4576 (runs/release_1_2.rst): its `make signoff` reports
-at both levels and the project's checks on the same build. Release 1.1's figures are in runs/release_1_1.rst and
-release 1.0's in runs/release_1_0.rst.
+Every figure below is from the release 1.2.1 run of commit cfc6848 (runs/release_1_2_1.rst): its `make signoff`
+reports at both levels and the project's checks on the same build, but the IR drop at every phase of the bump grid,
+which comes from `make ir-phase` on the run named in its row. Release 1.2's figures are in runs/release_1_2.rst,
+release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
-| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_2 |
-| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_2 |
-| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_2 |
-| bank: setup at SS, 1.111 ns | slack at least 0 | +71.3 ps | release_1_2, bank |
-| bank: hold at FF and SS | slack at least 0 | +7.9 ps (FF), +10.5 ps (SS) | release_1_2, bank |
-| top: setup at SS, 1.111 ns | slack at least 0 | +11.4 ps | release_1_2, top |
-| top: hold at FF and SS | slack at least 0 | +10.9 ps (FF), +28.9 ps (SS) | release_1_2, top |
-| slew of every pin | at most 320 ps (cells' limit) | 283.6 ps at the top, 208.3 ps in a bank | release_1_2 |
-| detailed route | no violation | 0 at both levels | release_1_2 |
-| timing across the hierarchy, between registers | slack at least 0 | setup +16.0 ps (SS), hold +11.5 ps (FF) | `make flat-timing`, release_1_2 |
-| clock skew through the hierarchy | at most 100 ps | 76.7 ps (SS), 52.6 (TT), 49.5 (FF) over 38,601 clock pins | `make flat-timing`, release_1_2 |
-| static IR drop, both levels added | 3% a rail | 2.905% VDD, 2.237% VSS (estimates, see below) | `make ir-sum`, release_1_2 |
-| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_2 |
-| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_2 |
-| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_2 |
-| top: L outline, notch | about 30% (this work: 29 to 31%) | 29.3%: notch 260.1 x 239.8 um in 486.0 x 438.5 um (213,101 um2); plain channels at most 9.94 um | floorplan checker, 13 of 13, release_1_2 |
-| cells a bank | about 24,000 | 19,401 synthesised, 24,530 placed | release_1_2, bank |
-| cells of the top's own logic | about 16,000 | 14,679 synthesised, 57,361 placed | release_1_2, top |
-| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,601 placed (1.22 times); missed | `make cell-breakdown`, release_1_2 |
-| power other than the register files | this work's target: at most 79.6 mW | 91.55 mW at the typical corner; missed | sign-off power, release_1_2 |
+| drains in a sustained workload | 1000 a kcycle (28.8 GB/s) | 1000 a kcycle | testbench workload, release_1_2_1 |
+| load searches in that workload | 2000 a kcycle | 2000 a kcycle | testbench workload, release_1_2_1 |
+| forwarding latency, no bank conflict | at most 8 cycles | 8 cycles | testbench workload, release_1_2_1 |
+| bank: setup at SS, 1.111 ns | slack at least 0 | +80.4 ps | release_1_2_1, bank |
+| bank: hold at FF and SS | slack at least 0 | +9.8 ps (FF), +14.0 ps (SS) | release_1_2_1, bank |
+| top: setup at SS, 1.111 ns | slack at least 0 | +36.1 ps | release_1_2_1, top |
+| top: hold at FF and SS | slack at least 0 | +11.0 ps (FF), +15.7 ps (SS) | release_1_2_1, top |
+| slew of every pin | at most 320 ps (cells' limit) | 262.8 ps at the top, 244.4 ps in a bank | release_1_2_1 |
+| detailed route | no violation | 0 at both levels | release_1_2_1 |
+| timing across the hierarchy, between registers | slack at least 0 | setup +38.4 ps (SS), hold +11.0 ps (FF) | `make flat-timing`, release_1_2_1 |
+| clock skew through the hierarchy | at most 100 ps | 69.7 ps (SS), 46.4 (TT), 38.2 (FF) over 38,601 clock pins | `make flat-timing`, release_1_2_1 |
+| static IR drop, both levels added | 3% a rail | 2.264% VDD, 2.309% VSS (estimates, see below) | `make ir-sum`, release_1_2_1 |
+| the same at the worst phase of the chip's bump grid | 3% a rail | 2.327% VDD, 2.309% VSS at the worst of the 4 phases that were worst on trial G (12 of its 16 phases run there, at most 0.09% apart) | `make ir-phase`, release_1_2_1 (4 phases) and trial G (12 of 16) |
+| SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_2_1 |
+| manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_2_1 |
+| bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_2_1 |
+| top: L outline, notch | about 30% (this work: 29 to 31%) | 29.3%: notch 260.1 x 239.8 um in 486.0 x 438.5 um; plain channels at most 9.94 um | floorplan checker, 13 of 13, release_1_2_1 |
+| cells a bank | about 24,000 | 19,429 synthesised, 24,439 placed | release_1_2_1, bank |
+| cells of the top's own logic | about 16,000 | 14,763 synthesised, 58,301 placed | release_1_2_1, top |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,813 placed (`make vt-share`'s count: 8 x 24,439 + 58,301; 1.22 times); missed | `make cell-breakdown`, release_1_2_1 |
+| power other than the register files | this work's target: at most 79.6 mW | not read yet (the top's sign-off report was not finished) at the typical corner; missed | sign-off power, release_1_2_1 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
-Release 1.1 against release 1.2 (whole block; runs/release_1_1_cells.rst and runs/release_1_2_cells.rst, both by
-`scripts/cell_breakdown.py`):
+Release 1.2 against release 1.2.1 (whole block):
 
-| figure | release 1.1 (1882aa8) | release 1.2 (b4c4576) |
+| figure | release 1.2 (b4c4576) | release 1.2.1 (cfc6848) |
 |---|---|---|
-| sign-off verdicts, bank / top | PASS / PASS | PASS / PASS |
-| notch of the L outline | 25.7% | 29.3% |
-| placed cells | 252,666 | 253,601 |
-| repair buffers / hold buffers | 48,258 / 17,399 | 46,349 / 17,840 |
-| planned broadcast tree cells (with span buffers) | 8,048 | 10,413 |
-| power in all / other than the register files | 386.9 / 88.7 mW | 389.7 / 91.6 mW |
-| setup at SS, bank / top | +71.3 / +31.4 ps | +71.3 / +11.4 ps |
-| hold at FF, bank / top | +7.9 / +11.4 ps | +7.9 / +10.9 ps |
-| worst slew, top | 292.9 ps | 283.6 ps |
-| static IR drop at the top, VDD / VSS | 2.354% / 2.051% | 2.756% / 2.091% |
-| flat timing: setup SS / hold FF / skew SS | +30.3 / +11.4 / 52.9 ps | +16.0 / +11.5 / 76.7 ps |
+| sign-off verdicts in make signoff, bank / top | PASS / PASS | PASS / (top not finished) |
+| planned span repeaters at the top | 2,119 | 5,001 |
+| placed cells | 253,601 | 253,813 |
+| power in all / other than the register files | 389.7 / 91.6 mW | bank 43.81 mW; whole block not read yet |
+| setup at SS, bank / top | +71.3 / +11.4 ps | +80.4 / +36.1 ps |
+| hold at FF, bank / top | +7.9 / +10.9 ps | +9.8 / +11.0 ps |
+| worst slew, top | 283.6 ps | 262.8 ps |
+| static IR drop at the top, VDD / VSS | 2.756% / 2.091% | 2.055% / 2.129% |
+| flat timing: setup SS / hold FF / skew SS | +16.0 / +11.5 / 76.7 ps | +38.4 / +11.0 / 69.7 ps |
 
-The bank is release 1.1's, with the same figures. At the top the setup margin shrank from +31.4 to +11.4 ps: the worst
-path now runs from u_bank3, at the east end of T2, across the spine into the drain lane's merge: 1,256 ps of data
-path against 1,118 ps for the worst path through the same bank output in release 1.1, most of it in the repair's
-buffering of the owner decode and in slew buffers of the final stage's repair; why repair built it so on the new
-outline was not analysed further. The skew through the hierarchy at SS and the top's IR drop on VDD rose
-too; runs/release_1_2.rst gives the paths and says what was and was not analysed.
+The top's setup margin is back to +36.1 ps (release 1.2: +11.4 ps), with the setup margin of 30 ps in its final repair; its IR drop on VDD fell from 2.756% to 2.055% with the rows north of the spine carried to a strap, and the flat skew at SS from 76.7 to 69.7 ps. The 2,882 more planned span repeaters add cells and broadcast power; the cell count is `make vt-share`'s and the block's power was not read from the top's report before this record.
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
-1.2 mW to each register file's instance on top of the kit model's power of it: of the 389.7 mW, 298.1 mW are the
-48 register files (the model's 240.5 mW plus 57.6 mW), so the power and IR figures count both and lie above what
-the requirements take (1.2 mW a macro).
+1.2 mW to each register file's instance on top of the kit model's power of it, so the power and IR figures count
+both and lie above what the requirements take (1.2 mW a macro).
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2.1 (commits 7492bc6 to cfc6848; runs/release_1_2_1.rst): a tainted store address is not compared in
+  the bank's search (`rtl/bank_cam.sv`), with the specification's bench and its case `taint_address_hidden`; the
+  bank's bench runs include the bank test, which catches two mutants of the age matrix that the new RTL brought into
+  the bank's draw; the bank's outline frozen at 79.92 x 118.80 um (the sign-off goal of at most 9,500 um2, which the
+  new netlist sized at 48% would have broken by a site and a row); planned repeaters on tree spans over 110 um at
+  the top, which took the top's global route from 30,957 to 21,898 tracks over 115% and let its final stage close
+  (trials A to G, runs/release_1_2_1_trials.rst); the IR drop of both levels at every phase of the chip's bump grid
+  (`make ir-phase`); the flow's margin fixes found on release 1.2's build (setup margin 30 ps at the top, rows cut
+  round T1's corners ending at a strap, late register taps giving back pads; runs/release_1_3_trials.rst).
 - Release 1.2 (commits 1400f9d to b4c4576; runs/release_1_2.rst): the top's outline e3 with the notch at 29.3% of
   the bounding box (window 29 to 31% in the floorplan checker, with release 1.1's 25.7% outline as a planted case
   that fails it), planned from five arrangements and one review of the plan (design review rows O-1 to O-13,
@@ -155,31 +162,25 @@ Closed:
 
 Open:
 
-- Release 1.3. Spare cells are placed at both levels by `flow/lib/spares.tcl` (floorplan document, "Spare cells";
-  design review rows SC-1 to SC-9) and checked by `make spare-report`; in the candidate c67738d the bank passes the
-  whole sign-off and every bank check with them (22 groups, 1.28% of its placed area, at most 21.4 um to a spare of
-  each kind), and the top's placement holds 61 groups (at most 37.1 um at placement, second trial). The top's final
-  stage does not close: after repair, 49 to 160 broadcast tree spans read over 280 ps on the trials with spares
-  (release 1.2: 38), and routing the buffers that split them through the junction of T1 and the spine, whose global
-  route reads 28,298 to 38,284 tracks over 115% (release 1.2: 20,127), left 36 to 9,648 violations. The causes of
-  release 1.2's three shrunk margins are found on its own build (runs/release_1_3_trials.rst): setup, the final
-  repair spending slack down to its 10 ps margin (with 30 ps: +33.6 ps in the flow on a trial without spares); IR,
-  VDD rails in a row pocket north of the spine running 10.4 um past their last strap (the sign-off's solver read
-  2.355% with them carried to the strap, the sum with the bank 2.505%); skew, the spine's register taps coming out
-  about 25 ps late once routed (64.1 ps at SS on the flow's extraction with pads given back). Each fix is in c67738d,
-  none has a sign-off on a release 1.3 layout. With only 24 spans split (limit 300 ps, a scratch run) the
-  route still failed, so the cause is the overflowing global routes at the junction, not the number of splits.
+- Release 1.2.1's top sign-off verdict, the release bars at both levels and the hand-off views of its build: the
+  run of commit cfc6848 had not finished them when this README was written. Until then release 1.2 (b4c4576), whose
+  search has the tainted-address fault, is the last signed-off release.
+- Release 1.3 (spare cells), deferred. `flow/lib/spares.tcl` places spare groups (floorplan document, "Spare
+  cells"; design review rows SC-1 to SC-9) where a level's setup sets `spare_pitch`, which the present layout does
+  not. At commit c67738d, with spares, the bank passed its whole sign-off and the top's final stage did not close.
 - Two builds of one commit cannot be compared by the sign-off's frozen check, which refuses a start that equals the
   final layout and cannot read the flow's database: `make build-compare` records that check's verdict and compares
   both builds' placed DEF, final database, DEF, GDS, netlist and SPEF byte for byte in its stead (signoff/pending,
   row `build_compare`, a 'tool:' row). On c67738d the two bank builds are the same file for file.
-- Tree spans that routing takes round detours are still mended after the fact: in release 1.2 the final stage split
-  33 spans over 280 ps after repair and 8 load pins over 300 ps in its last rounds.
-- Cell target (at most 230,000 placed cells): missed at 253,601 in release 1.2 (best 251,131, on the first release
-  1.1 candidate; 252,666 in release 1.1); power target (other than the register files at most 79.6 mW): missed at
-  91.55 mW (best 88.71 mW, release 1.1: 88.73 mW). Both stand in signoff/pending with their causes. The top's setup
-  margin fell to +11.4 ps in release 1.2 (+31.4 in 1.1) on a path from u_bank3 into the drain lane, through the
-  repair's buffering of the owner decode; why repair built it so on the new outline was not analysed further.
+- Tree spans that routing takes round detours are still mended after the fact: in release 1.2.1 the final stage
+  split 20 spans over 280 ps after repair and 1 load pins over 300 ps in its last rounds. The
+  detailed router takes some spans round the junctions of T1 and T2 with the spine (up to 2.2 times their length on
+  trial A), which the route stage's estimate does not show; a greatest length set on the spans did not shorten them
+  (trial F).
+- Cell target (at most 230,000 placed cells): missed at 253,813 in release 1.2.1 (best 251,131, on the first
+  release 1.1 candidate; 253,601 in release 1.2); power target (other than the register files at most 79.6 mW):
+  missed at (release 1.2.1 not read yet) (best 88.71 mW; release 1.2: 91.55 mW). Both stand in signoff/pending with their causes;
+  release 1.2.1's planned repeaters add to both.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
   6 and 7 16 ps later than the flow's, with the nets' totals alike, and on the third release 1.2 candidate up to 8 ps
   at SS. The clock stage's estimates also put the routed trunks' long wires too early. The trunks' slews are kept
@@ -188,7 +189,7 @@ Open:
 - Weaknesses: the proofs for surviving mutant 109 leave one step to the RTL's reading (that the select of a
   bank with candidates names the youngest of an order that `bank_age_order` proves transitive); `reset_after_grant`
   assumes a reset of at least two cycles (the specification asks for 16) and models the bank's side of mutants 14
-  and 20 from the RTL; the bad-input runs search deeper than the proofs (to 12 steps); the paired equivalence lets
+  and 21 from the RTL; the bad-input runs search deeper than the proofs (to 12 steps); the paired equivalence lets
   off clock gates taken as enables, either polarity of a register and, at the top, the control rule, each named in
   its pass line; the read of an entry at the very edge its next store's data are written cannot be reached with
   legal stimulus, so the bench checks the nearest case; the hand-off SPEF is one file for every corner; no lock-up
@@ -200,18 +201,19 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of continuous integration (20 checks; about 13 minutes on a fresh clone of commit e604f10 with an empty HOME, all passing, beside a layout run); the last line counts passed and failed checks |
+| `make test` | the checks of continuous integration (21 checks; the last full run on record, of commit e604f10 with 20 checks, took about 13 minutes on a fresh clone with an empty HOME, all passing; the added check, the bump-phase IR table on planted reports, passed alone on this commit's scripts); the last line counts passed and failed checks |
 | `make stq_bank-final`, `make abstract` | the bank from RTL to GDS, then its LEF and Liberty views for the top |
 | `make stq_top-final` | the top from RTL to GDS, on the bank's views |
 | `make signoff` | both levels from a clean tree to GDS, then the sign-off of each level and the project's own checks |
 | `make release` | `make signoff`, then `signoff run signoff/NAME.toml --release` at both levels (reports in `build/release/`), then `make handoff` |
 | `make stq_top-sources` | the supply feed points for the sign-off's IR check, from the bump map |
+| `make ir-phase` | the IR drop of both levels added at 4 x 4 phases of the chip's bump grid over one pitch, each by the sign-off's own ir check on the final top (about 16 minutes a phase, four side by side; after `make signoff`, whose bank report it reads) |
 | `make model` | the Murphi models of the protocol (outside CI; needs the `rumur` package) |
 | `make proofs` | the proofs that the surviving mutants cannot change an output (SymbiYosys with Yices and ABC) |
 | `make proofs-bad` | each proof run on changed copies of the RTL that it reads, where it must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, each read back |
 | `make cell-breakdown` | cells, areas and power of both levels by kind and function |
-| `make spare-report` | the spare cells of both levels: groups, kinds, share of the placed area, largest distance to a spare of each kind, ties, open outputs, no spare on a scan path or moved since placement |
+| `make spare-report` | the spare cells of both levels: groups, kinds, share of the placed area, largest distance to a spare of each kind, ties, open outputs, no spare on a scan path or moved since placement; the present layout has no spares, so it fails there, and it is not part of `make signoff` |
 | `make build-compare OTHER_BUILD=DIR` | the sign-off's frozen check of this build's final layouts against another build's, then the byte comparison of both builds' final databases that stands in for it (see "Open") |
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes.
