@@ -179,7 +179,7 @@ one pitch in x and y (4 x 4 phases, 12.5 um apart) and runs the sign-off's IR ch
 On trial build G (the top of release 1.2.1's flow on a bank one site and one row larger) 12 of the 16 phases ran,
 and the drop varied by at most 0.09% a rail between them. On release 1.2.1 the four phases worst on G were run; the
 worst of them, with the bank's drop added, read 2.327% on VDD (VSS origin at (42, 34) um) and 2.309% on VSS (at
-(17, 9) um, the origin above), 0.67% under the limit. The block therefore asks of the chip a 50 um grid of each
+(17, 9) um, the origin above). Run alone, the check read the top's VDD drop at the origin above 0.294% under the whole sign-off's (2.055% against 2.349%; VSS 2.129% against 2.136%); with that difference added the worst phase is about 2.62% on VDD, 0.38% under the limit. The block therefore asks of the chip a 50 um grid of each
 rail with 16 um pads, the rails half a pitch apart, at any phase; no phase between the steps was run.
 
 "Greisen-STQ: requirements", item 4, allows 3% static drop a rail across the hierarchy, and the drops of the levels
@@ -190,8 +190,8 @@ own drop from the bumps is not part of these figures.
 level               VDD         VSS         run (release 1.2.1, commit cfc6848)
 ==================  ==========  ==========  ==========================================================
 bank                0.210%      0.180%      ``make signoff``, bank
-top                 2.055%      2.129%      ``make signoff``, top, bump origin (17, 9) um
-both, added         2.264%      2.309%      ``make ir-sum`` on both
+top                 2.349%      2.136%      ``make signoff``, top, bump origin (17, 9) um
+both, added         2.559%      2.316%      ``make ir-sum`` on both
 worst phase         2.327%      2.309%      ``make ir-phase``, four phases (above)
 ==================  ==========  ==========  ==========================================================
 

@@ -31,9 +31,7 @@ Verdicts
 ::
 
     make signoff, bank: SIGNOFF PASS stq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff, top:  every check that had reported passed (lock, design, size, structure, placement, equiv, bench,
-                        coverage, crossings, rtl, parasitics, electrical, slack, corners, grid, gatesim, macros, power,
-                        exceptions, clocks, constrained, sdc, mutants, lvs, ir, routing); drc was still running
+    make signoff, top:  SIGNOFF PASS stq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Project checks
 ==============
@@ -51,7 +49,7 @@ Project checks
                           (TT, bound 30), -8.4 to +9.9 (FF, bound 20)
     SLVT share            PASS, 0% (24,439 cells a bank, 58,301 at the top)
     proofs                proofs: PASS (0 failed), 7 of 7; bad inputs: PASS (9 runs, 0 errors)
-    IR sum                2.264% VDD, 2.309% VSS (bank 0.210% / 0.180%, top 2.055% / 2.129% at the committed bump phase)
+    IR sum                IR SUM PASS: 2.559% VDD, 2.316% VSS (bank 0.210% / 0.180%, top 2.349% / 2.136%), make ir-sum on both reports
 
 Main figures
 ============
@@ -59,7 +57,7 @@ Main figures
 - Bank (sign-off): setup +80.4 ps (SS), hold +9.8 ps (FF), +14.0 ps (SS); worst slew 244.4 ps; power 43.81 mW at
   TT on the workload; 19,429 synthesised cells; die 9,494.5 um2.
 - Top (sign-off timing reports): setup +36.1 ps (SS), hold +11.0 ps (FF), +15.7 ps (SS); worst slew 262.8 ps
-  (``bcast_p4598/A``, SS); 14,763 synthesised cells.
+  (``bcast_p4598/A``, SS); 14,763 synthesised cells; power of the whole block 389.29 mW at TT on the workload.
 - Bench (both sign-offs): 1000 drains and 2000 searches a kcycle, forwarding latency 8 cycles.
 - Mutants: the top's survivors are 14, 99 and 109, the bank's 21 and 97 (doc/surviving_mutants.rst).
 
@@ -68,7 +66,7 @@ IR drop at the phases of the bump grid
 
 Trial G (the same flow, bank one site and one row larger), 12 of 16 phases of ``make ir-phase`` (the four with x =
 4.5 um were stopped): VDD 2.278 to 2.342%, VSS 2.491 to 2.579% with G's bank added. On this build, the two phases
-worst on G for each rail, by ``scripts/ir_phase.py --origins``::
+worst on G for each rail, by ``scripts/ir_phase.py --origins`` (the ir check run alone; at the committed origin it read the top's VDD 2.055% where the whole sign-off read 2.349%)::
 
     phase (VSS origin, um)    bumps VDD/VSS   top VDD   top VSS   sum VDD   sum VSS
     x017.0_y009.0                 52/65        2.055%    2.129%    2.264%    2.309%

@@ -7,7 +7,7 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.2 is the last signed-off release; release 1.2.1, commit cfc6848, is laid out, its bank signed off and its top's sign-off not finished.** It mends a design fault of release 1.2: the bank's search
+**Status: release 1.2.1 is signed off by `make signoff` at both levels; its release bars and hand-off have not run.** It mends a design fault of release 1.2: the bank's search
 compared a store's address while its address taint was set, so a younger load got WAIT on the store's own line and
 MISS on any other, which told the load pipeline whether the tainted address equalled one it chose. A tainted address
 is now not compared: such a store blocks every younger load, like one whose address is not known (specification,
@@ -15,7 +15,7 @@ section Forwarding, Status). The testbench's model and top bench are the specifi
 `taint_address_hidden`, which fails on release 1.2's RTL (7 of 16 bench runs failed there) and passes now. The new
 RTL changes every bank, so both levels were laid out again: the bank on its frozen outline, the top with planned
 repeaters on tree spans over 110 um (140 um before), without which its final stage did not close on the new netlist
-(runs/release_1_2_1_trials.rst). A fresh clone of it, beside the locked limits, ran `make release` (eight threads): `make signoff` gave SIGNOFF PASS stq_bank (28 passed); the top's sign-off had passed 26 checks and was still in its DRC check when this was written, so it has no verdict here; every project check passed on the same build (runs/release_1_2_1.rst). The release bars' runs and the hand-off views that `make release` goes on to were not finished within the session, so release 1.2.1 has no release-bar verdict and no hand-off record yet (listed under Open).
+(runs/release_1_2_1_trials.rst). A fresh clone of it, beside the locked limits, ran `make release` (eight threads): `make signoff` gave SIGNOFF PASS stq_bank (28 passed) and SIGNOFF PASS stq_top (29 passed), and every project check passed on the same build (runs/release_1_2_1.rst). The release bars' runs and the hand-off views that `make release` goes on to were not finished within the session, so release 1.2.1 has no release-bar verdict and no hand-off record yet (listed under Open).
 
 Release 1.2 is commit b4c4576, release 1.1 commit 1882aa8 and release 1.0 commit dc9acb3. Each release is built
 again from its commit hash, on a fresh clone beside the locked limits (`git checkout HASH`, then `make release`); no
@@ -49,8 +49,8 @@ release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 | detailed route | no violation | 0 at both levels | release_1_2_1 |
 | timing across the hierarchy, between registers | slack at least 0 | setup +38.4 ps (SS), hold +11.0 ps (FF) | `make flat-timing`, release_1_2_1 |
 | clock skew through the hierarchy | at most 100 ps | 69.7 ps (SS), 46.4 (TT), 38.2 (FF) over 38,601 clock pins | `make flat-timing`, release_1_2_1 |
-| static IR drop, both levels added | 3% a rail | 2.264% VDD, 2.309% VSS (estimates, see below) | `make ir-sum`, release_1_2_1 |
-| the same at the worst phase of the chip's bump grid | 3% a rail | 2.327% VDD, 2.309% VSS at the worst of the 4 phases that were worst on trial G (12 of its 16 phases run there, at most 0.09% apart) | `make ir-phase`, release_1_2_1 (4 phases) and trial G (12 of 16) |
+| static IR drop, both levels added | 3% a rail | 2.559% VDD, 2.316% VSS (estimates, see below) | `make ir-sum`, release_1_2_1 |
+| the same at the worst phase of the chip's bump grid | 3% a rail | 2.327% VDD, 2.309% VSS by the ir check run alone at the worst of the 4 phases that were worst on trial G (12 of its 16 phases run there, at most 0.09% apart); the check run alone read the top's VDD 0.294% under the whole sign-off's at the same phase, so with that added about 2.62% VDD | `make ir-phase`, release_1_2_1 (4 phases) and trial G (12 of 16) |
 | SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_2_1 |
 | manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_2_1 |
 | bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_2_1 |
@@ -58,7 +58,7 @@ release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 | cells a bank | about 24,000 | 19,429 synthesised, 24,439 placed | release_1_2_1, bank |
 | cells of the top's own logic | about 16,000 | 14,763 synthesised, 58,301 placed | release_1_2_1, top |
 | cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,813 placed (`make vt-share`'s count: 8 x 24,439 + 58,301; 1.22 times); missed | `make cell-breakdown`, release_1_2_1 |
-| power other than the register files | this work's target: at most 79.6 mW | not read yet (the top's sign-off report was not finished) at the typical corner; missed | sign-off power, release_1_2_1 |
+| power other than the register files | this work's target: at most 79.6 mW | not broken down yet: 389.29 mW in all at the typical corner (release 1.2: 389.69 mW, 91.55 mW other than the register files); missed in release 1.2 | sign-off power, release_1_2_1 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
@@ -66,17 +66,17 @@ Release 1.2 against release 1.2.1 (whole block):
 
 | figure | release 1.2 (b4c4576) | release 1.2.1 (cfc6848) |
 |---|---|---|
-| sign-off verdicts in make signoff, bank / top | PASS / PASS | PASS / (top not finished) |
+| sign-off verdicts in make signoff, bank / top | PASS / PASS | PASS / PASS |
 | planned span repeaters at the top | 2,119 | 5,001 |
 | placed cells | 253,601 | 253,813 |
-| power in all / other than the register files | 389.7 / 91.6 mW | bank 43.81 mW; whole block not read yet |
+| power in all / other than the register files | 389.7 / 91.6 mW | 389.3 mW / not broken down |
 | setup at SS, bank / top | +71.3 / +11.4 ps | +80.4 / +36.1 ps |
 | hold at FF, bank / top | +7.9 / +10.9 ps | +9.8 / +11.0 ps |
 | worst slew, top | 283.6 ps | 262.8 ps |
-| static IR drop at the top, VDD / VSS | 2.756% / 2.091% | 2.055% / 2.129% |
+| static IR drop at the top, VDD / VSS | 2.756% / 2.091% | 2.349% / 2.136% |
 | flat timing: setup SS / hold FF / skew SS | +16.0 / +11.5 / 76.7 ps | +38.4 / +11.0 / 69.7 ps |
 
-The top's setup margin is back to +36.1 ps (release 1.2: +11.4 ps), with the setup margin of 30 ps in its final repair; its IR drop on VDD fell from 2.756% to 2.055% with the rows north of the spine carried to a strap, and the flat skew at SS from 76.7 to 69.7 ps. The 2,882 more planned span repeaters add cells and broadcast power; the cell count is `make vt-share`'s and the block's power was not read from the top's report before this record.
+The top's setup margin is back to +36.1 ps (release 1.2: +11.4 ps), with the setup margin of 30 ps in its final repair; its IR drop on VDD fell from 2.756% to 2.349% with the rows north of the spine carried to a strap, and the flat skew at SS from 76.7 to 69.7 ps. The 2,882 more planned span repeaters add cells and broadcast power; the cell count is `make vt-share`'s and the block's power was not read from the top's report before this record.
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
 1.2 mW to each register file's instance on top of the kit model's power of it, so the power and IR figures count
@@ -162,9 +162,8 @@ Closed:
 
 Open:
 
-- Release 1.2.1's top sign-off verdict, the release bars at both levels and the hand-off views of its build: the
-  run of commit cfc6848 had not finished them when this README was written. Until then release 1.2 (b4c4576), whose
-  search has the tainted-address fault, is the last signed-off release.
+- Release 1.2.1's release bars at both levels and the hand-off views of its build: the run of commit cfc6848 had
+  not reached them when this README was written.
 - Release 1.3 (spare cells), deferred. `flow/lib/spares.tcl` places spare groups (floorplan document, "Spare
   cells"; design review rows SC-1 to SC-9) where a level's setup sets `spare_pitch`, which the present layout does
   not. At commit c67738d, with spares, the bank passed its whole sign-off and the top's final stage did not close.
@@ -179,7 +178,7 @@ Open:
   (trial F).
 - Cell target (at most 230,000 placed cells): missed at 253,813 in release 1.2.1 (best 251,131, on the first
   release 1.1 candidate; 253,601 in release 1.2); power target (other than the register files at most 79.6 mW):
-  missed at (release 1.2.1 not read yet) (best 88.71 mW; release 1.2: 91.55 mW). Both stand in signoff/pending with their causes;
+  not broken down for release 1.2.1, 389.29 mW in all (best 88.71 mW; release 1.2: 91.55 mW). Both stand in signoff/pending with their causes;
   release 1.2.1's planned repeaters add to both.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
   6 and 7 16 ps later than the flow's, with the nets' totals alike, and on the third release 1.2 candidate up to 8 ps
