@@ -177,23 +177,26 @@ into 464 feed points under 52 VDD bumps and 572 under 65 VSS bumps, which ``sign
 The chip's bump grid may fall on a copy of the block at any phase. ``make ir-phase`` moves the grid's origin over
 one pitch in x and y (4 x 4 phases, 12.5 um apart) and runs the sign-off's IR check on the final top at each phase.
 On trial build G (the top of release 1.2.1's flow on a bank one site and one row larger) 12 of the 16 phases ran,
-and the drop varied by at most 0.09% a rail between them. On release 1.2.1 the four phases worst on G were run; the
-worst of them, with the bank's drop added, read 2.327% on VDD (VSS origin at (42, 34) um) and 2.309% on VSS (at
-(17, 9) um, the origin above). Run alone, the check read the top's VDD drop at the origin above 0.294% under the whole sign-off's (2.055% against 2.349%; VSS 2.129% against 2.136%); with that difference added the worst phase is about 2.62% on VDD, 0.38% under the limit. The block therefore asks of the chip a 50 um grid of each
-rail with 16 um pads, the rails half a pitch apart, at any phase; no phase between the steps was run.
+and the drop varied by at most 0.09% a rail between them. On release 1.2.1 the four phases worst on G were run, with
+the bank's drop added to each. The IR check run alone reads the top's drop under the whole sign-off's at the same
+phase: at the origin above, 0.294% on VDD (2.055% against 2.349%) and 0.007% on VSS (2.129% against 2.136%). The
+worst phase found read 2.327% on VDD (VSS origin at (42, 34) um) and 2.309% on VSS (at the origin above); with
+that difference added, the row "worst phase" of the table below estimates what the whole sign-off would read there.
+The block therefore asks of the chip a 50 um grid of each rail with 16 um pads, the rails half a pitch apart, at
+any phase; no phase between the steps was run.
 
 "Greisen-STQ: requirements", item 4, allows 3% static drop a rail across the hierarchy, and the drops of the levels
 add. The split was planned at 0.5% for the bank and 2.5% for the top ("Greisen-STQ: design review", DR-9). The chip's
 own drop from the bumps is not part of these figures.
 
-==================  ==========  ==========  ==========================================================
-level               VDD         VSS         run (release 1.2.1, commit cfc6848)
-==================  ==========  ==========  ==========================================================
-bank                0.210%      0.180%      ``make signoff``, bank
-top                 2.349%      2.136%      ``make signoff``, top, bump origin (17, 9) um
-both, added         2.559%      2.316%      ``make ir-sum`` on both
-worst phase         2.327%      2.309%      ``make ir-phase``, four phases (above)
-==================  ==========  ==========  ==========================================================
+======================  ===========  ==========  ==========================================================
+level                   VDD          VSS         run (release 1.2.1, commit cfc6848)
+======================  ===========  ==========  ==========================================================
+bank                    0.210%       0.180%      ``make signoff``, bank
+top                     2.349%       2.136%      ``make signoff``, top, bump origin (17, 9) um
+both, added             2.559%       2.316%      ``make ir-sum`` on both
+worst phase (estimate)  about 2.62%  2.316%      ``make ir-phase``, four phases, with the difference above added
+======================  ===========  ==========  ==========================================================
 
 All four are estimates. The sign-off computes power at the typical corner (its configuration names no other
 corner), and it adds the stated 1.2 mW to each register file's instance on top of the power of the kit's model

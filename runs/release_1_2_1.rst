@@ -5,7 +5,7 @@ Release 1.2.1 of Greisen-STQ
 Release 1.2.1 is commit cfc6848. A fresh clone of that commit with an empty build folder, beside the locked
 limits, ran ``make release`` (eight threads) from 17:05: both levels from RTL to GDS, then ``make signoff`` (the
 sign-off of each level with ``--record``, the rule checker, the floorplan checker and every project check).
-The layout stages ended at 18:04; the project checks of ``make signoff`` were also run side by side with its sign-off runs on the same build (the commands of the Makefile's signoff target, bar ``ir-sum``, in their order), so that they ended before the session did. The release bars' runs and ``make handoff`` had not started when this record was written. runs/signoff.csv holds this run's ``--record`` rows.
+The layout stages ended at 18:04; the project checks of ``make signoff`` were also run side by side with its sign-off runs on the same build (the commands of the Makefile's signoff target, bar ``ir-sum``, in their order), so that they ended before the session did. The release bars' runs and ``make handoff`` had not started when this record was written. Later, on the same build, ``make cell-breakdown`` ran (section Cells and power); its scripts and make rules are those of cfc6848. runs/signoff.csv holds this run's ``--record`` rows.
 
 Against release 1.2 (commit b4c4576, runs/release_1_2.rst):
 
@@ -118,3 +118,76 @@ Bank, worst hold path at FF (func)::
                         0.0519    0.0123    0.1564 v u_cam.g_lane[0].key_line[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
                                             0.1564   data arrival time
                                             0.0098   slack (MET)
+
+Top, worst setup path at SS (func)::
+
+    Startpoint: u_bank3 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_merge.drain_addr[4]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+         1   11.9939    0.0797    0.0381    0.0381 ^ clk (in)
+         2   28.5314    0.0345    0.0413    0.0794 ^ clk_trunk_foot48260/Y (BUFx16f_ASAP7_75t_L)
+         3   59.5799    0.0594    0.0555    0.1349 ^ clk_trunk_hub48256/Y (BUFx16f_ASAP7_75t_L)
+         1   20.7968    0.0301    0.0812    0.2161 ^ clk_trunk_east48253/Y (BUFx16f_ASAP7_75t_L)
+         1   15.0915    0.0217    0.0509    0.2670 ^ clk_trunk_t248252/Y (BUFx16f_ASAP7_75t_L)
+         2   12.1152    0.0203    0.0396    0.3066 ^ clk_tap_t2_south48239/Y (BUFx12f_ASAP7_75t_L)
+        ... 16 lines left out ...
+         1    6.3759    0.0221    0.0471    1.3660 ^ remap54914/Y (OR2x6_ASAP7_75t_L)
+         1    5.6034    0.0731    0.0495    1.4156 ^ remap52392/Y (AO21x1_ASAP7_75t_L)
+         1    8.6429    0.0591    0.0548    1.4704 ^ load_slew156580/Y (BUFx2_ASAP7_75t_L)
+         1    0.7315    0.0126    0.0378    1.5082 ^ _20597_/Y (OR2x2_ASAP7_75t_L)
+         1    1.0164    0.0123    0.0267    1.5349 ^ hold140702/Y (BUFx4_ASAP7_75t_L)
+                        0.0123    0.0001    1.5351 ^ u_merge.drain_addr[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            1.5351   data arrival time
+                                            0.0361   slack (MET)
+
+Top, worst hold path at FF (func)::
+
+    Startpoint: std1_data[208] (input port clocked by clk)
+    Endpoint: u_wr.std_data_q[464]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+         1   11.8291    0.0373    0.0176    0.0176 ^ clk (in)
+         2   28.2019    0.0160    0.0181    0.0357 ^ clk_trunk_foot48260/Y (BUFx16f_ASAP7_75t_L)
+         3   14.2333    0.0095    0.0216    0.0573 ^ clk_trunk_reg_foot48259/Y (BUFx16f_ASAP7_75t_L)
+         1   21.6736    0.0467    0.0272    0.0845 ^ wire48263/Y (BUFx3_ASAP7_75t_L)
+         6   34.0301    0.0219    0.0395    0.1240 ^ clk_trunk_reg_hub48258/Y (BUFx16f_ASAP7_75t_L)
+         1    0.5183    0.0054    0.0179    0.1420 ^ clk_pad48329/Y (BUFx2_ASAP7_75t_L)
+        ... 16 lines left out ...
+         1    0.7680    0.0049    0.0105    0.3135 v hold60924/Y (BUFx2_ASAP7_75t_L)
+         1    0.5444    0.0044    0.0097    0.3232 v hold60925/Y (BUFx2_ASAP7_75t_L)
+         1    0.5478    0.0044    0.0095    0.3326 v hold60926/Y (BUFx2_ASAP7_75t_L)
+         1    0.6057    0.0045    0.0095    0.3422 v hold60927/Y (BUFx2_ASAP7_75t_L)
+         1    0.6223    0.0046    0.0096    0.3518 v hold60928/Y (BUFx2_ASAP7_75t_L)
+                        0.0046    0.0000    0.3518 v u_wr.std_data_q[464]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            0.3518   data arrival time
+                                            0.0110   slack (MET)
+
+Cells and power
+===============
+
+Whole block, by ``make cell-breakdown`` on this build (runs/release_1_2_1_cells.rst, written by
+``scripts/cell_breakdown.py``) and on release 1.2's (runs/release_1_2_cells.rst):
+
+=================================================  ===========  =============  ================
+kind (whole block)                                 release 1.2  release 1.2.1  change
+=================================================  ===========  =============  ================
+logic                                              126,075      125,863        -212
+registers and clock gates                          43,482       43,482         0
+tie cells                                          3,126        3,126          0
+clock tree                                         6,316        6,136          -180
+broadcast trees (planned nodes and span buffers)   10,413       13,125         +2,712
+repair buffers                                     46,349       43,172         -3,177
+hold buffers                                       17,840       18,909         +1,069
+placed cells                                       253,601      253,813        +212 (+0.1%)
+=================================================  ===========  =============  ================
+
+Power at the typical corner on the sign-off's workload: 389.29 mW in all; the 48 register files take 297.95 mW (the
+kit's model plus the 57.60 mW that the sign-off adds at the stated 1.2 mW a macro), so the power other than the
+register files is 91.34 mW (release 1.2: 91.55 mW). The top's own cells take 38.83 mW: the broadcast trees 13.77 mW,
+the repair buffers 12.45 mW and the clock tree 3.62 mW. Each bank's own cells take 6.59 mW.
+
+Targets of this work: placed cells at most 230,000, **missed** (253,813; ``cell_target`` in signoff/pending); power
+other than the register files at most 79.6 mW, **missed** (91.34 mW; ``power_target``).

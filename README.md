@@ -7,15 +7,9 @@ untainted stores in program order to the L1 data cache, one 32-byte store a cycl
 a time and get the youngest older store's data, or a wait, within eight cycles. It is built on ASAP7 for
 900 MHz at the slow corner, as an L-shaped top around the eight hardened banks.
 
-**Status: release 1.2.1 is signed off by `make signoff` at both levels; its release bars and hand-off have not run.** It mends a design fault of release 1.2: the bank's search
-compared a store's address while its address taint was set, so a younger load got WAIT on the store's own line and
-MISS on any other, which told the load pipeline whether the tainted address equalled one it chose. A tainted address
-is now not compared: such a store blocks every younger load, like one whose address is not known (specification,
-section Forwarding, Status). The testbench's model and top bench are the specification's, with the case
-`taint_address_hidden`, which fails on release 1.2's RTL (7 of 16 bench runs failed there) and passes now. The new
-RTL changes every bank, so both levels were laid out again: the bank on its frozen outline, the top with planned
-repeaters on tree spans over 110 um (140 um before), without which its final stage did not close on the new netlist
-(runs/release_1_2_1_trials.rst). A fresh clone of it, beside the locked limits, ran `make release` (eight threads): `make signoff` gave SIGNOFF PASS stq_bank (28 passed) and SIGNOFF PASS stq_top (29 passed), and every project check passed on the same build (runs/release_1_2_1.rst). The release bars' runs and the hand-off views that `make release` goes on to were not finished within the session, so release 1.2.1 has no release-bar verdict and no hand-off record yet (listed under Open).
+**Status:** release 1.2.1 (commit cfc6848) mends a design fault of release 1.2, whose bank search compared a
+tainted store address. `make signoff` passed at both levels on cfc6848 (SIGNOFF PASS stq_bank and SIGNOFF PASS
+stq_top), with every project check; its release bars and hand-off views have not run.
 
 Release 1.2 is commit b4c4576, release 1.1 commit 1882aa8 and release 1.0 commit dc9acb3. Each release is built
 again from its commit hash, on a fresh clone beside the locked limits (`git checkout HASH`, then `make release`); no
@@ -32,9 +26,9 @@ runs/release_1_3_trials.rst); `make spare-report` is not part of `make signoff`.
 ## Targets and results
 
 Every figure below is from the release 1.2.1 run of commit cfc6848 (runs/release_1_2_1.rst): its `make signoff`
-reports at both levels and the project's checks on the same build, but the IR drop at every phase of the bump grid,
-which comes from `make ir-phase` on the run named in its row. Release 1.2's figures are in runs/release_1_2.rst,
-release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
+reports at both levels, the project's checks and `make cell-breakdown` on the same build, but the IR drop at every
+phase of the bump grid, which comes from `make ir-phase` on the run named in its row. Release 1.2's figures are in
+runs/release_1_2.rst, release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 
 | target (from the requirements) | required | measured | run |
 |---|---|---|---|
@@ -50,15 +44,15 @@ release 1.1's in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 | timing across the hierarchy, between registers | slack at least 0 | setup +38.4 ps (SS), hold +11.0 ps (FF) | `make flat-timing`, release_1_2_1 |
 | clock skew through the hierarchy | at most 100 ps | 69.7 ps (SS), 46.4 (TT), 38.2 (FF) over 38,601 clock pins | `make flat-timing`, release_1_2_1 |
 | static IR drop, both levels added | 3% a rail | 2.559% VDD, 2.316% VSS (estimates, see below) | `make ir-sum`, release_1_2_1 |
-| the same at the worst phase of the chip's bump grid | 3% a rail | 2.327% VDD, 2.309% VSS by the ir check run alone at the worst of the 4 phases that were worst on trial G (12 of its 16 phases run there, at most 0.09% apart); the check run alone read the top's VDD 0.294% under the whole sign-off's at the same phase, so with that added about 2.62% VDD | `make ir-phase`, release_1_2_1 (4 phases) and trial G (12 of 16) |
+| the same at the worst phase of the chip's bump grid | 3% a rail | about 2.62% VDD, 2.316% VSS (estimates: the ir check run alone, with its difference from the whole sign-off added; "Greisen-STQ: integration notes", section Power) | `make ir-phase`, release_1_2_1 (4 phases) and trial G (12 of 16) |
 | SLVT share | at most 28% of cells | 0% (LVT only, both levels) | `make vt-share`, release_1_2_1 |
 | manufacturability rules | zero violations | 0 padding, 0 reserved-track, 0 clock-layer at each level | rule checker on both final DEFs, release_1_2_1 |
 | bank: floorplan | 1.5:1 portrait, 48% starting utilisation | 77.76 x 116.64 um core, 1.500; 48.0% | floorplan checker, 13 of 13, release_1_2_1 |
 | top: L outline, notch | about 30% (this work: 29 to 31%) | 29.3%: notch 260.1 x 239.8 um in 486.0 x 438.5 um; plain channels at most 9.94 um | floorplan checker, 13 of 13, release_1_2_1 |
 | cells a bank | about 24,000 | 19,429 synthesised, 24,439 placed | release_1_2_1, bank |
 | cells of the top's own logic | about 16,000 | 14,763 synthesised, 58,301 placed | release_1_2_1, top |
-| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,813 placed (`make vt-share`'s count: 8 x 24,439 + 58,301; 1.22 times); missed | `make cell-breakdown`, release_1_2_1 |
-| power other than the register files | this work's target: at most 79.6 mW | not broken down yet: 389.29 mW in all at the typical corner (release 1.2: 389.69 mW, 91.55 mW other than the register files); missed in release 1.2 | sign-off power, release_1_2_1 |
+| cells of the whole block | about 208,000 (this work's target: at most 230,000) | 253,813 placed (8 x 24,439 + 58,301; 1.22 times); missed | `make cell-breakdown`, release_1_2_1 (runs/release_1_2_1_cells.rst) |
+| power other than the register files | this work's target: at most 79.6 mW | 91.34 mW at the typical corner (389.29 mW in all, 297.95 mW of it the register files); missed | `make cell-breakdown`, release_1_2_1 |
 
 Entries per bank stay at the planned 24 (192 entries).
 
@@ -69,14 +63,14 @@ Release 1.2 against release 1.2.1 (whole block):
 | sign-off verdicts in make signoff, bank / top | PASS / PASS | PASS / PASS |
 | planned span repeaters at the top | 2,119 | 5,001 |
 | placed cells | 253,601 | 253,813 |
-| power in all / other than the register files | 389.7 / 91.6 mW | 389.3 mW / not broken down |
+| power in all / other than the register files | 389.7 / 91.6 mW | 389.3 / 91.3 mW |
 | setup at SS, bank / top | +71.3 / +11.4 ps | +80.4 / +36.1 ps |
 | hold at FF, bank / top | +7.9 / +10.9 ps | +9.8 / +11.0 ps |
 | worst slew, top | 283.6 ps | 262.8 ps |
 | static IR drop at the top, VDD / VSS | 2.756% / 2.091% | 2.349% / 2.136% |
 | flat timing: setup SS / hold FF / skew SS | +16.0 / +11.5 / 76.7 ps | +38.4 / +11.0 / 69.7 ps |
 
-The top's setup margin is back to +36.1 ps (release 1.2: +11.4 ps), with the setup margin of 30 ps in its final repair; its IR drop on VDD fell from 2.756% to 2.349% with the rows north of the spine carried to a strap, and the flat skew at SS from 76.7 to 69.7 ps. The 2,882 more planned span repeaters add cells and broadcast power; the cell count is `make vt-share`'s and the block's power was not read from the top's report before this record.
+The top's setup margin is back to +36.1 ps (release 1.2: +11.4 ps), with the setup margin of 30 ps in its final repair; its IR drop on VDD fell from 2.756% to 2.349% with the rows north of the spine carried to a strap, and the flat skew at SS from 76.7 to 69.7 ps. The 2,882 more planned span repeaters add cells and broadcast power (runs/release_1_2_1_cells.rst).
 
 The sign-off computes power at the typical corner, since its configuration names no other. It adds the stated
 1.2 mW to each register file's instance on top of the kit model's power of it, so the power and IR figures count
@@ -162,8 +156,8 @@ Closed:
 
 Open:
 
-- Release 1.2.1's release bars at both levels and the hand-off views of its build: the run of commit cfc6848 had
-  not reached them when this README was written.
+- Release 1.2.1's release bars at both levels and the hand-off views of its build have not run on commit
+  cfc6848.
 - Release 1.3 (spare cells), deferred. `flow/lib/spares.tcl` places spare groups (floorplan document, "Spare
   cells"; design review rows SC-1 to SC-9) where a level's setup sets `spare_pitch`, which the present layout does
   not. At commit c67738d, with spares, the bank passed its whole sign-off and the top's final stage did not close.
@@ -176,10 +170,9 @@ Open:
   detailed router takes some spans round the junctions of T1 and T2 with the spine (up to 2.2 times their length on
   trial A), which the route stage's estimate does not show; a greatest length set on the spans did not shorten them
   (trial F).
-- Cell target (at most 230,000 placed cells): missed at 253,813 in release 1.2.1 (best 251,131, on the first
-  release 1.1 candidate; 253,601 in release 1.2); power target (other than the register files at most 79.6 mW):
-  not broken down for release 1.2.1, 389.29 mW in all (best 88.71 mW; release 1.2: 91.55 mW). Both stand in signoff/pending with their causes;
-  release 1.2.1's planned repeaters add to both.
+- Cell target (at most 230,000 placed cells) and power target (other than the register files at most 79.6 mW):
+  both missed in release 1.2.1 (figures under "Targets and results"). Both stand in signoff/pending, rows
+  `cell_target` and `power_target`, with their best figures and causes.
 - The flow's extraction and the sign-off's differ on slow clock edges: on trial build trialA the sign-off's put banks
   6 and 7 16 ps later than the flow's, with the nets' totals alike, and on the third release 1.2 candidate up to 8 ps
   at SS. The clock stage's estimates also put the routed trunks' long wires too early. The trunks' slews are kept
